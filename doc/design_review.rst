@@ -1,0 +1,123 @@
+=====================
+Design review record
+=====================
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. Each finding below comes with the case that
+fails without its fix. A second reading of the plan against the
+requirements added R9 to R11. Every finding is of medium severity: the
+design works only with a change that the plan did not foresee.
+
+The last column names the test or run that covers the finding. An entry
+that says "open" has no covering result yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 25 20 20
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - The SRAM pins lie on one 84 um side. Turned to face the spine, the
+       six macros need 420 um of edge against the slice's 160. Upright,
+       each pin side faces the back of the next macro.
+     - The macros stand upright in three mirrored pairs whose pin sides
+       face a shared 12 um channel, read data toward the spine. The SRAM
+       clock comes from an early branch of the tree.
+     - slice floorplan run (macro legality, orientation and channel
+       checks); hold at FF after the clock tree
+     - open
+   * - R2
+     - Priced at one rate, the plan's first RMS loop took 25 cycles
+       against a fixed 24, because it priced a multiply-add faster than an
+       add.
+     - Each slice scales its sum of squares by 1/N before its port
+       register, and the seed table returns 1.5 y0 and 0.5 y0^3, so the
+       Newton step is one multiply and one subtract. The loop is 19
+       cycles.
+     - SVA assertion on the loop's ports in the top; ``RMS_LATENCY`` read
+       by the testbench's workload run; model test of the rsqrt accuracy
+     - open
+   * - R3
+     - KV output sent through the activation broadcast would stall GEMV1
+       for 512 cycles at B = 8.
+     - KV read-back goes from the slices' ``res_`` ports to the output
+       packer. The broadcast serves GEMV2 alone.
+     - testbench workload run (full output check and the MAC rate)
+     - open
+   * - R4
+     - cos/sin beats sent after each rotary row group leave the MACs idle
+       for 128 cycles a job at B = 8.
+     - cos/sin beats come at the head of the job, while the first weight
+       tile loads, and wait in the latent stores.
+     - testbench workload run
+     - open
+   * - R5
+     - Normalizing at read-back with the raw exponent loses a bit in about
+       40% of blocks. With m = 0.75 and a largest INT8 of 64, the block
+       gives 48 at E + f where MX gives 96 at E + f - 1.
+     - A normalization pass requantizes each latent in place, with the
+       exponent chosen from the normalized block over the slices.
+     - model unit tests; testbench run ``lower_exponent``
+     - open
+   * - R6
+     - With a synchronous reset behind a two-stage synchronizer, the
+       ports accept three beats while ``rst_n`` is already low.
+     - Synchronizers assert at once. ``wgt_ready``, ``act_ready`` and
+       ``lat_valid`` are gated by ``rst_n`` at the port, and ``reg_ack``
+       by ``mrst_n``. The clock gates open during reset.
+     - testbench runs ``core_reset`` and ``management_reset`` with an
+       always-on port check
+     - open
+   * - R7
+     - With the port strip's M4 and M6 kept free for the ECO, M2 alone
+       carries about 250 east-west wires and is 99% full.
+     - The base routes the strip on M4 and M6. The ECO rips those wires up
+       and reuses the tracks. Only room for cells is reserved.
+     - tile global route; rev2 placement-stage timing run
+     - open
+   * - R8
+     - Clock gates whose SE is held at 1 in shift pass no edge in OpenSTA,
+       so the flow repairs no hold on most scan hops.
+     - SE is tied to ``scan_en`` alone. The flow's constraints leave
+       ``scan_en`` and ``test_mode`` free, and sign-off holds them by case
+       analysis.
+     - shift-mode hold in the flow's reports and in sign-off; scan shift
+       simulation
+     - open
+   * - R9
+     - At B = 8 in GEMV2 two slices send the query operand in every
+       cycle, and a row group's results need all eight ``res_`` ports at
+       once. Sharing the ports would stop the broadcast for 8 cycles in
+       each tile, or lose data.
+     - Each slice has a separate read-back output (``res_rdb_data`` and
+       ``res_rdb_scale``) for GEMV2 operands. ``res_`` carries results.
+       The MAC rate of GEMV2 is measured too, across row group ends.
+     - testbench workload run (``GEMV2_BEATS`` over ``GEMV2_CYCLES``)
+     - open
+   * - R10
+     - Checked against the base revision's port delays, a ``wgt_data``
+       path of 420 ps from pin to register passes at 330 ps and fails by
+       52 ps with the revised router's 440 ps.
+     - The port revision gets its own sign-off configuration with a
+       frozen table and targets of 440 ps for ``wgt_`` inputs and 450 ps
+       for ``lat_`` outputs, all other limits kept.
+     - rev2 placement-stage timing run; rev2 sign-off once the ECO exists
+     - open
+   * - R11
+     - The plan did not say which key elements form a rotary pair. With
+       pairs (i, i+32), slice 0 would need cos/sin pairs 0 to 3 and the
+       first row group's results held for four tiles, with no storage for
+       them.
+     - Pair p is key elements 2p and 2p+1, so each pair lies in one row
+       group and one slice. Slice s keeps pairs 2s, 2s+1, 16+2s and 17+2s.
+     - model rotary tests; testbench workload run (rotary records)
+     - open
+
+Two points of the plan were checked and held: the capacity of the weight
+buffers (231 of 256 words) and of the latent stores (504 of 512 words at
+B = 12), and the balance of weight load and compute at B = 8 (1,792 cycles
+each for a GEMV1 tile and 1,536 for a GEMV2 tile).

@@ -1,0 +1,541 @@
+=====================================
+MLA KV projection tile: specification
+=====================================
+
+The tile computes the multi-head latent attention KV projection for one
+HBM3E pseudo-channel of the decode accelerator. For a batch of B decode
+tokens (1 to 12) it runs a quantized GEMV over the 7168-wide hidden state,
+RMS-normalizes the KV latent and the query latent, rotates the rotary key,
+and multiplies the normalized query latent by its head group's absorbed
+up-projection weights. Every result leaves the tile as MX INT8.
+
+This document is the plan of record. The bit-exact Python model in
+``model/`` is its executable form. Where this text and the model disagree,
+both are wrong until one is fixed. Ports and registers, with the outcome of
+every request that can meet another, are in the interface description
+(``doc/interface.rst``).
+
+Computation
+===========
+
+========  =======================  =============================  ======================================
+Step      Input                    Weights                        Output
+========  =======================  =============================  ======================================
+GEMV1     hidden state, 7168       7168 x 2112                    KV latent 512, rotary key 64,
+                                                                  query latent 1536
+RMS       both latents             none                           each latent times 1/rms of its token
+Rotary    rotary key               cos/sin pairs with the token   rotated key
+GEMV2     normalized query, 1536   1536 x 512 for each head       latent-space query, 512 per head
+========  =======================  =============================  ======================================
+
+Output rows are computed in row groups of 32, and a row group is exactly
+one MX block of the output. GEMV1 has 16 KV row groups, 2 rotary row groups
+and 48 query row groups, run in that order. GEMV2 has 16 row groups for
+each head.
+
+Dataflow
+========
+
+Eight identical slices (``mla_slice``) each compute 4 rows of every row
+group. A slice's 32 multipliers form four 8-input dot products, one for
+each of its 4 rows, over the same 8 activation elements.
+
+A weight tile is what one buffer holds. For each slice it has 4 rows over
+up to 224 segments of 8 elements (56 blocks). GEMV1's reduction of 7168
+takes 4 k-tiles of 224 segments. GEMV2's reduction of 1536 takes one tile
+of 192 segments.
+
+Within a tile the loop is segment outer and token inner. A slice reads one
+256-bit weight word (4 rows x 8 elements) and holds it for B cycles. Each
+cycle the activation broadcast delivers one segment of one token to all
+eight slices, which is 256 MACs for the tile. Loading a tile takes
+8 x 224 = 1792 weight beats and computing it takes 224 x B cycles, so at
+B = 8 or more the tile sustains 256 MACs a cycle. Below 8 tokens it is
+bound by the weight stream.
+
+Each slice keeps an FP32 accumulator for each of its 4 rows and each
+token. The four segments of a block are summed as integers and added to
+the accumulator once per block. When the last k-tile of a row group ends,
+each slice reports the largest exponent of each token's 4 results, the top
+reduces these over the slices, and the slices quantize with the returned
+block exponent. KV and query results are stored in the slice's latent
+store. Rotary key and GEMV2 results go to the top over the ``res_`` ports.
+
+After the last KV row group, the RMS loop computes one scale for each
+token, and a normalization pass requantizes the KV latent in place. The KV
+latent is then read back to the output while GEMV1 continues. After the
+last query row group the query latent is normalized the same way, and
+GEMV2 reads it back as its activation stream.
+
+Stream formats
+==============
+
+Bits keep the router's order, bit 0 first. Byte i of a bus is bits
+8i+7 to 8i.
+
+Weight stream
+-------------
+
+Each weight tile is 8 x S beats, where S is the tile's segment count. Beat
+8w + s carries word w (0 to S-1) for slice s. Byte 8r + e of the data is
+the INT8 weight of the slice's row r (0 to 3) for element e of segment w.
+``wgt_scale`` is the E8M0 scale of row (w mod 4) of block (w div 4) of
+that slice. Tiles follow each other with no gap, in job order: for each
+GEMV1 row group, its k-tiles, and then for each head, its GEMV2 row
+groups.
+
+Activation stream
+-----------------
+
+A job's activation stream begins with 16 cos/sin beats for each token,
+token outer. Beat b of token t carries rotary pairs 2b and 2b+1 as four
+16-bit fields: cos and sin of pair 2b in bytes 0 to 3, cos and sin of pair
+2b+1 in bytes 4 to 7, each in Q1.14 two's complement. Their ``act_scale``
+is ignored.
+
+The GEMV1 beats follow. For each row group and each k-tile, segment 0 to
+S-1 and within a segment token 0 to B-1, a beat carries the 8 INT8
+elements of that segment of that token (element e in byte e) and, in
+``act_scale``, the E8M0 scale of its block. The source replays the hidden
+state for every row group.
+
+Latent output
+-------------
+
+One record leaves for each row group: B data beats in token order, then one
+scale beat. Byte i of data beat t is element i of the block for token t.
+Byte t of the scale beat is the block's E8M0 scale for token t, and the
+bytes from B upward are zero. Records go out in this order: KV latent
+blocks 0 to 15, rotary key blocks 0 and 1, then for each head its 16
+latent-space query blocks.
+
+Numerics
+========
+
+Formats
+-------
+
+An MX INT8 block is 32 two's complement INT8 elements and an E8M0 scale
+byte X. Element q stands for q x 2^(X - 127 - 6). Inputs may use every
+code, -128 and X = 255 included. Outputs use -127 to 127, and X = 0 only
+for a block that is all zero.
+
+FP32 arithmetic follows IEEE 754 binary32 with three exceptions, which
+keep the hardware small and make every result a finite number:
+
+* A subnormal input reads as zero.
+* A result whose exponent falls below the normal range is +0. Every zero
+  result is +0.
+* A result beyond the largest finite value saturates to the largest
+  finite value of its sign.
+
+Addition and multiplication round to nearest, ties to even. Every
+operation named below rounds once.
+
+Block products
+--------------
+
+For a row r and a token t, a block's integer sum S is the sum of its 32
+products w x a, which is exact in 21 bits. Its value is
+S x 2^(Xw + Xa - 266), where Xw is the row's weight scale and Xa the
+token's activation scale. This converts to FP32 exactly, then the range
+rules apply. The first block of a row group's first k-tile loads the
+accumulator with the block's value, and every later block adds it.
+
+Block exponent
+--------------
+
+The shared exponent of a block of FP32 results is the largest biased
+exponent field among them, and 0 when all are zero. With that exponent X,
+each result x = M x 2^(e - 150), where M is the 24-bit significand and e
+the biased exponent, is quantized to q = round(M / 2^(X - e + 17)),
+rounding half to even on the magnitude, clamped to 127 and given x's sign.
+
+Sum of squares and scale
+------------------------
+
+At the end of every KV or query row group each slice forms, for each
+token, ((x0 x0 + x1 x1) + (x2 x2 + x3 x3)) x (1/N) over its four results
+and adds it to its running sum for that latent. The first row group of a
+latent loads the sum. 1/N is the register of the latent (``INV_N_KV`` or
+``INV_N_Q``).
+
+The top adds the eight slices' sums as ((s0 + s1) + (s2 + s3)) +
+((s4 + s5) + (s6 + s7)) and adds ``EPSILON``, giving v. The scale of the
+token is an approximation of 1/sqrt(v), held as a 24-bit magnitude m and
+a signed exponent f: the scale is m x 2^(f - 24).
+
+The reciprocal square root works on fixed-point values. Let v have biased
+exponent ev and significand 1.mv. For an even unbiased exponent
+u = ev - 127, t = 1.mv and f = -u/2. For an odd one, t = 2 x 1.mv and
+f = -(u - 1)/2. So t lies in [1, 4) and 1/sqrt(t) in (0.5, 1].
+
+#. A seed table of 128 entries, indexed by the parity of u and the top 6
+   bits of mv, returns A = 1.5 y0 and C = 0.5 y0^3 with 24 fraction bits.
+   y0 is 1/sqrt of the centre of the entry's interval. The table is
+   generated by the model (``model/rsqrt_table.py``).
+#. T is t with 23 fraction bits (25 bits). P = (T x C) >> 23 has 24
+   fraction bits.
+#. y1 = A - P. m is y1 clamped to the range 0 to 2^24 - 1.
+
+When v is zero or negative the scale is zero (m = 0). The relative error of
+the scale is below 2^-14, which the model's unit tests measure.
+
+Normalization
+-------------
+
+A stored element q of a block with raw exponent X, in a token with scale
+(m, f), becomes y = P x 2^(X + f - 157) with P = q x m, computed exactly.
+The block's new exponent is X' = k + X + f - 30, where k is the position
+of the leading one of the largest |P| in the block. X' is 0, and the block
+all zero, when every P is zero or X' < 1. X' is 254 when it would exceed
+254. Each element becomes round(P / 2^s) with s = X' - X - f + 24, rounded
+half to even on the magnitude, clamped to 127 and signed. The shift s is
+applied as 0 when it is negative and as 63 when it is larger.
+
+The exponent is chosen from the normalized block itself. A block whose
+normalized maximum falls below the raw block's binade gets the lower
+exponent and keeps its precision.
+
+Rotary key
+----------
+
+Rotary pair p is key elements 2p and 2p+1. Rotary row group j (0 or 1)
+holds pairs 16j to 16j+15, so each pair lies in one slice: slice s holds
+pairs 16j + 2s and 16j + 2s + 1. With the block's raw exponent X and the
+pair's cos c and sin n in Q1.14, the integers
+
+* Y(2p) = q(2p) x c - q(2p+1) x n
+* Y(2p+1) = q(2p) x n + q(2p+1) x c
+
+stand for Y x 2^(X - 147). The rotated block's exponent is X' = k + X - 20,
+with k the leading-one position of the largest |Y|, and the same zero and
+saturation rules as above. Each element becomes round(Y / 2^s) with
+s = X' - X + 14, half to even, clamped to 127 and signed. A negative s is
+a left shift, which is exact.
+
+Memories
+========
+
+Each slice has four ``fakeram_256x128`` (two weight buffers of two macros
+each) and two ``fakeram_256x64`` (the latent store). That is 48 macros in
+the tile. The RTL reaches them only through the wrappers ``sram_256x128``
+and ``sram_256x64``.
+
+Weight buffer
+-------------
+
+A buffer is 256 words of 256 bits at one address in both of its macros.
+Words 0 to 223 hold weight words. Scale word k (address 224 + k, k = 0 to
+6) holds the scales of words 32k to 32k + 31, the scale of word w in byte
+(w mod 32). Buffers alternate by tile: tile n of the job goes to buffer
+n mod 2.
+
+The slice reads a weight word once per segment, on its token 0 beat, and
+holds it for the segment. It reads the scale word of a block on the
+block's token 1 beat. At B = 1 there is no token 1 beat, so the top sends
+one scale-fetch beat ahead of every block.
+
+Latent store
+------------
+
+The latent store is 512 words of 64 bits, words 0 to 255 in the first
+macro and 256 to 511 in the second. Latent block b is KV block b for b < 16
+and query block b - 16 for b from 16 to 63.
+
+=====================  ==================================  =====================================
+Words                  Content                             Address
+=====================  ==================================  =====================================
+0 to 383               the slice's 4 elements of block b   6b + t div 2; bytes 0-3 for even t,
+                       for tokens t and t+1                bytes 4-7 for odd t
+384 to 479             scales of block b, tokens 2k and    384 + 6 (b div 4) + k, byte 0 even
+                       2k+1, kept by slices s with         token, byte 1 odd token
+                       s mod 4 = b mod 4
+480 to 503             cos/sin of the slice's two pairs    480 + 2t + j
+                       of rotary group j for token t
+=====================  ==================================  =====================================
+
+Each block's scales are kept by two slices, b mod 8 and (b + 4) mod 8.
+During GEMV2 the two slices that send a segment's data are never both
+keepers, so the other keeper sends the scale in the same cycle. The store
+has no byte write, so a word is always written whole: a slice pairs two
+tokens before it writes.
+
+Units
+=====
+
+Slice
+-----
+
+* Weight buffer control: writes, scale-word packing, reads and the buffer
+  select.
+* MAC array: 32 multipliers, four 8-input trees, integer block sums,
+  block scaling, FP32 accumulators for 4 rows x 12 tokens.
+* Result unit: block exponent, sum of squares, quantizer, latent store,
+  normalization, read-back.
+
+Top
+---
+
+* Port strip: registers and handshakes of the three north interfaces.
+* Weight distributor: the weight bus along the spine, one slice a beat.
+* Activation broadcast: the activation port or the GEMV2 read-back,
+  pipelined to all slices with a valid and tags.
+* Result collection: the slices' ``res_`` ports into the rotary unit and
+  the output packer, which also carries the KV read-back.
+* Sequencer: job state, counters, buffers, command issue and pauses.
+* Reduction: exponent max trees, FP32 sum-of-squares tree, reciprocal
+  square root, scale broadcast.
+* Rotary unit and output packer.
+* Register port: a handshake bridge from ``mclk`` and the register file on
+  ``clk``.
+* Reset synchronizers.
+
+Slice interface
+===============
+
+Every slice input is registered at the slice edge and every slice output
+comes from a register, so paths across the boundary run flop to flop. The
+top registers its end of each port too. Cycle numbers below count at the
+slice's ports: a command present on ``ctl_`` in cycle c has its outputs on
+``res_`` in the cycle stated.
+
+Activation beats
+----------------
+
+``ab_valid`` marks a beat of kind ``ab_kind``:
+
+==========  ====  ===========================================================
+Kind        Code  Action
+==========  ====  ===========================================================
+GEMV        0     multiply segment ``ab_segment`` of token ``ab_token``
+COSSIN      1     write ``ab_data`` at word 480 + 2t + (b div 8), t =
+                  ``ab_token``, b = ``ab_segment``, if b mod 8 is the slice
+SCALE       2     read the scale word of block ``ab_segment`` div 4
+==========  ====  ===========================================================
+
+On a GEMV beat, ``ab_buffer`` selects the compute buffer. ``ab_first``
+marks the row group's first k-tile, whose first block loads the
+accumulators. ``ab_row_end`` marks the last segment of the row group, whose
+block ends the row group. ``ab_sumsq``, ``ab_sumsq_first`` and
+``ab_sumsq_last`` mark a row group that adds to the sum of squares, the
+first of its latent and the last of its latent. The slice reads these
+flags on the block's last segment.
+
+Row group end
+-------------
+
+When a row group ends, the slice presents each token's largest biased
+exponent on ``res_exp`` with ``res_exp_valid``, one token a cycle in token
+order. After the last row group of a latent it presents each token's sum
+of squares on ``res_ss`` with ``res_ss_valid``, one token a cycle in token
+order, no later than 16 cycles after that token's ``res_exp``.
+
+Commands
+--------
+
+``ctl_valid`` carries one command a cycle. Commands that use the latent
+store or ``res_data`` must be at least 2 cycles apart. Such a command uses
+the store in cycles c+3 and c+4 and presents its outputs in cycle c+6 (and
+c+7 for a second one).
+
+=============  ====  =================================  ==========================================
+Command        Code  Fields                             Action and outputs
+=============  ====  =================================  ==========================================
+QUANT          1     token, block, arg[7:0] = X,        quantize the token's 4 results with X; with
+                     arg[8] = to ``res_``                arg[8] = 0 store them in block, else
+                                                        present them on ``res_data[31:0]`` at c+6
+READ_DATA      2     token, block                       ``res_data[31:0]`` = the token's 4 bytes
+READ_SCALE     3     token (even), block                keepers: ``res_data[15:0]`` = the scales of
+                                                        the token pair
+READ_COSSIN    4     token, arg[0] = j                  ``res_data[63:0]`` = word 480 + 2t + j
+NORM_READ      5     token (even), block                products P of the token pair;
+                                                        ``res_norm`` = k+1 (0 for all zero) for
+                                                        token 2k at c+6 and 2k+1 at c+7; keepers
+                                                        present the raw scales on
+                                                        ``res_data[15:0]`` at c+7
+NORM_WRITE     6     token (even), block, arg[7:0] =    requantize the oldest NORM_READ's pair
+                     X'0, arg[15:8] = X'1, arg[21:16]   with these exponents and shifts and write
+                     = s0, arg[27:22] = s1              it back; keepers write X'0 and X'1
+=============  ====  =================================  ==========================================
+
+QUANT to the store holds an even token's bytes and writes the word with
+the odd token, or alone when the even token is B-1. NORM_READ and
+NORM_WRITE work on token pairs in the same way. The slice holds up to four
+NORM_READ results, and the top never has more outstanding.
+
+The scale of each token arrives on ``ctl_scale_valid``,
+``ctl_scale_token``, ``ctl_scale_m`` and ``ctl_scale_f``, separately from
+the commands, and is in the slice's scale register two cycles later.
+
+GEMV2 read-back
+---------------
+
+A request on ``ctl_rdb_valid`` names a block, a token and a part p (0 to
+3), the segment within the block. Slices 2p and 2p+1 present the token's
+4 bytes on ``res_rdb_data`` in cycle c+3, and the keeper of the block that
+is neither of them presents its scale on ``res_rdb_scale``. One request
+may come every cycle. Nothing else uses the latent store while GEMV2
+reads.
+
+Settings
+--------
+
+``ctl_batch`` (B), ``ctl_inv_n`` (1/N of the current latent) and
+``ctl_slice_id`` (tied to the instance number by the top) are held steady
+while they are used.
+
+Sequencing
+==========
+
+The sequencer issues at most one command a cycle. Quantization has the
+highest priority, then the normalization pass, then read-back.
+
+* A slice's accumulators for a token are loaded again by the next row
+  group's first block, 4 x B beats after they were finished. The token's
+  QUANT must arrive before that. For B below 6 the broadcast pauses at each
+  row group boundary until the last QUANT of the ending row group is
+  issued.
+* The broadcast also pauses at a row group boundary when the ending row
+  group sends results to the output and the output path cannot yet take
+  its record. Rotary records wait until the KV records have been sent.
+* The KV normalization pass and the KV read-back run during the rotary and
+  query row groups. The query normalization pass runs after the last query
+  row group, while GEMV2's first tile loads, and GEMV2 begins when it ends.
+* A buffer is free for the next tile once its last word and scale reads
+  have reached every slice.
+
+RMS loop
+--------
+
+The loop runs once per latent, one token a cycle. Each stage is priced at
+one rate: an FP32 add or a 24 x 24 multiply takes 2 cycles, a table
+lookup, a fixed-point subtract or a wire stage 1.
+
+===============================================================  ======
+Stage                                                            Cycles
+===============================================================  ======
+slice sum-of-squares port register to the spine centre           2
+FP32 adder tree over 8 slices, 3 levels                          6
+plus epsilon                                                     2
+seed lookup (1), T x C (2), subtract (1), pack (1)               5
+scale broadcast to every slice                                   2
+slice input register and scale register                          2
+Total                                                            19
+===============================================================  ======
+
+The limit is 24 cycles. The top measures the loop from the ``res_ss``
+beat of token 0 at the slice ports to the scale register of token 0, and
+keeps it in the register ``RMS_LATENCY``. An assertion on the same ports
+checks every token.
+
+Clocks, resets and modes
+========================
+
+=========  =======  ====================  ===========  ==============================
+Clock      Port     Period in ``func``    In ``shift`` Domain
+=========  =======  ====================  ===========  ==============================
+core       ``clk``  0.8333 ns (1.2 GHz)   10 ns        all but the register bridge's
+                                                       management side
+management ``mclk`` 4 ns, asynchronous    10 ns        register bridge, management side
+=========  =======  ====================  ===========  ==============================
+
+``rst_n`` resets the core and ``mrst_n`` the management side. Both are
+asynchronous and active low at the tile. Each is synchronized in its own
+domain by the ``sync_reset`` wrapper, which asserts at once and releases on
+the clock. The logic uses the synchronized reset synchronously, because
+ASAP7's scan flip-flops have no asynchronous reset. A slice takes ``clk``
+and a registered synchronous ``rst_n`` from the top.
+
+No port accepts a transfer while its domain is in reset. ``wgt_ready``,
+``act_ready`` and ``lat_valid`` are gated by ``rst_n`` at the port, and
+``reg_ack`` by ``mrst_n``, so that they fall in the cycle the pin falls.
+The ``clock_gate`` wrapper opens while its domain is in reset, so that no
+gated register misses the reset.
+
+A core reset alone ends any job, clears every core register to its reset
+value, and leaves the management side running. While the core is in
+reset, the bridge answers register accesses at once, reads as 0 and drops
+writes. A management reset alone abandons the access in flight and leaves
+the job running. A write that had already reached the core takes effect.
+
+Modes are ``func`` and ``shift``. Shift runs ``clk`` and ``mclk`` at
+100 MHz with ``scan_en`` and ``test_mode`` high. Scan is full, with
+``SDFHx*`` flip-flops, whose QN output makes chains invert, and ``ICGx*``
+clock gates whose SE pin is tied to ``scan_en`` alone. Chains stay in one
+clock domain and none ends on a synchronizer's first stage. Each slice has
+4 chains. The tile has 36: chains 0 to 31 are the slices' (slice s, chain
+c is tile chain 4s + c), and chains 32 to 35 are the top's, 32 on ``mclk``
+and the rest on ``clk``. The flow's constraints leave ``scan_en`` and
+``test_mode`` free, so that shift paths behind clock gates are timed and
+repaired. Sign-off's modes hold them by case analysis.
+
+Floorplan
+=========
+
+The tile is two rows of four slices with a horizontal spine between them.
+The north row is mirrored so that every slice faces the spine, and a port
+strip runs along the north edge.
+
+===================  ============================  =============================================
+Region               First estimate                Holds
+===================  ============================  =============================================
+slice                160 x 128 um                  6 SRAMs upright along the far edge in three
+                                                   mirrored pairs, pin sides facing a 12 um
+                                                   channel, read data toward the spine; datapath
+                                                   in a 40 um band along the spine edge
+channel              12 um at most                 routing only, no cells
+spine                40 um                         distributor and broadcast, sequencer,
+                                                   reduction, rotary unit, packer, register
+                                                   bridge, room for 2,000 ECO cells
+port strip           15 um                         port registers and handshakes
+tile                 690 x 320 um                  
+===================  ============================  =============================================
+
+Utilization counts standard cells, taps and macros over the core. A slice
+starts at 54%. Its outline follows from its first synthesis. Two rows of
+four slices and a spine cannot give both a 1.5:1 slice and a 2:1 tile, so
+the slice takes about 1.25:1 and the tile about 2.15:1.
+
+The slice routes on M1 to M6 with its supply pins on M6. The tile routes
+signals on M1 to M7. M8 and M9 carry a power mesh fed from a bump array,
+whose pitch is an integration assumption. Static IR drop is at most 3% for
+each rail, shared as 1% in a slice and 2% at the tile, with 8 mW for each
+``fakeram_256x128`` and 5 mW for each ``fakeram_256x64``. At most 28% of
+the cells at each level are SLVT. LVT is the base Vt.
+
+The SRAM inputs need 50 ps of hold at every corner. Their clock comes from
+an early branch of the slice's tree, so that the write and address
+registers meet hold without delay cells.
+
+Port revision
+=============
+
+The router's next revision raises the ``wgt_`` input delay to 440 ps and
+the ``lat_`` output delay to 450 ps, and moves the latent-out bus to the
+middle third of the north edge, where it trades places with activation
+in. Bit order is kept. Both revisions ship.
+
+The revision is a scripted ECO on the routed base tile. The clock tree,
+the port flops, the slice master and its placement are frozen. At most
+2,000 top-level cells are added or moved, and no latency is added. The
+base therefore places the ``act_`` and ``lat_`` port registers near the
+boundary between the middle and east thirds of the port strip, so that
+both pin orders are in reach, and leaves room for buffers there. The base
+routes its strip wires on M4 and M6, which the ECO rips up and reuses.
+
+The revision has its own sign-off configuration, with the base's limits,
+a frozen table naming what must not change, and its own port targets of
+440 ps on ``wgt_`` inputs and 450 ps on ``lat_`` outputs. Checking the
+revision against the base's 330 ps and 375 ps would pass paths that fail
+with the revised router.
+
+Size
+====
+
+================  ============  ===========================
+Level             Planned       First synthesis
+================  ============  ===========================
+slice             28,000        to be measured
+top               18,000        to be measured
+================  ============  ===========================
