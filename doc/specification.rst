@@ -96,8 +96,9 @@ is ignored.
 The GEMV1 beats follow. For each row group and each k-tile, segment 0 to
 S-1 and within a segment token 0 to B-1, a beat carries the 8 INT8
 elements of that segment of that token (element e in byte e) and, in
-``act_scale``, the E8M0 scale of its block. The source replays the hidden
-state for every row group.
+``act_scale``, the E8M0 scale of its block. The four beats of one block
+and token carry the same scale, and the tile uses the one on the block's
+last segment. The source replays the hidden state for every row group.
 
 Latent output
 -------------
@@ -120,17 +121,22 @@ byte X. Element q stands for q x 2^(X - 127 - 6). Inputs may use every
 code, -128 and X = 255 included. Outputs use -127 to 127, and X = 0 only
 for a block that is all zero.
 
-FP32 arithmetic follows IEEE 754 binary32 with three exceptions, which
+FP32 arithmetic follows IEEE 754 binary32 with four exceptions, which
 keep the hardware small and make every result a finite number:
 
 * A subnormal input reads as zero.
+* An input with exponent field 255 (an infinity or a NaN) reads as the
+  largest finite value of its sign. Such codes can reach the datapath only
+  through ``EPSILON``, ``INV_N_KV`` and ``INV_N_Q``.
 * A result whose exponent falls below the normal range is +0. Every zero
   result is +0.
 * A result beyond the largest finite value saturates to the largest
   finite value of its sign.
 
 Addition and multiplication round to nearest, ties to even. Every
-operation named below rounds once.
+operation named below rounds once. The range is checked after rounding,
+so a result that rounds up to 2^-126 is normal and one that rounds up to
+2^128 saturates.
 
 Block products
 --------------
@@ -178,8 +184,9 @@ f = -(u - 1)/2. So t lies in [1, 4) and 1/sqrt(t) in (0.5, 1].
    fraction bits.
 #. y1 = A - P. m is y1 clamped to the range 0 to 2^24 - 1.
 
-When v is zero or negative the scale is zero (m = 0). The relative error of
-the scale is below 2^-14, which the model's unit tests measure.
+When v is zero or negative the scale is zero (m = 0 and f = 0). The
+relative error of the scale is below 2^-14, which the model's unit tests
+measure.
 
 Normalization
 -------------

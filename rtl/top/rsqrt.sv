@@ -1,0 +1,151 @@
+// Reciprocal square root
+
+module rsqrt (
+  input  logic              clk,
+  input  logic [31:0]       value,
+  output logic [23:0]       scale_m,
+  output logic signed [7:0] scale_f
+);
+
+  localparam int WIDTH = 49;
+  localparam int LEVELS = 7;
+
+  // Rows left after each level of 3:2 compressors, starting from 24
+  function automatic int rows_after(int level);
+    int rows;
+    rows = 24;
+    for (int l = 0; l < level; l++) begin
+      rows = rows - rows / 3;
+    end
+    return rows;
+  endfunction
+
+  // Unpack, exponent 255 as the largest finite value
+  logic       top;
+  logic [7:0] exponent;
+  logic [22:0] fraction;
+  logic       odd;
+  logic [8:0] exponent_offset;
+
+  assign top = value[30:23] == 8'd255;
+  assign exponent = {value[30:24], value[23] & ~top};
+  assign fraction = value[22:0] | {23{top}};
+
+  // Split the exponent into parity and halved exponent
+  // An even biased exponent is an odd unbiased one, and then t = 2 x 1.m.
+  // In both cases f = (128 - e) / 2, rounded down, which is bits 8 to 1
+  // of the 9-bit difference.
+  assign odd = ~exponent[0];
+  assign exponent_offset = 9'd128 - {1'b0, exponent};
+
+  // Look up the seed
+  logic [24:0] a_value;
+  logic [23:0] c_value;
+
+  rsqrt_seed_table u_seed_table (
+    .index   ({odd, fraction[22:17]}),
+    .a_value (a_value),
+    .c_value (c_value)
+  );
+
+  // Register the seed, t and f
+  logic [24:0]       a_value_1;
+  logic [23:0]       c_value_1;
+  logic [24:0]       t_value_1;
+  logic signed [7:0] scale_f_1;
+  logic              zero_1;
+
+  always_ff @(posedge clk) begin
+    a_value_1 <= a_value;
+    c_value_1 <= c_value;
+    t_value_1 <= odd ? {1'b1, fraction, 1'b0} : {2'b01, fraction};
+    scale_f_1 <= exponent_offset[8:1];
+    zero_1 <= value[31] | (value[30:23] == 8'd0);
+  end
+
+  // Form the partial products and reduce them to two rows
+  // The reduction runs in place: each 3:2 group writes rows that every
+  // later group has already read.
+  logic [WIDTH-1:0] rows [24];
+
+  always_comb begin
+    logic [WIDTH-1:0] x;
+    logic [WIDTH-1:0] y;
+    logic [WIDTH-1:0] z;
+
+    for (int i = 0; i < 24; i++) begin
+      rows[i] = c_value_1[i] ? WIDTH'(t_value_1) << i : '0;
+    end
+    for (int l = 0; l < LEVELS; l++) begin
+      for (int g = 0; g < 8; g++) begin
+        if (g < rows_after(l) / 3) begin
+          x = rows[3*g];
+          y = rows[3*g+1];
+          z = rows[3*g+2];
+          rows[2*g] = x ^ y ^ z;
+          rows[2*g+1] = ((x & y) | (x & z) | (y & z)) << 1;
+        end
+      end
+      for (int r = 0; r < 24; r++) begin
+        if (r >= 3 * (rows_after(l) / 3) && r < rows_after(l)) begin
+          rows[r - rows_after(l) / 3] = rows[r];
+        end
+      end
+    end
+  end
+
+  // Register the two rows
+  logic [WIDTH-1:0]  sum_row_2;
+  logic [WIDTH-1:0]  carry_row_2;
+  logic [24:0]       a_value_2;
+  logic signed [7:0] scale_f_2;
+  logic              zero_2;
+
+  always_ff @(posedge clk) begin
+    sum_row_2 <= rows[0];
+    carry_row_2 <= rows[1];
+    a_value_2 <= a_value_1;
+    scale_f_2 <= scale_f_1;
+    zero_2 <= zero_1;
+  end
+
+  // Add the rows, P = (T x C) >> 23
+  logic [WIDTH-1:0]  product;
+  logic [25:0]       product_3;
+  logic [24:0]       a_value_3;
+  logic signed [7:0] scale_f_3;
+  logic              zero_3;
+
+  assign product = sum_row_2 + carry_row_2;
+
+  always_ff @(posedge clk) begin
+    product_3 <= product[48:23];
+    a_value_3 <= a_value_2;
+    scale_f_3 <= scale_f_2;
+    zero_3 <= zero_2;
+  end
+
+  // Subtract, y1 = A - P
+  logic [26:0]       y1_4;
+  logic signed [7:0] scale_f_4;
+  logic              zero_4;
+
+  always_ff @(posedge clk) begin
+    y1_4 <= {2'b00, a_value_3} - {1'b0, product_3};
+    scale_f_4 <= scale_f_3;
+    zero_4 <= zero_3;
+  end
+
+  // Clamp and pack m and f
+  always_ff @(posedge clk) begin
+    if (zero_4 || y1_4[26]) begin
+      scale_m <= 24'd0;
+    end else if (y1_4[25:24] != 2'b00) begin
+      scale_m <= 24'hFFFFFF;
+    end else begin
+      scale_m <= y1_4[23:0];
+    end
+    scale_f <= zero_4 ? 8'sd0 : scale_f_4;
+  end
+
+endmodule
