@@ -385,6 +385,49 @@ is neither of them presents its scale on ``res_rdb_scale``. One request
 may come every cycle. Nothing else uses the latent store while GEMV2
 reads.
 
+Latencies and store details
+---------------------------
+
+These points complete the slice interface section. Cycle numbers count at
+the slice ports, as there.
+
+======================================  ==============================================================
+Event                                   Cycle
+======================================  ==============================================================
+``res_exp`` of token t                  a + 13, where a is the cycle of token t's beat of the row
+                                        group's last segment
+``res_ss`` of token t                   10 cycles after its ``res_exp``
+token t's accumulators overwritten      at the end of a' + 11, where a' is the cycle of token t's
+                                        beat of segment 3 of the next row group's first block
+latest QUANT of token t                 a' + 10
+======================================  ==============================================================
+
+QUANT to the store also keeps the block exponent. When the odd token's
+QUANT completes a pair, the keepers of the block write the scale word
+(byte 0 the even token's X, byte 1 the odd token's) in cycle c+3, and every
+slice writes the data word in cycle c+4. When the even token is B-1, its
+QUANT writes both words alone, with zero in the odd halves. NORM_READ thus
+presents the exponents that QUANT wrote, and READ_SCALE and the GEMV2
+read-back present those that NORM_WRITE wrote.
+
+NORM_READ of a pair whose odd token is B (B odd) presents one ``res_norm``
+beat, for the even token, in cycle c+6. The keepers' scales in cycle c+7
+then have zero in bits 15:8.
+
+In a GEMV2 read-back exactly one slice presents the scale: slice b mod 4
+when it does not send data for the request, and slice b mod 4 + 4
+otherwise.
+
+At B of 2 or more, the slice reads a block's scale word on the token 1
+beat of the block's first segment. At B = 1 the SCALE beat of a block must
+come after the last beat of the previous block. The slice takes the row
+scales with the weight word into its pipeline, so the next block's scale
+word may arrive as soon as the previous block's beats have been received.
+
+A slice's weight beats must be at least 2 cycles apart, because the scale
+word of a block is written in the cycle after the block's last word. The
+distributor's spacing of 8 cycles meets this.
+
 Settings
 --------
 

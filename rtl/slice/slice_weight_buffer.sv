@@ -1,0 +1,198 @@
+// Slice weight buffer
+
+module slice_weight_buffer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         write_valid,
+  input  logic         write_buffer,
+  input  logic [7:0]   write_word,
+  input  logic [255:0] write_data,
+  input  logic [7:0]   write_scale,
+  input  logic         beat_valid,
+  input  logic [1:0]   beat_kind,
+  input  logic [3:0]   beat_token,
+  input  logic [7:0]   beat_segment,
+  input  logic         beat_buffer,
+  output logic [255:0] weight_word,
+  output logic [31:0]  block_scales
+);
+
+  localparam logic [1:0] KIND_GEMV = 2'd0;
+  localparam logic [1:0] KIND_SCALE = 2'd2;
+  localparam logic [7:0] SCALE_BASE = 8'd224;
+
+  logic         scale_write;
+  logic         scale_write_buffer;
+  logic [7:0]   scale_write_address;
+  logic [255:0] scale_pack;
+  logic [7:0]   pack_clk;
+
+  logic         read_word;
+  logic         read_scale;
+  logic [7:0]   read_address;
+  logic         word_pending;
+  logic         scale_pending;
+  logic         pending_buffer;
+  logic [2:0]   pending_block;
+
+  logic [1:0]   enable;
+  logic [1:0]   write;
+  logic [7:0]   address [2];
+  logic [255:0] macro_data;
+  logic [255:0] read_data [2];
+  logic [255:0] selected_data;
+  logic         word_clk;
+
+  // Pack the scale bytes of each group of 32 words
+  for (genvar g = 0; g < 8; g++) begin : g_pack
+    clock_gate u_pack_gate (
+      .clk          (clk),
+      .enable       (write_valid && write_word[4:2] == 3'(g)),
+      .reset_active (!rst_n),
+      .scan_en      (scan_en),
+      .gated_clk    (pack_clk[g])
+    );
+
+    logic [31:0] group;
+
+    always_ff @(posedge pack_clk[g]) begin
+      group[8*write_word[1:0] +: 8] <= write_scale;
+    end
+
+    assign scale_pack[32*g +: 32] = group;
+  end
+
+  // Write the scale word in the cycle after each block's last word
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scale_write <= 1'b0;
+    end else begin
+      scale_write <= write_valid && write_word[1:0] == 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      scale_write_buffer <= write_buffer;
+      scale_write_address <= SCALE_BASE + 8'(write_word[7:5]);
+    end
+  end
+
+  // Read a weight word on token 0 and the block's scales on token 1 of its first segment
+  assign read_word = beat_valid && beat_kind == KIND_GEMV && beat_token == 4'd0;
+  assign read_scale = beat_valid
+                   && ((beat_kind == KIND_GEMV && beat_token == 4'd1 && beat_segment[1:0] == 2'd0)
+                    || beat_kind == KIND_SCALE);
+  assign read_address = read_word ? beat_segment : SCALE_BASE + 8'(beat_segment[7:5]);
+
+  // Drive the two buffers
+  for (genvar b = 0; b < 2; b++) begin : g_port
+    logic write_here;
+    logic scale_here;
+    logic read_here;
+
+    assign write_here = write_valid && write_buffer == 1'(b);
+    assign scale_here = scale_write && scale_write_buffer == 1'(b);
+    assign read_here = (read_word || read_scale) && beat_buffer == 1'(b);
+    assign enable[b] = write_here || scale_here || read_here;
+    assign write[b] = write_here || scale_here;
+
+    always_comb begin
+      if (write_here) begin
+        address[b] = write_word;
+      end else if (scale_here) begin
+        address[b] = scale_write_address;
+      end else begin
+        address[b] = read_address;
+      end
+    end
+  end
+
+  assign macro_data = scale_write ? scale_pack : write_data;
+
+  sram_256x128 u_sram_a0 (
+    .clk        (clk),
+    .enable     (enable[0]),
+    .write      (write[0]),
+    .address    (address[0]),
+    .write_data (macro_data[127:0]),
+    .read_data  (read_data[0][127:0])
+  );
+
+  sram_256x128 u_sram_a1 (
+    .clk        (clk),
+    .enable     (enable[0]),
+    .write      (write[0]),
+    .address    (address[0]),
+    .write_data (macro_data[255:128]),
+    .read_data  (read_data[0][255:128])
+  );
+
+  sram_256x128 u_sram_b0 (
+    .clk        (clk),
+    .enable     (enable[1]),
+    .write      (write[1]),
+    .address    (address[1]),
+    .write_data (macro_data[127:0]),
+    .read_data  (read_data[1][127:0])
+  );
+
+  sram_256x128 u_sram_b1 (
+    .clk        (clk),
+    .enable     (enable[1]),
+    .write      (write[1]),
+    .address    (address[1]),
+    .write_data (macro_data[255:128]),
+    .read_data  (read_data[1][255:128])
+  );
+
+  // Capture the read data in the cycle after the read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_pending <= 1'b0;
+      scale_pending <= 1'b0;
+    end else begin
+      word_pending <= read_word;
+      scale_pending <= read_scale;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_word || read_scale) begin
+      pending_buffer <= beat_buffer;
+      pending_block <= beat_segment[4:2];
+    end
+  end
+
+  assign selected_data = pending_buffer ? read_data[1] : read_data[0];
+
+  clock_gate u_word_gate (
+    .clk          (clk),
+    .enable       (word_pending),
+    .reset_active (!rst_n),
+    .scan_en      (scan_en),
+    .gated_clk    (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    weight_word <= selected_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (scale_pending) begin
+      block_scales <= selected_data[32*pending_block +: 32];
+    end
+  end
+
+  // Contract checks
+  write_not_on_read_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+    !(write_valid && (read_word || read_scale) && write_buffer == beat_buffer));
+
+  scale_write_not_on_read_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+    !(scale_write && (read_word || read_scale) && scale_write_buffer == beat_buffer));
+
+  words_two_cycles_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    !(scale_write && write_valid));
+
+endmodule
