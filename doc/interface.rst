@@ -41,8 +41,8 @@ Port               Dir    Bits   Meaning
 
 The ``wgt_``, ``act_`` and ``lat_`` ports are on ``clk``. A transfer takes
 place at a rising edge of ``clk`` where valid and ready are both high. The
-tile keeps ``lat_data`` steady while ``lat_valid`` is high and
-``lat_ready`` low. ``wgt_ready`` and ``act_ready`` may fall or rise in any
+tile keeps ``lat_valid`` high and ``lat_data`` steady from the cycle it
+offers a beat until the beat is taken. ``wgt_ready`` and ``act_ready`` may fall or rise in any
 cycle, and a source may drop valid in any cycle, so a stream can pause
 anywhere, mid-tile included.
 
@@ -105,7 +105,12 @@ Address  Name             Access  Reset         Content
 =======  ===============  ======  ============  =======================================================
 
 START clears DONE, the counters and RMS_LATENCY. Each beat of
-GEMV1_BEATS and GEMV2_BEATS is 256 MACs.
+GEMV1_BEATS and GEMV2_BEATS is 256 MACs. Scale-fetch beats at B = 1 are
+not counted.
+
+CONTROL reads as 0. A write to a read-only register is ignored and is no
+error. A setting keeps all 32 bits written, reads back as written, and is
+checked against its range only at START.
 
 Error codes
 -----------
@@ -134,11 +139,12 @@ ERROR written as an error occurs            the write clears first, the new erro
 ``lat_ready`` held low                      the tile holds its beat; the job pauses once its buffers
                                             are full, and no data is lost
 a stream pausing mid-tile                   the job waits; results do not change
-an access while the core is in reset        acknowledged at once; reads give 0, writes are dropped
+an access while the core is in reset        acknowledged within 8 ``mclk`` cycles; reads give 0,
+                                            writes are dropped
 a core reset during a job                   the job ends; all core registers take their reset values
 a management reset during an access         the access is abandoned; a write that reached the core
                                             takes effect; the job goes on
-an access in the first cycle after a reset  served normally
+an access in the first cycle after a reset  served normally, with the register's real value
 ==========================================  ==========================================================
 
 Slice ports
