@@ -1,0 +1,245 @@
+// Output packer
+
+module mla_output_packer (
+  input  logic               clk,
+  input  logic               reset_n,
+  input  logic               scan_en,
+
+  // Job
+  input  logic               job_start,
+  input  logic [3:0]         batch,
+
+  // Command results at the spine centre
+  input  logic               result_valid,
+  input  logic [2:0]         result_op,
+  input  logic [3:0]         result_token,
+  input  logic [7:0]         result_exponent,
+  input  logic               result_rotary,
+  input  logic               result_to_res,
+  input  logic               result_last,
+  input  logic [7:0][31:0]   result_data,
+  input  logic [15:0]        result_keeper,
+
+  // Rotary write-back
+  input  logic               rotary_write_valid,
+  input  logic [255:0]       rotary_write_data,
+  output logic               rotary_write_granted,
+
+  // Queue head
+  output logic               head_valid,
+  output logic               head_raw,
+  output logic               head_last,
+  output logic [255:0]       head_data,
+  output logic [7:0]         head_exponent,
+  input  logic               head_pop,
+  output logic               credit_return
+);
+
+  localparam logic [2:0] OP_QUANT = 3'd1;
+  localparam logic [2:0] OP_READ_DATA = 3'd2;
+  localparam logic [2:0] OP_READ_SCALE = 3'd3;
+  // One record of B = 12, its data beats and its scale beat
+  localparam int DEPTH = 13;
+
+  // Register the results on the east spine
+  logic         take_valid;
+  logic [2:0]   take_op;
+  logic [3:0]   take_token;
+  logic [7:0]   take_exponent;
+  logic         take_rotary;
+  logic         take_to_res;
+  logic         take_last;
+  logic [255:0] take_data;
+  logic [15:0]  take_keeper;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      take_valid <= 1'b0;
+    end else begin
+      take_valid <= result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_op <= result_op;
+    take_token <= result_token;
+    take_exponent <= result_exponent;
+    take_rotary <= result_rotary;
+    take_to_res <= result_to_res;
+    take_last <= result_last;
+    take_data <= result_data;
+    take_keeper <= result_keeper;
+  end
+
+  // Decode the appends
+  // A record's scale beat, or the rotary record's placeholder for it,
+  // follows its last data beat in the next cycle; commands are two cycles
+  // apart, so the two never meet another append.
+  logic             scale_pending;
+  logic             placeholder_pending;
+  logic [11:0][7:0] scale_assembly;
+  logic             append_valid;
+  logic [255:0]     append_data;
+  logic             append_raw;
+  logic             append_last;
+  logic [7:0]       append_exponent;
+  logic             take_quant;
+  logic             take_data_beat;
+  logic [3:0]       odd_token;
+
+  assign take_quant = take_valid && take_op == OP_QUANT && take_to_res;
+  assign take_data_beat = take_quant || (take_valid && take_op == OP_READ_DATA);
+  assign odd_token = take_token + 4'd1;
+
+  always_comb begin
+    append_valid = 1'b0;
+    append_data = take_data;
+    append_raw = 1'b0;
+    append_last = 1'b0;
+    append_exponent = take_exponent;
+    if (take_data_beat) begin
+      append_valid = 1'b1;
+      append_raw = take_quant && take_rotary;
+    end else if (placeholder_pending) begin
+      append_valid = 1'b1;
+      append_raw = 1'b1;
+      append_last = 1'b1;
+    end else if (scale_pending) begin
+      append_valid = 1'b1;
+      append_data = {160'd0, scale_assembly};
+      append_last = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || job_start) begin
+      scale_pending <= 1'b0;
+      placeholder_pending <= 1'b0;
+      scale_assembly <= '0;
+    end else begin
+      if (take_quant && take_rotary && take_last) begin
+        placeholder_pending <= 1'b1;
+      end else if (placeholder_pending) begin
+        placeholder_pending <= 1'b0;
+      end
+      if (((take_quant && !take_rotary) || (take_valid && take_op == OP_READ_SCALE)) && take_last) begin
+        scale_pending <= 1'b1;
+      end else if (scale_pending) begin
+        scale_pending <= 1'b0;
+      end
+      if (scale_pending) begin
+        scale_assembly <= '0;
+      end else if (take_quant && !take_rotary) begin
+        scale_assembly[take_token] <= take_exponent;
+      end else if (take_valid && take_op == OP_READ_SCALE) begin
+        scale_assembly[take_token] <= take_keeper[7:0];
+        if (odd_token < batch) begin
+          scale_assembly[odd_token] <= take_keeper[15:8];
+        end
+      end
+    end
+  end
+
+  // Queue
+  logic [DEPTH-1:0][255:0] entry_data;
+  logic [DEPTH-1:0][7:0]   entry_exponent;
+  logic [DEPTH-1:0]        entry_raw;
+  logic [DEPTH-1:0]        entry_last;
+  logic [3:0]              write_pointer;
+  logic [3:0]              read_pointer;
+  logic [4:0]              count;
+
+  assign rotary_write_granted = rotary_write_valid & ~append_valid;
+
+  // Write appends at the tail, rotated beats over the head
+  // Both share one write port, and each entry has its own clock gate.
+  logic [255:0] write_data;
+  logic [3:0]   write_address;
+  logic         write_enable;
+
+  assign write_enable = append_valid || rotary_write_granted;
+  assign write_address = append_valid ? write_pointer : read_pointer;
+  assign write_data = append_valid ? append_data : rotary_write_data;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk          (clk),
+      .enable       (write_enable && write_address == 4'(e)),
+      .reset_active (!reset_n),
+      .scan_en      (scan_en),
+      .gated_clk    (entry_clk)
+    );
+
+    logic [255:0] data;
+    logic [7:0]   exponent;
+    logic         last;
+
+    always_ff @(posedge entry_clk) begin
+      data <= write_data;
+      if (append_valid) begin
+        exponent <= append_exponent;
+        last <= append_last;
+      end
+    end
+
+    assign entry_data[e] = data;
+    assign entry_exponent[e] = exponent;
+    assign entry_last[e] = last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || job_start) begin
+      entry_raw <= '0;
+    end else if (write_enable) begin
+      entry_raw[write_address] <= append_valid && append_raw;
+    end
+  end
+
+  // Move the pointers
+  // The pop follows lat_ready at the port, so its results are prepared.
+  logic [3:0] read_pointer_next;
+  logic [4:0] count_less;
+  logic [4:0] count_more;
+
+  assign read_pointer_next = read_pointer == 4'(DEPTH - 1) ? 4'd0 : read_pointer + 4'd1;
+  assign count_less = count - 5'd1;
+  assign count_more = count + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || job_start) begin
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      count <= 5'd0;
+      credit_return <= 1'b0;
+    end else begin
+      if (append_valid) begin
+        write_pointer <= write_pointer == 4'(DEPTH - 1) ? 4'd0 : write_pointer + 4'd1;
+      end
+      if (head_pop) begin
+        read_pointer <= read_pointer_next;
+      end
+      if (head_pop && !append_valid) begin
+        count <= count_less;
+      end else if (append_valid && !head_pop) begin
+        count <= count_more;
+      end
+      credit_return <= head_pop;
+    end
+  end
+
+  assign head_valid = count != 5'd0;
+  assign head_raw = entry_raw[read_pointer];
+  assign head_last = entry_last[read_pointer];
+  assign head_data = entry_data[read_pointer];
+  assign head_exponent = entry_exponent[read_pointer];
+
+  // The credits reserved for each record keep the queue from overflowing
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(append_valid && count == 5'(DEPTH) && !head_pop));
+    end
+  end
+
+endmodule

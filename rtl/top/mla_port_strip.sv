@@ -1,0 +1,165 @@
+// North port strip
+
+module mla_port_strip (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic         rst_pin_n,
+
+  // Weight port
+  input  logic [255:0] wgt_data,
+  input  logic [7:0]   wgt_scale,
+  input  logic         wgt_valid,
+  output logic         wgt_ready,
+
+  // Activation port
+  input  logic [63:0]  act_data,
+  input  logic [7:0]   act_scale,
+  input  logic         act_valid,
+  output logic         act_ready,
+
+  // Latent port
+  output logic [255:0] lat_data,
+  output logic         lat_valid,
+  input  logic         lat_ready,
+
+  // Credits granted by the sequencer
+  input  logic         wgt_grant_valid,
+  input  logic [10:0]  wgt_grant_beats,
+  input  logic         act_grant_valid,
+  input  logic [3:0]   act_grant_beats,
+
+  // Beats taken, towards the spine
+  output logic         wgt_beat_valid,
+  output logic [255:0] wgt_beat_data,
+  output logic [7:0]   wgt_beat_scale,
+  output logic         act_beat_valid,
+  output logic [63:0]  act_beat_data,
+  output logic [7:0]   act_beat_scale,
+
+  // Output queue head
+  input  logic         lat_head_valid,
+  input  logic [255:0] lat_head_data,
+  input  logic         lat_head_last,
+  output logic         lat_pop,
+  output logic         lat_record_taken
+);
+
+  logic        wgt_ready_q;
+  logic        act_ready_q;
+  logic        lat_valid_q;
+  logic        lat_last_q;
+  logic        wgt_grant_q;
+  logic [10:0] wgt_grant_beats_q;
+  logic        act_grant_q;
+  logic [3:0]  act_grant_beats_q;
+  logic [11:0] wgt_credits;
+  logic [11:0] wgt_credits_granted;
+  logic [3:0]  act_credits;
+  logic [3:0]  act_credits_granted;
+  logic        wgt_accept;
+  logic        act_accept;
+  logic        lat_load;
+  logic        lat_transfer;
+
+  // Gate the handshakes with the raw reset pin
+  // A synchronous reset acts only at the next edges, so the pin itself
+  // closes the ports in the cycle it falls.
+  assign wgt_ready = wgt_ready_q & rst_pin_n;
+  assign act_ready = act_ready_q & rst_pin_n;
+  assign lat_valid = lat_valid_q & rst_pin_n;
+
+  // Register the grants near the ports
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      wgt_grant_q <= 1'b0;
+      act_grant_q <= 1'b0;
+    end else begin
+      wgt_grant_q <= wgt_grant_valid;
+      act_grant_q <= act_grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wgt_grant_beats_q <= wgt_grant_beats;
+    act_grant_beats_q <= act_grant_beats;
+  end
+
+  // Add grants ahead of the pin
+  // Only the last mux of the credit update and of the ready flag depends
+  // on the valid pin, so the 330 ps input budget leaves room.
+  assign wgt_credits_granted = wgt_credits + (wgt_grant_q ? {1'b0, wgt_grant_beats_q} : 12'd0);
+  assign act_credits_granted = act_credits + (act_grant_q ? act_grant_beats_q : 4'd0);
+  assign wgt_accept = wgt_valid & wgt_ready_q;
+  assign act_accept = act_valid & act_ready_q;
+
+  // Count weight credits
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      wgt_credits <= 12'd0;
+      wgt_ready_q <= 1'b0;
+    end else begin
+      wgt_credits <= wgt_accept ? wgt_credits_granted - 12'd1 : wgt_credits_granted;
+      wgt_ready_q <= (wgt_credits_granted > 12'd1) | ((wgt_credits_granted == 12'd1) & ~wgt_accept);
+    end
+  end
+
+  // Count activation credits
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      act_credits <= 4'd0;
+      act_ready_q <= 1'b0;
+    end else begin
+      act_credits <= act_accept ? act_credits_granted - 4'd1 : act_credits_granted;
+      act_ready_q <= (act_credits_granted > 4'd1) | ((act_credits_granted == 4'd1) & ~act_accept);
+    end
+  end
+
+  // Register the input beats
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      wgt_beat_valid <= 1'b0;
+      act_beat_valid <= 1'b0;
+    end else begin
+      wgt_beat_valid <= wgt_accept;
+      act_beat_valid <= act_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wgt_beat_data <= wgt_data;
+    wgt_beat_scale <= wgt_scale;
+    act_beat_data <= act_data;
+    act_beat_scale <= act_scale;
+  end
+
+  // Load the output register when it is empty or taken
+  assign lat_transfer = lat_valid_q & lat_ready;
+  assign lat_load = ~lat_valid_q | lat_ready;
+  assign lat_pop = lat_load & lat_head_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lat_valid_q <= 1'b0;
+      lat_last_q <= 1'b0;
+    end else if (lat_load) begin
+      lat_valid_q <= lat_head_valid;
+      lat_last_q <= lat_head_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lat_pop) begin
+      lat_data <= lat_head_data;
+    end
+  end
+
+  // Report taken records
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lat_record_taken <= 1'b0;
+    end else begin
+      lat_record_taken <= lat_transfer & lat_last_q;
+    end
+  end
+
+endmodule

@@ -1,0 +1,51 @@
+#!/bin/sh
+# Tile smoke tests
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build="$root/build/top_rtl/smoke"
+threads=${THREADS:-3}
+# The slice sources may be taken from elsewhere, for example a checked-in copy
+slice_files=${SLICE_FILES:-"tb/models/*.sv rtl/slice/*.sv"}
+mkdir -p "$build"
+cd "$root" || exit 1
+
+echo "building the smoke bench in $build"
+if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+    --assert --top-module tile_smoke_tb -Mdir "$build" -o tile_smoke \
+    $slice_files rtl/common/*.sv rtl/top/*.sv tests/unit/top/tile_smoke_tb.sv \
+    > "$build/build.log" 2>&1; then
+  tail -20 "$build/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+passed=0
+failed=0
+# Each run is CASE:STALL_PERCENT[:CHECK], CASE a name in tests/cases or a path
+default_runs="small_b8:0 small_b8:30 b1:0 b1:40 b12:0 b12:30 lower_exponent:0 lower_exponent:50 workload_b8:0
+  small_b8:0:errors small_b8:0:core_reset small_b8:10:manage_reset"
+for run in ${@:-$default_runs}; do
+  case_path=${run%%:*}
+  rest=${run#*:}
+  stalls=${rest%%:*}
+  check=
+  [ "$rest" != "$stalls" ] && check=${rest#*:}
+  case "$case_path" in
+    */*) ;;
+    *) case_path="tests/cases/$case_path" ;;
+  esac
+  case_name=$(basename "$case_path")
+  log="$build/$case_name-$stalls${check:+-$check}.log"
+  echo "running $case_name with $stalls% stalls${check:+ and the $check check}"
+  "$build/tile_smoke" +case="$case_path" +stall="$stalls" +seed=1 ${check:++$check} > "$log" 2>&1
+  if tail -5 "$log" | grep -q "SMOKE PASS"; then
+    passed=$((passed + 1))
+    echo "  pass"
+  else
+    failed=$((failed + 1))
+    echo "  fail, see $log"
+    grep -v "latent beats at cycle" "$log" | head -20
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
