@@ -185,11 +185,10 @@ Port                  Dir    Bits  Meaning
 ``ctl_op``            in     3     command code
 ``ctl_token``         in     4     token
 ``ctl_block``         in     6     latent block
-``ctl_arg``           in     32    command argument
+``ctl_arg``           in     28    command argument
 ``ctl_scale_valid``   in     1     token scale
 ``ctl_scale_token``   in     4     token of the scale
 ``ctl_scale_m``       in     24    scale magnitude m
-``ctl_scale_f``       in     8     scale exponent f, signed
 ``ctl_rdb_valid``     in     1     GEMV2 read-back request
 ``ctl_rdb_block``     in     6     latent block
 ``ctl_rdb_token``     in     4     token

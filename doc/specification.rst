@@ -335,8 +335,11 @@ Row group end
 When a row group ends, the slice presents each token's largest biased
 exponent on ``res_exp`` with ``res_exp_valid``, one token a cycle in token
 order. After the last row group of a latent it presents each token's sum
-of squares on ``res_ss`` with ``res_ss_valid``, one token a cycle in token
-order, no later than 16 cycles after that token's ``res_exp``.
+of squares on ``res_ss`` with ``res_ss_valid``, in token order, at most one
+token every four cycles, in the cycle given under latencies below. One
+multiplier squares the four results of a token on successive cycles, a
+second one applies 1/N and one adder does the sums, so the unit takes a
+token every four cycles.
 
 Commands
 --------
@@ -358,7 +361,7 @@ READ_SCALE     3     token (even), block                keepers: ``res_data[15:0
 READ_COSSIN    4     token, arg[0] = j                  ``res_data[63:0]`` = word 480 + 2t + j
 NORM_READ      5     token (even), block                products P of the token pair;
                                                         ``res_norm`` = k+1 (0 for all zero) for
-                                                        token 2k at c+6 and 2k+1 at c+7; keepers
+                                                        token 2k at c+8 and 2k+1 at c+9; keepers
                                                         present the raw scales on
                                                         ``res_data[15:0]`` at c+7
 NORM_WRITE     6     token (even), block, arg[7:0] =    requantize the oldest NORM_READ's pair
@@ -371,9 +374,13 @@ the odd token, or alone when the even token is B-1. NORM_READ and
 NORM_WRITE work on token pairs in the same way. The slice holds up to four
 NORM_READ results, and the top never has more outstanding.
 
+A NORM_WRITE comes at least 6 cycles after its NORM_READ. NORM_READ
+reads the pair's scales in cycle c+4.
+
 The scale of each token arrives on ``ctl_scale_valid``,
-``ctl_scale_token``, ``ctl_scale_m`` and ``ctl_scale_f``, separately from
-the commands, and is in the slice's scale register two cycles later.
+``ctl_scale_token`` and ``ctl_scale_m``, separately from the commands, and
+is in the slice's scale register two cycles later. The slice needs no
+exponent f, because the top forms X' and the shifts.
 
 GEMV2 read-back
 ---------------
@@ -400,18 +407,24 @@ Event                                   Cycle
 token t's accumulators overwritten      at the end of a' + 11, where a' is the cycle of token t's
                                         beat of segment 3 of the next row group's first block
 latest QUANT of token t                 a' + 10
+first sum-of-squares read of token t,   the first cycle at or after token t's ``res_exp`` that is 4
+s(t)                                    or 8 cycles, or 12 or more, after s of the token before it
+last sum-of-squares read of token t     s(t) + 3, no later than a' + 11
+``res_ss`` of token t                   s(t) + 18
+``res_norm`` of a NORM_READ in cycle c  c + 8 for the even token, c + 9 for the odd token
 ======================================  ==============================================================
 
 QUANT to the store also keeps the block exponent. When the odd token's
 QUANT completes a pair, the keepers of the block write the scale word
 (byte 0 the even token's X, byte 1 the odd token's) in cycle c+3, and every
 slice writes the data word in cycle c+4. When the even token is B-1, its
-QUANT writes both words alone, with zero in the odd halves. NORM_READ thus
-presents the exponents that QUANT wrote, and READ_SCALE and the GEMV2
+QUANT writes both words alone, with zero in the odd halves. NORM_WRITE
+writes in the same way, the keepers' scale word in c+3 and the data word
+in c+4. NORM_READ thus presents the exponents that QUANT wrote, and READ_SCALE and the GEMV2
 read-back present those that NORM_WRITE wrote.
 
 NORM_READ of a pair whose odd token is B (B odd) presents one ``res_norm``
-beat, for the even token, in cycle c+6. The keepers' scales in cycle c+7
+beat, for the even token, in cycle c+8. The keepers' scales in cycle c+7
 then have zero in bits 15:8.
 
 In a GEMV2 read-back exactly one slice presents the scale: slice b mod 4

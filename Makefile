@@ -1,0 +1,239 @@
+# MLA tile build and test
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+# Flow fragments
+-include flow/slice.mk
+-include flow/tile.mk
+
+# Build results
+# The fragments may set these first; the defaults follow the flow's stage names.
+SLICE_BUILD ?= build/slice
+SLICE_SYNTH ?= $(SLICE_BUILD)/1_synth.v
+SLICE_FLOORPLAN ?= $(SLICE_BUILD)/2_floorplan.odb
+SLICE_PLACED ?= $(SLICE_BUILD)/3_place.odb
+SLICE_FINAL ?= $(SLICE_BUILD)/6_final.odb
+SLICE_GDS ?= $(SLICE_BUILD)/6_final.gds
+SLICE_VIEWS ?= $(SLICE_BUILD)/mla_slice.lef
+TILE_VARIANT ?= base
+TILE_BUILD ?= build/tile
+TILE_OUT ?= $(TILE_BUILD)/$(TILE_VARIANT)
+TILE_SYNTH ?= $(TILE_BUILD)/synth.v
+TILE_FLOORPLAN ?= $(TILE_OUT)/1_floorplan.odb
+TILE_PLACED ?= $(TILE_OUT)/2_place.odb
+TILE_FINAL ?= $(TILE_OUT)/6_final.odb
+TILE_GDS ?= $(TILE_OUT)/6_final.gds
+
+# Flow settings that the floorplan check reads
+SLICE_FLOOR_SETTINGS = --setting utilization=$(SLICE_UTILIZATION) \
+  --setting aspect=$(SLICE_ASPECT_RATIO) --setting channel=$(SLICE_CHANNEL_WIDTH) \
+  --setting halo=$(SLICE_MACRO_HALO) --setting pin_edge=$(SLICE_PIN_EDGE) \
+  --setting top_layer=$(SLICE_MAX_ROUTING_LAYER) --setting supply_layer=$(SLICE_POWER_PIN_LAYER)
+TILE_FLOOR_SETTINGS = --variant $(TILE_VARIANT) --setting top_layer=$(TILE_MAX_ROUTING_LAYER)
+
+# Tools and settings
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_FLAGS ?=
+CI_BUILD := build/ci
+
+# Mutants in CI
+# Set to on once the bench passes at both levels.
+MUTANTS ?= off
+ifeq ($(MUTANTS),on)
+BENCH_CHECKS := lock,design,bench,mutants
+else
+BENCH_CHECKS := lock,design,bench
+endif
+
+# Test steps
+TEST_STEPS := \
+  signoff-slice \
+  signoff-tile \
+  model \
+  unit \
+  floorplan-bad-input \
+  slice-flow \
+  floorplan-slice \
+  early-slice \
+  early-tile
+
+# Steps that run side by side in CI
+TEST_JOBS ?= 3
+
+.PHONY: test model cases bench slice-place tile-place early signoff help \
+  $(addprefix test-,$(TEST_STEPS))
+
+# Run every step, go on past failures, and count them
+test:
+	@rm -rf $(CI_BUILD)/status
+	@mkdir -p $(CI_BUILD)/status
+	@echo "test: $(words $(TEST_STEPS)) steps, $(TEST_JOBS) at a time, mutants $(MUTANTS), logs in $(CI_BUILD)"
+	@$(MAKE) --no-print-directory -j$(TEST_JOBS) $(addprefix $(CI_BUILD)/status/,$(TEST_STEPS))
+	@passed=0; failed=0; failures=""; \
+	for step in $(TEST_STEPS); do \
+	  if [ "$$(cat $(CI_BUILD)/status/$$step 2>/dev/null)" = 0 ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; \
+	  fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "test: failed steps:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Run one step with its output prefixed and kept, and record its exit status
+# The record is written whatever the outcome, so that later steps still run.
+$(CI_BUILD)/status/%:
+	@echo "test: step $* started at $$(date +%H:%M:%S)"
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory test-$* 2>&1 | tee $(CI_BUILD)/$*.log | sed -u "s/^/[$*] /" || status=$$?; \
+	echo $$status > $@; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ]; then \
+	  echo "test: step $* PASS in $$seconds s"; \
+	else \
+	  echo "test: step $* FAIL in $$seconds s (exit $$status, log $(CI_BUILD)/$*.log)"; \
+	fi
+
+# Steps on the placed slice wait for its flow
+# The tile's synthesis reads the slice views, so it waits too.
+$(CI_BUILD)/status/floorplan-slice: $(CI_BUILD)/status/slice-flow
+$(CI_BUILD)/status/early-slice: $(CI_BUILD)/status/slice-flow
+$(CI_BUILD)/status/early-tile: $(CI_BUILD)/status/slice-flow
+
+# Check the configuration, the design and the bench at each level
+test-signoff-slice:
+	$(SIGNOFF) run signoff/slice.toml --only $(BENCH_CHECKS) $(SIGNOFF_FLAGS)
+
+test-signoff-tile:
+	$(SIGNOFF) run signoff/tile.toml --only $(BENCH_CHECKS) $(SIGNOFF_FLAGS)
+
+# Run the model's unit tests
+test-model:
+	cd model && $(PYTHON) -m pytest -q
+
+# Run each unit bench
+# A folder under tests/unit that no runner here covers fails, so that no bench
+# is skipped unseen.
+UNIT_BENCHES := \
+  tests/unit/numerics/run.sh \
+  tests/unit/slice/run_slice_tests.py \
+  tests/unit/top/run_smoke.sh
+
+test-unit:
+	@failed=0; \
+	for folder in tests/unit/*/; do \
+	  case " $(UNIT_BENCHES) " in \
+	    *" $${folder}"*) ;; \
+	    *) echo "unit: $$folder has no runner in the Makefile"; failed=1 ;; \
+	  esac; \
+	done; \
+	for runner in $(UNIT_BENCHES); do \
+	  echo "unit: running $$runner"; \
+	  case $$runner in \
+	    *.py) $(PYTHON) $$runner || { echo "unit: $$runner FAIL"; failed=1; } ;; \
+	    *) bash $$runner || { echo "unit: $$runner FAIL"; failed=1; } ;; \
+	  esac; \
+	done; \
+	exit $$failed
+
+# Build the slice through global placement
+# The flow's own checks stop it on an unconstrained endpoint, an unmatched
+# constraint, an illegal macro or an unconnected supply.
+test-slice-flow:
+	$(MAKE) --no-print-directory $(SLICE_PLACED)
+
+# Hold the placed slice to the floorplan and scan targets
+test-floorplan-slice:
+	$(PYTHON) scripts/check_floorplan.py --level slice --odb $(SLICE_PLACED) \
+	  --floorplan $(SLICE_FLOORPLAN) $(SLICE_FLOOR_SETTINGS)
+
+# Show the floorplan check failing on a known bad input
+test-floorplan-bad-input:
+	$(PYTHON) scripts/check_floorplan.py --level slice \
+	  --facts tests/cases/bad_floorplan/slice_facts.json \
+	  --start-facts tests/cases/bad_floorplan/slice_facts.json \
+	  --setting utilization=60 --setting top_layer=M6 --setting aspect=1.25 --setting channel=12 \
+	  --setting halo=1.08 --setting pin_edge=north --setting supply_layer=M6 \
+	  --expect-failures tests/cases/bad_floorplan/expected.txt
+
+# Read each level's constraints before routing
+test-early-slice:
+	$(SIGNOFF) run signoff/slice.toml --early $(SLICE_PLACED)
+
+# The tile's run reads every corner's slice view once one of them exists.
+test-early-tile:
+	$(MAKE) --no-print-directory $(TILE_SYNTH) $(TILE_SLICE_LEF) $(TILE_SLICE_LIBS)
+	$(SIGNOFF) run signoff/tile.toml --early $(TILE_SYNTH)
+
+# Model tests
+model:
+	@echo "model: unit tests of the bit-exact model"
+	cd model && $(PYTHON) -m pytest -q
+
+# Regenerate the test cases from the model
+cases:
+	@echo "cases: writing tests/cases from the model"
+	$(PYTHON) model/gen_cases.py
+	@echo "cases: comparing each case with the model"
+	@for folder in tests/cases/*/; do \
+	  if [ -f $$folder/lat.hex ]; then $(PYTHON) model/mla_model.py $$folder; fi; \
+	done
+
+# Bench on the RTL at both levels
+bench:
+	@echo "bench: slice"
+	$(SIGNOFF) run signoff/slice.toml --only lock,design,bench $(SIGNOFF_FLAGS)
+	@echo "bench: tile"
+	$(SIGNOFF) run signoff/tile.toml --only lock,design,bench $(SIGNOFF_FLAGS)
+
+# Slice through global placement, with its floorplan check
+slice-place: $(SLICE_PLACED)
+	@echo "slice-place: checking the floorplan and scan targets"
+	$(PYTHON) scripts/check_floorplan.py --level slice --odb $(SLICE_PLACED) \
+	  --floorplan $(SLICE_FLOORPLAN) $(SLICE_FLOOR_SETTINGS)
+
+# Tile through global placement, with its floorplan check
+tile-place: $(TILE_PLACED)
+	@echo "tile-place: checking the floorplan and scan targets"
+	$(PYTHON) scripts/check_floorplan.py --level tile --odb $(TILE_PLACED) \
+	  --floorplan $(TILE_FLOORPLAN) $(TILE_FLOOR_SETTINGS)
+
+# Early sign-off runs, as in CI
+early: $(SLICE_PLACED) $(TILE_SYNTH) $(TILE_SLICE_LEF) $(TILE_SLICE_LIBS)
+	@echo "early: slice on its placed database"
+	$(SIGNOFF) run signoff/slice.toml --early $(SLICE_PLACED)
+	@echo "early: tile on its synthesized netlist"
+	$(SIGNOFF) run signoff/tile.toml --early $(TILE_SYNTH)
+
+# Full sign-off of both levels, slice first
+# This rebuilds through GDS and takes hours, so CI does not run it. Every part
+# runs even when an earlier one fails, and the exit status counts them all.
+signoff: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) $(TILE_FINAL) $(TILE_GDS)
+	@failed=0; \
+	echo "signoff: slice floorplan and scan targets"; \
+	$(PYTHON) scripts/check_floorplan.py --level slice --odb $(SLICE_PLACED) \
+	  --floorplan $(SLICE_FLOORPLAN) $(SLICE_FLOOR_SETTINGS) || failed=$$((failed + 1)); \
+	echo "signoff: tile floorplan and scan targets"; \
+	$(PYTHON) scripts/check_floorplan.py --level tile --odb $(TILE_PLACED) \
+	  --floorplan $(TILE_FLOORPLAN) $(TILE_FLOOR_SETTINGS) || failed=$$((failed + 1)); \
+	echo "signoff: slice"; \
+	$(SIGNOFF) run signoff/slice.toml $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	echo "signoff: tile"; \
+	$(SIGNOFF) run signoff/tile.toml -D variant=$(TILE_VARIANT) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 4 parts failed"; \
+	[ $$failed -eq 0 ]
+
+help:
+	@echo "make test         CI: bench, model, unit benches, slice placement, floorplan and early checks"
+	@echo "make model        the model's unit tests"
+	@echo "make cases        regenerate tests/cases from the model"
+	@echo "make bench        the bench on the RTL at both levels"
+	@echo "make slice-place  the slice through global placement, with its floorplan check"
+	@echo "make tile-place   the tile through global placement, with its floorplan check"
+	@echo "make early        signoff's early runs at both levels"
+	@echo "make signoff      both levels through GDS and the whole sign-off run"
