@@ -30,11 +30,10 @@ module mla_slice (
   input  logic [2:0]   ctl_op,
   input  logic [3:0]   ctl_token,
   input  logic [5:0]   ctl_block,
-  input  logic [31:0]  ctl_arg,
+  input  logic [27:0]  ctl_arg,
   input  logic         ctl_scale_valid,
   input  logic [3:0]   ctl_scale_token,
   input  logic [23:0]  ctl_scale_m,
-  input  logic [7:0]   ctl_scale_f,
   input  logic         ctl_rdb_valid,
   input  logic [5:0]   ctl_rdb_block,
   input  logic [3:0]   ctl_rdb_token,
@@ -99,9 +98,13 @@ module mla_slice (
   logic         quant_read;
   logic [3:0]   quant_token;
   logic [127:0] quant_values;
+  logic         square_read;
+  logic [3:0]   square_token;
+  logic [1:0]   square_row;
+  logic [31:0]  square_value;
   logic         row_end_valid;
   logic [3:0]   row_end_token;
-  logic [127:0] row_end_values;
+  logic [31:0]  row_end_exponents;
   logic         row_end_sumsq;
   logic         row_end_sumsq_first;
   logic         row_end_sumsq_last;
@@ -188,7 +191,7 @@ module mla_slice (
       command_op <= ctl_op;
       command_token <= ctl_token;
       command_block <= ctl_block;
-      command_argument <= ctl_arg[27:0];
+      command_argument <= ctl_arg;
     end
   end
 
@@ -246,9 +249,13 @@ module mla_slice (
     .quant_read          (quant_read),
     .quant_token         (quant_token),
     .quant_values        (quant_values),
+    .square_read         (square_read),
+    .square_token        (square_token),
+    .square_row          (square_row),
+    .square_value        (square_value),
     .row_end_valid       (row_end_valid),
     .row_end_token       (row_end_token),
-    .row_end_values      (row_end_values),
+    .row_end_exponents   (row_end_exponents),
     .row_end_sumsq       (row_end_sumsq),
     .row_end_sumsq_first (row_end_sumsq_first),
     .row_end_sumsq_last  (row_end_sumsq_last)
@@ -263,13 +270,17 @@ module mla_slice (
     .inverse_n           (inverse_n),
     .row_end_valid       (row_end_valid),
     .row_end_token       (row_end_token),
-    .row_end_values      (row_end_values),
+    .row_end_exponents   (row_end_exponents),
     .row_end_sumsq       (row_end_sumsq),
     .row_end_sumsq_first (row_end_sumsq_first),
     .row_end_sumsq_last  (row_end_sumsq_last),
     .quant_read          (quant_read),
     .quant_token         (quant_token),
     .quant_values        (quant_values),
+    .square_read         (square_read),
+    .square_token        (square_token),
+    .square_row          (square_row),
+    .square_value        (square_value),
     .command_valid       (command_valid),
     .command_op          (command_op),
     .command_token       (command_token),

@@ -15,7 +15,9 @@ module slice_dot_product (
   logic               product_valid;
   logic [7:0][15:0]   products;
   logic [7:0][15:0]   products_next;
-  logic [20:0]        rows [20];
+  logic [3:0]         corrections;
+  logic [3:0]         corrections_next;
+  logic [20:0]        rows [23];
 
   // Carry-save adder of three rows
   function automatic logic [41:0] compress(input logic [20:0] x, input logic [20:0] y, input logic [20:0] z);
@@ -29,10 +31,18 @@ module slice_dot_product (
   // Multiply the eight element pairs
   for (genvar e = 0; e < 8; e++) begin : g_element
     slice_multiplier u_multiplier (
-      .weight  (weights[8*e +: 8]),
-      .digits  (digits[12*e +: 12]),
-      .product (products_next[e])
+      .weight        (weights[8*e +: 8]),
+      .digits        (digits[12*e +: 12]),
+      .short_product (products_next[e])
     );
+  end
+
+  // Count the +1s that the multipliers leave out, one for each negative last digit
+  always_comb begin
+    corrections_next = 4'd0;
+    for (int e = 0; e < 8; e++) begin
+      corrections_next = corrections_next + 4'(digits[12*e + 11]);
+    end
   end
 
   clock_gate u_product_gate (
@@ -45,6 +55,7 @@ module slice_dot_product (
 
   always_ff @(posedge product_clk) begin
     products <= products_next;
+    corrections <= corrections_next;
   end
 
   always_ff @(posedge clk) begin
@@ -55,7 +66,7 @@ module slice_dot_product (
     end
   end
 
-  // Reduce the products to two rows in the next stage
+  // Reduce the products and the count of +1s to two rows in the next stage
   // The carry-propagate add is left to the block sum, which adds three rows.
   // The rows are as wide as the block sum, so that they add modulo 2^21.
   always_comb begin
@@ -67,18 +78,20 @@ module slice_dot_product (
     rows[5] = 21'(signed'(products[5]));
     rows[6] = 21'(signed'(products[6]));
     rows[7] = 21'(signed'(products[7]));
-    {rows[9], rows[8]} = compress(rows[0], rows[1], rows[2]);
-    {rows[11], rows[10]} = compress(rows[3], rows[4], rows[5]);
-    {rows[13], rows[12]} = compress(rows[6], rows[7], rows[8]);
-    {rows[15], rows[14]} = compress(rows[9], rows[10], rows[11]);
-    {rows[17], rows[16]} = compress(rows[12], rows[13], rows[14]);
-    {rows[19], rows[18]} = compress(rows[15], rows[16], rows[17]);
+    rows[8] = 21'(corrections) << 6;
+    {rows[10], rows[9]} = compress(rows[0], rows[1], rows[2]);
+    {rows[12], rows[11]} = compress(rows[3], rows[4], rows[5]);
+    {rows[14], rows[13]} = compress(rows[6], rows[7], rows[8]);
+    {rows[16], rows[15]} = compress(rows[9], rows[10], rows[11]);
+    {rows[18], rows[17]} = compress(rows[12], rows[13], rows[14]);
+    {rows[20], rows[19]} = compress(rows[15], rows[16], rows[17]);
+    {rows[22], rows[21]} = compress(rows[18], rows[19], rows[20]);
   end
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      sum <= rows[18];
-      carry <= rows[19];
+      sum <= rows[21];
+      carry <= rows[22];
     end
   end
 

@@ -20,9 +20,13 @@ module slice_mac_array (
   input  logic         quant_read,
   input  logic [3:0]   quant_token,
   output logic [127:0] quant_values,
+  input  logic         square_read,
+  input  logic [3:0]   square_token,
+  input  logic [1:0]   square_row,
+  output logic [31:0]  square_value,
   output logic         row_end_valid,
   output logic [3:0]   row_end_token,
-  output logic [127:0] row_end_values,
+  output logic [31:0]  row_end_exponents,
   output logic         row_end_sumsq,
   output logic         row_end_sumsq_first,
   output logic         row_end_sumsq_last
@@ -112,8 +116,11 @@ module slice_mac_array (
   logic [3:0][20:0]   block_sum [TOKENS];
   logic [3:0][20:0]   block_total;
   logic [3:0][20:0]   stage5_partial;
-  logic               forward;
-  logic [3:0][20:0]   stage6_sum;
+  logic               forward_total;
+  logic               forward_held;
+  logic [3:0][20:0]   held_total;
+  logic               held_valid;
+  logic [3:0]         held_token;
   logic               block_done;
 
   logic [3:0][31:0]   value;
@@ -124,6 +131,8 @@ module slice_mac_array (
   logic               row_end_clk;
   logic               row_end_next;
   logic [TOKENS-1:0]  result_pending;
+  logic [TOKENS-1:0]  square_pending;
+  logic [31:0]        square_rows [4*TOKENS];
 
   // Decode the beat
   assign gemv_valid = beat_valid && beat_kind == KIND_GEMV;
@@ -228,18 +237,24 @@ module slice_mac_array (
   end
 
   // Sum the four segments of a block as integers
-  // The partial sum is read a stage ahead. At B = 1 the previous beat's sum
-  // is not yet written then, so the adder output is taken instead. The
-  // select sits behind the adder, off the loop's critical start.
-  assign forward = stage_valid[5] && !stage5.last_segment && stage5.token == stage4.token;
+  // The partial sum is read a stage ahead. The bank takes each sum a cycle
+  // after the adder, so that the adder drives only two registers. A token's
+  // sum that has not reached its bank yet is taken from the adder when its
+  // beats are one cycle apart (B = 1) and from the held sum when they are two
+  // apart. The adder's select comes last, off the loop's critical start, and
+  // a first segment never follows its own token's beat.
+  assign forward_total = stage_valid[5] && !stage5.last_segment && stage5.token == stage4.token;
+  assign forward_held = held_valid && held_token == stage4.token;
 
   always_ff @(posedge clk) begin
     if (stage_valid[4]) begin
       for (int r = 0; r < 4; r++) begin
-        if (stage4.first_segment) begin
-          stage5_partial[r] <= 21'd0;
-        end else if (forward) begin
+        if (forward_total) begin
           stage5_partial[r] <= block_total[r];
+        end else if (stage4.first_segment) begin
+          stage5_partial[r] <= 21'd0;
+        end else if (forward_held) begin
+          stage5_partial[r] <= held_total[r];
         end else begin
           stage5_partial[r] <= block_sum[stage4.token][r];
         end
@@ -261,20 +276,36 @@ module slice_mac_array (
     );
   end
 
+  // Hold each sum for its bank, or for the conversion at a block's end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= stage_valid[5] && !stage5.last_segment;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[5]) begin
+      held_total <= block_total;
+      held_token <= stage5.token;
+    end
+  end
+
   for (genvar t = 0; t < TOKENS; t++) begin : g_block_sum_bank
     logic             bank_clk;
     logic [3:0][20:0] bank;
 
     clock_gate u_block_sum_gate (
       .clk          (clk),
-      .enable       (stage_valid[5] && !stage5.last_segment && stage5.token == 4'(t)),
+      .enable       (held_valid && held_token == 4'(t)),
       .reset_active (!rst_n),
       .scan_en      (scan_en),
       .gated_clk    (bank_clk)
     );
 
     always_ff @(posedge bank_clk) begin
-      bank <= block_total;
+      bank <= held_total;
     end
 
     assign block_sum[t] = bank;
@@ -291,7 +322,6 @@ module slice_mac_array (
   always_ff @(posedge clk) begin
     if (block_done) begin
       stage6 <= block_control;
-      stage6_sum <= block_total;
       stage6_scale <= stage5_scale;
       stage6_weight_scales <= stage5_weight_scales;
     end
@@ -302,7 +332,7 @@ module slice_mac_array (
       .clk              (clk),
       .rst_n            (rst_n),
       .valid            (stage_valid[6]),
-      .block_sum        (stage6_sum[r]),
+      .block_sum        (held_total[r]),
       .weight_scale     (stage6_weight_scales[8*r +: 8]),
       .activation_scale (stage6_scale),
       .value            (value[r])
@@ -377,8 +407,16 @@ module slice_mac_array (
     assign accumulator[t] = bank;
   end
 
-  // Read a token's results for QUANT
+  // Read a token's results for QUANT and, one at a time, for the sum of squares
   assign quant_values = accumulator[quant_token];
+
+  always_comb begin
+    for (int k = 0; k < 4 * TOKENS; k++) begin
+      square_rows[k] = accumulator[k / 4][k % 4];
+    end
+  end
+
+  assign square_value = square_rows[{square_token, square_row}];
 
   // Hand the finished results of a row group to the result unit
   assign row_end_next = stage_valid[11] && stage11.row_end;
@@ -401,7 +439,9 @@ module slice_mac_array (
 
   always_ff @(posedge row_end_clk) begin
     row_end_token <= stage11.token;
-    row_end_values <= result;
+    for (int r = 0; r < 4; r++) begin
+      row_end_exponents[8*r +: 8] <= result[r][30:23];
+    end
     row_end_sumsq <= stage11.sumsq;
     row_end_sumsq_first <= stage11.sumsq_first;
     row_end_sumsq_last <= stage11.sumsq_last;
@@ -422,11 +462,33 @@ module slice_mac_array (
     end
   end
 
+  // Track results that the sum of squares still reads
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      square_pending <= '0;
+    end else begin
+      for (int t = 0; t < TOKENS; t++) begin
+        if (row_end_next && stage11.sumsq && stage11.token == 4'(t)) begin
+          square_pending[t] <= 1'b1;
+        end else if (square_read && square_row == 2'd3 && square_token == 4'(t)) begin
+          square_pending[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // Contract checks
   quant_before_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
     !stage_valid[11] || !result_pending[stage11.token] || (quant_read && quant_token == stage11.token));
 
+  squares_before_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
+    !stage_valid[11] || !square_pending[stage11.token]
+    || (square_read && square_row == 2'd3 && square_token == stage11.token));
+
   token_in_range: assert property (@(posedge clk) disable iff (!rst_n)
     !gemv_valid || beat_token < 4'(TOKENS));
+
+  first_segment_not_forwarded: assert property (@(posedge clk) disable iff (!rst_n)
+    !(stage_valid[4] && forward_total && stage4.first_segment));
 
 endmodule

@@ -5,32 +5,35 @@ module slice_normalizer (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         product_valid,
-  input  logic [63:0]  stored_word,
-  input  logic [23:0]  even_scale,
-  input  logic [23:0]  odd_scale,
-  input  logic [25:0]  even_triple,
-  input  logic [25:0]  odd_triple,
+  input  logic         product_odd,
+  input  logic [31:0]  elements,
+  input  logic [23:0]  scale,
+  input  logic [25:0]  triple,
   output logic         length_valid,
-  output logic [5:0]   even_length,
-  output logic [5:0]   odd_length,
+  output logic         length_odd,
+  output logic [5:0]   length,
   input  logic         write_valid,
-  input  logic [5:0]   even_shift,
-  input  logic [5:0]   odd_shift,
+  input  logic         write_odd,
+  input  logic [5:0]   shift,
   output logic [63:0]  normalized_word
 );
 
   localparam int ENTRIES = 4;
 
-  logic [31:0] partial_sum [8];
-  logic [31:0] partial_carry [8];
-  logic [7:0]  partial_negative;
+  logic [30:0] partial_sum [4];
+  logic [30:0] partial_carry [4];
+  logic [3:0]  partial_negative;
   logic        sum_valid;
-  logic [30:0] product [8];
+  logic        sum_odd;
+  logic [30:0] product [4];
+  logic [30:0] union_bits;
 
   logic [2:0]       held_count;
-  logic [7:0][31:0] incoming;
+  logic             pop;
+  logic [2:0]       push_entry;
+  logic [3:0][31:0] incoming;
   logic [7:0][31:0] entry [ENTRIES];
-  logic [7:0][31:0] head;
+  logic [3:0][31:0] head_half;
 
   logic [6:0]  whole [8];
   logic [7:0]  round;
@@ -39,191 +42,179 @@ module slice_normalizer (
   logic [7:0]  negative;
 
   // Carry-save adder of three rows
-  function automatic logic [63:0] compress(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
-    logic [31:0] sum_row;
-    logic [31:0] carry_row;
+  function automatic logic [61:0] compress(input logic [30:0] x, input logic [30:0] y, input logic [30:0] z);
+    logic [30:0] sum_row;
+    logic [30:0] carry_row;
     sum_row = x ^ y ^ z;
     carry_row = ((x & y) | (x & z) | (y & z)) << 1;
     return {carry_row, sum_row};
   endfunction
 
-  // Carries into each bit of x + y, by a Kogge-Stone prefix
-  function automatic logic [31:0] carries(input logic [31:0] x, input logic [31:0] y);
-    logic [31:0] generate_bits;
-    logic [31:0] propagate_bits;
-    generate_bits = x & y;
-    propagate_bits = x | y;
-    for (int level = 0; level < 5; level++) begin
-      generate_bits = generate_bits | (propagate_bits & (generate_bits << (1 << level)));
-      propagate_bits = propagate_bits & ((propagate_bits << (1 << level)) | ((32'd1 << (1 << level)) - 32'd1));
-    end
-    return generate_bits << 1;
-  endfunction
-
-  // Bits at or above each position of x
-  function automatic logic [31:0] any_above(input logic [31:0] x);
-    logic [31:0] above;
-    above = x;
-    for (int level = 0; level < 5; level++) begin
-      above = above | (above >> (1 << level));
-    end
-    return above;
-  endfunction
-
-  // Bit length of a value given as [value >= 2^j] for every j
-  function automatic logic [5:0] thermometer_length(input logic [31:0] at_least);
-    logic [5:0]  length;
-    logic [31:0] top;
-    top = at_least & ~(at_least >> 1);
-    length = 6'd0;
-    for (int j = 0; j < 32; j++) begin
-      if (top[j]) begin
-        length = length | 6'(j + 1);
+  // Bit length of a value
+  function automatic logic [5:0] bit_length(input logic [30:0] x);
+    logic [5:0] bits;
+    bits = 6'd0;
+    for (int j = 0; j < 31; j++) begin
+      if (x[j]) begin
+        bits = 6'(j + 1);
       end
     end
-    return length;
+    return bits;
   endfunction
 
-  // Multiply each stored element by its token's scale magnitude
-  // The read data comes straight from the macro, so this stage stops at two
-  // carry-save rows. |q| x m is formed as (q ^ s) x m + s x m with s the sign
-  // of q, so that every row is positive and the rows add without wrapping.
-  for (genvar i = 0; i < 8; i++) begin : g_multiply
+  // Multiply each element of one token by the token's scale magnitude
+  // The even token of a pair comes in one cycle and the odd token in the
+  // next, which the two-cycle command spacing leaves free. This stage stops
+  // at two carry-save rows. |q| is taken in radix 4, and its top digit is at
+  // most 2 because |q| is at most 128. The product is below 2^31, so 31-bit
+  // rows hold it.
+  for (genvar i = 0; i < 4; i++) begin : g_multiply
     logic [7:0]  element;
     logic        sign;
-    logic [6:0]  ones;
-    logic [31:0] single;
-    logic [31:0] triple;
-    logic [31:0] rows [5];
-    logic [63:0] level_one;
-    logic [63:0] level_two;
-    logic [63:0] level_three;
+    logic [7:0]  magnitude;
+    logic [30:0] single;
+    logic [30:0] tripled;
+    logic [30:0] rows [4];
+    logic [61:0] level_one;
+    logic [61:0] level_two;
 
-    assign element = stored_word[8*i +: 8];
+    assign element = elements[8*i +: 8];
     assign sign = element[7];
-    assign ones = element[6:0] ^ {7{sign}};
-    assign single = 32'(i < 4 ? even_scale : odd_scale);
-    assign triple = 32'(i < 4 ? even_triple : odd_triple);
+    assign magnitude = (element ^ {8{sign}}) + 8'(sign);
+    assign single = 31'(scale);
+    assign tripled = 31'(triple);
 
     for (genvar d = 0; d < 3; d++) begin : g_digit
       always_comb begin
-        case (ones[2*d +: 2])
+        case (magnitude[2*d +: 2])
           2'd1: rows[d] = single << (2 * d);
           2'd2: rows[d] = single << (2 * d + 1);
-          2'd3: rows[d] = triple << (2 * d);
-          default: rows[d] = 32'd0;
+          2'd3: rows[d] = tripled << (2 * d);
+          default: rows[d] = 31'd0;
         endcase
       end
     end
 
-    assign rows[3] = ones[6] ? single << 6 : 32'd0;
-    assign rows[4] = sign ? single : 32'd0;
+    always_comb begin
+      case (magnitude[7:6])
+        2'd1: rows[3] = single << 6;
+        2'd2: rows[3] = single << 7;
+        default: rows[3] = 31'd0;
+      endcase
+    end
+
     assign level_one = compress(rows[0], rows[1], rows[2]);
-    assign level_two = compress(level_one[31:0], level_one[63:32], rows[3]);
-    assign level_three = compress(level_two[31:0], level_two[63:32], rows[4]);
+    assign level_two = compress(level_one[30:0], level_one[61:31], rows[3]);
 
     always_ff @(posedge clk) begin
       if (product_valid) begin
-        partial_sum[i] <= level_three[31:0];
-        partial_carry[i] <= level_three[63:32];
+        partial_sum[i] <= level_two[30:0];
+        partial_carry[i] <= level_two[61:31];
         partial_negative[i] <= sign;
       end
     end
 
-    assign product[i] = 31'(partial_sum[i] + partial_carry[i]);
+    slice_prefix_adder #(
+      .WIDTH (31)
+    ) u_adder (
+      .a   (partial_sum[i]),
+      .b   (partial_carry[i]),
+      .sum (product[i])
+    );
+
+    assign incoming[i] = {partial_negative[i], product[i]};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sum_valid <= 1'b0;
+      length_valid <= 1'b0;
     end else begin
       sum_valid <= product_valid;
+      length_valid <= sum_valid;
     end
   end
 
-  // Find the bit length of each token's largest product without the carry-propagate adds
-  // A sum S + C of non-negative rows reaches 2^j exactly when S | C has a bit
-  // at or above j or the low j bits carry into bit j.
-  for (genvar h = 0; h < 2; h++) begin : g_length
-    logic [31:0] rows_or;
-    logic [31:0] carry_in;
+  always_ff @(posedge clk) begin
+    sum_odd <= product_odd;
+    length_odd <= sum_odd;
+  end
 
-    assign rows_or = partial_sum[4*h] | partial_carry[4*h] | partial_sum[4*h+1] | partial_carry[4*h+1]
-                   | partial_sum[4*h+2] | partial_carry[4*h+2] | partial_sum[4*h+3] | partial_carry[4*h+3];
-    assign carry_in = carries(partial_sum[4*h], partial_carry[4*h]) | carries(partial_sum[4*h+1], partial_carry[4*h+1])
-                    | carries(partial_sum[4*h+2], partial_carry[4*h+2]) | carries(partial_sum[4*h+3], partial_carry[4*h+3]);
-
-    if (h == 0) begin : g_even
-      assign even_length = thermometer_length(any_above(rows_or) | carry_in);
-    end else begin : g_odd
-      assign odd_length = thermometer_length(any_above(rows_or) | carry_in);
+  // Find the bit length of the token's largest product
+  // The OR of the four products has the bit length of the largest.
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      union_bits <= product[0] | product[1] | product[2] | product[3];
     end
   end
 
-  assign length_valid = sum_valid;
+  assign length = bit_length(union_bits);
 
   // Hold the products until their NORM_WRITE
   // The oldest entry is always entry 0, so that the NORM_WRITE stage reads it
-  // without a select. A pop moves every entry down one place.
-  for (genvar i = 0; i < 8; i++) begin : g_incoming
-    assign incoming[i] = {partial_negative[i], product[i]};
-  end
+  // without a select. A pop moves every entry down one place. The even
+  // token's half claims an entry and the odd token's half fills it a cycle
+  // later, in the place that the entry has then.
+  assign pop = write_valid && write_odd;
+  assign push_entry = (sum_odd ? held_count - 3'd1 : held_count) - 3'(pop);
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic             entry_clk;
-    logic             load_here;
-    logic             push_here;
-    logic [7:0][31:0] held;
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic             half_clk;
+      logic             push_here;
+      logic             load_here;
+      logic [3:0][31:0] held;
 
-    assign push_here = sum_valid && held_count - 3'(write_valid) == 3'(e);
-    assign load_here = push_here || (write_valid && held_count > 3'(e + 1));
+      assign push_here = sum_valid && sum_odd == 1'(h) && push_entry == 3'(e);
+      assign load_here = push_here || (pop && held_count > 3'(e + 1));
 
-    clock_gate u_entry_gate (
-      .clk          (clk),
-      .enable       (load_here),
-      .reset_active (!rst_n),
-      .scan_en      (scan_en),
-      .gated_clk    (entry_clk)
-    );
+      clock_gate u_half_gate (
+        .clk          (clk),
+        .enable       (load_here),
+        .reset_active (!rst_n),
+        .scan_en      (scan_en),
+        .gated_clk    (half_clk)
+      );
 
-    if (e == ENTRIES - 1) begin : g_last
-      always_ff @(posedge entry_clk) begin
-        held <= incoming;
+      if (e == ENTRIES - 1) begin : g_last
+        always_ff @(posedge half_clk) begin
+          held <= incoming;
+        end
+      end else begin : g_inner
+        always_ff @(posedge half_clk) begin
+          held <= push_here ? incoming : entry[e+1][4*h +: 4];
+        end
       end
-    end else begin : g_inner
-      always_ff @(posedge entry_clk) begin
-        held <= push_here ? incoming : entry[e+1];
-      end
+
+      assign entry[e][4*h +: 4] = held;
     end
-
-    assign entry[e] = held;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_count <= 3'd0;
     end else begin
-      held_count <= held_count + 3'(sum_valid) - 3'(write_valid);
+      held_count <= held_count + 3'(sum_valid && !sum_odd) - 3'(pop);
     end
   end
 
-  assign head = entry[0];
+  // Shift the even token's products, then the odd token's, and keep the rounding bits
+  assign head_half = write_odd ? entry[0][7:4] : entry[0][3:0];
 
-  // Shift each product by its token's shift and keep the rounding bits
-  for (genvar i = 0; i < 8; i++) begin : g_shift
-    logic [5:0]  shift;
+  for (genvar i = 0; i < 4; i++) begin : g_shift
     logic [62:0] aligned;
 
-    assign shift = i < 4 ? even_shift : odd_shift;
-    assign aligned = {head[i][30:0], 32'd0} >> shift;
+    assign aligned = {head_half[i][30:0], 32'd0} >> shift;
 
-    always_ff @(posedge clk) begin
-      if (write_valid) begin
-        whole[i] <= aligned[38:32];
-        over[i] <= aligned[62:39] != 24'd0;
-        round[i] <= aligned[31];
-        sticky[i] <= aligned[30:0] != 31'd0;
-        negative[i] <= head[i][31];
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      always_ff @(posedge clk) begin
+        if (write_valid && write_odd == 1'(h)) begin
+          whole[4*h+i] <= aligned[38:32];
+          over[4*h+i] <= aligned[62:39] != 24'd0;
+          round[4*h+i] <= aligned[31];
+          sticky[4*h+i] <= aligned[30:0] != 31'd0;
+          negative[4*h+i] <= head_half[i][31];
+        end
       end
     end
   end
@@ -251,6 +242,9 @@ module slice_normalizer (
     !write_valid || held_count != 3'd0);
 
   four_held_at_most: assert property (@(posedge clk) disable iff (!rst_n)
-    !(sum_valid && !write_valid) || held_count < 3'(ENTRIES));
+    !(sum_valid && !sum_odd && !pop) || held_count < 3'(ENTRIES));
+
+  halves_in_turn: assert property (@(posedge clk) disable iff (!rst_n)
+    !(product_valid && product_odd) || sum_valid && !sum_odd);
 
 endmodule

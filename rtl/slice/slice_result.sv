@@ -9,13 +9,17 @@ module slice_result (
   input  logic [31:0]  inverse_n,
   input  logic         row_end_valid,
   input  logic [3:0]   row_end_token,
-  input  logic [127:0] row_end_values,
+  input  logic [31:0]  row_end_exponents,
   input  logic         row_end_sumsq,
   input  logic         row_end_sumsq_first,
   input  logic         row_end_sumsq_last,
   output logic         quant_read,
   output logic [3:0]   quant_token,
   input  logic [127:0] quant_values,
+  output logic         square_read,
+  output logic [3:0]   square_token,
+  output logic [1:0]   square_row,
+  input  logic [31:0]  square_value,
   input  logic         command_valid,
   input  logic [2:0]   command_op,
   input  logic [3:0]   command_token,
@@ -71,14 +75,12 @@ module slice_result (
     logic read_data;
     logic read_scale;
     logic read_cossin;
-    logic write_data;
     logic write_exponent;
     logic quant_result;
   } first_access_t;
 
   typedef struct packed {
     logic read_scale;
-    logic write_scale;
     logic write_data;
   } second_access_t;
 
@@ -106,9 +108,11 @@ module slice_result (
   command_t     command;
   command_t     stage2;
   command_t     stage3;
-  logic [2:0]   stage4_pair;
-  logic [2:0]   stage5_pair;
   logic         stage4_norm;
+  logic         stage5_norm;
+  logic         stage6_norm;
+  logic         norm_write_odd;
+  logic [8:4]   odd_present;
 
   logic [7:0]   quantized [4];
   logic [31:0]  quant_word;
@@ -119,15 +123,14 @@ module slice_result (
 
 
   logic [23:0]  scale_register [TOKENS];
-  logic [23:0]  even_scale;
   logic [23:0]  odd_scale;
-  logic [25:0]  even_triple;
-  logic [25:0]  odd_triple;
+  logic [23:0]  multiplier_source;
+  logic [31:0]  multiplicand;
+  logic [23:0]  multiplier_scale;
+  logic [25:0]  multiplier_triple;
   logic         length_valid;
-  logic [5:0]   even_length;
-  logic [5:0]   odd_length;
-  logic [5:0]   odd_length_held;
-  logic         odd_pending;
+  logic         length_odd;
+  logic [5:0]   length;
   logic [63:0]  normalized_word;
   logic         norm_write;
   logic [2:0]   norm_outstanding;
@@ -157,6 +160,7 @@ module slice_result (
   logic         select_late_scale;
   logic [63:0]  exponent_word;
   logic [63:0]  quant_data_word;
+  logic [63:0]  late_data_word;
   return_t      return_access;
   return_t      return_data;
   return_t      return_capture;
@@ -170,8 +174,9 @@ module slice_result (
   logic         presenter_pending;
   logic         readback_odd;
 
-  logic [7:0]   exponent_low;
-  logic [7:0]   exponent_high;
+  logic [7:0]   exponent [4];
+  logic [3:0]   exponent_largest;
+  logic [7:0]   exponent_maximum;
 
   // Take the command from the input register
   assign command.op = command_op;
@@ -183,10 +188,14 @@ module slice_result (
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
       stage4_norm <= 1'b0;
+      stage5_norm <= 1'b0;
+      stage6_norm <= 1'b0;
     end else begin
       stage2_valid <= command_valid;
       stage3_valid <= stage2_valid;
       stage4_norm <= stage3_valid && stage3.op == OP_NORM_READ;
+      stage5_norm <= stage4_norm;
+      stage6_norm <= stage5_norm;
     end
   end
 
@@ -197,8 +206,6 @@ module slice_result (
     if (stage2_valid) begin
       stage3 <= stage2;
     end
-    stage4_pair <= stage3.token[3:1];
-    stage5_pair <= stage4_pair;
   end
 
 
@@ -247,40 +254,57 @@ module slice_result (
     end
   end
 
-  // Normalize a token pair
+  // Normalize a token pair, the even token in c+5 and the odd one in c+6
+  // The even token's bytes come from the read data and the odd token's
+  // from the capture register, which holds the word through c+5.
+  assign multiplier_source = stage4_norm ? scale_register[{stage3.token[3:1], 1'b0}] : odd_scale;
+
   always_ff @(posedge clk) begin
-    if (stage2_valid && stage2.op == OP_NORM_READ) begin
-      even_scale <= scale_register[{stage2.token[3:1], 1'b0}];
-      odd_scale <= scale_register[{stage2.token[3:1], 1'b1}];
+    if (stage4_norm) begin
+      odd_scale <= scale_register[{stage3.token[3:1], 1'b1}];
     end
   end
 
-  // Form 3m for the multiply on the read data
   always_ff @(posedge clk) begin
-    if (stage3_valid && stage3.op == OP_NORM_READ) begin
-      even_triple <= 26'(even_scale) + {1'b0, even_scale, 1'b0};
-      odd_triple <= 26'(odd_scale) + {1'b0, odd_scale, 1'b0};
+    if (stage4_norm || stage5_norm) begin
+      multiplicand <= stage4_norm ? read_data[31:0] : captured[63:32];
+      multiplier_scale <= multiplier_source;
+      multiplier_triple <= 26'(multiplier_source) + {1'b0, multiplier_source, 1'b0};
     end
   end
 
+  // Note whether the pair has an odd token, for the second res_norm beat
+  always_ff @(posedge clk) begin
+    odd_present[4] <= {stage3.token[3:1], 1'b1} < batch;
+    odd_present[8:5] <= odd_present[7:4];
+  end
+
+  // Requantize the even token's bytes in c+1 and the odd token's in c+2
   assign norm_write = command_valid && command_op == OP_NORM_WRITE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      norm_write_odd <= 1'b0;
+    end else begin
+      norm_write_odd <= norm_write;
+    end
+  end
 
   slice_normalizer u_normalizer (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
-    .product_valid   (stage4_norm),
-    .stored_word     (read_data),
-    .even_scale      (even_scale),
-    .odd_scale       (odd_scale),
-    .even_triple     (even_triple),
-    .odd_triple      (odd_triple),
+    .product_valid   (stage5_norm || stage6_norm),
+    .product_odd     (stage6_norm),
+    .elements        (multiplicand),
+    .scale           (multiplier_scale),
+    .triple          (multiplier_triple),
     .length_valid    (length_valid),
-    .even_length     (even_length),
-    .odd_length      (odd_length),
-    .write_valid     (norm_write),
-    .even_shift      (command_argument[21:16]),
-    .odd_shift       (command_argument[27:22]),
+    .length_odd      (length_odd),
+    .length          (length),
+    .write_valid     (norm_write || norm_write_odd),
+    .write_odd       (norm_write_odd),
+    .shift           (norm_write_odd ? command_argument[27:22] : command_argument[21:16]),
     .normalized_word (normalized_word)
   );
 
@@ -288,26 +312,22 @@ module slice_result (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_norm_valid <= 1'b0;
-      odd_pending <= 1'b0;
     end else begin
-      res_norm_valid <= length_valid || odd_pending;
-      odd_pending <= length_valid && {stage5_pair, 1'b1} < batch;
+      res_norm_valid <= length_valid && (!length_odd || odd_present[8]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (length_valid) begin
-      res_norm <= even_length;
-      odd_length_held <= odd_length;
-    end else if (odd_pending) begin
-      res_norm <= odd_length_held;
+      res_norm <= length;
     end
   end
 
   // Plan the command's two latent store accesses
   // The first access is in cycle c+3 and the second in c+4. Commands are two
   // cycles apart, so one command's second access never meets the next one's
-  // first, and cos/sin beats come before any command of a job.
+  // first, and cos/sin beats come before any command of a job. QUANT and
+  // NORM_WRITE write the keepers' scale word first and the data word second.
   assign command_keeper = command_block[1:0] == slice_id[1:0];
   assign command_complete = command_token[0] || command_token == batch - 4'd1;
   assign command_quant_store = command_op == OP_QUANT && !command_argument[8];
@@ -315,12 +335,11 @@ module slice_result (
   assign first_access.read_data = command_op == OP_READ_DATA || command_op == OP_NORM_READ;
   assign first_access.read_scale = command_op == OP_READ_SCALE && command_keeper;
   assign first_access.read_cossin = command_op == OP_READ_COSSIN;
-  assign first_access.write_data = command_op == OP_NORM_WRITE;
-  assign first_access.write_exponent = command_quant_store && command_complete && command_keeper;
+  assign first_access.write_exponent = (command_quant_store && command_complete || command_op == OP_NORM_WRITE)
+                                    && command_keeper;
   assign first_access.quant_result = command_op == OP_QUANT && command_argument[8];
   assign second_access.read_scale = command_op == OP_NORM_READ && command_keeper;
-  assign second_access.write_scale = command_op == OP_NORM_WRITE && command_keeper;
-  assign second_access.write_data = command_quant_store && command_complete;
+  assign second_access.write_data = command_quant_store && command_complete || command_op == OP_NORM_WRITE;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -348,15 +367,14 @@ module slice_result (
 
   // Choose this cycle's latent store request
   assign cossin_write = cossin_valid && cossin_beat[2:0] == slice_id;
-  assign select_data_address = stage2_first.read_data || stage2_first.write_data;
+  assign select_data_address = stage2_first.read_data;
   assign select_scale_address = stage2_first.read_scale || stage2_first.write_exponent;
   assign select_late_data = stage3_second.write_data;
-  assign select_late_scale = stage3_second.read_scale || stage3_second.write_scale;
+  assign select_late_scale = stage3_second.read_scale;
 
   assign request_valid = cossin_write || select_data_address || select_scale_address || stage2_first.read_cossin
                       || select_late_data || select_late_scale;
-  assign request_write = cossin_write || stage2_first.write_data || stage2_first.write_exponent
-                      || stage3_second.write_data || stage3_second.write_scale;
+  assign request_write = cossin_write || stage2_first.write_exponent || stage3_second.write_data;
 
   assign request_address = ({9{cossin_write}} & cossin_address(cossin_token, cossin_beat[3]))
                          | ({9{select_data_address}} & stage2_data_address)
@@ -365,14 +383,22 @@ module slice_result (
                          | ({9{select_late_data}} & stage3_data_address)
                          | ({9{select_late_scale}} & stage3_scale_address);
 
-  assign exponent_word = stage2.token[0] ? {48'd0, stage2.argument[7:0], even_exponent} : {56'd0, stage2.argument[7:0]};
+  always_comb begin
+    if (stage2.op == OP_NORM_WRITE) begin
+      exponent_word = {48'd0, stage2.argument[15:0]};
+    end else if (stage2.token[0]) begin
+      exponent_word = {48'd0, stage2.argument[7:0], even_exponent};
+    end else begin
+      exponent_word = {56'd0, stage2.argument[7:0]};
+    end
+  end
+
   assign quant_data_word = stage3.token[0] ? {quant_word, even_held} : {32'd0, quant_word};
+  assign late_data_word = stage3.op == OP_NORM_WRITE ? normalized_word : quant_data_word;
 
   assign request_data = ({64{cossin_write}} & cossin_data)
-                      | ({64{stage2_first.write_data}} & normalized_word)
                       | ({64{stage2_first.write_exponent}} & exponent_word)
-                      | ({64{stage3_second.write_scale}} & {48'd0, stage3.argument[15:0]})
-                      | ({64{stage3_second.write_data}} & quant_data_word);
+                      | ({64{stage3_second.write_data}} & late_data_word);
 
   always_comb begin
     request_return.odd = stage2.token[0];
@@ -444,6 +470,7 @@ module slice_result (
   end
 
   // Capture command read data and QUANT results in the cycle after the access
+  // NORM_READ's data word is captured too, for the odd token's multiply.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_access.kind <= RETURN_NONE;
@@ -467,7 +494,7 @@ module slice_result (
   always_ff @(posedge clk) begin
     if (return_data.kind == RETURN_QUANT) begin
       captured <= {32'd0, quant_result};
-    end else if (return_data.kind != RETURN_NONE) begin
+    end else if (return_data.kind != RETURN_NONE || stage4_norm) begin
       captured <= read_data;
     end
   end
@@ -493,8 +520,22 @@ module slice_result (
   end
 
   // Present the largest exponent of each token's results at row group end
-  assign exponent_low = row_end_values[30:23] > row_end_values[62:55] ? row_end_values[30:23] : row_end_values[62:55];
-  assign exponent_high = row_end_values[94:87] > row_end_values[126:119] ? row_end_values[94:87] : row_end_values[126:119];
+  // All six comparisons run side by side, and the first of the largest wins.
+  for (genvar r = 0; r < 4; r++) begin : g_exponent
+    assign exponent[r] = row_end_exponents[8*r +: 8];
+  end
+
+  assign exponent_largest[0] = exponent[0] >= exponent[1] && exponent[0] >= exponent[2] && exponent[0] >= exponent[3];
+  assign exponent_largest[1] = exponent[1] > exponent[0] && exponent[1] >= exponent[2] && exponent[1] >= exponent[3];
+  assign exponent_largest[2] = exponent[2] > exponent[0] && exponent[2] > exponent[1] && exponent[2] >= exponent[3];
+  assign exponent_largest[3] = exponent[3] > exponent[0] && exponent[3] > exponent[1] && exponent[3] > exponent[2];
+
+  always_comb begin
+    exponent_maximum = 8'd0;
+    for (int r = 0; r < 4; r++) begin
+      exponent_maximum = exponent_maximum | ({8{exponent_largest[r]}} & exponent[r]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -506,23 +547,27 @@ module slice_result (
 
   always_ff @(posedge clk) begin
     if (row_end_valid) begin
-      res_exp <= exponent_low > exponent_high ? exponent_low : exponent_high;
+      res_exp <= exponent_maximum;
     end
   end
 
   // Sum the squares of each latent
   slice_sum_of_squares u_sum_of_squares (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .valid     (row_end_valid && row_end_sumsq),
-    .token     (row_end_token),
-    .values    (row_end_values),
-    .first     (row_end_sumsq_first),
-    .last      (row_end_sumsq_last),
-    .inverse_n (inverse_n),
-    .sum_valid (res_ss_valid),
-    .sum       (res_ss)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .batch        (batch),
+    .inverse_n    (inverse_n),
+    .valid        (row_end_valid && row_end_sumsq),
+    .token        (row_end_token),
+    .first        (row_end_sumsq_first),
+    .last         (row_end_sumsq_last),
+    .square_read  (square_read),
+    .square_token (square_token),
+    .square_row   (square_row),
+    .square_value (square_value),
+    .sum_valid    (res_ss_valid),
+    .sum          (res_ss)
   );
 
   // Count the NORM_READ results held for their NORM_WRITE

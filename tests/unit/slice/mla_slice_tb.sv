@@ -7,16 +7,15 @@ module mla_slice_tb;
   localparam int CHANNELS = 6;
 
   typedef struct packed {
-    logic [8:0] padding;
+    logic [20:0] padding;
     logic [1:0] ctl_rdb_part;
     logic [3:0] ctl_rdb_token;
     logic [5:0] ctl_rdb_block;
     logic ctl_rdb_valid;
-    logic [7:0] ctl_scale_f;
     logic [23:0] ctl_scale_m;
     logic [3:0] ctl_scale_token;
     logic ctl_scale_valid;
-    logic [31:0] ctl_arg;
+    logic [27:0] ctl_arg;
     logic [5:0] ctl_block;
     logic [3:0] ctl_token;
     logic [2:0] ctl_op;
@@ -109,7 +108,6 @@ module mla_slice_tb;
     .ctl_scale_valid     (line.ctl_scale_valid),
     .ctl_scale_token     (line.ctl_scale_token),
     .ctl_scale_m         (line.ctl_scale_m),
-    .ctl_scale_f         (line.ctl_scale_f),
     .ctl_rdb_valid       (line.ctl_rdb_valid),
     .ctl_rdb_block       (line.ctl_rdb_block),
     .ctl_rdb_token       (line.ctl_rdb_token),

@@ -18,8 +18,8 @@ FIELDS = [
     ("ab_valid", 1), ("ab_kind", 2), ("ab_data", 64), ("ab_scale", 8), ("ab_token", 4),
     ("ab_segment", 8), ("ab_buffer", 1), ("ab_first", 1), ("ab_row_end", 1), ("ab_sumsq", 1),
     ("ab_sumsq_first", 1), ("ab_sumsq_last", 1),
-    ("ctl_valid", 1), ("ctl_op", 3), ("ctl_token", 4), ("ctl_block", 6), ("ctl_arg", 32),
-    ("ctl_scale_valid", 1), ("ctl_scale_token", 4), ("ctl_scale_m", 24), ("ctl_scale_f", 8),
+    ("ctl_valid", 1), ("ctl_op", 3), ("ctl_token", 4), ("ctl_block", 6), ("ctl_arg", 28),
+    ("ctl_scale_valid", 1), ("ctl_scale_token", 4), ("ctl_scale_m", 24),
     ("ctl_rdb_valid", 1), ("ctl_rdb_block", 6), ("ctl_rdb_token", 4), ("ctl_rdb_part", 2),
 ]
 LINE_BITS = 512
@@ -29,9 +29,21 @@ CHANNELS = {"exp": 0, "ss": 1, "norm": 2, "data": 3, "rdb_data": 4, "rdb_scale":
 
 # Slice latencies from a beat or command at the ports
 EXP_LATENCY = 13
-SS_LATENCY = 23
 QUANT_EARLIEST = 14
 OVERWRITE_LATENCY = 10
+NORM_LATENCY = 8
+NORM_WRITE_EARLIEST = 6
+
+# Sum-of-squares rhythm: a token's first read comes with its res_exp at the
+# earliest, 4 or 8 cycles after the previous token's or 12 or more, and its
+# sum 18 cycles after that read
+SQUARES_EARLIEST = EXP_LATENCY
+SQUARES_LATENCY = 18
+SQUARES_SPACINGS = (4, 8)
+SQUARES_IDLE = 12
+
+# Below this batch the broadcast waits at a row group boundary for the last QUANT
+PAUSE_BATCH = 6
 
 KIND_GEMV, KIND_COSSIN, KIND_SCALE = 0, 1, 2
 QUANT, READ_DATA, READ_SCALE, READ_COSSIN, NORM_READ, NORM_WRITE = 1, 2, 3, 4, 5, 6
@@ -70,6 +82,19 @@ class Scenario:
         self.scales = [0] * batch
         self.last_cycle = 0
         self.resets = []
+        self.squares_start = None
+
+    # Sum-of-squares rhythm
+
+    def squares_read(self, ready):
+        """Return the cycle of a token's first sum-of-squares read."""
+        start = ready
+        if self.squares_start is not None:
+            start = max(start, self.squares_start + SQUARES_SPACINGS[0])
+            while not (start - self.squares_start in SQUARES_SPACINGS or start - self.squares_start >= SQUARES_IDLE):
+                start += 1
+        self.squares_start = start
+        return start
 
     # Stimulus
 
@@ -201,8 +226,9 @@ class Scenario:
             if sumsq:
                 partial = slice_sum_of_squares(results, self.inverse_n)
                 self.sum_of_squares[t] = partial if sumsq_first else fp32_add(self.sum_of_squares[t], partial)
+                start = self.squares_read(beats[t] + SQUARES_EARLIEST)
                 if sumsq_last:
-                    self.expect("ss", beats[t] + SS_LATENCY, self.sum_of_squares[t])
+                    self.expect("ss", start + SQUARES_LATENCY, self.sum_of_squares[t])
 
         # QUANT each token with a block exponent at or above its own
         deadline = 0
@@ -214,6 +240,8 @@ class Scenario:
             c = self.command(QUANT, token=t, block=block, argument=exponent | (to_res << 8),
                              earliest=beats[t] + QUANT_EARLIEST + self.random.randrange(3))
             deadline = max(deadline, c - OVERWRITE_LATENCY - 3 * self.batch - t)
+            if self.batch < PAUSE_BATCH:
+                deadline = max(deadline, c)
             q = [quantize(self.accumulators[r][t], exponent) for r in range(4)]
             word = pack_bytes(q)
             if to_res:
@@ -236,8 +264,7 @@ class Scenario:
             magnitude = self.random.choice([self.random.randrange(1 << 23, 1 << 24), self.random.randrange(1 << 24),
                                             0, 1 << 23, (1 << 24) - 1])
             self.scales[t] = magnitude
-            self.drive(cycle + t, ctl_scale_valid=1, ctl_scale_token=t, ctl_scale_m=magnitude,
-                       ctl_scale_f=self.random.getrandbits(8))
+            self.drive(cycle + t, ctl_scale_valid=1, ctl_scale_token=t, ctl_scale_m=magnitude)
         self.ctl_free = cycle + self.batch
 
     def norm_pass(self, blocks):
@@ -253,9 +280,9 @@ class Scenario:
                             else to_signed(word >> (8 * i), 8) * self.scales[token]
                             for i in range(8)]
                 lengths = [max(abs(p) for p in products[4 * h:4 * h + 4]).bit_length() for h in range(2)]
-                self.expect("norm", c + 6, lengths[0])
+                self.expect("norm", c + NORM_LATENCY, lengths[0])
                 if token + 1 < self.batch:
-                    self.expect("norm", c + 7, lengths[1])
+                    self.expect("norm", c + NORM_LATENCY + 1, lengths[1])
                 if self.keeper(block):
                     self.expect("data", c + 7, self.store[scale_address(block, token)] & 0xFFFF)
                 pending.append((block, token, c, products, lengths))
@@ -265,7 +292,8 @@ class Scenario:
                           else self.random.randrange(64) for n in lengths]
                 exponents = [self.random.getrandbits(8) for _ in range(2)]
                 argument = exponents[0] | exponents[1] << 8 | shifts[0] << 16 | shifts[1] << 22
-                self.command(NORM_WRITE, token=token, block=block, argument=argument, earliest=c_read + 8)
+                self.command(NORM_WRITE, token=token, block=block, argument=argument,
+                             earliest=c_read + NORM_WRITE_EARLIEST + self.random.choice([0, 0, 1, 3]))
                 values = [clamp_signed(round_half_even(abs(p), shifts[i // 4]), p < 0) for i, p in enumerate(products)]
                 self.store[data_address(block, token)] = pack_bytes(values)
                 if self.keeper(block):
@@ -309,6 +337,7 @@ class Scenario:
         self.wt_free = self.ab_free = self.ctl_free = resume
         self.buffer_free = [resume, resume]
         self.last_cycle = resume
+        self.squares_start = None
 
     # Output files
 
@@ -410,6 +439,14 @@ def build(name, seed):
         s.send_scales()
         s.norm_pass(blocks)
         s.read_data(blocks)
+    elif name == "b6_back_to_back":
+        s = Scenario(name, seed, batch=6, gaps=0.05)
+        blocks = [24, 25, 26, 27, 28]
+        kv_latent(s, blocks, segments=4, k_tiles=1)
+        kv_latent(s, [29, 30, 31], segments=4, k_tiles=1)
+        s.send_scales()
+        s.norm_pass(blocks)
+        s.read_data(blocks[:2])
     elif name == "reset_mid_traffic":
         s = Scenario(name, seed, batch=4, gaps=0.1)
         kv_latent(s, [3], segments=8, k_tiles=1, sumsq=False)
@@ -432,7 +469,8 @@ def build(name, seed):
     return s
 
 
-TESTS = ["b3_latent", "b1_scale_beats", "b12_back_to_back", "b5_gaps", "b8_range", "b2_extremes", "reset_mid_traffic"]
+TESTS = ["b3_latent", "b1_scale_beats", "b12_back_to_back", "b6_back_to_back", "b5_gaps", "b8_range", "b2_extremes",
+         "reset_mid_traffic"]
 
 if __name__ == "__main__":
     if len(sys.argv) != 4:
