@@ -5,7 +5,8 @@ Design review record
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan. Each finding below comes with the case that
 fails without its fix. A second reading of the plan against the
-requirements added R9 to R11. Every finding is of medium severity: the
+requirements added R9 to R11. R12 and R13 come from the first synthesis,
+which changed the architecture, and were worked through in the same way. Every finding is of medium severity: the
 design works only with a change that the plan did not foresee.
 
 The last column names the test or run that covers the finding. An entry
@@ -29,7 +30,7 @@ that says "open" has no covering result yet.
        clock comes from an early branch of the tree.
      - slice floorplan run (macro legality, orientation and channel
        checks); hold at FF after the clock tree
-     - open
+     - floorplan check passes orientation, pairs and channels; hold after the clock tree open
    * - R2
      - Priced at one rate, the plan's first RMS loop took 25 cycles
        against a fixed 24, because it priced a multiply-add faster than an
@@ -40,21 +41,21 @@ that says "open" has no covering result yet.
        cycles.
      - SVA assertion on the loop's ports in the top; ``RMS_LATENCY`` read
        by the testbench's workload run; model test of the rsqrt accuracy
-     - open
+     - assertion holds; ``RMS_LATENCY`` reads 23 in every bench run; rsqrt error 2^-15.4
    * - R3
      - KV output sent through the activation broadcast would stall GEMV1
        for 512 cycles at B = 8.
      - KV read-back goes from the slices' ``res_`` ports to the output
        packer. The broadcast serves GEMV2 alone.
      - testbench workload run (full output check and the MAC rate)
-     - open
+     - workload run passes with every record checked, 256 MACs a cycle
    * - R4
      - cos/sin beats sent after each rotary row group leave the MACs idle
        for 128 cycles a job at B = 8.
      - cos/sin beats come at the head of the job, while the first weight
        tile loads, and wait in the latent stores.
      - testbench workload run
-     - open
+     - workload run passes, 256 MACs a cycle across the rotary row groups
    * - R5
      - Normalizing at read-back with the raw exponent loses a bit in about
        40% of blocks. With m = 0.75 and a largest INT8 of 64, the block
@@ -62,7 +63,7 @@ that says "open" has no covering result yet.
      - A normalization pass requantizes each latent in place, with the
        exponent chosen from the normalized block over the slices.
      - model unit tests; testbench run ``lower_exponent``
-     - open
+     - model tests pass; ``lower_exponent`` run passes with 14 of 16 blocks lowered
    * - R6
      - With a synchronous reset behind a two-stage synchronizer, the
        ports accept three beats while ``rst_n`` is already low.
@@ -71,7 +72,7 @@ that says "open" has no covering result yet.
        by ``mrst_n``. The clock gates open during reset.
      - testbench runs ``core_reset`` and ``management_reset`` with an
        always-on port check
-     - open
+     - both reset runs pass with the port check on in every run
    * - R7
      - With the port strip's M4 and M6 kept free for the ECO, M2 alone
        carries about 250 east-west wires and is 99% full.
@@ -97,7 +98,7 @@ that says "open" has no covering result yet.
        ``res_rdb_scale``) for GEMV2 operands. ``res_`` carries results.
        The MAC rate of GEMV2 is measured too, across row group ends.
      - testbench workload run (``GEMV2_BEATS`` over ``GEMV2_CYCLES``)
-     - open
+     - workload run gives 256 MACs a cycle in GEMV2
    * - R10
      - Checked against the base revision's port delays, a ``wgt_data``
        path of 420 ps from pin to register passes at 330 ps and fails by
@@ -115,7 +116,27 @@ that says "open" has no covering result yet.
      - Pair p is key elements 2p and 2p+1, so each pair lies in one row
        group and one slice. Slice s keeps pairs 2s, 2s+1, 16+2s and 17+2s.
      - model rotary tests; testbench workload run (rotary records)
-     - open
+     - model tests and the workload run pass
+   * - R12
+     - Built in parallel, each slice's sum of squares took five FP32
+       multipliers and four adders, about 28,000 cells, for work done once
+       per row group. Shared instead, one unit takes four cycles a token,
+       and at B = 6 with one-block row groups it has no spare cycle before
+       the next row group overwrites the accumulators.
+     - Two multipliers and one adder work through a token every four
+       cycles in the specification's order. The top shares three adders
+       for its tree in the same way. An assertion checks that no read finds
+       a token already overwritten.
+     - slice unit bench ``b6_back_to_back``; assertion in every bench run
+     - passes; no tile bench case has one-block row groups at B = 6, so
+       that corner rests on the slice unit bench alone
+   * - R13
+     - With the shared adders the RMS loop takes 23 of its 24 cycles, so
+       one added register anywhere on the loop breaks the limit.
+     - The stage table is kept in the specification, and the assertion
+       checks every token at the slice ports.
+     - assertion in the top; ``RMS_LATENCY`` in the bench
+     - 23 cycles in every run
 
 Two points of the plan were checked and held: the capacity of the weight
 buffers (231 of 256 words) and of the latent stores (504 of 512 words at

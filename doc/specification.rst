@@ -471,26 +471,36 @@ highest priority, then the normalization pass, then read-back.
 RMS loop
 --------
 
-The loop runs once per latent, one token a cycle. Each stage is priced at
-one rate: an FP32 add or a 24 x 24 multiply takes 2 cycles, a table
-lookup, a fixed-point subtract or a wire stage 1.
+The loop runs once per latent. Tokens arrive at most one every four
+cycles, because each slice's sum-of-squares unit takes a token every four
+cycles, so the top shares three FP32 adders among the seven adds of the
+tree and the epsilon add. The order of the additions is the one given
+under numerics. Each stage is priced at one rate: an FP32 add or a
+24 x 24 multiply takes 2 cycles, a table lookup, a fixed-point subtract,
+an operand register or a wire stage 1.
 
-===============================================================  ======
-Stage                                                            Cycles
-===============================================================  ======
-slice sum-of-squares port register to the spine centre           2
-FP32 adder tree over 8 slices, 3 levels                          6
-plus epsilon                                                     2
-seed lookup (1), T x C (2), subtract (1), pack (1)               5
-scale broadcast to every slice                                   2
-slice input register and scale register                          2
-Total                                                            19
-===============================================================  ======
+=================================================================  ======
+Stage                                                              Cycles
+=================================================================  ======
+slice port register to the column register                         1
+operand registers of the two shared adders                         1
+first level, (s0 + s1) and (s2 + s3), then the other two pairs     3
+second level in the third adder                                    2
+operand register of a shared adder                                 1
+third level                                                        2
+wait for the shared adder's free cycle and its operand register    2
+plus epsilon                                                       2
+seed lookup (1), T x C (2), subtract (1), pack (1)                 5
+scale broadcast to every slice                                     2
+slice input register and scale register                            2
+Total                                                              23
+=================================================================  ======
 
 The limit is 24 cycles. The top measures the loop from the ``res_ss``
 beat of token 0 at the slice ports to the scale register of token 0, and
 keeps it in the register ``RMS_LATENCY``. An assertion on the same ports
-checks every token.
+checks every token. The 1/N of the KV latent gives way to the query's
+when the KV latent's last ``res_ss`` reaches the column registers.
 
 Clocks, resets and modes
 ========================
@@ -596,9 +606,17 @@ with the revised router.
 Size
 ====
 
-================  ============  ===========================
-Level             Planned       First synthesis
-================  ============  ===========================
-slice             28,000        to be measured
-top               18,000        to be measured
-================  ============  ===========================
+================  ============  ====================  ====================
+Level             Planned       First synthesis       Current synthesis
+================  ============  ====================  ====================
+slice             63,000        76,083                63,298
+top               45,000        57,084                44,634
+================  ============  ====================  ====================
+
+The counts are cells mapped by the flow's synthesis (the top's without
+buffers and ties, and with the slices as black boxes). The plan's first
+estimate was 28,000 cells for a slice and 18,000 for the top. Its FP32
+units, each of 2,500 to 3,800 cells, were not in that estimate: the slice
+has seven and the top three, besides the reciprocal square root. The
+planned sizes are therefore set from the measured counts. The tile holds
+about 551,000 cells in all.

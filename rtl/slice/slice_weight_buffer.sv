@@ -56,8 +56,14 @@ module slice_weight_buffer (
 
     logic [31:0] group;
 
+    // Decode the byte lane instead of a variable part-select, which some
+    // simulators of Yosys's output misread as a shift past the vector's end.
     always_ff @(posedge pack_clk[g]) begin
-      group[8*write_word[1:0] +: 8] <= write_scale;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (write_word[1:0] == 2'(lane)) begin
+          group[8*lane +: 8] <= write_scale;
+        end
+      end
     end
 
     assign scale_pack[32*g +: 32] = group;

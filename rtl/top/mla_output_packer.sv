@@ -130,11 +130,19 @@ module mla_output_packer (
       if (scale_pending) begin
         scale_assembly <= '0;
       end else if (take_quant && !take_rotary) begin
-        scale_assembly[take_token] <= take_exponent;
+        for (int t = 0; t < 12; t++) begin
+          if (take_token == 4'(t)) begin
+            scale_assembly[t] <= take_exponent;
+          end
+        end
       end else if (take_valid && take_op == OP_READ_SCALE) begin
-        scale_assembly[take_token] <= take_keeper[7:0];
-        if (odd_token < batch) begin
-          scale_assembly[odd_token] <= take_keeper[15:8];
+        for (int t = 0; t < 12; t++) begin
+          if (take_token == 4'(t)) begin
+            scale_assembly[t] <= take_keeper[7:0];
+          end
+          if (odd_token == 4'(t) && odd_token < batch) begin
+            scale_assembly[t] <= take_keeper[15:8];
+          end
         end
       end
     end
@@ -152,14 +160,17 @@ module mla_output_packer (
   assign rotary_write_granted = rotary_write_valid & ~append_valid;
 
   // Write appends at the tail, rotated beats over the head
-  // Both share one write port, and each entry has its own clock gate.
+  // Both share one write port, and each entry has its own clock gate. A
+  // rotated beat keeps the head's last flag.
   logic [255:0] write_data;
   logic [3:0]   write_address;
   logic         write_enable;
+  logic         write_last;
 
   assign write_enable = append_valid || rotary_write_granted;
   assign write_address = append_valid ? write_pointer : read_pointer;
   assign write_data = append_valid ? append_data : rotary_write_data;
+  assign write_last = append_valid ? append_last : head_last;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic entry_clk;
@@ -178,10 +189,8 @@ module mla_output_packer (
 
     always_ff @(posedge entry_clk) begin
       data <= write_data;
-      if (append_valid) begin
-        exponent <= append_exponent;
-        last <= append_last;
-      end
+      exponent <= append_exponent;
+      last <= write_last;
     end
 
     assign entry_data[e] = data;
@@ -193,7 +202,11 @@ module mla_output_packer (
     if (!reset_n || job_start) begin
       entry_raw <= '0;
     end else if (write_enable) begin
-      entry_raw[write_address] <= append_valid && append_raw;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (write_address == e) begin
+          entry_raw[e] <= append_valid && append_raw;
+        end
+      end
     end
   end
 

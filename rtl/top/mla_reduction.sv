@@ -3,13 +3,14 @@
 module mla_reduction (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                scan_en,
 
   // Job
   input  logic                job_start,
   input  logic [3:0]          batch,
   input  logic [31:0]         epsilon,
 
-  // Sums of squares at the spine centre
+  // Sums of squares, held in the column registers for four cycles
   input  logic                ss_valid,
   input  logic [7:0][31:0]    ss,
 
@@ -18,9 +19,8 @@ module mla_reduction (
   input  logic                scale_port_valid,
   input  logic [3:0]          scale_port_token,
 
-  // Normalization maxima and raw scales at the spine centre
-  input  logic                norm_even_valid,
-  input  logic                norm_odd_valid,
+  // NORM_READ results at the spine centre
+  input  logic                norm_read_valid,
   input  logic [3:0]          norm_token,
   input  logic [5:0]          norm_block,
   input  logic                norm_valid,
@@ -31,6 +31,7 @@ module mla_reduction (
   output logic                scale_valid,
   output logic [3:0]          scale_token,
   output logic [23:0]         scale_m,
+  output logic                sums_last,
   output logic                loop_done,
   output logic                loop_query,
 
@@ -45,109 +46,182 @@ module mla_reduction (
   output logic [7:0]          latency_query
 );
 
-  localparam int LOOP_STAGES = 13;
+  // Column registers to the scale, counted from the token's sums in the
+  // column registers: v in cycle 13 and the rsqrt's five stages
+  localparam int LOOP_STAGES = 18;
   // Sum-of-squares port to ctl_scale at the slice port, and the limit to
   // the slice's scale register two cycles later
-  localparam int LOOP_PORT_CYCLES = 17;
+  localparam int LOOP_PORT_CYCLES = 21;
   localparam int LOOP_LIMIT = 24;
 
-  // Sum tree
-  logic [3:0][31:0] sum_pair;
-  logic [1:0][31:0] sum_quad;
-  logic [31:0]      sum_all;
-  logic [31:0]      mean_square;
-  logic [7:0]       rsqrt_f;
+  // Token steps
+  // Tokens arrive at least four cycles apart, and step k marks the cycle
+  // k + 1 after a token's sums reached the column registers.
+  logic [LOOP_STAGES-1:0] step;
 
-  // Loop tags
-  logic [3:0]                  ss_token;
-  logic                        ss_loop;
-  logic [LOOP_STAGES-1:0]      tag_valid;
-  logic [LOOP_STAGES-1:0][3:0] tag_token;
-  logic [LOOP_STAGES-1:0]      tag_last;
-  logic [LOOP_STAGES-1:0]      tag_loop;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      step <= '0;
+    end else begin
+      step <= {step[LOOP_STAGES-2:0], ss_valid};
+    end
+  end
 
   // Add the eight sums in the specification's order, then epsilon
-  for (genvar p = 0; p < 4; p++) begin : g_pair
-    fp32_add u_add (
-      .clk (clk),
-      .a   (ss[2 * p]),
-      .b   (ss[2 * p + 1]),
-      .sum (sum_pair[p])
-    );
-  end
+  // Two adders take operands from registers and the third adds their two
+  // sums directly. Counting from the token's sums in the column registers,
+  // the operand registers load, or the third adder starts, in these cycles:
+  //   cycle 0   first adder s0 + s1, second adder s2 + s3
+  //   cycle 1   first adder s4 + s5, second adder s6 + s7
+  //   cycle 3   third adder (s0 + s1) + (s2 + s3)
+  //   cycle 4   third adder (s4 + s5) + (s6 + s7)
+  //   cycle 6   second adder, the two halves
+  //   cycle 10  first adder, the total and epsilon
+  // and v leaves the first adder in cycle 13. Each adder's loads fall in
+  // different cycles modulo 4 and within 12 cycles, so tokens 4, 8 or 12
+  // and more cycles apart never meet.
+  logic [31:0] first_a;
+  logic [31:0] first_b;
+  logic [31:0] first_sum;
+  logic [31:0] second_a;
+  logic [31:0] second_b;
+  logic [31:0] second_sum;
+  logic [31:0] half_sum;
+  logic [31:0] half_held;
+  logic [7:0]  rsqrt_f;
 
-  for (genvar q = 0; q < 2; q++) begin : g_quad
-    fp32_add u_add (
-      .clk (clk),
-      .a   (sum_pair[2 * q]),
-      .b   (sum_pair[2 * q + 1]),
-      .sum (sum_quad[q])
-    );
-  end
+  // Load the first adder
+  // The second adder's operands stay loaded from cycle 6 to cycle 10, so
+  // its sum still shows the total in cycle 10.
+  logic first_clk;
+  logic second_clk;
+  logic held_clk;
 
-  fp32_add u_add_all (
-    .clk (clk),
-    .a   (sum_quad[0]),
-    .b   (sum_quad[1]),
-    .sum (sum_all)
+  clock_gate u_first_gate (
+    .clk          (clk),
+    .enable       (ss_valid || step[0] || step[9]),
+    .reset_active (!reset_n),
+    .scan_en      (scan_en),
+    .gated_clk    (first_clk)
   );
 
-  fp32_add u_add_epsilon (
-    .clk (clk),
-    .a   (sum_all),
-    .b   (epsilon),
-    .sum (mean_square)
+  always_ff @(posedge first_clk) begin
+    if (ss_valid) begin
+      first_a <= ss[0];
+      first_b <= ss[1];
+    end else if (step[0]) begin
+      first_a <= ss[4];
+      first_b <= ss[5];
+    end else begin
+      first_a <= second_sum;
+      first_b <= epsilon;
+    end
+  end
+
+  // Load the second adder
+  clock_gate u_second_gate (
+    .clk          (clk),
+    .enable       (ss_valid || step[0] || step[5]),
+    .reset_active (!reset_n),
+    .scan_en      (scan_en),
+    .gated_clk    (second_clk)
   );
+
+  always_ff @(posedge second_clk) begin
+    if (ss_valid) begin
+      second_a <= ss[2];
+      second_b <= ss[3];
+    end else if (step[0]) begin
+      second_a <= ss[6];
+      second_b <= ss[7];
+    end else begin
+      second_a <= half_held;
+      second_b <= half_sum;
+    end
+  end
+
+  fp32_add u_add_first (
+    .clk (clk),
+    .a   (first_a),
+    .b   (first_b),
+    .sum (first_sum)
+  );
+
+  fp32_add u_add_second (
+    .clk (clk),
+    .a   (second_a),
+    .b   (second_b),
+    .sum (second_sum)
+  );
+
+  fp32_add u_add_half (
+    .clk (clk),
+    .a   (first_sum),
+    .b   (second_sum),
+    .sum (half_sum)
+  );
+
+  // Hold the first half until the second is done
+  clock_gate u_held_gate (
+    .clk          (clk),
+    .enable       (step[4]),
+    .reset_active (!reset_n),
+    .scan_en      (scan_en),
+    .gated_clk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    half_held <= half_sum;
+  end
 
   // Take the reciprocal square root
   rsqrt u_rsqrt (
     .clk     (clk),
-    .value   (mean_square),
+    .value   (first_sum),
     .scale_m (scale_m),
     .scale_f (rsqrt_f)
   );
 
-  // Count tokens of each loop
+  assign scale_valid = step[LOOP_STAGES-1];
+
+  // Count tokens of each loop, at the sums and at the scales
+  logic [3:0] ss_token;
+  logic       scale_loop;
+
   always_ff @(posedge clk) begin
     if (!reset_n || job_start) begin
       ss_token <= 4'd0;
-      ss_loop <= 1'b0;
     end else if (ss_valid) begin
-      if (ss_token == batch - 4'd1) begin
-        ss_token <= 4'd0;
-        ss_loop <= 1'b1;
+      ss_token <= ss_token == batch - 4'd1 ? 4'd0 : ss_token + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || job_start) begin
+      scale_token <= 4'd0;
+      scale_loop <= 1'b0;
+    end else if (scale_valid) begin
+      if (scale_token == batch - 4'd1) begin
+        scale_token <= 4'd0;
+        scale_loop <= 1'b1;
       end else begin
-        ss_token <= ss_token + 4'd1;
+        scale_token <= scale_token + 4'd1;
       end
     end
   end
 
-  // Carry the token alongside the arithmetic
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      tag_valid <= '0;
-    end else begin
-      tag_valid <= {tag_valid[LOOP_STAGES-2:0], ss_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tag_token <= {tag_token[LOOP_STAGES-2:0], ss_token};
-    tag_last <= {tag_last[LOOP_STAGES-2:0], ss_token == batch - 4'd1};
-    tag_loop <= {tag_loop[LOOP_STAGES-2:0], ss_loop};
-  end
-
-  assign scale_valid = tag_valid[LOOP_STAGES-1];
-  assign scale_token = tag_token[LOOP_STAGES-1];
-  assign loop_done = tag_valid[LOOP_STAGES-1] & tag_last[LOOP_STAGES-1];
-  assign loop_query = tag_loop[LOOP_STAGES-1];
+  assign sums_last = ss_valid && ss_token == batch - 4'd1;
+  assign loop_done = scale_valid && scale_token == batch - 4'd1;
+  assign loop_query = scale_loop;
 
   // Keep each token's scale exponent for the normalization pass
   logic [11:0][7:0] f_table;
 
   always_ff @(posedge clk) begin
-    if (scale_valid) begin
-      f_table[scale_token] <= rsqrt_f;
+    for (int t = 0; t < 12; t++) begin
+      if (scale_valid && scale_token == 4'(t)) begin
+        f_table[t] <= rsqrt_f;
+      end
     end
   end
 
@@ -188,8 +262,34 @@ module mla_reduction (
     end
   end
 
-  // Hold the even token's maximum for one cycle
-  logic [5:0] norm_even_max;
+  // Hold a NORM_READ's token, block and raw scales
+  // The keepers' scales come at c+7, the even token's maximum at c+8 and
+  // the odd token's at c+9. NORM_READs are two cycles apart at least, so
+  // the next one's scales replace these as the pair is taken.
+  logic        norm_even_valid;
+  logic        norm_odd_valid;
+  logic [3:0]  held_token;
+  logic [5:0]  held_block;
+  logic [15:0] held_raw;
+  logic [5:0]  norm_even_max;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      norm_even_valid <= 1'b0;
+      norm_odd_valid <= 1'b0;
+    end else begin
+      norm_even_valid <= norm_read_valid;
+      norm_odd_valid <= norm_even_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (norm_read_valid) begin
+      held_token <= norm_token;
+      held_block <= norm_block;
+      held_raw <= keeper_scales[norm_block[1:0]];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (norm_even_valid) begin
@@ -207,7 +307,7 @@ module mla_reduction (
   logic [1:0][7:0]   pair_f;
   logic [3:0]        odd_token;
 
-  assign odd_token = norm_token + 4'd1;
+  assign odd_token = held_token + 4'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -218,12 +318,12 @@ module mla_reduction (
   end
 
   always_ff @(posedge clk) begin
-    pair_token <= norm_token;
-    pair_block <= norm_block;
+    pair_token <= held_token;
+    pair_block <= held_block;
     pair_has_odd <= odd_token < batch;
     pair_norm <= {norm_max, norm_even_max};
-    pair_raw <= keeper_scales[norm_block[1:0]];
-    pair_f <= {f_table[odd_token], f_table[norm_token]};
+    pair_raw <= held_raw;
+    pair_f <= {f_table[odd_token], f_table[held_token]};
   end
 
   // Add up the normalized exponents
@@ -321,9 +421,12 @@ module mla_reduction (
     norm_write_arg <= {shift[1], shift[0], exponent_new[1], exponent_new[0]};
   end
 
-  // Check that the slices' maxima come with the even token's results
+  // Check that the slices' maxima come at c+8 and c+9
   norm_in_time: assert property (@(posedge clk) disable iff (!reset_n)
     !norm_even_valid || norm_valid);
+
+  norm_odd_in_time: assert property (@(posedge clk) disable iff (!reset_n)
+    !(norm_odd_valid && odd_token < batch) || norm_valid);
 
   // Check the loop for every token at the slice ports
   // The delay line only feeds the assertion.

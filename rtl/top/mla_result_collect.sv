@@ -3,6 +3,7 @@
 module mla_result_collect (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                scan_en,
 
   // Slice result ports
   input  logic                res_exp_valid,
@@ -17,7 +18,7 @@ module mla_result_collect (
   input  logic [7:0]          res_rdb_scale_valid,
   input  logic [7:0][7:0]     res_rdb_scale,
 
-  // Collected at the spine centre
+  // Collected at the spine centre, the sums of squares at the columns
   output logic                exp_valid,
   output logic [7:0]          exp_max,
   output logic                ss_valid,
@@ -70,7 +71,6 @@ module mla_result_collect (
     for (int c = 0; c < 4; c++) begin
       column_exp[c] <= res_exp[c] > res_exp[c + 4] ? res_exp[c] : res_exp[c + 4];
       column_norm[c] <= res_norm[c] > res_norm[c + 4] ? res_norm[c] : res_norm[c + 4];
-      column_ss[c] <= {res_ss[c + 4], res_ss[c]};
       column_data[c] <= {res_data[c + 4], res_data[c]};
       column_rdb_data[c] <= (res_rdb_valid[c] ? res_rdb_data[c] : 32'd0)
                           | (res_rdb_valid[c + 4] ? res_rdb_data[c + 4] : 32'd0);
@@ -78,6 +78,34 @@ module mla_result_collect (
                            | (res_rdb_scale_valid[c + 4] ? res_rdb_scale[c + 4] : 8'd0);
     end
   end
+
+  // Hold each token's sums of squares
+  // A slice presents them for one cycle and at most one token every four
+  // cycles, and the reduction reads them in the next two.
+  logic ss_clk;
+
+  clock_gate u_ss_gate (
+    .clk          (clk),
+    .enable       (res_ss_valid),
+    .reset_active (!reset_n),
+    .scan_en      (scan_en),
+    .gated_clk    (ss_clk)
+  );
+
+  always_ff @(posedge ss_clk) begin
+    for (int c = 0; c < 4; c++) begin
+      column_ss[c] <= {res_ss[c + 4], res_ss[c]};
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      ss[c] = column_ss[c][0];
+      ss[c + 4] = column_ss[c][1];
+    end
+  end
+
+  assign ss_valid = column_ss_valid;
 
   // Reduce the columns at the centre
   // The exponents take two stages there, west and east first.
@@ -100,12 +128,10 @@ module mla_result_collect (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       exp_valid <= 1'b0;
-      ss_valid <= 1'b0;
       norm_valid <= 1'b0;
       rdb_valid <= 1'b0;
     end else begin
       exp_valid <= exp_pair_valid;
-      ss_valid <= column_ss_valid;
       norm_valid <= column_norm_valid;
       rdb_valid <= |column_rdb_valid;
     end
@@ -116,8 +142,6 @@ module mla_result_collect (
     exp_max <= exp_west > exp_east ? exp_west : exp_east;
     norm_max <= norm_west > norm_east ? norm_west : norm_east;
     for (int c = 0; c < 4; c++) begin
-      ss[c] <= column_ss[c][0];
-      ss[c + 4] <= column_ss[c][1];
       data[c] <= column_data[c][0];
       data[c + 4] <= column_data[c][1];
     end

@@ -38,13 +38,13 @@ module mla_rotary (
   } state_t;
 
   // One pair a step: the first pass issues in steps 0 to 15 and its
-  // peak is complete in step 26, the second issues in steps 32 to 47, so
+  // peak is complete in step 21, the second issues in steps 32 to 47, so
   // that the pair is the step's low four bits, and its last elements are
-  // assembled in step 58.
-  localparam logic [5:0] STEP_POSITION = 6'd26;
-  localparam logic [5:0] STEP_EXPONENT = 6'd27;
+  // assembled in step 53.
+  localparam logic [5:0] STEP_POSITION = 6'd21;
+  localparam logic [5:0] STEP_EXPONENT = 6'd22;
   localparam logic [5:0] STEP_SECOND = 6'd32;
-  localparam logic [5:0] STEP_DONE = 6'd59;
+  localparam logic [5:0] STEP_DONE = 6'd54;
 
   state_t       state;
   logic [5:0]   step;
@@ -155,15 +155,12 @@ module mla_rotary (
   end
 
   // Register the pair's operands
-  logic        operand_valid;
-  logic        operand_second;
-  logic [3:0]  operand_pair;
-  logic [15:0] operand_elements;
-  logic [31:0] operand_cossin;
-  logic [1:0][16:0] operand_negated;
-  logic [31:0] issue_cossin;
-
-  assign issue_cossin = cossin[32 * issue_pair +: 32];
+  // Factor 0 is cos and factor 1 sin.
+  logic             operand_valid;
+  logic             operand_second;
+  logic [3:0]       operand_pair;
+  logic [1:0][7:0]  operand_element;
+  logic [1:0][15:0] operand_factor;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -176,202 +173,121 @@ module mla_rotary (
   always_ff @(posedge clk) begin
     operand_second <= issue_second;
     operand_pair <= issue_pair;
-    operand_elements <= head_data[16 * issue_pair +: 16];
-    operand_cossin <= issue_cossin;
-    operand_negated[0] <= 17'd0 - {issue_cossin[15], issue_cossin[15:0]};
-    operand_negated[1] <= 17'd0 - {issue_cossin[31], issue_cossin[31:16]};
+    operand_element <= head_data[16 * issue_pair +: 16];
+    operand_factor <= cossin[32 * issue_pair +: 32];
   end
 
-  // Multiply over six stages
-  // Each product q x f is the sum of f shifted by each set bit of q, bit 7
-  // counting -128 and taking -f from the operand stage. The eight terms
-  // are added in pairs, the pairs in pairs and then the last two, each sum
-  // kept at its own weight.
-  logic [3:0][7:0]  term_element;
-  logic [3:0][15:0] term_factor;
-  logic [3:0][16:0] term_negated;
+  // Radix-4 Booth window of digit k of an element
+  function automatic logic [2:0] booth_window(input logic [7:0] element, input int digit);
+    logic [8:0] padded;
+    padded = {element, 1'b0};
+    return padded[2 * digit +: 3];
+  endfunction
 
-  assign term_element = {operand_elements[15:8], operand_elements[7:0],
-                         operand_elements[15:8], operand_elements[7:0]};
-  assign term_factor = {operand_cossin[15:0], operand_cossin[31:16],
-                        operand_cossin[31:16], operand_cossin[15:0]};
-  assign term_negated = {operand_negated[0], operand_negated[1],
-                         operand_negated[1], operand_negated[0]};
+  // Tell whether a digit's partial product is negative, or its negation's
+  function automatic logic booth_negative(input logic [2:0] window, input logic negate);
+    if (negate) begin
+      return window == 3'b001 || window == 3'b010 || window == 3'b011;
+    end
+    return window == 3'b100 || window == 3'b101 || window == 3'b110;
+  endfunction
 
-  // Add the terms in pairs, q(2k) f + 2 q(2k+1) f, weight 4^k
-  // Every add from here on takes two stages, low half then high half with
-  // the carry, so that no carry chain is longer than about twelve bits.
-  logic [3:0][3:0][17:0] term_even;
-  logic [3:0][3:0][17:0] term_odd;
+  // Partial product of a digit and a factor at the digit's weight
+  // A negative product is inverted here, and its +1 at the digit's weight
+  // goes into the correction row.
+  function automatic logic [24:0] booth_partial(input logic [2:0] window, input logic [15:0] factor,
+                                                input logic negative, input int digit);
+    logic [17:0] selected;
+    logic [24:0] extended;
+    case (window)
+      3'b001, 3'b010, 3'b101, 3'b110: selected = {{2{factor[15]}}, factor};
+      3'b011, 3'b100: selected = {factor[15], factor, 1'b0};
+      default: selected = 18'd0;
+    endcase
+    extended = 25'($signed(selected));
+    if (negative) begin
+      extended = ~extended;
+    end
+    return extended << (2 * digit);
+  endfunction
+
+  // Add three rows into a sum row and a carry row
+  function automatic logic [1:0][24:0] carry_save(input logic [24:0] a, input logic [24:0] b, input logic [24:0] c);
+    logic [1:0][24:0] rows;
+    rows[0] = a ^ b ^ c;
+    rows[1] = ((a & b) | (a & c) | (b & c)) << 1;
+    return rows;
+  endfunction
+
+  // Form the partial products of both rotated elements
+  // Y(2p) = q(2p) c - q(2p+1) n and Y(2p+1) = q(2p) n + q(2p+1) c, four
+  // digits of each element and a correction row, all kept modulo 2^25,
+  // where |Y| < 2^24.
+  logic [1:0][3:0]       negative_first;
+  logic [1:0][3:0]       negative_second;
+  logic [1:0][8:0][24:0] partial;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
+    for (int k = 0; k < 4; k++) begin
+      negative_first[0][k] = booth_negative(booth_window(operand_element[0], k), 1'b0);
+      negative_second[0][k] = booth_negative(booth_window(operand_element[1], k), 1'b1);
+      negative_first[1][k] = booth_negative(booth_window(operand_element[0], k), 1'b0);
+      negative_second[1][k] = booth_negative(booth_window(operand_element[1], k), 1'b0);
+      partial[0][k] = booth_partial(booth_window(operand_element[0], k), operand_factor[0], negative_first[0][k], k);
+      partial[0][k + 4] = booth_partial(booth_window(operand_element[1], k), operand_factor[1], negative_second[0][k], k);
+      partial[1][k] = booth_partial(booth_window(operand_element[0], k), operand_factor[1], negative_first[1][k], k);
+      partial[1][k + 4] = booth_partial(booth_window(operand_element[1], k), operand_factor[0], negative_second[1][k], k);
+    end
+    for (int e = 0; e < 2; e++) begin
+      partial[e][8] = '0;
       for (int k = 0; k < 4; k++) begin
-        term_even[i][k] = term_element[i][2 * k] ? {{2{term_factor[i][15]}}, term_factor[i]} : 18'd0;
-        if (!term_element[i][2 * k + 1]) begin
-          term_odd[i][k] = 18'd0;
-        end else if (k == 3) begin
-          term_odd[i][k] = {term_negated[i], 1'b0};
-        end else begin
-          term_odd[i][k] = {term_factor[i][15], term_factor[i], 1'b0};
-        end
+        partial[e][8][2 * k +: 2] = 2'(negative_first[e][k]) + 2'(negative_second[e][k]);
       end
     end
   end
 
-  logic                  quarter_low_valid;
-  logic                  quarter_low_second;
-  logic [3:0]            quarter_low_pair;
-  logic [3:0][3:0][8:0]  quarter_low;
-  logic [3:0][3:0]       quarter_low_carry;
-  logic [3:0][3:0][8:0]  quarter_high_even;
-  logic [3:0][3:0][8:0]  quarter_high_odd;
+  // Reduce the nine rows of each element to two
+  logic [1:0][1:0][24:0] level_first;
+  logic [1:0][1:0][24:0] level_second;
+  logic [1:0][1:0][24:0] level_third;
+  logic [1:0][1:0][24:0] level_fourth;
+  logic [1:0][1:0][24:0] level_fifth;
+  logic [1:0][1:0][24:0] level_sixth;
+  logic [1:0][1:0][24:0] level_last;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      level_first[e] = carry_save(partial[e][0], partial[e][1], partial[e][2]);
+      level_second[e] = carry_save(partial[e][3], partial[e][4], partial[e][5]);
+      level_third[e] = carry_save(partial[e][6], partial[e][7], partial[e][8]);
+      level_fourth[e] = carry_save(level_first[e][0], level_first[e][1], level_second[e][0]);
+      level_fifth[e] = carry_save(level_second[e][1], level_third[e][0], level_third[e][1]);
+      level_sixth[e] = carry_save(level_fourth[e][0], level_fourth[e][1], level_fifth[e][0]);
+      level_last[e] = carry_save(level_sixth[e][0], level_sixth[e][1], level_fifth[e][1]);
+    end
+  end
+
+  // Register the two rows
+  logic                  rows_valid;
+  logic                  rows_second;
+  logic [3:0]            rows_pair;
+  logic [1:0][1:0][24:0] rows;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      quarter_low_valid <= 1'b0;
+      rows_valid <= 1'b0;
     end else begin
-      quarter_low_valid <= operand_valid;
+      rows_valid <= operand_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    quarter_low_second <= operand_second;
-    quarter_low_pair <= operand_pair;
-    for (int i = 0; i < 4; i++) begin
-      for (int k = 0; k < 4; k++) begin
-        {quarter_low_carry[i][k], quarter_low[i][k]} <= 10'(term_even[i][k][8:0]) + 10'(term_odd[i][k][8:0]);
-        quarter_high_even[i][k] <= term_even[i][k][17:9];
-        quarter_high_odd[i][k] <= term_odd[i][k][17:9];
-      end
-    end
+    rows_second <= operand_second;
+    rows_pair <= operand_pair;
+    rows <= level_last;
   end
 
-  logic                  quarter_valid;
-  logic                  quarter_second;
-  logic [3:0]            quarter_pair;
-  logic [3:0][3:0][17:0] quarter;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      quarter_valid <= 1'b0;
-    end else begin
-      quarter_valid <= quarter_low_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    quarter_second <= quarter_low_second;
-    quarter_pair <= quarter_low_pair;
-    for (int i = 0; i < 4; i++) begin
-      for (int k = 0; k < 4; k++) begin
-        quarter[i][k] <= {quarter_high_even[i][k] + quarter_high_odd[i][k] + 9'(quarter_low_carry[i][k]),
-                          quarter_low[i][k]};
-      end
-    end
-  end
-
-  // Add the pairs in pairs, weight 16^h
-  logic                  half_low_valid;
-  logic                  half_low_second;
-  logic [3:0]            half_low_pair;
-  logic [3:0][1:0][9:0]  half_low;
-  logic [3:0][1:0]       half_low_carry;
-  logic [3:0][1:0][9:0]  half_high_left;
-  logic [3:0][1:0][9:0]  half_high_right;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      half_low_valid <= 1'b0;
-    end else begin
-      half_low_valid <= quarter_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    half_low_second <= quarter_second;
-    half_low_pair <= quarter_pair;
-    for (int i = 0; i < 4; i++) begin
-      for (int h = 0; h < 2; h++) begin
-        {half_low_carry[i][h], half_low[i][h]} <= 11'(quarter[i][2 * h][9:0]) + 11'({quarter[i][2 * h + 1][7:0], 2'd0});
-        half_high_left[i][h] <= {{2{quarter[i][2 * h][17]}}, quarter[i][2 * h][17:10]};
-        half_high_right[i][h] <= quarter[i][2 * h + 1][17:8];
-      end
-    end
-  end
-
-  logic                  half_valid;
-  logic                  half_second;
-  logic [3:0]            half_pair;
-  logic [3:0][1:0][19:0] half;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      half_valid <= 1'b0;
-    end else begin
-      half_valid <= half_low_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    half_second <= half_low_second;
-    half_pair <= half_low_pair;
-    for (int i = 0; i < 4; i++) begin
-      for (int h = 0; h < 2; h++) begin
-        half[i][h] <= {half_high_left[i][h] + half_high_right[i][h] + 10'(half_low_carry[i][h]), half_low[i][h]};
-      end
-    end
-  end
-
-  // Complete the products: q c, q n, q n and q c of the pair
-  logic                   product_low_valid;
-  logic                   product_low_second;
-  logic [3:0]             product_low_pair;
-  logic [3:0][11:0]       product_low;
-  logic [3:0]             product_low_carry;
-  logic [3:0][11:0]       product_high_left;
-  logic [3:0][11:0]       product_high_right;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      product_low_valid <= 1'b0;
-    end else begin
-      product_low_valid <= half_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    product_low_second <= half_second;
-    product_low_pair <= half_pair;
-    for (int i = 0; i < 4; i++) begin
-      {product_low_carry[i], product_low[i]} <= 13'(half[i][0][11:0]) + 13'({half[i][1][7:0], 4'd0});
-      product_high_left[i] <= {{4{half[i][0][19]}}, half[i][0][19:12]};
-      product_high_right[i] <= half[i][1][19:8];
-    end
-  end
-
-  logic               product_valid;
-  logic               product_second;
-  logic [3:0]         product_pair;
-  logic [3:0][23:0]   product;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= product_low_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    product_second <= product_low_second;
-    product_pair <= product_low_pair;
-    for (int i = 0; i < 4; i++) begin
-      product[i] <= {product_high_left[i] + product_high_right[i] + 12'(product_low_carry[i]), product_low[i]};
-    end
-  end
-
-  // Rotate: Y(2p) = q(2p) c - q(2p+1) n, Y(2p+1) = q(2p) n + q(2p+1) c
+  // Add the two rows, low bits first
   logic                  rotated_low_valid;
   logic                  rotated_low_second;
   logic [3:0]            rotated_low_pair;
@@ -384,19 +300,18 @@ module mla_rotary (
     if (!reset_n) begin
       rotated_low_valid <= 1'b0;
     end else begin
-      rotated_low_valid <= product_valid;
+      rotated_low_valid <= rows_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    rotated_low_second <= product_second;
-    rotated_low_pair <= product_pair;
-    {rotated_low_carry[0], rotated_low[0]} <= 14'(product[0][12:0]) + {1'b0, ~product[1][12:0]} + 14'd1;
-    rotated_high_left[0] <= {product[0][23], product[0][23:13]};
-    rotated_high_right[0] <= ~{product[1][23], product[1][23:13]};
-    {rotated_low_carry[1], rotated_low[1]} <= 14'(product[2][12:0]) + 14'(product[3][12:0]);
-    rotated_high_left[1] <= {product[2][23], product[2][23:13]};
-    rotated_high_right[1] <= {product[3][23], product[3][23:13]};
+    rotated_low_second <= rows_second;
+    rotated_low_pair <= rows_pair;
+    for (int e = 0; e < 2; e++) begin
+      {rotated_low_carry[e], rotated_low[e]} <= 14'(rows[e][0][12:0]) + 14'(rows[e][1][12:0]);
+      rotated_high_left[e] <= rows[e][0][24:13];
+      rotated_high_right[e] <= rows[e][1][24:13];
+    end
   end
 
   logic                  rotated_valid;
@@ -577,7 +492,11 @@ module mla_rotary (
       if (scale_beat) begin
         scales <= '0;
       end else begin
-        scales[token] <= exponent_new;
+        for (int t = 0; t < 12; t++) begin
+          if (token == 4'(t)) begin
+            scales[t] <= exponent_new;
+          end
+        end
       end
     end
   end

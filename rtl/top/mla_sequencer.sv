@@ -60,9 +60,10 @@ module mla_sequencer (
   output logic [3:0]    rdb_token,
   output logic [1:0]    rdb_part,
 
-  // Row group ends and token scales
+  // Row group ends, sums of squares and token scales
   input  logic          exp_valid,
   input  logic [7:0]    exp_max,
+  input  logic          sums_last,
   input  logic          loop_done,
   input  logic          loop_query,
 
@@ -782,13 +783,15 @@ module mla_sequencer (
   logic                        quant_pop;
 
   always_ff @(posedge clk) begin
-    if (exp_valid) begin
-      quant_token[quant_write] <= exp_token;
-      quant_exponent[quant_write] <= exp_max;
-      quant_block[quant_write] <= exp_kv ? exp_group[5:0] : exp_query_block;
-      quant_to_res[quant_write] <= !(exp_kv || exp_query);
-      quant_rotary[quant_write] <= exp_rotary;
-      quant_last[quant_write] <= exp_token == batch - 4'd1;
+    for (int q = 0; q < QUANT_DEPTH; q++) begin
+      if (exp_valid && quant_write == 3'(q)) begin
+        quant_token[q] <= exp_token;
+        quant_exponent[q] <= exp_max;
+        quant_block[q] <= exp_kv ? exp_group[5:0] : exp_query_block;
+        quant_to_res[q] <= !(exp_kv || exp_query);
+        quant_rotary[q] <= exp_rotary;
+        quant_last[q] <= exp_token == batch - 4'd1;
+      end
     end
   end
 
@@ -818,10 +821,12 @@ module mla_sequencer (
   logic                        norm_write_pop;
 
   always_ff @(posedge clk) begin
-    if (norm_write_valid) begin
-      norm_queue_token[norm_queue_write] <= norm_write_token;
-      norm_queue_block[norm_queue_write] <= norm_write_block;
-      norm_queue_arg[norm_queue_write] <= norm_write_arg;
+    for (int q = 0; q < NORM_DEPTH; q++) begin
+      if (norm_write_valid && norm_queue_write == 2'(q)) begin
+        norm_queue_token[q] <= norm_write_token;
+        norm_queue_block[q] <= norm_write_block;
+        norm_queue_arg[q] <= norm_write_arg;
+      end
     end
   end
 
@@ -868,9 +873,11 @@ module mla_sequencer (
       scales_settle <= 3'd0;
       inv_n_query <= 1'b0;
     end else begin
+      if (sums_last) begin
+        inv_n_query <= 1'b1;
+      end
       if (loop_done) begin
         scales_settle <= 3'd4;
-        inv_n_query <= 1'b1;
       end else if (scales_settle != 3'd0) begin
         scales_settle <= scales_settle - 3'd1;
         if (scales_settle == 3'd1) begin
@@ -1189,6 +1196,27 @@ module mla_sequencer (
 
   commands_spaced: assert property (@(posedge clk) disable iff (!reset_n)
     !(ctl_valid && command_valid));
+
+  // Check that each NORM_WRITE comes 6 cycles or more after its NORM_READ
+  // The history only feeds the assertion.
+  logic [4:0] norm_read_history;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      norm_read_history <= '0;
+    end else begin
+      norm_read_history <= {norm_read_history[3:0], norm_read_pop};
+    end
+  end
+
+  norm_write_spacing: assert property (@(posedge clk) disable iff (!reset_n)
+    !norm_write_pop || norm_outstanding > 3'(norm_read_history[0]) + 3'(norm_read_history[1])
+    + 3'(norm_read_history[2]) + 3'(norm_read_history[3]) + 3'(norm_read_history[4]));
+
+  // The query latent's first sums of squares scale by 1/N at least 13
+  // cycles after its first res_exp, so the switch reaches them in time.
+  inv_n_before_query: assert property (@(posedge clk) disable iff (!reset_n)
+    !(exp_valid && exp_query) || inv_n_query);
 
   credits_bounded: assert property (@(posedge clk) disable iff (!reset_n)
     credits <= QUEUE_DEPTH);

@@ -261,6 +261,7 @@ module mla_tile (
   logic [1:0]   rdb_part;
   logic         exp_valid;
   logic [7:0]   exp_max;
+  logic         sums_last;
   logic         loop_done;
   logic         loop_query;
   logic         norm_write_valid;
@@ -336,6 +337,7 @@ module mla_tile (
     .rdb_part           (rdb_part),
     .exp_valid          (exp_valid),
     .exp_max            (exp_max),
+    .sums_last          (sums_last),
     .loop_done          (loop_done),
     .loop_query         (loop_query),
     .norm_write_valid   (norm_write_valid),
@@ -476,6 +478,7 @@ module mla_tile (
   mla_result_collect u_result_collect (
     .clk                 (clk),
     .reset_n             (reset_n),
+    .scan_en             (scan_en),
     .res_exp_valid       (res_exp_valid[0]),
     .res_exp             (res_exp),
     .res_ss_valid        (res_ss_valid[0]),
@@ -514,6 +517,7 @@ module mla_tile (
   mla_reduction u_reduction (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .job_start        (job_start),
     .batch            (batch),
     .epsilon          (setting_epsilon),
@@ -522,8 +526,7 @@ module mla_tile (
     .ss_port_valid    (res_ss_valid[0]),
     .scale_port_valid (ctl_scale_valid[0]),
     .scale_port_token (ctl_scale_token[0]),
-    .norm_even_valid  (result_valid && result_op == OP_NORM_READ),
-    .norm_odd_valid   (late_valid && late_op == OP_NORM_READ),
+    .norm_read_valid  (late_valid && late_op == OP_NORM_READ),
     .norm_token       (late_token),
     .norm_block       (late_block),
     .norm_valid       (norm_valid),
@@ -532,6 +535,7 @@ module mla_tile (
     .scale_valid      (scale_valid),
     .scale_token      (scale_token),
     .scale_m          (scale_m),
+    .sums_last        (sums_last),
     .loop_done        (loop_done),
     .loop_query       (loop_query),
     .norm_write_valid (norm_write_valid),

@@ -2,7 +2,7 @@
 # Tile smoke tests
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/top_rtl/smoke"
+build=${SMOKE_BUILD:-"$root/build/tile_smoke"}
 threads=${THREADS:-3}
 # The slice sources may be taken from elsewhere, for example a checked-in copy
 slice_files=${SLICE_FILES:-"tb/models/*.sv rtl/slice/*.sv"}

@@ -330,6 +330,10 @@ module tile_smoke_tb;
     end
     register_access(1'b0, 12'h050, 32'd0, value);
     $display("RMS_LATENCY KV %0d, query %0d", value[7:0], value[15:8]);
+    if (value[7:0] == 8'd0 || value[7:0] > 8'd24 || value[15:8] == 8'd0 || value[15:8] > 8'd24) begin
+      $display("RMS_LATENCY out of 1 to 24 cycles");
+      errors++;
+    end
     register_access(1'b0, 12'h040, 32'd0, value);
     $display("CYCLES %0d", value);
     register_access(1'b0, 12'h04C, 32'd0, value);
