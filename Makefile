@@ -41,8 +41,8 @@ SIGNOFF_FLAGS ?=
 CI_BUILD := build/ci
 
 # Mutants in CI
-# Set to on once the bench passes at both levels.
-MUTANTS ?= off
+# On since the bench first passed at both levels.
+MUTANTS ?= on
 ifeq ($(MUTANTS),on)
 BENCH_CHECKS := lock,design,bench,mutants
 else

@@ -1,0 +1,205 @@
+# Scan flop insertion
+
+# Swap every DFFHQNx* for its SDFHx* twin of the same drive and Vt
+# SE goes to the scan enable net. SI takes the flop's own QN until the chains are
+# stitched after global placement: that loads each QN as a chain hop will, and
+# needs no tie net across the block.
+proc insert_scan_flops {scan_enable_port} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_bterm [$block findBTerm $scan_enable_port]
+  if {$enable_bterm eq "NULL"} {
+    error "scan: no port $scan_enable_port"
+  }
+  set enable_net [$enable_bterm getNet]
+
+  # Collect flops first, since the swap edits the instance list
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]} {
+      lappend flops [list $inst SDFHx${drive}_ASAP7_75t_$vt]
+    }
+  }
+
+  set swapped 0
+  foreach entry $flops {
+    lassign $entry inst scan_master_name
+    set scan_master [$db findMaster $scan_master_name]
+    if {$scan_master eq "NULL"} {
+      error "scan: no master $scan_master_name"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    set placed [$inst isPlaced]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
+    odb::dbInst_destroy $inst
+
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    if {$placed} {
+      $scan_inst setOrient $orient
+      $scan_inst setLocation {*}$location
+      $scan_inst setPlacementStatus PLACED
+    }
+    foreach pin {D CLK QN} {
+      if {[dict get $nets $pin] ne "NULL"} {
+        [$scan_inst findITerm $pin] connect [dict get $nets $pin]
+      }
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    set qn_net [dict get $nets QN]
+    if {$qn_net eq "NULL"} {
+      set qn_net [odb::dbNet_create $block ${name}_scan_qn]
+      [$scan_inst findITerm QN] connect $qn_net
+    }
+    [$scan_inst findITerm SI] connect $qn_net
+    incr swapped
+  }
+  puts "scan: swapped $swapped flops for scan flops"
+  return $swapped
+}
+
+# Tie every clock gate's SE to the scan enable net
+proc connect_clock_gate_enables {scan_enable_port} {
+  set block [ord::get_db_block]
+  set enable_net [[$block findBTerm $scan_enable_port] getNet]
+  set gates 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr gates
+    set se [$inst findITerm SE]
+    set old_net [$se getNet]
+    if {$old_net eq $enable_net} {
+      continue
+    }
+    if {$old_net ne "NULL"} {
+      $se disconnect
+      remove_dangling_tie $old_net
+    }
+    $se connect $enable_net
+    incr moved
+  }
+  puts "scan: $gates clock gates, $moved moved onto $scan_enable_port"
+  return $gates
+}
+
+# Remove a tie cell whose net no longer has a load
+proc remove_dangling_tie {net} {
+  set loads 0
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      set tie [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    if {$tie ne ""} {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# Drive a high-fanout net through a tree of buffers
+# Loads are cut into groups of at most max_fanout, each group gets a buffer, and
+# the buffers' inputs are grouped the same way until the driver has max_fanout
+# loads or fewer. Placed loads are grouped in serpentine strips and each buffer
+# goes to its group's centre. Before placement, loads are grouped in name order,
+# which keeps the bits of a register together, and the placer moves each buffer to
+# its group. Repair resizes the buffers later.
+proc build_fanout_tree {net_name max_fanout leaf_master upper_master} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "fanout tree: no net $net_name"
+  }
+  set loads {}
+  set placed 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      if {![$inst isPlaced]} {
+        set placed 0
+      }
+      set box [$inst getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {!$placed} {
+    set loads [lsort -dictionary -command {apply {{a b} {
+      string compare [[[lindex $a 0] getInst] getName] [[[lindex $b 0] getInst] getName]}}} $loads]
+  }
+  set level 0
+  set inserted 0
+  while {[llength $loads] > $max_fanout} {
+    incr level
+    set master [$db findMaster [expr {$level == 1 ? $leaf_master : $upper_master}]]
+
+    # Order placed loads in serpentine strips
+    set count [llength $loads]
+    set groups [expr {int(ceil(double($count) / $max_fanout))}]
+    set keyed {}
+    if {$placed} {
+      set strips [expr {max(1, int(round(sqrt($groups))))}]
+      set y_values [lmap load $loads {lindex $load 2}]
+      set y_low [tcl::mathfunc::min {*}$y_values]
+      set strip_height [expr {max(1, ([tcl::mathfunc::max {*}$y_values] - $y_low + 1) / double($strips))}]
+      foreach load $loads {
+        lassign $load iterm x y
+        set strip [expr {int(($y - $y_low) / $strip_height)}]
+        lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] $load]
+      }
+      set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    } else {
+      foreach load $loads {
+        lappend keyed [list 0 0 $load]
+      }
+      set ordered $keyed
+    }
+
+    # Buffer each group at its centre
+    set group_size [expr {int(ceil(double($count) / $groups))}]
+    set next_loads {}
+    for {set start 0} {$start < $count} {incr start $group_size} {
+      set group [lrange $ordered $start [expr {$start + $group_size - 1}]]
+      set name ${net_name}_tree_${level}_[expr {$start / $group_size}]
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block $name]
+      set x_sum 0
+      set y_sum 0
+      foreach entry $group {
+        lassign [lindex $entry 2] iterm x y
+        $iterm disconnect
+        $iterm connect $branch
+        incr x_sum $x
+        incr y_sum $y
+      }
+      set input [lindex [lsearch -all -inline -not [lmap iterm [$buffer getITerms] {
+        expr {[$iterm isInputSignal] ? $iterm : ""}}] ""] 0]
+      set output [lindex [lsearch -all -inline -not [lmap iterm [$buffer getITerms] {
+        expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""] 0]
+      $output connect $branch
+      $input connect $net
+      set x [expr {$x_sum / [llength $group]}]
+      set y [expr {$y_sum / [llength $group]}]
+      if {$placed} {
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      }
+      lappend next_loads [list $input $x $y]
+      incr inserted
+    }
+    puts "fanout tree: $net_name level $level, $count loads in [llength $next_loads] groups"
+    set loads $next_loads
+  }
+  return $inserted
+}

@@ -1,0 +1,154 @@
+# Slice flow
+
+ifndef ASAP7_DIR
+include flow/common/platform.mk
+endif
+
+SLICE_TOP := mla_slice
+SLICE_BUILD := build/slice
+SLICE_THREADS ?= 6
+SLICE_LOGS := $(SLICE_BUILD)/logs
+SLICE_REPORTS := $(SLICE_BUILD)/reports
+
+# Sources, from the design description that sign-off reads
+SLICE_DESIGN := designs/slice.json
+SLICE_RTL_FILES := $(wildcard $(shell $(PYTHON) -c \
+  "import json; print(' '.join(json.load(open('$(SLICE_DESIGN)'))['files']))"))
+SLICE_SDC := constraints/slice.sdc
+SLICE_MODEL_SDC := constraints/slice_model.sdc
+SLICE_COMMON := flow/common/platform.tcl flow/common/checks.tcl
+
+# Synthesis
+# ABC maps for delay to the logic's share of the 833.3 ps period: less 25 ps of
+# setup uncertainty, about 60 ps of clock to QN and 28 ps of setup at SS, and
+# the 5% late derate. ABC sees no wire and no register.
+SLICE_ABC_DELAY_PS := 680
+
+# Floorplan
+SLICE_UTILIZATION := 54
+SLICE_ASPECT_RATIO := 1.25
+SLICE_CORE_MARGIN := 1.08
+SLICE_CHANNEL_WIDTH := 12
+SLICE_MACRO_HALO := 1.08
+SLICE_PIN_KEEPOUT := 2.16
+SLICE_COLUMN_MIN_WIDTH := 10
+SLICE_TAP_DISTANCE := 25
+SLICE_PIN_EDGE := north
+SLICE_PIN_LAYER := M5
+SLICE_PIN_ORDER := wt_ ab_ ctl_ res_ scan clk rst_n
+SLICE_POWER_PIN_LAYER := M6
+
+# Placement
+SLICE_PLACE_DENSITY := 0.60
+SLICE_GPL_TIMING_DRIVEN := 1
+SLICE_SCAN_ENABLE_FANOUT := 24
+SLICE_REPAIR_ITERATIONS := 300
+SLICE_MIN_ROUTING_LAYER := M2
+SLICE_MAX_ROUTING_LAYER := M6
+SLICE_MAX_SLVT_PCT := 28
+
+# Stage results
+SLICE_SYNTH := $(SLICE_BUILD)/1_synth.v
+SLICE_FLOORPLAN := $(SLICE_BUILD)/2_floorplan.odb
+SLICE_GLOBAL_PLACED := $(SLICE_BUILD)/3_1_global_place.odb
+SLICE_DETAIL_PLACED := $(SLICE_BUILD)/3_2_place.odb
+SLICE_CI_PLACED := $(SLICE_BUILD)/ci/3_1_global_place.odb
+SLICE_PLACED := $(SLICE_CI_PLACED)
+SLICE_VIEWS_DIR := $(SLICE_BUILD)/views
+SLICE_VIEWS := $(SLICE_VIEWS_DIR)/mla_slice.lef
+SLICE_VIEW_LIBS := $(foreach corner,SS TT FF,$(SLICE_VIEWS_DIR)/mla_slice_$(corner).lib)
+
+# The views follow the latest database, the placed one for now, whose clocks are ideal
+SLICE_VIEWS_SOURCE ?= $(SLICE_DETAIL_PLACED)
+SLICE_VIEWS_PROPAGATED ?= 0
+
+# Kit Liberty unzipped for this build
+SLICE_LIBRARY_CACHE := $(call asap7_liberty_cache,$(SLICE_BUILD))
+$(eval $(call asap7_unzip_rule,$(SLICE_BUILD)))
+
+# Tool sessions with their log
+slice_environment = TMPDIR=/tmp LIBRARY_CACHE=$(SLICE_BUILD)/lib \
+  SLICE_TOP=$(SLICE_TOP) SLICE_BUILD=$(SLICE_BUILD) SLICE_THREADS=$(SLICE_THREADS) \
+  SLICE_SDC=$(SLICE_SDC) SLICE_MODEL_SDC=$(SLICE_MODEL_SDC) \
+  SLICE_ABC_DELAY_PS=$(SLICE_ABC_DELAY_PS) \
+  SLICE_UTILIZATION=$(SLICE_UTILIZATION) SLICE_ASPECT_RATIO=$(SLICE_ASPECT_RATIO) \
+  SLICE_CORE_MARGIN=$(SLICE_CORE_MARGIN) SLICE_CHANNEL_WIDTH=$(SLICE_CHANNEL_WIDTH) \
+  SLICE_MACRO_HALO=$(SLICE_MACRO_HALO) SLICE_PIN_KEEPOUT=$(SLICE_PIN_KEEPOUT) SLICE_COLUMN_MIN_WIDTH=$(SLICE_COLUMN_MIN_WIDTH) \
+  SLICE_TAP_DISTANCE=$(SLICE_TAP_DISTANCE) SLICE_PIN_EDGE=$(SLICE_PIN_EDGE) SLICE_PIN_LAYER=$(SLICE_PIN_LAYER) \
+  SLICE_PIN_ORDER="$(SLICE_PIN_ORDER)" SLICE_POWER_PIN_LAYER=$(SLICE_POWER_PIN_LAYER) \
+  SLICE_PLACE_DENSITY=$(SLICE_PLACE_DENSITY) SLICE_SCAN_ENABLE_FANOUT=$(SLICE_SCAN_ENABLE_FANOUT) \
+  SLICE_REPAIR_ITERATIONS=$(SLICE_REPAIR_ITERATIONS) \
+  SLICE_MIN_ROUTING_LAYER=$(SLICE_MIN_ROUTING_LAYER) \
+  SLICE_MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) SLICE_VIEWS_DIR=$(SLICE_VIEWS_DIR) \
+  SLICE_VIEWS_SOURCE=$(SLICE_VIEWS_SOURCE) SLICE_VIEWS_PROPAGATED=$(SLICE_VIEWS_PROPAGATED)
+slice_openroad = $(slice_environment) $(3) $(OPENROAD) -no_init -no_splash -threads $(SLICE_THREADS) \
+  -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "$(1) failed, log in $(2)"; exit 1; }
+SLICE_LEFS := $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef
+slice_cell_report = $(PYTHON) scripts/slice_cell_report.py $(1) --top $(SLICE_TOP) \
+  --lef $(SLICE_LEFS) --output $(2)
+
+.PHONY: slice-synth slice-floorplan slice-global-place slice-ci-place slice-detail-place slice-views
+
+# Synthesis
+slice-synth: $(SLICE_SYNTH)
+
+$(SLICE_SYNTH): $(SLICE_RTL_FILES) $(SLICE_DESIGN) flow/slice/synth.tcl flow/common/platform.tcl \
+                $(SLICE_LIBRARY_CACHE) scripts/slice_cell_report.py
+	@test -n "$(SLICE_RTL_FILES)" || { echo "slice: no RTL files from $(SLICE_DESIGN)"; exit 1; }
+	@mkdir -p $(SLICE_LOGS) $(SLICE_REPORTS)
+	$(slice_environment) SLICE_RTL_FILES="$(SLICE_RTL_FILES)" $(YOSYS) -c flow/slice/synth.tcl \
+	  > $(SLICE_LOGS)/1_synth.log 2>&1 || { tail -n 40 $(SLICE_LOGS)/1_synth.log; exit 1; }
+	$(call slice_cell_report,$@,$(SLICE_REPORTS)/1_synth_cells.txt)
+
+# Floorplan, taps, ports and power grid
+slice-floorplan: $(SLICE_FLOORPLAN)
+
+$(SLICE_FLOORPLAN): $(SLICE_SYNTH) flow/slice/floorplan.tcl $(SLICE_COMMON) $(SLICE_SDC)
+	$(call slice_openroad,flow/slice/floorplan.tcl,$(SLICE_LOGS)/2_floorplan.log)
+
+# Scan flops and global placement
+slice-global-place: $(SLICE_GLOBAL_PLACED)
+
+$(SLICE_GLOBAL_PLACED): $(SLICE_FLOORPLAN) flow/slice/global_place.tcl flow/common/scan.tcl \
+                        $(SLICE_COMMON) $(SLICE_SDC)
+	$(call slice_openroad,flow/slice/global_place.tcl,$(SLICE_LOGS)/3_1_global_place.log,\
+	  SLICE_GPL_OUTPUT=$@ SLICE_GPL_TIMING_DRIVEN=$(SLICE_GPL_TIMING_DRIVEN))
+
+# The same for CI, placed for wirelength alone so that it takes minutes
+# It stops on an unmatched constraint, an unconstrained endpoint, an illegal
+# macro or a supply pin off its net.
+slice-ci-place: $(SLICE_CI_PLACED)
+
+$(SLICE_CI_PLACED): $(SLICE_FLOORPLAN) flow/slice/global_place.tcl flow/common/scan.tcl \
+                    $(SLICE_COMMON) $(SLICE_SDC)
+	@mkdir -p $(@D)
+	$(call slice_openroad,flow/slice/global_place.tcl,$(SLICE_LOGS)/ci_global_place.log,\
+	  SLICE_GPL_OUTPUT=$@ SLICE_GPL_TIMING_DRIVEN=0)
+
+# Repair, detailed placement and timing
+slice-detail-place: $(SLICE_DETAIL_PLACED)
+
+$(SLICE_DETAIL_PLACED): $(SLICE_GLOBAL_PLACED) flow/slice/place.tcl flow/common/scan.tcl $(SLICE_COMMON) $(SLICE_SDC) \
+                        scripts/slice_cell_report.py scripts/slice_layout_image.py \
+                        scripts/slice_timing_summary.py
+	$(call slice_openroad,flow/slice/place.tcl,$(SLICE_LOGS)/3_2_place.log)
+	$(PYTHON_EXE) scripts/slice_layout_image.py $(SLICE_BUILD)/3_2_place.def $(SLICE_BUILD)/3_2_place.png \
+	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS)
+	$(PYTHON) scripts/slice_timing_summary.py $(SLICE_REPORTS)/3_2_setup_endpoints.rpt \
+	  --output $(SLICE_REPORTS)/3_2_setup_by_unit.txt
+	$(call slice_cell_report,$(SLICE_BUILD)/3_2_place.v,$(SLICE_REPORTS)/3_2_place_cells.txt) \
+	  --max-slvt-pct $(SLICE_MAX_SLVT_PCT)
+
+# Views for the tile
+# Each corner's timing model is written in a session of its own.
+slice-views: $(SLICE_VIEWS) $(SLICE_VIEW_LIBS)
+
+$(SLICE_VIEWS): $(SLICE_VIEWS_SOURCE) flow/slice/views.tcl $(SLICE_COMMON)
+	@mkdir -p $(SLICE_VIEWS_DIR)
+	$(call slice_openroad,flow/slice/views.tcl,$(SLICE_LOGS)/views_lef.log,SLICE_VIEW=lef)
+
+$(SLICE_VIEWS_DIR)/mla_slice_%.lib: $(SLICE_VIEWS_SOURCE) flow/slice/views.tcl $(SLICE_COMMON) \
+                                    $(SLICE_SDC) $(SLICE_MODEL_SDC)
+	@mkdir -p $(SLICE_VIEWS_DIR)
+	$(call slice_openroad,flow/slice/views.tcl,$(SLICE_LOGS)/views_$*.log,SLICE_VIEW=$*)

@@ -1,0 +1,71 @@
+# Slice synthesis
+
+yosys -import
+source [file join [file dirname [info script]] .. common platform.tcl]
+
+set top $::env(SLICE_TOP)
+set build_dir $::env(SLICE_BUILD)
+set rtl_files $::env(SLICE_RTL_FILES)
+
+# Read cells and SRAMs as black boxes
+set synth_libs [liberty_files $slow_corner]
+foreach lib [concat $synth_libs $sram_libs] {
+  read_liberty -lib $lib
+}
+
+# Read RTL
+puts "synth: reading [llength $rtl_files] RTL files for $top"
+read_slang --top $top --ignore-assertions {*}$rtl_files
+hierarchy -check -top $top
+
+# Elaborate and flatten
+# Multipliers are Booth encoded here. The kit's adder cells are left to ABC, since their map was slow.
+synth -top $top -flatten -booth -noabc -run :fine
+synth -top $top -flatten -booth -noabc -run fine:check
+
+# Name flops after their registers
+# Split buses first, so that every flop is named after the bit that it drives.
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
+# Map flops to the base Vt
+# Only DFFHQNx* has a scan twin, so DFFHQx4 stays out.
+set dff_dont_use {}
+foreach pattern $synth_dont_use_cells {
+  lappend dff_dont_use -dont_use $pattern
+}
+dfflibmap -liberty [lindex [liberty_files $slow_corner L] end] {*}$dff_dont_use
+opt
+
+# Map logic for delay over every Vt
+set abc_delay_ps $::env(SLICE_ABC_DELAY_PS)
+set abc_constraints $build_dir/abc.constr
+set constraints_file [open $abc_constraints w]
+puts $constraints_file "set_driving_cell $port_driver_cell"
+puts $constraints_file "set_load 4"
+close $constraints_file
+set abc_libs {}
+foreach lib $synth_libs {
+  lappend abc_libs -liberty $lib
+}
+setundef -zero
+abc -D $abc_delay_ps -constr $abc_constraints {*}$abc_libs {*}$dff_dont_use
+opt_clean
+
+# Tie constants and buffer feedthroughs
+hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
+splitnets
+opt_clean -purge
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+# Check and report
+check -assert -mapped
+set stat_libs {}
+foreach lib [concat $synth_libs $sram_libs] {
+  lappend stat_libs -liberty $lib
+}
+tee -o $build_dir/reports/synth_stat.txt stat {*}$stat_libs
+
+# Write netlist
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
+puts "synth: wrote $build_dir/1_synth.v"

@@ -1,0 +1,41 @@
+# Slice views for the tile
+
+source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common checks.tcl]
+
+set views_dir $::env(SLICE_VIEWS_DIR)
+set source_db $::env(SLICE_VIEWS_SOURCE)
+set view $::env(SLICE_VIEW)
+set top $::env(SLICE_TOP)
+set_thread_count $::env(SLICE_THREADS)
+
+# Write the abstract
+# Every layer that the slice uses is blocked whole, so the tile crosses it on M7 only.
+if {$view eq "lef"} {
+  read_db $source_db
+  write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+  puts "views: wrote $views_dir/$top.lef from $source_db"
+  exit
+}
+
+# Load one corner only
+# With several corners loaded, every view would get the slow corner's clock-to-output.
+if {$view ni $all_corners} {
+  flow_fail "unknown view $view, expected lef or one of $all_corners"
+}
+read_platform_liberty $view
+read_db $source_db
+
+# Read the constraints without port drivers
+# A propagated clock is used once the tree is built.
+if {$::env(SLICE_VIEWS_PROPAGATED)} {
+  set ::clock_tree_built 1
+}
+read_sdc_strict $::env(SLICE_MODEL_SDC)
+read_sdc_strict $::env(SLICE_SDC)
+set_platform_rc
+estimate_parasitics -placement
+
+# Write the timing model
+write_timing_model -library_name ${top}_$view -cell_name $top $views_dir/${top}_$view.lib
+puts "views: wrote $views_dir/${top}_$view.lib from $source_db"

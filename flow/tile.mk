@@ -1,0 +1,113 @@
+# MLA tile flow
+
+ifndef ASAP7_DIR
+include flow/common/platform.mk
+endif
+
+TILE_VARIANT ?= base
+TILE_THREADS ?= 4
+TILE_BUILD := build/tile
+TILE_OUT := $(TILE_BUILD)/$(TILE_VARIANT)
+TILE_LOGS := $(TILE_BUILD)/logs
+
+# Sources
+TILE_RTL_FILES := $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
+TILE_COMMON := flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl
+TILE_FLOORPLAN_SCRIPTS := flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl $(TILE_COMMON)
+TILE_PLACE_SCRIPTS := flow/tile/place.tcl flow/tile/scan.tcl flow/tile/port_registers.tcl \
+  flow/tile/pins.tcl flow/tile/timing.tcl $(TILE_COMMON)
+TILE_SDC := constraints/tile.sdc
+TILE_VARIANT_SDC := $(if $(filter rev2,$(TILE_VARIANT)),constraints/tile_rev2.sdc)
+
+# Slice views
+TILE_SLICE_VIEWS ?= build/slice/views
+TILE_SLICE_LEF ?= $(TILE_SLICE_VIEWS)/mla_slice.lef
+TILE_SLICE_LIB ?= $(TILE_SLICE_VIEWS)/mla_slice_SS.lib
+TILE_SLICE_LIBS ?= $(foreach corner,SS TT FF,$(TILE_SLICE_VIEWS)/mla_slice_$(corner).lib)
+
+# Floorplan settings
+TILE_CHANNEL_WIDTH ?= 11.9
+TILE_SPINE_HEIGHT ?= 40
+TILE_STRIP_HEIGHT ?= 15
+TILE_TAP_DISTANCE ?= 25
+TILE_MIN_ROUTING_LAYER ?= M2
+TILE_MAX_ROUTING_LAYER ?= M7
+
+# Placement settings
+TILE_PLACE_DENSITY ?= 0.55
+TILE_SCAN_ENABLE_FANOUT ?= 24
+
+# Kit Liberty unzipped for this build
+TILE_LIBRARY_CACHE := $(call asap7_liberty_cache,$(TILE_BUILD))
+$(eval $(call asap7_unzip_rule,$(TILE_BUILD)))
+
+# Tool sessions with their log
+tile_environment = TMPDIR=/tmp LIBRARY_CACHE=$(TILE_BUILD)/lib TILE_BUILD=$(TILE_BUILD) \
+  TILE_OUT=$(TILE_OUT) TILE_VARIANT=$(TILE_VARIANT) TILE_THREADS=$(TILE_THREADS) \
+  TILE_SLICE_LEF=$(TILE_SLICE_LEF) TILE_SLICE_LIB=$(TILE_SLICE_LIB) \
+  TILE_SLICE_LIBS="$(TILE_SLICE_LIBS)" TILE_SDC="$(TILE_VARIANT_SDC) $(TILE_SDC)" \
+  TILE_CHANNEL_WIDTH=$(TILE_CHANNEL_WIDTH) TILE_SPINE_HEIGHT=$(TILE_SPINE_HEIGHT) \
+  TILE_STRIP_HEIGHT=$(TILE_STRIP_HEIGHT) TILE_TAP_DISTANCE=$(TILE_TAP_DISTANCE) \
+  TILE_MIN_ROUTING_LAYER=$(TILE_MIN_ROUTING_LAYER) TILE_MAX_ROUTING_LAYER=$(TILE_MAX_ROUTING_LAYER) \
+  TILE_PLACE_DENSITY=$(TILE_PLACE_DENSITY) TILE_SCAN_ENABLE_FANOUT=$(TILE_SCAN_ENABLE_FANOUT)
+tile_openroad = bash -o pipefail -c '$(tile_environment) $(OPENROAD) -no_init -no_splash \
+  -threads $(TILE_THREADS) -exit $(1) 2>&1 | tee $(2)'
+
+.PHONY: tile-synth tile-floorplan tile-place tile-picture tile-rev2 tile-early tile-early-inputs
+
+# Synthesis
+tile-synth: $(TILE_BUILD)/synth.v
+
+$(TILE_BUILD)/synth.v: $(TILE_RTL_FILES) flow/tile/synth.tcl flow/common/platform.tcl \
+                       $(TILE_SLICE_LIB) $(TILE_LIBRARY_CACHE) scripts/tile_cells.py
+	@mkdir -p $(TILE_LOGS)
+	bash -o pipefail -c '$(tile_environment) TILE_RTL_FILES="$(TILE_RTL_FILES)" \
+	  $(YOSYS) -c flow/tile/synth.tcl 2>&1 | tee $(TILE_LOGS)/synth.log'
+	$(PYTHON) scripts/tile_cells.py $@ --title "Tile after synthesis" \
+	  --out $(TILE_BUILD)/synth_cells.rst
+
+# Floorplan, pins and power grid
+tile-floorplan: $(TILE_OUT)/1_floorplan.odb
+
+$(TILE_OUT)/1_floorplan.odb: $(TILE_BUILD)/synth.v $(TILE_FLOORPLAN_SCRIPTS) $(TILE_SLICE_LEF)
+	@mkdir -p $(TILE_OUT) $(TILE_LOGS)
+	$(call tile_openroad,flow/tile/floorplan.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_floorplan.log)
+
+# Scan, placement and repair
+tile-place: $(TILE_OUT)/2_place.odb
+
+$(TILE_OUT)/2_place.odb: $(TILE_OUT)/1_floorplan.odb $(TILE_PLACE_SCRIPTS) $(TILE_SDC) \
+                         $(TILE_VARIANT_SDC) $(TILE_SLICE_LIBS) scripts/tile_cells.py
+	$(call tile_openroad,flow/tile/place.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_place.log)
+	$(PYTHON) scripts/tile_cells.py $(TILE_OUT)/2_place.v --title "Tile after placement" \
+	  --out $(TILE_OUT)/place_cells.rst
+
+# Layout picture
+tile-picture: $(TILE_OUT)/place.png
+
+$(TILE_OUT)/place.png: $(TILE_OUT)/2_place.odb flow/tile/picture.tcl
+	bash -o pipefail -c 'QT_QPA_PLATFORM=offscreen TILE_PICTURE_DB=$< TILE_PICTURE=$@ \
+	  $(OPENROAD) -no_splash -gui flow/tile/picture.tcl 2>&1 | tee $(TILE_LOGS)/$(TILE_VARIANT)_picture.log'
+	test -s $@
+
+# Port revision at placement
+# The base placement is timed with the revised pins and budgets, and the
+# revision is placed afresh from its own floorplan beside it.
+tile-rev2: $(TILE_BUILD)/base/2_place.odb
+	$(MAKE) --no-print-directory $(TILE_BUILD)/rev2/2_place.odb TILE_VARIANT=rev2
+	$(MAKE) --no-print-directory $(TILE_BUILD)/rev2/base_placement.rpt
+
+$(TILE_BUILD)/rev2/base_placement.rpt: $(TILE_BUILD)/base/2_place.odb flow/tile/rev2_pins.tcl \
+                                       flow/tile/pins.tcl flow/tile/timing.tcl $(TILE_COMMON) \
+                                       $(TILE_SDC) constraints/tile_rev2.sdc
+	@mkdir -p $(TILE_BUILD)/rev2
+	$(call tile_openroad,flow/tile/rev2_pins.tcl,$(TILE_LOGS)/rev2_base_placement.log)
+
+# Inputs of signoff run --early
+tile-early-inputs: $(TILE_BUILD)/synth.v $(TILE_SDC) constraints/tile_func.sdc \
+                   constraints/tile_shift.sdc constraints/tile_rev2.sdc
+
+SIGNOFF ?= signoff
+
+tile-early: tile-early-inputs
+	$(SIGNOFF) run signoff/tile.toml --early $(TILE_BUILD)/synth.v

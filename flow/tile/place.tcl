@@ -1,0 +1,97 @@
+# MLA tile placement
+
+source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common checks.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] pins.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+set out_dir $::env(TILE_OUT)
+set_thread_count $::env(TILE_THREADS)
+
+# Read the floorplan and the slow corner
+read_db $out_dir/1_floorplan.odb
+read_platform_liberty $slow_corner
+read_liberty [lsearch -inline $::env(TILE_SLICE_LIBS) *_SS.lib]
+
+# Insert scan flops and tie clock gates to scan_en
+# scan_en reaches every flop, so it is buffered as a tree before placement.
+insert_scan_flops scan_en
+connect_clock_gate_enables scan_en
+build_fanout_tree scan_en $::env(TILE_SCAN_ENABLE_FANOUT) BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+global_connect
+
+# Read constraints
+read_tile_constraints $::env(TILE_SDC) $out_dir/place_check_setup.rpt
+
+# Buffer every port and give each tied pin its own tie cell
+buffer_ports -inputs -outputs
+repair_tie_fanout -separation 0.5 [join $tie_low_cell /]
+repair_tie_fanout -separation 0.5 [join $tie_high_cell /]
+
+# Place the act_ and lat_ port registers
+# They are placed in port order at the boundary of the middle and east
+# thirds, so that either pin order reaches them, and fixed, since the port
+# revision keeps them in place.
+set port_registers [place_port_registers [list {*}[north_bus_pins activation] {*}[north_bus_pins latent]]]
+
+# Place globally, timing driven
+set_routing_layers -signal $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTING_LAYER)
+global_placement -timing_driven -density $::env(TILE_PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# Stitch the top's chains and rebuild scan_en by place
+stitch_top_chains
+rebuild_scan_enable_tree $::env(TILE_SCAN_ENABLE_FANOUT)
+write_db $out_dir/2_1_global_place.odb
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+# The port registers move only as far as the taps require, and are then
+# fixed again.
+foreach inst $port_registers {
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
+# Repair what legalization stretched
+# Tree buffers placed at their loads' centre can land over a slice, and
+# legalization then moves them far from their loads.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+foreach inst $port_registers {
+  $inst setPlacementStatus FIRM
+}
+
+# Check the slices and supplies
+# The grid itself was checked with the floorplan. Cells on rows reach its
+# rails, so here each supply pin is checked to be on its net.
+check_macro_placement
+global_connect
+check_supply_pins
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_tile_timing place $out_dir/place_timing.txt
+report_design_area
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+  -digits 1 > $out_dir/place_worst_paths.rpt
+file delete $out_dir/place_port_paths.rpt
+foreach {name direction ports} [port_groups] {
+  report_checks -$direction [get_ports $ports] -path_delay max -fields {slew cap fanout} \
+    -digits 1 >> $out_dir/place_port_paths.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/place_electrical.rpt
+report_func_timing place $out_dir/place_func
+
+# Save the database and netlist
+write_db $out_dir/2_place.odb
+write_verilog $out_dir/2_place.v
+puts "tile place: wrote $out_dir/2_place.odb"

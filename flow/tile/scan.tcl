@@ -1,0 +1,190 @@
+# MLA tile scan chains
+
+# Clock port that reaches a flop's clock pin
+# Walks back through buffers, inverters and clock gates.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "INPUT"} {
+        return [$term getName]
+      }
+    }
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Order flops along a chain
+# Rows of about 10 um are walked in turn, alternately west to east and back.
+proc serpentine {insts} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set band [expr {10 * $dbu}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# Keep each synchronizer's stages adjacent
+# A first stage may feed only its second stage, so the second follows it in
+# whichever chain the first falls, and no chain ends on a first stage.
+proc join_synchronizer_stages {insts} {
+  set block [ord::get_db_block]
+  set ordered {}
+  foreach inst $insts {
+    set name [$inst getName]
+    if {[string match *.stage_second_reg $name]} continue
+    lappend ordered $inst
+    if {[string match *.stage_first_reg $name]} {
+      set second [$block findInst [regsub {stage_first_reg$} $name stage_second_reg]]
+      if {$second eq "NULL" || ![string match SDFH* [[$second getMaster] getName]]} {
+        flow_fail "synchronizer stage $name has no scan second stage"
+      }
+      lappend ordered $second
+    }
+  }
+  return $ordered
+}
+
+# Stitch one chain between its ports
+proc stitch_chain {chain insts} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $insts {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain_${chain}_[$inst getName]"]
+      [$inst findITerm QN] connect $net
+    }
+  }
+  set out [$block findBTerm "scan_out\[$chain\]"]
+  set old [$out getNet]
+  $out disconnect
+  $out connect $net
+  if {$old ne "NULL" && [llength [$old getITerms]] + [llength [$old getBTerms]] == 1} {
+    foreach term [$old getITerms] {
+      odb::dbInst_destroy [$term getInst]
+    }
+    odb::dbNet_destroy $old
+  }
+  puts "tile scan: chain $chain has [llength $insts] flops"
+}
+
+# Build the top's chains
+# Chain 32 holds the mclk flops and chains 33 to 35 the clk flops, split
+# into west, middle and east thirds.
+proc stitch_top_chains {} {
+  set block [ord::get_db_block]
+  set domains [dict create clk {} mclk {}]
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set root [clock_root [$inst findITerm CLK]]
+    if {![dict exists $domains $root]} {
+      error "tile scan: [$inst getName] is clocked from '$root'"
+    }
+    dict lappend domains $root $inst
+  }
+  stitch_chain 32 [join_synchronizer_stages [serpentine [dict get $domains mclk]]]
+
+  set keyed {}
+  foreach inst [dict get $domains clk] {
+    lappend keyed [list [lindex [$inst getLocation] 0] $inst]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set count [llength $keyed]
+  foreach chain {33 34 35} part {0 1 2} {
+    set first [expr {$part * $count / 3}]
+    set last [expr {($part + 1) * $count / 3 - 1}]
+    set insts {}
+    foreach entry [lrange $keyed $first $last] {
+      lappend insts [lindex $entry 1]
+    }
+    stitch_chain $chain [join_synchronizer_stages [serpentine $insts]]
+  }
+}
+
+# Rebuild the scan_en tree from the placed loads
+# The tree built before placement groups loads by name, so once cells are
+# placed some groups are spread over the tile. Its buffers and the ones
+# repair added are removed below the port buffer, and the tree is built
+# again from where the loads now are.
+proc rebuild_scan_enable_tree {fanout} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm scan_en] getNet]
+  set port_buffer "NULL"
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq "NULL" || [llength [$port_net getITerms]] != 1} {
+    flow_fail "scan_en has no single port buffer"
+  }
+  set root [[lindex [lsearch -all -inline -not [lmap iterm [$port_buffer getITerms] {
+    expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""] 0] getNet]
+
+  set sinks {}
+  set buffers {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach inst $buffers {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach iterm $sinks {
+    $iterm connect $root
+  }
+  puts "tile scan: scan_en tree of [llength $buffers] buffers removed, [llength $sinks] loads"
+  build_fanout_tree [$root getName] $fanout BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+}
