@@ -166,8 +166,10 @@ test-early-slice:
 	$(SIGNOFF) run signoff/slice.toml --early $(SLICE_PLACED)
 
 # The tile's run reads every corner's slice view once one of them exists.
+# CI writes them from the slice it placed for its own check, because the
+# timing-driven placement behind the full views takes another 20 minutes.
 test-early-tile:
-	$(MAKE) --no-print-directory $(TILE_SYNTH) $(TILE_SLICE_LEF) $(TILE_SLICE_LIBS)
+	$(MAKE) --no-print-directory SLICE_VIEWS_SOURCE=$(SLICE_PLACED) $(TILE_SYNTH) $(TILE_SLICE_LEF) $(TILE_SLICE_LIBS)
 	$(SIGNOFF) run signoff/tile.toml --early $(TILE_SYNTH)
 
 # Model tests

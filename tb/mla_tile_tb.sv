@@ -118,6 +118,7 @@ module mla_tile_tb;
   logic [31:0]  counts_mem [7];
 
   string case_name;
+  string second_case_name;
   int n_settings;
   int n_act;
   int n_wgt;
@@ -171,6 +172,7 @@ module mla_tile_tb;
   int lat_wait;
   int lat_longest_wait;
 
+  bit lat_hold_last;
   bit lat_waiting;
   logic [255:0] lat_held;
 
@@ -397,7 +399,9 @@ module mla_tile_tb;
 
   // Drive lat_ready
   always @(negedge clk) begin
-    if (ready_pace == READY_BACKPRESSURE) begin
+    if (lat_hold_last && lat_taken == n_lat - 1) begin
+      lat_ready <= 1'b0;
+    end else if (ready_pace == READY_BACKPRESSURE) begin
       ready_random = next_random(ready_random);
       if (ready_phase_left == 0) begin
         ready_phase = (ready_phase + 1) % 3;
@@ -778,14 +782,27 @@ module mla_tile_tb;
     if (act_pauses_mid_tile == 0 || wgt_pauses_mid_tile == 0) fail("a stream never paused inside a tile");
   endtask
 
-  task automatic run_core_reset();
-    logic [31:0] value;
+  // Wait until a latent's RMS loop has taken about half to all but three of its tokens
+  // By the slice latencies, sum-of-squares beats start about 30 cycles after
+  // the latent's last beat at the port and follow one every 4 cycles.
+  task automatic wait_rms_loop(input int row_groups, input string latent);
+    int target;
+    int tokens;
+    int offset;
+    target = cossin_beats + row_groups * k_tiles * tile_beats;
+    while (act_taken < target) @(posedge clk);
+    act_random = next_random(act_random);
+    tokens = batch / 2 + int'(act_random[15:0]) % ((batch > 5) ? batch / 2 - 2 : 1);
+    offset = 22 + 4 * tokens + int'(act_random[17:16]);
+    repeat (offset) @(posedge clk);
+    note($sformatf("%0d cycles after the %s latent's last activation beat, about %0d of %0d tokens summed",
+                   offset, latent, tokens, batch));
+  endtask
 
-    // Start a job and reset the core in mid-traffic
-    write_settings();
-    start_job();
-    wait_mid_traffic();
-    @(negedge clk);
+  // Pull rst_n low just before a clk edge, which must already see the ports closed
+  task automatic pull_core_reset(input string moment);
+    @(posedge clk);
+    #(clk_half * 1.8);
     rst_n = 1'b0;
     if (mismatches != 0) fail($sformatf("%0d latent beats differed from the model before the core reset", mismatches));
     job_armed = 1'b0;
@@ -793,7 +810,30 @@ module mla_tile_tb;
     act_taken = 0;
     wgt_taken = 0;
     lat_taken = 0;
-    note("rst_n pulled low with both streams valid");
+    note($sformatf("rst_n pulled low %s", moment));
+  endtask
+
+  // Release rst_n just before an mclk edge that takes a read
+  task automatic release_core_reset(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    @(posedge mclk);
+    #1.8ns;
+    rst_n = 1'b1;
+    reg_raise(1'b0, address, 32'h0);
+    note($sformatf("rst_n released with a read of %s raised", name));
+    reg_complete($sformatf("read of %s after the core reset", name), value);
+    if (value != expected)
+      fail($sformatf("%s reads 0x%08h in the first mclk cycle after the core reset, expected 0x%08h", name, value, expected));
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] value;
+
+    // Reset the core while the KV latent's RMS loop runs
+    write_settings();
+    start_job();
+    wait_rms_loop(kv_groups, "KV");
+    pull_core_reset("in the KV latent's RMS loop, both streams valid");
 
     // Access the registers while the core is in reset
     repeat (3) @(posedge mclk);
@@ -806,29 +846,62 @@ module mla_tile_tb;
       fail($sformatf("write in core reset took %0d mclk cycles to acknowledge", access_ack_edges));
 
     // Release and access in the first mclk cycle after it
-    @(negedge clk);
-    rst_n = 1'b1;
-    note("rst_n released, streams still valid");
-    expect_reg(ADDR_SEGMENTS, 32'd224, "SEGMENTS in the first access after the core reset");
+    release_core_reset(ADDR_SEGMENTS, 32'd224, "SEGMENTS");
     check_reset_values();
+
+    // Reset again, briefly, halfway through the second rotary tile
+    write_settings();
+    start_job();
+    while (act_taken < cossin_beats + (kv_groups + 1) * k_tiles * tile_beats + tile_beats / 2) @(posedge clk);
+    pull_core_reset("halfway through a tile");
+    release_core_reset(ADDR_BATCH, 32'd8, "BATCH");
+    expect_reg(ADDR_STATUS, 32'h0, "STATUS after the second core reset");
+    expect_reg(ADDR_RMS_LATENCY, 32'h0, "RMS_LATENCY after the second core reset");
 
     // Run the whole job
     run_job();
   endtask
 
+  // Wait for reg_ack of the raised request
+  task automatic wait_reg_ack(input string label);
+    for (int edges = 0; !reg_ack; edges++) begin
+      if (edges == REG_TIMEOUT_EDGES) fatal($sformatf("%s: no reg_ack before the management reset", label));
+      @(posedge mclk);
+    end
+  endtask
+
+  // Release mrst_n with a read of ID raised in the same mclk cycle
+  task automatic release_management_reset(input string moment);
+    logic [31:0] value;
+    mrst_n = 1'b1;
+    reg_raise(1'b0, ADDR_ID, 32'h0);
+    reg_complete($sformatf("read of ID after the management reset %s", moment), value);
+    if (value != ID_VALUE) fail($sformatf("ID reads 0x%08h after the management reset %s", value, moment));
+  endtask
+
   task automatic run_management_reset();
     logic [31:0] value;
+
+    // A write that reached the core takes effect
+    @(negedge mclk);
+    reg_raise(1'b1, ADDR_HEADS, 32'd5);
+    wait_reg_ack("write of HEADS");
+    @(negedge mclk);
+    mrst_n = 1'b0;
+    note("mrst_n pulled low while the write's reg_ack is high");
+    @(negedge mclk);
+    reg_req = 1'b0;
+    repeat (4) @(negedge mclk);
+    release_management_reset("during a write");
+    expect_reg(ADDR_HEADS, 32'd5, "HEADS written before the management reset");
 
     // Start a job and reset the management side while reg_ack is high
     write_settings();
     start_job();
-    wait_mid_traffic();
+    while (act_taken <= cossin_beats) @(posedge clk);
     @(negedge mclk);
     reg_raise(1'b0, ADDR_STATUS, 32'h0);
-    for (int edges = 0; !reg_ack; edges++) begin
-      if (edges == REG_TIMEOUT_EDGES) fatal("read of STATUS: no reg_ack before the management reset");
-      @(posedge mclk);
-    end
+    wait_reg_ack("read of STATUS");
     @(negedge mclk);
     mrst_n = 1'b0;
     note("mrst_n pulled low while reg_ack is high");
@@ -847,17 +920,92 @@ module mla_tile_tb;
     @(negedge mclk);
     reg_req = 1'b0;
     repeat (4) @(negedge mclk);
+    release_management_reset("during a read");
 
-    // Release and access in the first mclk cycle after it
-    mrst_n = 1'b1;
-    reg_raise(1'b0, ADDR_ID, 32'h0);
-    note("mrst_n released with a read of ID raised");
-    reg_complete("read of ID after the management reset", value);
-    if (value != ID_VALUE) fail($sformatf("ID reads 0x%08h after the management reset", value));
+    // Reset it just before the edge where reg_ack falls
+    @(negedge mclk);
+    reg_raise(1'b0, ADDR_GEMV1_BEATS, 32'h0);
+    wait_reg_ack("read of GEMV1_BEATS");
+    @(negedge mclk);
+    reg_req = 1'b0;
+    #1.8ns;
+    mrst_n = 1'b0;
+    note("mrst_n pulled low as reg_ack falls");
+    repeat (3) @(negedge mclk);
+    release_management_reset("as reg_ack falls");
+
+    // Reset it just after that edge, while the bridge clears
+    @(negedge mclk);
+    reg_raise(1'b0, ADDR_GEMV1_BEATS, 32'h0);
+    wait_reg_ack("read of GEMV1_BEATS");
+    @(negedge mclk);
+    reg_req = 1'b0;
+    @(posedge mclk);
+    #0.2ns;
+    if (reg_ack) fail("reg_ack still high one mclk edge after reg_req fell");
+    mrst_n = 1'b0;
+    note("mrst_n pulled low after reg_ack fell");
+    repeat (3) @(negedge mclk);
+    release_management_reset("after reg_ack fell");
 
     // Let the job finish
     if (act_taken == n_act) fail("the activation stream ended before the management resets were done");
     finish_job();
+  endtask
+
+  // Accesses as the job ends
+  // The last latent beat is held while a read of RECORDS and a write of a
+  // setting are raised, then let go while the write crosses to the core.
+  // The write lands in the job (error 2, dropped) or after it (taken).
+  task automatic access_as_job_ends();
+    logic [31:0] value;
+    logic [31:0] error;
+    logic [31:0] status;
+    logic [31:0] unused;
+    int delay;
+    lat_hold_last = 1'b1;
+    while (!(lat_valid && lat_taken == n_lat - 1)) @(posedge clk);
+    reg_read(ADDR_RECORDS, value);
+    if (int'(value) != expected_records - 1)
+      fail($sformatf("RECORDS reads %0d with the last beat held, expected %0d", value, expected_records - 1));
+    wgt_random = next_random(wgt_random);
+    delay = int'(wgt_random[3:0]) % 8;
+    @(negedge mclk);
+    reg_raise(1'b1, ADDR_HEADS, heads + 1);
+    repeat (delay) @(negedge clk);
+    lat_hold_last = 1'b0;
+    note($sformatf("last latent beat let go %0d cycles after a write of HEADS was raised", delay));
+    reg_complete("write of HEADS as the job ends", unused);
+
+    // Both outcomes are allowed, each with its own traces
+    reg_read(ADDR_ERROR, error);
+    reg_read(ADDR_HEADS, value);
+    reg_read(ADDR_STATUS, status);
+    if (error == ERROR_WRITE_WHILE_BUSY) begin
+      if (int'(value) != heads) fail($sformatf("HEADS reads %0d after a write dropped with error 2", value));
+      if (status != (STATUS_DONE | STATUS_ERROR)) fail($sformatf("STATUS reads 0x%08h after the job, expected DONE and ERROR", status));
+      note("the write met the job and was dropped");
+    end else if (error == 0) begin
+      if (int'(value) != heads + 1) fail($sformatf("HEADS reads %0d after a write taken with no error", value));
+      if (status != STATUS_DONE) fail($sformatf("STATUS reads 0x%08h after the job, expected DONE", status));
+      note("the write came after the job and was taken");
+    end else begin
+      fail($sformatf("ERROR reads %0d after a write of HEADS as the job ended", error));
+    end
+    reg_write(ADDR_ERROR, 32'h0);
+  endtask
+
+  task automatic run_two_jobs();
+    // First job, with accesses as it ends
+    write_settings();
+    start_job();
+    access_as_job_ends();
+    finish_job();
+
+    // Second job with other settings, which START must apply afresh
+    case_name = second_case_name;
+    load_case();
+    run_job();
   endtask
 
   task automatic try_bad_setting(input logic [11:0] address, input logic [31:0] bad, input logic [31:0] good, input string name);
@@ -1042,6 +1190,7 @@ module mla_tile_tb;
     ready_phase_left = 0;
     lat_wait = 0;
     lat_longest_wait = 0;
+    lat_hold_last = 1'b0;
     lat_waiting = 1'b0;
     lat_held = 256'h0;
     reg_prev_req = 1'b0;
@@ -1069,10 +1218,14 @@ module mla_tile_tb;
       "b1": case_name = "b1";
       "b12": case_name = "b12";
       "lower_exponent": case_name = "lower_exponent";
-      "backpressure", "pauses", "core_reset", "management_reset", "registers": case_name = "small_b8";
+      "backpressure", "pauses", "management_reset", "registers": case_name = "small_b8";
+      "core_reset": case_name = "b12";
+      "two_jobs": case_name = "b12";
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_name));
+    second_case_name = "full_segments";
+    void'($value$plusargs("second=%s", second_case_name));
     act_random = 32'h1234_5679 ^ (seed * 32'h9E37_79B9);
     wgt_random = 32'h8765_4323 ^ (seed * 32'h85EB_CA6B);
     ready_random = 32'h0F1E_2D3D ^ (seed * 32'hC2B2_AE35);
@@ -1091,6 +1244,7 @@ module mla_tile_tb;
       "core_reset": run_core_reset();
       "management_reset": run_management_reset();
       "registers": run_registers();
+      "two_jobs": run_two_jobs();
       default: run_job();
     endcase
 

@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${TB_BUILD:-build/tb}
 period_ns=0.8333
 runs=(
   "+test=workload"
@@ -18,6 +18,7 @@ runs=(
   "+test=core_reset"
   "+test=management_reset"
   "+test=registers"
+  "+test=two_jobs"
 )
 
 # Keep the runs named on the command line
@@ -61,7 +62,7 @@ sources+=(tb/mla_tile_tb.sv)
 # Build
 mkdir -p "$build"
 echo "building ${#sources[@]} files into $build/obj"
-if ! verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps \
+if ! verilator --binary --timing -j "${TB_THREADS:-2}" -Wno-fatal --timescale 1ns/1ps \
     --top-module mla_tile_tb -Mdir "$build/obj" "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -30 "$build/build.log"
   echo "build failed, see $build/build.log"
