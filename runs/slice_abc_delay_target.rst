@@ -65,6 +65,23 @@ squares scales its total by 1/N (2 endpoints, -9.2 ps), in the dot
 products (6, -3.6 ps) and in the sum of squares' adder (3, -3.4 ps). The
 target of -42 ps (5% of the period) is met.
 
+The flow's own run with the new target, ``make slice-detail-place`` on the
+RTL of commit 3b74030 (a revised weight buffer), ended here:
+
+::
+
+    place: setup WNS -20.9 ps, TNS -82.2 ps at SS
+    place: 71230 instances, utilization 57.7% (cells, taps and macros over the core)
+     worst ps       TNS ps  endpoints  unit
+        -20.9        -82.1          8  u_mac_array.g_accumulate.u_adder
+
+with 67,344 cells, 10.7% of them SLVT, and +7.3 ps on the worst path from
+``scan_en``. All 8 misses end on the first stage of ``fp32_add`` in the
+accumulators (``near_used_q``, ``near_difference_q``): the 25-bit
+significand compares that decide ``near_used`` ripple through five
+``MAJx2`` in series after the exponent compare, 27 gates in all,
+nearly all of them SLVT already.
+
 What was not checked
 ====================
 
