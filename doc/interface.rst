@@ -198,7 +198,7 @@ Port                  Dir    Bits  Meaning
 ``res_ss_valid``      out    1     sum of squares, one token
 ``res_ss``            out    32    FP32 sum of squares
 ``res_norm_valid``    out    1     normalization maximum, one token
-``res_norm``          out    6     leading-one position plus one, 0 for all zero
+``res_norm``          out    5     leading-one position plus one, 0 for all zero
 ``res_data_valid``    out    1     command output
 ``res_data``          out    64    command output
 ``res_rdb_valid``     out    1     read-back data from this slice

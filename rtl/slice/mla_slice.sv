@@ -43,7 +43,7 @@ module mla_slice (
   output logic         res_ss_valid,
   output logic [31:0]  res_ss,
   output logic         res_norm_valid,
-  output logic [5:0]   res_norm,
+  output logic [4:0]   res_norm,
   output logic         res_data_valid,
   output logic [63:0]  res_data,
   output logic         res_rdb_valid,

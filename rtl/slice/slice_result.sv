@@ -41,7 +41,7 @@ module slice_result (
   output logic         res_ss_valid,
   output logic [31:0]  res_ss,
   output logic         res_norm_valid,
-  output logic [5:0]   res_norm,
+  output logic [4:0]   res_norm,
   output logic         res_data_valid,
   output logic [63:0]  res_data,
   output logic         res_rdb_valid,
@@ -317,9 +317,10 @@ module slice_result (
     end
   end
 
+  // Send five bits, because |q| * m stays below 2^31 and the length below 32
   always_ff @(posedge clk) begin
     if (length_valid) begin
-      res_norm <= length;
+      res_norm <= length[4:0];
     end
   end
 

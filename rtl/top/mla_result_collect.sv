@@ -11,7 +11,7 @@ module mla_result_collect (
   input  logic                res_ss_valid,
   input  logic [7:0][31:0]    res_ss,
   input  logic                res_norm_valid,
-  input  logic [7:0][5:0]     res_norm,
+  input  logic [7:0][4:0]     res_norm,
   input  logic [7:0][63:0]    res_data,
   input  logic [7:0]          res_rdb_valid,
   input  logic [7:0][31:0]    res_rdb_data,
@@ -70,7 +70,7 @@ module mla_result_collect (
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       column_exp[c] <= res_exp[c] > res_exp[c + 4] ? res_exp[c] : res_exp[c + 4];
-      column_norm[c] <= res_norm[c] > res_norm[c + 4] ? res_norm[c] : res_norm[c + 4];
+      column_norm[c] <= {1'b0, res_norm[c] > res_norm[c + 4] ? res_norm[c] : res_norm[c + 4]};
       column_data[c] <= {res_data[c + 4], res_data[c]};
       column_rdb_data[c] <= (res_rdb_valid[c] ? res_rdb_data[c] : 32'd0)
                           | (res_rdb_valid[c + 4] ? res_rdb_data[c + 4] : 32'd0);

@@ -93,7 +93,7 @@ module mla_tile (
   logic [7:0]            res_ss_valid;
   logic [7:0][31:0]      res_ss;
   logic [7:0]            res_norm_valid;
-  logic [7:0][5:0]       res_norm;
+  logic [7:0][4:0]       res_norm;
   logic [7:0]            res_data_valid;
   logic [7:0][63:0]      res_data;
   logic [7:0]            res_rdb_valid;
