@@ -191,6 +191,58 @@ next to the rotary unit, and the port strip for port logic: blockages over
 the strip outside the weight third and the port register block. It was not
 tried in this run.
 
+With the slice's own views
+==========================
+
+The slice's views (``build/slice/views``, written from its placed database)
+arrived after the runs above, and the same netlist was placed on them, with
+the port register block moved as the port revision's record decided
+(latent columns west of activation ones, centred at x = 495 um). The flow
+stops there, as it must, at its constraint check:
+
+::
+
+    Warning: There are 36 unconstrained endpoints.
+      scan_out[0]
+      ...
+      u_result_collect.column_norm[11]_reg/D
+    FAIL: check_setup found faults, see build/tile/base/place_check_setup.rpt
+
+The slice's Liberty has no arc to ``scan_out[*]``, because its chains are not
+stitched in the database that the views come from, and none to
+``res_norm[5]``, which the slice's netlist drives through a buffer from
+``square_value[31]`` with no clocked path. The top registers that bit in
+``u_result_collect.column_norm``. Both are for the slice's views and RTL,
+not for the tile's constraints.
+
+To read the timing anyway, the stage was run once from a copy of the
+scripts in which the check only reports (``build/tile/real_views``). That
+copy is not part of the flow.
+
+==============================  ==================  ==================
+Figure                          Flow constraints    func mode
+==============================  ==================  ==================
+setup WNS, ps                   -1233.2             -678.6
+setup TNS, ps                   -4,319,390          -169,557
+violating func endpoints                            810
+weight stream in, ps            -30.8               -30.8
+``wgt_ready``, ps               85.9                85.9
+activation in, ps               209.5               209.5
+``act_ready``, ps               185.7               185.7
+latent out, ps                  1.0                 1.0
+``lat_ready``, ps               -218.4              -218.4
+register port in, ps            813.4               813.4
+register port out, ps           1218.3              1218.3
+==============================  ==================  ==================
+
+The worst func groups are those of the provisional run, within 40 ps
+(``u_rotary.operand_element`` -678.6, ``u_output_packer`` -488.6,
+``lat_data`` -455.0), and one more: ``rst_n`` of four slices misses by
+140.1 ps, because the slice's view gives that pin 441.5 ps of setup (and
+``scan_en`` 421.2 ps). The specification registers every slice input at
+the slice's edge, which these two pins are not. The flow's own constraints
+are worst at -1233.2 ps on the paths from ``scan_en`` to those slice pins.
+
 What was not checked
 ====================
 

@@ -32,10 +32,11 @@ repair_tie_fanout -separation 0.5 [join $tie_low_cell /]
 repair_tie_fanout -separation 0.5 [join $tie_high_cell /]
 
 # Place the act_ and lat_ port registers
-# They are placed in port order at the boundary of the middle and east
-# thirds, so that either pin order reaches them, and fixed, since the port
-# revision keeps them in place.
-set port_registers [place_port_registers [list {*}[north_bus_pins activation] {*}[north_bus_pins latent]]]
+# They are fixed in one block, since the port revision keeps them in place,
+# latent columns west of activation ones. The block's centre lets the
+# farthest latent bit meet its output budget in either pin order.
+set port_registers [place_port_registers \
+  [list {*}[north_bus_pins latent] {*}[north_bus_pins activation]] $::env(TILE_PORT_BLOCK_CENTRE)]
 
 # Place globally, timing driven
 set_routing_layers -signal $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTING_LAYER)

@@ -22,7 +22,7 @@ proc port_register_cells {port registers} {
 # port strip's rows. A gap of one register between columns leaves room to
 # resize or buffer. They are fixed through global placement and legalized
 # with the rest.
-proc place_port_registers {ports} {
+proc place_port_registers {ports centre_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -70,7 +70,7 @@ proc place_port_registers {ports} {
   set pitch [expr {2 * $width}]
   set columns [expr {([llength $insts] + $row_count - 1) / $row_count}]
   set block_width [expr {$columns * $pitch}]
-  set centre [expr {2 * [[$block getDieArea] xMax] / 3}]
+  set centre [expr {round($centre_um * $dbu)}]
   set west [expr {($centre - $block_width / 2) / $site * $site}]
 
   set index 0
