@@ -22,6 +22,7 @@ tile, first RTL        synthesis    not timed   not timed      n/a     n/a      
 tile, second RTL       synthesis    not timed   not timed      n/a     n/a       n/a     7,167                ``tile_synth``
 tile, base             placement    -673.8      -3,752,253     n/a     n/a       n/a     not kept             ``tile_placement``
 tile, base, func       placement    -640.8      -218,794       n/a     n/a       n/a     not kept             ``tile_placement``
+tile, own slice views  placement    -678.6      -169,557       n/a     n/a       n/a     not kept             ``tile_placement``
 =====================  ===========  ==========  =============  ======  ========  ======  ===================  ============================
 
 Hold figures are from placement with ideal clocks, before any hold repair,
