@@ -69,24 +69,14 @@ puts "tile rev2 on base placement: [dict size $moved] port buffers moved to thei
 # Buffer as the revision may
 # The moved pins leave long wires between the fixed port registers and
 # their buffers. repair_design buffers them and resizes their drivers.
+# Setup repair is not run here: repair_timing takes on every failing
+# endpoint of the tile, whose internal misses are the base's, and the
+# single-endpoint repair (rsz::repair_setup_pin) crashed in its rebuffering
+# on this database.
 estimate_parasitics -placement
 repair_design
 
-# Size the revised port paths
-# Each failing endpoint of a north port path is repaired on its own, which
-# leaves alone the tile's internal misses, the base's own.
-estimate_parasitics -placement
-set endpoints {}
-foreach {name direction ports} [port_groups] {
-  foreach end [find_timing_paths -$direction [get_ports $ports] -path_delay max \
-                 -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-    dict set endpoints [get_property $end endpoint] 1
-  }
-}
-foreach pin [dict keys $endpoints] {
-  rsz::repair_setup_pin $pin
-}
-puts "tile rev2 on base placement: [dict size $endpoints] failing port endpoints repaired"
+# Legalize the new, resized and moved cells
 set locked {}
 set resized 0
 foreach inst [$block getInsts] {
