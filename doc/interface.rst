@@ -157,7 +157,7 @@ specification's slice interface section.
 Port                  Dir    Bits  Meaning
 ====================  =====  ====  ==============================================
 ``clk``               in     1     core clock
-``rst_n``             in     1     synchronous reset, active low
+``rst_n``             in     1     synchronous reset, active low, registered
 ``scan_en``           in     1     scan shift enable
 ``scan_in``           in     4     scan chain inputs
 ``scan_out``          out    4     scan chain outputs

@@ -518,7 +518,9 @@ asynchronous and active low at the tile. Each is synchronized in its own
 domain by the ``sync_reset`` wrapper, which asserts at once and releases on
 the clock. The logic uses the synchronized reset synchronously, because
 ASAP7's scan flip-flops have no asynchronous reset. A slice takes ``clk``
-and a registered synchronous ``rst_n`` from the top.
+and a registered synchronous ``rst_n`` from the top, which it registers
+again at its edge. Its state therefore follows the pin one cycle late, and
+the sequencer sends it no command until that cycle has passed.
 
 No port accepts a transfer while its domain is in reset. ``wgt_ready``,
 ``act_ready`` and ``lat_valid`` are gated by ``rst_n`` at the port, and

@@ -97,6 +97,7 @@ module mla_slice (
   logic [31:0]  block_scales;
   logic         quant_read;
   logic [3:0]   quant_token;
+  logic         reset_n;
   logic [127:0] quant_values;
   logic         square_read;
   logic [3:0]   square_token;
@@ -112,6 +113,13 @@ module mla_slice (
   // Chains are stitched after placement
   assign scan_out = '0;
 
+  // Register the reset at the edge
+  // The top's path to this pin then ends on one flop, and the tree to every
+  // reset in the slice starts from it. The slice leaves reset a cycle after the top.
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Register the settings
   always_ff @(posedge clk) begin
     slice_id <= ctl_slice_id;
@@ -121,7 +129,7 @@ module mla_slice (
 
   // Register the weight beat
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_valid <= 1'b0;
     end else begin
       write_valid <= wt_valid;
@@ -139,7 +147,7 @@ module mla_slice (
   clock_gate u_write_gate (
     .clk          (clk),
     .enable       (wt_valid),
-    .reset_active (!rst_n),
+    .reset_active (!reset_n),
     .scan_en      (scan_en),
     .gated_clk    (write_clk)
   );
@@ -150,7 +158,7 @@ module mla_slice (
 
   // Register the activation beat
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat_valid <= 1'b0;
     end else begin
       beat_valid <= ab_valid;
@@ -175,7 +183,7 @@ module mla_slice (
 
   // Register the command, the token scale and the read-back request
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       command_valid <= 1'b0;
       scale_valid <= 1'b0;
       readback_valid <= 1'b0;
@@ -213,7 +221,7 @@ module mla_slice (
   // Units
   slice_weight_buffer u_weight_buffer (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .scan_en      (scan_en),
     .write_valid  (write_valid),
     .write_buffer (write_buffer),
@@ -231,7 +239,7 @@ module mla_slice (
 
   slice_mac_array u_mac_array (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .beat_valid          (beat_valid),
     .beat_kind           (beat_kind),
@@ -263,7 +271,7 @@ module mla_slice (
 
   slice_result u_result (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .slice_id            (slice_id),
     .batch               (batch),

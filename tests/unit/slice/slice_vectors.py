@@ -329,11 +329,16 @@ class Scenario:
     # Reset in mid-traffic
 
     def reset(self, cycle, length):
-        """Reset from a cycle on, dropping everything planned from there, and resume in the first cycle after."""
+        """Reset from a cycle on, dropping everything planned from there, and resume once the slice is out of reset.
+
+        The slice registers rst_n at its edge, so its state follows the pin one
+        cycle late. An output due in the first cycle of reset still comes out,
+        and the first input the slice takes comes two cycles after the pin rises.
+        """
         self.lines = {c: f for c, f in self.lines.items() if c < cycle}
-        self.events = [e for e in self.events if e[1] < cycle]
+        self.events = [e for e in self.events if e[1] <= cycle]
         self.resets.append((cycle, length))
-        resume = cycle + length
+        resume = cycle + length + 1
         self.wt_free = self.ab_free = self.ctl_free = resume
         self.buffer_free = [resume, resume]
         self.last_cycle = resume
