@@ -8,6 +8,7 @@ SHELL := bash
 # Flow fragments
 -include flow/slice.mk
 -include flow/tile.mk
+-include scripts/checks.mk
 
 # Build results
 # The fragments may set these first; the defaults follow the flow's stage names.
@@ -56,6 +57,7 @@ TEST_STEPS := \
   model \
   unit \
   floorplan-bad-input \
+  own-checks-bad-input \
   slice-flow \
   floorplan-slice \
   early-slice \
@@ -104,6 +106,10 @@ $(CI_BUILD)/status/%:
 $(CI_BUILD)/status/floorplan-slice: $(CI_BUILD)/status/slice-flow
 $(CI_BUILD)/status/early-slice: $(CI_BUILD)/status/slice-flow
 $(CI_BUILD)/status/early-tile: $(CI_BUILD)/status/slice-flow
+
+# Show that each own check fails on its bad inputs
+test-own-checks-bad-input:
+	$(MAKE) --no-print-directory check-bad-inputs
 
 # Check the configuration, the design and the bench at each level
 test-signoff-slice:

@@ -9,21 +9,24 @@ in the flow's constraints unless the row says func. No run has reached the
 clock tree, so hold, overflow and DRC were not measured. SRAM figures rest
 on the macros' typical-only model and are estimates.
 
-=====================  ===========  ==========  =============  ======  ========  ======  ===================  ============================
-Run                    Stage        WNS, ps     TNS, ps        Hold    Overflow  DRC     Area, um2            Record
-=====================  ===========  ==========  =============  ======  ========  ======  ===================  ============================
-slice, first RTL       synthesis    not timed   not timed      n/a     n/a       n/a     9,915 + 7,022 SRAM   ``slice_first_synthesis``
-slice, first RTL       placement    -1,262.8    not kept       n/a     n/a       n/a     11,054 + 7,022       ``slice_scan_enable_tree``
-slice, scan tree       placement    -438.0      not kept       n/a     n/a       n/a     not kept             ``slice_scan_enable_tree``
-slice, bbb1a22         placement    -114.1      -31,914.9      +11.9   n/a       n/a     9,707 + 7,022        ``slice_abc_delay_target``
-slice, ABC at 680 ps   placement    -9.2        -31.9          +11.9   n/a       n/a     9,441 + 7,022        ``slice_abc_delay_target``
-slice, 3b74030         placement    -20.9       -82.1          n/a     n/a       n/a     9,415 + 7,022        this table
-tile, first RTL        synthesis    not timed   not timed      n/a     n/a       n/a     8,873                ``tile_synth``
-tile, second RTL       synthesis    not timed   not timed      n/a     n/a       n/a     7,167                ``tile_synth``
-tile, base             placement    -673.8      -3,752,253     n/a     n/a       n/a     not kept             ``tile_placement``
-tile, base, func       placement    -640.8      -218,794       n/a     n/a       n/a     not kept             ``tile_placement``
-tile, own slice views  placement    -678.6      -169,557       n/a     n/a       n/a     not kept             ``tile_placement``
-=====================  ===========  ==========  =============  ======  ========  ======  ===================  ============================
+=====================  ============  ==========  =============  ======  ========  ======  ===================  ============================
+Run                    Stage         WNS, ps     TNS, ps        Hold    Overflow  DRC     Area, um2            Record
+=====================  ============  ==========  =============  ======  ========  ======  ===================  ============================
+slice, first RTL       synthesis     not timed   not timed      n/a     n/a       n/a     9,915 + 7,022 SRAM   ``slice_first_synthesis``
+slice, first RTL       placement     -1,262.8    not kept       n/a     n/a       n/a     11,054 + 7,022       ``slice_scan_enable_tree``
+slice, scan tree       placement     -438.0      not kept       n/a     n/a       n/a     not kept             ``slice_scan_enable_tree``
+slice, bbb1a22         placement     -114.1      -31,914.9      +11.9   n/a       n/a     9,707 + 7,022        ``slice_abc_delay_target``
+slice, ABC at 680 ps   placement     -9.2        -31.9          +11.9   n/a       n/a     9,441 + 7,022        ``slice_abc_delay_target``
+slice, 3b74030         placement     -20.9       -82.1          n/a     n/a       n/a     9,415 + 7,022        this table
+slice, e247475         placement     -55.3       -6,481.8       n/a     n/a       n/a     9,600 + 7,022        this table
+slice, e247475         clock tree    -71.1       -8,842.7       +0.9    n/a       n/a     not kept             this table
+slice, e247475         global route  -97.7       not kept       -18.1   not kept  n/a     not kept             this table
+tile, first RTL        synthesis     not timed   not timed      n/a     n/a       n/a     8,873                ``tile_synth``
+tile, second RTL       synthesis     not timed   not timed      n/a     n/a       n/a     7,167                ``tile_synth``
+tile, base             placement     -673.8      -3,752,253     n/a     n/a       n/a     not kept             ``tile_placement``
+tile, base, func       placement     -640.8      -218,794       n/a     n/a       n/a     not kept             ``tile_placement``
+tile, own slice views  placement     -678.6      -169,557       n/a     n/a       n/a     not kept             ``tile_placement``
+=====================  ============  ==========  =============  ======  ========  ======  ===================  ============================
 
 Hold figures are from placement with ideal clocks, before any hold repair,
 and say little until the clock tree is built. The tile's rows read the
