@@ -43,3 +43,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops become scan flip-flops and chains are stitched during placement, so the RTL ties the scan outputs low"
+
+# SRAM power
+# The SRAM models are typical only and carry no power, so each instance takes
+# the specification's estimate.
+[power]
+macro_mw.fakeram_256x128 = 8.0
+macro_mw.fakeram_256x64 = 5.0

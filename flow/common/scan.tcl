@@ -203,3 +203,108 @@ proc build_fanout_tree {net_name max_fanout leaf_master upper_master} {
   }
   return $inserted
 }
+
+# Stitch scan flops into chains by location
+# Flops are ordered in serpentine rows and cut into chains of equal length.
+# SI of each flop takes the QN of the one before, so each hop inverts. The chain
+# input comes from the buffered scan_in[i] pin, and scan_out[i]'s buffer takes
+# the last QN in place of its tie. Flops named in avoid_last (a dict) are moved
+# off a chain's end. Returns {index length first last} for each chain.
+proc stitch_scan_chains {in_port out_port count {avoid_last {}}} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend flops [list $inst [$box yMin] [$box xMin]]
+    }
+  }
+  set total [llength $flops]
+  if {$total < $count} {
+    error "scan: $total scan flops for $count chains"
+  }
+
+  # Order in serpentine rows
+  set flops [lsort -integer -index 2 $flops]
+  set flops [lsort -integer -index 1 $flops]
+  set rows [dict create]
+  foreach flop $flops {
+    dict lappend rows [lindex $flop 1] [lindex $flop 0]
+  }
+  set ordered {}
+  set forward 1
+  foreach y [lsort -integer [dict keys $rows]] {
+    set row [dict get $rows $y]
+    if {!$forward} {
+      set row [lreverse $row]
+    }
+    lappend ordered {*}$row
+    set forward [expr {!$forward}]
+  }
+
+  set result {}
+  for {set index 0} {$index < $count} {incr index} {
+    set start [expr {$index * $total / $count}]
+    set end [expr {($index + 1) * $total / $count - 1}]
+    set chain [lrange $ordered $start $end]
+
+    # Move an avoided flop off the end
+    set last [expr {[llength $chain] - 1}]
+    for {set step 1} {[dict exists $avoid_last [[lindex $chain $last] getName]] && $step < $last} {incr step} {
+      set swap [expr {$last - $step}]
+      if {![dict exists $avoid_last [[lindex $chain $swap] getName]]} {
+        set held [lindex $chain $last]
+        lset chain $last [lindex $chain $swap]
+        lset chain $swap $held
+      }
+    }
+
+    # Find the scan input net behind its pin buffer
+    set in_bterm [$block findBTerm "${in_port}\[$index\]"]
+    if {$in_bterm eq "NULL"} {
+      error "scan: no port ${in_port}\[$index\]"
+    }
+    set in_net [$in_bterm getNet]
+    foreach iterm [$in_net getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set in_net [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+
+    # Chain the flops
+    set previous $in_net
+    foreach inst $chain {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+
+    # Drive the scan output from the last flop
+    set out_bterm [$block findBTerm "${out_port}\[$index\]"]
+    if {$out_bterm eq "NULL"} {
+      error "scan: no port ${out_port}\[$index\]"
+    }
+    set out_net [$out_bterm getNet]
+    set driver NULL
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+      set input [$driver findITerm A]
+      set old_net [$input getNet]
+      $input disconnect
+      remove_dangling_tie $old_net
+      $input connect $previous
+    } else {
+      error "scan: ${out_port}\[$index\] has no pin buffer"
+    }
+    set first_name [[lindex $chain 0] getName]
+    set last_name [[lindex $chain end] getName]
+    puts "scan: chain $index, [llength $chain] flops, $first_name to $last_name"
+    lappend result [list $index [llength $chain] $first_name $last_name]
+  }
+  return $result
+}

@@ -1,0 +1,46 @@
+# Slice global routing
+
+source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common checks.tcl]
+
+set build_dir $::env(SLICE_BUILD)
+set report_dir $build_dir/reports
+set_thread_count $::env(SLICE_THREADS)
+
+# Read the clock tree database
+read_platform_liberty [list $slow_corner $fast_corner]
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc_strict $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
+set_platform_rc
+set_platform_dont_use
+
+# Route M2 to M6
+# Lower layers are derated so that detailed routing finds room at the SRAM pins.
+set_routing_layers -signal $::env(SLICE_MIN_ROUTING_LAYER)-$::env(SLICE_MAX_ROUTING_LAYER) \
+  -clock $::env(SLICE_MIN_ROUTING_LAYER)-$::env(SLICE_MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M6 0.15
+global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+
+# Repair antennas
+repair_antennas -iterations 3
+check_antennas -report_file $report_dir/5_1_antenna.rpt
+
+# Report timing on global-route parasitics
+estimate_parasitics -global_routing
+foreach corner [list $slow_corner $fast_corner] {
+  report_checks -path_delay max -scenes $corner -group_path_count 20 -digits 1 \
+    > $report_dir/5_1_setup_paths_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 20 -digits 1 \
+    > $report_dir/5_1_hold_paths_$corner.rpt
+}
+report_tns -digits 1
+puts [format "grt: setup WNS %.1f ps, hold WNS %.1f ps over both corners" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Save
+write_db $build_dir/5_1_grt.odb
+puts "grt: wrote $build_dir/5_1_grt.odb"
