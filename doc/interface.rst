@@ -42,8 +42,10 @@ Port               Dir    Bits   Meaning
 The ``wgt_``, ``act_`` and ``lat_`` ports are on ``clk``. A transfer takes
 place at a rising edge of ``clk`` where valid and ready are both high. The
 tile keeps ``lat_valid`` high and ``lat_data`` steady from the cycle it
-offers a beat until the beat is taken. ``wgt_ready`` and ``act_ready`` may fall or rise in any
-cycle, and a source may drop valid in any cycle, so a stream can pause
+offers a beat until the beat is taken. After a beat is taken,
+``lat_valid`` is low for at least one cycle, so the tile sends at most one
+beat every two cycles. ``wgt_ready`` and ``act_ready`` may fall or rise in
+any cycle, and a source may drop valid in any cycle, so a stream can pause
 anywhere, mid-tile included.
 
 The ``reg_`` ports are on ``mclk`` and use a four-phase handshake. You

@@ -298,6 +298,30 @@ Top
   ``clk``.
 * Reset synchronizers.
 
+Port strip and output queue
+---------------------------
+
+Each handshake pin reaches one flop or a very few, so that the port
+budgets hold with the strip's wires. The ``wgt_`` and ``act_`` ports take
+a beat into a register whenever valid and ready are both high. Their
+credit counters, which the sequencer fills, count the registered beats a
+cycle later. The ready flag therefore reserves one credit for a beat that
+may be taken in the current cycle. With valid held high the port takes a
+beat every cycle while credits last. When valid is low at the last
+credit, ready falls for one cycle.
+
+The ``lat_`` port has one output register, which drives ``lat_data``
+directly and is loaded only while it is empty, a decision made from
+registers alone. ``lat_ready`` reaches only ``lat_valid`` and the record
+flag. After a transfer the register is empty for one cycle, so the port
+offers at most one beat every two cycles. A record of B + 1 beats then
+takes 2B + 2 cycles, far below the row group's compute time.
+
+The output packer's queue holds 13 beats, one record at B = 12. Its head
+is moved into a head register, which the rotary unit copies and
+overwrites with the rotated beat, and from which the port register takes
+beats that are not raw. The queue's credits return as beats enter the head register.
+
 Slice interface
 ===============
 
@@ -475,28 +499,33 @@ The loop runs once per latent. Tokens arrive at most one every four
 cycles, because each slice's sum-of-squares unit takes a token every four
 cycles, so the top shares three FP32 adders among the seven adds of the
 tree and the epsilon add. The order of the additions is the one given
-under numerics. Each stage is priced at one rate: an FP32 add or a
-24 x 24 multiply takes 2 cycles, a table lookup, a fixed-point subtract,
-an operand register or a wire stage 1.
+under numerics. At SS an FP32 add or a 24 x 24 multiply takes 3 cycles. A
+table lookup, a fixed-point subtract with its clamp, an operand register
+or a wire stage takes 1. The first level reads its operands from
+registers, and every later add takes its operands directly from the adder
+before it, so no operand register or wait remains after the first level.
 
 =================================================================  ======
 Stage                                                              Cycles
 =================================================================  ======
 slice port register to the column register                         1
 operand registers of the two shared adders                         1
-first level, (s0 + s1) and (s2 + s3), then the other two pairs     3
-second level in the third adder                                    2
-operand register of a shared adder                                 1
-third level                                                        2
-wait for the shared adder's free cycle and its operand register    2
-plus epsilon                                                       2
-seed lookup (1), T x C (2), subtract (1), pack (1)                 5
+first level, (s0 + s1) and (s2 + s3), then the other two pairs     4
+second level in the third adder                                    3
+third level in the second adder                                    3
+plus epsilon in the first adder                                    3
+seed lookup (1), T x C (3), subtract and pack (1)                  5
 scale broadcast to every slice                                     2
 slice input register and scale register                            2
-Total                                                              23
+Total                                                              24
 =================================================================  ======
 
-The limit is 24 cycles. The top measures the loop from the ``res_ss``
+Each adder takes its operands in cycles that differ modulo 4 and lie
+within 12 cycles of each other, so that tokens 4, 8, or 12 and more
+cycles apart never meet in an adder.
+
+The limit is 24 cycles, which the loop meets with no margin. The top
+measures the loop from the ``res_ss``
 beat of token 0 at the slice ports to the scale register of token 0, and
 keeps it in the register ``RMS_LATENCY``. An assertion on the same ports
 checks every token. The 1/N of the KV latent gives way to the query's
@@ -541,7 +570,9 @@ clock gates whose SE pin is tied to ``scan_en`` alone. Chains stay in one
 clock domain and none ends on a synchronizer's first stage. Each slice has
 4 chains. The tile has 36: chains 0 to 31 are the slices' (slice s, chain
 c is tile chain 4s + c), and chains 32 to 35 are the top's, 32 on ``mclk``
-and the rest on ``clk``. The flow's constraints leave ``scan_en`` and
+and the rest on ``clk``. Each slice chain leaves the tile through an AND
+with ``scan_en``, so that in ``func``, where ``scan_en`` is held low, its
+``scan_out`` port is a constant. The flow's constraints leave ``scan_en`` and
 ``test_mode`` free, so that shift paths behind clock gates are timed and
 repaired. Sign-off's modes hold them by case analysis.
 

@@ -1,6 +1,8 @@
 // FP32 adder
 
-module fp32_add (
+module fp32_add #(
+  parameter int STAGES = 2
+) (
   input  logic        clk,
   input  logic [31:0] a,
   input  logic [31:0] b,
@@ -256,13 +258,170 @@ module fp32_add (
   assign result_zero = near_used_q ? near_zero : far_zero;
   assign result_saturate = ~near_used_q & far_saturate;
 
-  always_ff @(posedge clk) begin
-    if (result_zero) begin
-      sum <= 32'd0;
-    end else if (result_saturate) begin
-      sum <= {result_sign, 31'h7F7FFFFF};
-    end else begin
-      sum <= {result_sign, result_exponent, result_fraction};
+  if (STAGES == 2) begin : g_two_stages
+    always_ff @(posedge clk) begin
+      if (result_zero) begin
+        sum <= 32'd0;
+      end else if (result_saturate) begin
+        sum <= {result_sign, 31'h7F7FFFFF};
+      end else begin
+        sum <= {result_sign, result_exponent, result_fraction};
+      end
+    end
+  end else begin : g_three_stages
+    // Register the compared operands and the near difference
+    // The third stage takes the unpacked operands and the near path from
+    // the first stage above, then aligns, normalizes the near difference,
+    // and adds in the far path one stage later.
+    logic [23:0] large_significand_1;
+    logic [23:0] small_significand_1;
+    logic [4:0]  distance_1;
+    logic        small_far_1;
+    logic [7:0]  large_exponent_1;
+    logic        large_sign_1;
+    logic        subtract_1;
+    logic [23:0] near_difference_1;
+    logic [22:0] near_swapped_1;
+    logic        near_swap_1;
+    logic        near_sign_1;
+    logic        near_used_1;
+
+    always_ff @(posedge clk) begin
+      large_significand_1 <= a_larger ? a_significand : b_significand;
+      small_significand_1 <= a_larger ? b_significand : a_significand;
+      distance_1 <= a_larger ? a_minus_b[4:0] : b_minus_a[4:0];
+      small_far_1 <= a_larger ? b_far : a_far;
+      large_exponent_1 <= a_larger ? a_exponent : b_exponent;
+      large_sign_1 <= a_larger ? a[31] : b[31];
+      subtract_1 <= subtract;
+      near_difference_1 <= near_difference;
+      near_swapped_1 <= near_equal_swapped[22:0];
+      near_swap_1 <= near_swap;
+      near_sign_1 <= near_sign;
+      near_used_1 <= near_used & subtract;
+    end
+
+    // Align the smaller operand and take its sticky bit
+    logic [25:0] small_aligned;
+    logic [23:0] small_lost;
+    logic [26:0] small_extended_2;
+    logic [28:0] small_operand_2;
+
+    assign small_aligned = small_far_1 ? 26'd0 : {small_significand_1, 2'b00} >> distance_1;
+
+    for (genvar i = 0; i < 24; i++) begin : g_small_lost
+      assign small_lost[i] = small_significand_1[i] & (small_far_1 | (5'(i + 2) < distance_1));
+    end
+
+    assign small_extended_2 = {small_aligned, |small_lost};
+    assign small_operand_2 = subtract_1 ? ~{2'b00, small_extended_2} : {2'b00, small_extended_2};
+
+    // Normalize the near difference
+    logic [23:0] near_value_2;
+    logic [4:0]  near_zeros_2;
+    logic [23:0] near_normalized_2;
+    logic [8:0]  near_exponent_2;
+
+    assign near_value_2 = near_swap_1 ? {near_swapped_1, 1'b0} : near_difference_1;
+
+    always_comb begin
+      near_zeros_2 = 5'd0;
+      for (int i = 0; i < 24; i++) begin
+        if (near_value_2[i]) begin
+          near_zeros_2 = 5'(23 - i);
+        end
+      end
+    end
+
+    assign near_normalized_2 = near_value_2 << near_zeros_2;
+    assign near_exponent_2 = {1'b0, large_exponent_1} - 9'd1 - {4'd0, near_zeros_2};
+
+    // Register the second stage
+    logic [23:0] large_significand_2;
+    logic [28:0] small_operand_3;
+    logic [7:0]  large_exponent_2;
+    logic        large_sign_2;
+    logic        subtract_2;
+    logic [22:0] near_fraction_2;
+    logic [7:0]  near_exponent_3;
+    logic        near_zero_2;
+    logic        near_sign_2;
+    logic        near_used_2;
+
+    always_ff @(posedge clk) begin
+      large_significand_2 <= large_significand_1;
+      small_operand_3 <= small_operand_2;
+      large_exponent_2 <= large_exponent_1;
+      large_sign_2 <= large_sign_1;
+      subtract_2 <= subtract_1;
+      near_fraction_2 <= near_normalized_2[22:0];
+      near_exponent_3 <= near_exponent_2[7:0];
+      near_zero_2 <= near_value_2 == 24'd0 || near_exponent_2[8] || near_exponent_2 == 9'd0;
+      near_sign_2 <= near_sign_1;
+      near_used_2 <= near_used_1;
+    end
+
+    // Add in the far path, as in the two-stage form
+    logic [28:0] far_large;
+    logic [28:0] far_carry_sum;
+    logic [28:0] far_normal_sum;
+    logic [28:0] far_left_sum;
+
+    assign far_large = {2'b00, large_significand_2, 3'b000};
+
+    always_comb begin
+      logic [28:0] constant;
+      logic [28:0] half_sum;
+      logic [28:0] half_carry;
+
+      constant = 29'd8 + {28'd0, subtract_2};
+      half_sum = far_large ^ small_operand_3 ^ constant;
+      half_carry = ((far_large & small_operand_3) | ((far_large | small_operand_3) & constant)) << 1;
+      far_carry_sum = half_sum + half_carry;
+
+      constant = 29'd4 + {28'd0, subtract_2};
+      half_sum = far_large ^ small_operand_3 ^ constant;
+      half_carry = ((far_large & small_operand_3) | ((far_large | small_operand_3) & constant)) << 1;
+      far_normal_sum = half_sum + half_carry;
+
+      constant = 29'd2 + {28'd0, subtract_2};
+      half_sum = far_large ^ small_operand_3 ^ constant;
+      half_carry = ((far_large & small_operand_3) | ((far_large | small_operand_3) & constant)) << 1;
+      far_left_sum = half_sum + half_carry;
+    end
+
+    // Select the far result position and merge the paths
+    logic        far_carry;
+    logic        far_double;
+    logic        far_normal;
+    logic [22:0] far_result_fraction;
+    logic [7:0]  far_result_exponent;
+    logic        far_result_zero;
+    logic        far_result_saturate;
+
+    assign far_carry = far_normal_sum[27];
+    assign far_double = far_carry_sum[28];
+    assign far_normal = far_left_sum[26];
+    assign far_result_fraction = far_carry ? (far_double ? 23'd0
+                                   : {far_carry_sum[26:5], far_carry_sum[4] & (far_carry_sum[3:0] != 4'd0)})
+                               : far_normal ? {far_normal_sum[25:4], far_normal_sum[3] & (far_normal_sum[2:0] != 3'd0)}
+                               : {far_left_sum[24:3], far_left_sum[2] & (far_left_sum[1:0] != 2'd0)};
+    assign far_result_exponent = far_carry ? (far_double ? large_exponent_2 + 8'd2 : large_exponent_2 + 8'd1)
+                               : far_normal ? large_exponent_2
+                               : large_exponent_2 - 8'd1;
+    assign far_result_zero = ~far_carry & (far_normal ? large_exponent_2 == 8'd0 : large_exponent_2 <= 8'd1);
+    assign far_result_saturate = far_carry & (far_double ? large_exponent_2 >= 8'd253 : large_exponent_2 >= 8'd254);
+
+    always_ff @(posedge clk) begin
+      if (near_used_2 ? near_zero_2 : far_result_zero) begin
+        sum <= 32'd0;
+      end else if (~near_used_2 & far_result_saturate) begin
+        sum <= {large_sign_2, 31'h7F7FFFFF};
+      end else if (near_used_2) begin
+        sum <= {near_sign_2, near_exponent_3, near_fraction_2};
+      end else begin
+        sum <= {large_sign_2, far_result_exponent, far_result_fraction};
+      end
     end
   end
 

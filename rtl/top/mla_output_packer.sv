@@ -157,27 +157,14 @@ module mla_output_packer (
   logic [3:0]              read_pointer;
   logic [4:0]              count;
 
-  assign rotary_write_granted = rotary_write_valid & ~append_valid;
-
-  // Write appends at the tail, rotated beats over the head
-  // Both share one write port, and each entry has its own clock gate. A
-  // rotated beat keeps the head's last flag.
-  logic [255:0] write_data;
-  logic [3:0]   write_address;
-  logic         write_enable;
-  logic         write_last;
-
-  assign write_enable = append_valid || rotary_write_granted;
-  assign write_address = append_valid ? write_pointer : read_pointer;
-  assign write_data = append_valid ? append_data : rotary_write_data;
-  assign write_last = append_valid ? append_last : head_last;
-
+  // Write appends at the tail
+  // Each entry has its own clock gate.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic entry_clk;
 
     clock_gate u_gate (
       .clk          (clk),
-      .enable       (write_enable && write_address == 4'(e)),
+      .enable       (append_valid && write_pointer == 4'(e)),
       .reset_active (!reset_n),
       .scan_en      (scan_en),
       .gated_clk    (entry_clk)
@@ -188,9 +175,9 @@ module mla_output_packer (
     logic         last;
 
     always_ff @(posedge entry_clk) begin
-      data <= write_data;
+      data <= append_data;
       exponent <= append_exponent;
-      last <= write_last;
+      last <= append_last;
     end
 
     assign entry_data[e] = data;
@@ -201,21 +188,28 @@ module mla_output_packer (
   always_ff @(posedge clk) begin
     if (!reset_n || job_start) begin
       entry_raw <= '0;
-    end else if (write_enable) begin
+    end else if (append_valid) begin
       for (int e = 0; e < DEPTH; e++) begin
-        if (write_address == e) begin
-          entry_raw[e] <= append_valid && append_raw;
+        if (write_pointer == 4'(e)) begin
+          entry_raw[e] <= append_raw;
         end
       end
     end
   end
 
-  // Move the pointers
-  // The pop follows lat_ready at the port, so its results are prepared.
+  // Move the queue head into the head register
+  // The head register is loaded when it is empty or taken by the port, so
+  // neither the rotary unit nor the port reads through the queue's read
+  // multiplexer. A raw head is never taken, so the rotary unit's write
+  // never meets a load.
+  logic       head_load;
+  logic       head_clk;
   logic [3:0] read_pointer_next;
   logic [4:0] count_less;
   logic [4:0] count_more;
 
+  assign head_load = count != 5'd0 && (!head_valid || head_pop);
+  assign rotary_write_granted = rotary_write_valid;
   assign read_pointer_next = read_pointer == 4'(DEPTH - 1) ? 4'd0 : read_pointer + 4'd1;
   assign count_less = count - 5'd1;
   assign count_more = count + 5'd1;
@@ -230,28 +224,66 @@ module mla_output_packer (
       if (append_valid) begin
         write_pointer <= write_pointer == 4'(DEPTH - 1) ? 4'd0 : write_pointer + 4'd1;
       end
-      if (head_pop) begin
+      if (head_load) begin
         read_pointer <= read_pointer_next;
       end
-      if (head_pop && !append_valid) begin
+      if (head_load && !append_valid) begin
         count <= count_less;
-      end else if (append_valid && !head_pop) begin
+      end else if (append_valid && !head_load) begin
         count <= count_more;
       end
-      credit_return <= head_pop;
+      credit_return <= head_load;
     end
   end
 
-  assign head_valid = count != 5'd0;
-  assign head_raw = entry_raw[read_pointer];
-  assign head_last = entry_last[read_pointer];
-  assign head_data = entry_data[read_pointer];
-  assign head_exponent = entry_exponent[read_pointer];
+  // Hold the head, or the rotary unit's rotated beat over it
+  // A rotated beat keeps the head's last flag.
+  always_ff @(posedge clk) begin
+    if (!reset_n || job_start) begin
+      head_valid <= 1'b0;
+      head_raw <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+      head_raw <= entry_raw[read_pointer];
+    end else if (head_pop) begin
+      head_valid <= 1'b0;
+      head_raw <= 1'b0;
+    end else if (rotary_write_valid) begin
+      head_raw <= 1'b0;
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk          (clk),
+    .enable       (head_load || rotary_write_valid),
+    .reset_active (!reset_n),
+    .scan_en      (scan_en),
+    .gated_clk    (head_clk)
+  );
+
+  // Select by the rotary unit's write, which never meets a load, so that
+  // the port's pop reaches only the clock gate and not 256 multiplexers
+  always_ff @(posedge head_clk) begin
+    if (rotary_write_valid) begin
+      head_data <= rotary_write_data;
+    end else begin
+      head_last <= entry_last[read_pointer];
+      head_data <= entry_data[read_pointer];
+      head_exponent <= entry_exponent[read_pointer];
+    end
+  end
 
   // The credits reserved for each record keep the queue from overflowing
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert (!(append_valid && count == 5'(DEPTH) && !head_pop));
+      assert (!(append_valid && count == 5'(DEPTH) && !head_load));
+    end
+  end
+
+  // Check that the port never takes a raw head
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(head_pop && (!head_valid || head_raw)));
     end
   end
 

@@ -47,19 +47,14 @@ module mla_port_strip (
   logic        wgt_ready_q;
   logic        act_ready_q;
   logic        lat_valid_q;
-  logic        lat_last_q;
   logic        wgt_grant_q;
   logic [10:0] wgt_grant_beats_q;
   logic        act_grant_q;
   logic [3:0]  act_grant_beats_q;
   logic [11:0] wgt_credits;
-  logic [11:0] wgt_credits_granted;
+  logic [11:0] wgt_credits_next;
   logic [3:0]  act_credits;
-  logic [3:0]  act_credits_granted;
-  logic        wgt_accept;
-  logic        act_accept;
-  logic        lat_load;
-  logic        lat_transfer;
+  logic [3:0]  act_credits_next;
 
   // Gate the handshakes with the raw reset pin
   // A synchronous reset acts only at the next edges, so the pin itself
@@ -84,44 +79,16 @@ module mla_port_strip (
     act_grant_beats_q <= act_grant_beats;
   end
 
-  // Add grants ahead of the pin
-  // Only the last mux of the credit update and of the ready flag depends
-  // on the valid pin, so the 330 ps input budget leaves room.
-  assign wgt_credits_granted = wgt_credits + (wgt_grant_q ? {1'b0, wgt_grant_beats_q} : 12'd0);
-  assign act_credits_granted = act_credits + (act_grant_q ? act_grant_beats_q : 4'd0);
-  assign wgt_accept = wgt_valid & wgt_ready_q;
-  assign act_accept = act_valid & act_ready_q;
-
-  // Count weight credits
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      wgt_credits <= 12'd0;
-      wgt_ready_q <= 1'b0;
-    end else begin
-      wgt_credits <= wgt_accept ? wgt_credits_granted - 12'd1 : wgt_credits_granted;
-      wgt_ready_q <= (wgt_credits_granted > 12'd1) | ((wgt_credits_granted == 12'd1) & ~wgt_accept);
-    end
-  end
-
-  // Count activation credits
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      act_credits <= 4'd0;
-      act_ready_q <= 1'b0;
-    end else begin
-      act_credits <= act_accept ? act_credits_granted - 4'd1 : act_credits_granted;
-      act_ready_q <= (act_credits_granted > 4'd1) | ((act_credits_granted == 4'd1) & ~act_accept);
-    end
-  end
-
   // Register the input beats
+  // Each valid pin reaches one flop. The credit counters take the beats a
+  // cycle later from these flops.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       wgt_beat_valid <= 1'b0;
       act_beat_valid <= 1'b0;
     end else begin
-      wgt_beat_valid <= wgt_accept;
-      act_beat_valid <= act_accept;
+      wgt_beat_valid <= wgt_valid & wgt_ready_q;
+      act_beat_valid <= act_valid & act_ready_q;
     end
   end
 
@@ -132,24 +99,55 @@ module mla_port_strip (
     act_beat_scale <= act_scale;
   end
 
-  // Load the output register when it is empty or taken
+  // Count credits from the registered beats
+  // The counter still holds a beat taken in this cycle, so the ready flag
+  // reserves a credit for it whenever ready is high. With valid held high
+  // this equals the exact count; with valid low at the last credit, ready
+  // drops for one cycle, which the protocol allows.
+  assign wgt_credits_next = wgt_credits + (wgt_grant_q ? {1'b0, wgt_grant_beats_q} : 12'd0)
+                          - {11'd0, wgt_beat_valid};
+  assign act_credits_next = act_credits + (act_grant_q ? act_grant_beats_q : 4'd0)
+                          - {3'd0, act_beat_valid};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      wgt_credits <= 12'd0;
+      wgt_ready_q <= 1'b0;
+      act_credits <= 4'd0;
+      act_ready_q <= 1'b0;
+    end else begin
+      wgt_credits <= wgt_credits_next;
+      wgt_ready_q <= wgt_credits_next > {11'd0, wgt_ready_q};
+      act_credits <= act_credits_next;
+      act_ready_q <= act_credits_next > {3'd0, act_ready_q};
+    end
+  end
+
+  // Load the output register only while it is empty
+  // lat_ready reaches only the valid flag and the record flag, and
+  // lat_data comes straight from its register. After each transfer the
+  // register is empty for one cycle, so the port offers at most one beat
+  // every two cycles.
+  logic lat_last_q;
+  logic lat_transfer;
+
+  assign lat_pop = ~lat_valid_q & lat_head_valid;
   assign lat_transfer = lat_valid_q & lat_ready;
-  assign lat_load = ~lat_valid_q | lat_ready;
-  assign lat_pop = lat_load & lat_head_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lat_valid_q <= 1'b0;
-      lat_last_q <= 1'b0;
-    end else if (lat_load) begin
+    end else if (lat_valid_q) begin
+      lat_valid_q <= ~lat_ready;
+    end else begin
       lat_valid_q <= lat_head_valid;
-      lat_last_q <= lat_head_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (lat_pop) begin
       lat_data <= lat_head_data;
+      lat_last_q <= lat_head_last;
     end
   end
 

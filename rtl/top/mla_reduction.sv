@@ -47,11 +47,11 @@ module mla_reduction (
 );
 
   // Column registers to the scale, counted from the token's sums in the
-  // column registers: v in cycle 13 and the rsqrt's five stages
-  localparam int LOOP_STAGES = 18;
+  // column registers: v in cycle 14 and the rsqrt's five stages
+  localparam int LOOP_STAGES = 19;
   // Sum-of-squares port to ctl_scale at the slice port, and the limit to
   // the slice's scale register two cycles later
-  localparam int LOOP_PORT_CYCLES = 21;
+  localparam int LOOP_PORT_CYCLES = 22;
   localparam int LOOP_LIMIT = 24;
 
   // Token steps
@@ -68,16 +68,17 @@ module mla_reduction (
   end
 
   // Add the eight sums in the specification's order, then epsilon
-  // Two adders take operands from registers and the third adds their two
-  // sums directly. Counting from the token's sums in the column registers,
-  // the operand registers load, or the third adder starts, in these cycles:
-  //   cycle 0   first adder s0 + s1, second adder s2 + s3
-  //   cycle 1   first adder s4 + s5, second adder s6 + s7
-  //   cycle 3   third adder (s0 + s1) + (s2 + s3)
-  //   cycle 4   third adder (s4 + s5) + (s6 + s7)
-  //   cycle 6   second adder, the two halves
-  //   cycle 10  first adder, the total and epsilon
-  // and v leaves the first adder in cycle 13. Each adder's loads fall in
+  // Each adder takes three cycles. The first two take the first level from
+  // operand registers, and later operands directly. The third adds their
+  // two sums directly. Counting from the token's sums in the column
+  // registers, each adder samples its operands in these cycles:
+  //   cycle 1   first adder s0 + s1, second adder s2 + s3
+  //   cycle 2   first adder s4 + s5, second adder s6 + s7
+  //   cycle 4   third adder (s0 + s1) + (s2 + s3)
+  //   cycle 5   third adder (s4 + s5) + (s6 + s7)
+  //   cycle 8   second adder, the two halves
+  //   cycle 11  first adder, the total and epsilon
+  // and v leaves the first adder in cycle 14. Each adder's samples fall in
   // different cycles modulo 4 and within 12 cycles, so tokens 4, 8 or 12
   // and more cycles apart never meet.
   logic [31:0] first_a;
@@ -90,71 +91,64 @@ module mla_reduction (
   logic [31:0] half_held;
   logic [7:0]  rsqrt_f;
 
-  // Load the first adder
-  // The second adder's operands stay loaded from cycle 6 to cycle 10, so
-  // its sum still shows the total in cycle 10.
-  logic first_clk;
-  logic second_clk;
+  // Load the operand registers of the first level
+  logic operand_clk;
   logic held_clk;
 
-  clock_gate u_first_gate (
+  clock_gate u_operand_gate (
     .clk          (clk),
-    .enable       (ss_valid || step[0] || step[9]),
+    .enable       (ss_valid || step[0]),
     .reset_active (!reset_n),
     .scan_en      (scan_en),
-    .gated_clk    (first_clk)
+    .gated_clk    (operand_clk)
   );
 
-  always_ff @(posedge first_clk) begin
+  always_ff @(posedge operand_clk) begin
     if (ss_valid) begin
       first_a <= ss[0];
       first_b <= ss[1];
-    end else if (step[0]) begin
-      first_a <= ss[4];
-      first_b <= ss[5];
-    end else begin
-      first_a <= second_sum;
-      first_b <= epsilon;
-    end
-  end
-
-  // Load the second adder
-  clock_gate u_second_gate (
-    .clk          (clk),
-    .enable       (ss_valid || step[0] || step[5]),
-    .reset_active (!reset_n),
-    .scan_en      (scan_en),
-    .gated_clk    (second_clk)
-  );
-
-  always_ff @(posedge second_clk) begin
-    if (ss_valid) begin
       second_a <= ss[2];
       second_b <= ss[3];
-    end else if (step[0]) begin
+    end else begin
+      first_a <= ss[4];
+      first_b <= ss[5];
       second_a <= ss[6];
       second_b <= ss[7];
-    end else begin
-      second_a <= half_held;
-      second_b <= half_sum;
     end
   end
 
-  fp32_add u_add_first (
+  // Select the operands of the later levels
+  logic [31:0] first_operand_a;
+  logic [31:0] first_operand_b;
+  logic [31:0] second_operand_a;
+  logic [31:0] second_operand_b;
+
+  assign first_operand_a = step[10] ? second_sum : first_a;
+  assign first_operand_b = step[10] ? epsilon : first_b;
+  assign second_operand_a = step[7] ? half_held : second_a;
+  assign second_operand_b = step[7] ? half_sum : second_b;
+
+  fp32_add #(
+    .STAGES (3)
+  ) u_add_first (
     .clk (clk),
-    .a   (first_a),
-    .b   (first_b),
+    .a   (first_operand_a),
+    .b   (first_operand_b),
     .sum (first_sum)
   );
 
-  fp32_add u_add_second (
+  fp32_add #(
+    .STAGES (3)
+  ) u_add_second (
     .clk (clk),
-    .a   (second_a),
-    .b   (second_b),
+    .a   (second_operand_a),
+    .b   (second_operand_b),
     .sum (second_sum)
   );
 
-  fp32_add u_add_half (
+  fp32_add #(
+    .STAGES (3)
+  ) u_add_half (
     .clk (clk),
     .a   (first_sum),
     .b   (second_sum),
@@ -164,7 +158,7 @@ module mla_reduction (
   // Hold the first half until the second is done
   clock_gate u_held_gate (
     .clk          (clk),
-    .enable       (step[4]),
+    .enable       (step[6]),
     .reset_active (!reset_n),
     .scan_en      (scan_en),
     .gated_clk    (held_clk)

@@ -214,10 +214,24 @@ module mla_register_file (
     .value (gemv2_cycles)
   );
 
+  // Register the record flag next to its counter
+  // It comes from the latent port at the far end of the spine, so the
+  // counter's enable begins at a local flop. RECORDS counts a record one
+  // cycle after the port reports it.
+  logic record_counted;
+
+  always_ff @(posedge clk) begin
+    if (counters_clear) begin
+      record_counted <= 1'b0;
+    end else begin
+      record_counted <= record_taken;
+    end
+  end
+
   mla_event_counter u_records (
     .clk   (clk),
     .clear (counters_clear),
-    .count (record_taken),
+    .count (record_counted),
     .value (records)
   );
 

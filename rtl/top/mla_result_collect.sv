@@ -47,8 +47,7 @@ module mla_result_collect (
   logic       exp_pair_valid;
   logic [7:0] exp_west;
   logic [7:0] exp_east;
-  logic [5:0] norm_west;
-  logic [5:0] norm_east;
+  logic [5:0] norm_largest;
 
   // Register each column, taking the larger of its two maxima
   always_ff @(posedge clk) begin
@@ -122,8 +121,31 @@ module mla_result_collect (
     exp_east <= column_exp[2] > column_exp[3] ? column_exp[2] : column_exp[3];
   end
 
-  assign norm_west = column_norm[0] > column_norm[1] ? column_norm[0] : column_norm[1];
-  assign norm_east = column_norm[2] > column_norm[3] ? column_norm[2] : column_norm[3];
+  // Compare the four normalization maxima pairwise in parallel
+  // One level of comparators and a one-hot select, in place of two
+  // comparators in series, because the columns reach the centre late.
+  logic [3:0][3:0] norm_above;
+  logic [3:0]      norm_pick;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        norm_above[i][j] = i < j ? column_norm[i] >= column_norm[j] : column_norm[i] > column_norm[j];
+      end
+    end
+  end
+
+  assign norm_pick[0] = norm_above[0][1] & norm_above[0][2] & norm_above[0][3];
+  assign norm_pick[1] = norm_above[1][0] & norm_above[1][2] & norm_above[1][3];
+  assign norm_pick[2] = norm_above[2][0] & norm_above[2][1] & norm_above[2][3];
+  assign norm_pick[3] = norm_above[3][0] & norm_above[3][1] & norm_above[3][2];
+
+  always_comb begin
+    norm_largest = 6'd0;
+    for (int i = 0; i < 4; i++) begin
+      norm_largest = norm_largest | (column_norm[i] & {6{norm_pick[i]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -140,7 +162,7 @@ module mla_result_collect (
   // Even slices send read-back bytes 0 to 3, odd slices bytes 4 to 7
   always_ff @(posedge clk) begin
     exp_max <= exp_west > exp_east ? exp_west : exp_east;
-    norm_max <= norm_west > norm_east ? norm_west : norm_east;
+    norm_max <= norm_largest;
     for (int c = 0; c < 4; c++) begin
       data[c] <= column_data[c][0];
       data[c + 4] <= column_data[c][1];

@@ -129,11 +129,6 @@ module mla_rotary (
     .gated_clk    (cossin_clk)
   );
 
-  always_ff @(posedge cossin_clk) begin
-    cossin <= cossin_data;
-    token_exponent <= head_exponent;
-  end
-
   // Issue one pair a step
   // Pair p is elements 2p and 2p + 1 of the head and bits 32p to 32p + 31
   // of the cos/sin word, cos in the low half.
@@ -152,6 +147,35 @@ module mla_rotary (
       issue_valid = 1'b1;
       issue_second = 1'b1;
     end
+  end
+
+  // Copy the head and rotate both copies by one pair a step
+  // The pair's operands are then always the low bits, with no multiplexer
+  // over the head register, which sits between the spine and the port
+  // strip. Sixteen steps bring both back to pair 0 for the second pass.
+  logic [255:0] beat;
+  logic         rotate_clk;
+
+  clock_gate u_rotate_gate (
+    .clk          (clk),
+    .enable       ((state == WAIT && cossin_valid) || issue_valid),
+    .reset_active (!reset_n),
+    .scan_en      (scan_en),
+    .gated_clk    (rotate_clk)
+  );
+
+  always_ff @(posedge rotate_clk) begin
+    if (state == WAIT) begin
+      cossin <= cossin_data;
+      beat <= head_data;
+    end else begin
+      cossin <= {cossin[31:0], cossin[511:32]};
+      beat <= {beat[15:0], beat[255:16]};
+    end
+  end
+
+  always_ff @(posedge cossin_clk) begin
+    token_exponent <= head_exponent;
   end
 
   // Register the pair's operands
@@ -173,8 +197,8 @@ module mla_rotary (
   always_ff @(posedge clk) begin
     operand_second <= issue_second;
     operand_pair <= issue_pair;
-    operand_element <= head_data[16 * issue_pair +: 16];
-    operand_factor <= cossin[32 * issue_pair +: 32];
+    operand_element <= beat[15:0];
+    operand_factor <= cossin[31:0];
   end
 
   // Radix-4 Booth window of digit k of an element

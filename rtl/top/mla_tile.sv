@@ -632,13 +632,21 @@ module mla_tile (
   // Top chains are stitched after placement
   assign scan_out[35:32] = '0;
 
+  // Gate the slice chains with scan_en
+  // In func mode scan_en is held low, so each port is a constant and the
+  // run from a slice's last chain flop to the west edge is not timed
+  // against the output budget.
+  logic [31:0] slice_scan_out;
+
+  assign scan_out[31:0] = slice_scan_out & {32{scan_en}};
+
   // Slices
   mla_slice u_slice_0 (
     .clk                 (clk),
     .rst_n               (slice_reset_n[0]),
     .scan_en             (scan_en),
     .scan_in             (scan_in[3:0]),
-    .scan_out            (scan_out[3:0]),
+    .scan_out            (slice_scan_out[3:0]),
     .ctl_slice_id        (3'd0),
     .ctl_batch           (slice_batch[0]),
     .ctl_inv_n           (slice_inv_n[0]),
@@ -690,7 +698,7 @@ module mla_tile (
     .rst_n               (slice_reset_n[1]),
     .scan_en             (scan_en),
     .scan_in             (scan_in[7:4]),
-    .scan_out            (scan_out[7:4]),
+    .scan_out            (slice_scan_out[7:4]),
     .ctl_slice_id        (3'd1),
     .ctl_batch           (slice_batch[1]),
     .ctl_inv_n           (slice_inv_n[1]),
@@ -742,7 +750,7 @@ module mla_tile (
     .rst_n               (slice_reset_n[2]),
     .scan_en             (scan_en),
     .scan_in             (scan_in[11:8]),
-    .scan_out            (scan_out[11:8]),
+    .scan_out            (slice_scan_out[11:8]),
     .ctl_slice_id        (3'd2),
     .ctl_batch           (slice_batch[2]),
     .ctl_inv_n           (slice_inv_n[2]),
@@ -794,7 +802,7 @@ module mla_tile (
     .rst_n               (slice_reset_n[3]),
     .scan_en             (scan_en),
     .scan_in             (scan_in[15:12]),
-    .scan_out            (scan_out[15:12]),
+    .scan_out            (slice_scan_out[15:12]),
     .ctl_slice_id        (3'd3),
     .ctl_batch           (slice_batch[3]),
     .ctl_inv_n           (slice_inv_n[3]),
@@ -846,7 +854,7 @@ module mla_tile (
     .rst_n               (slice_reset_n[0]),
     .scan_en             (scan_en),
     .scan_in             (scan_in[19:16]),
-    .scan_out            (scan_out[19:16]),
+    .scan_out            (slice_scan_out[19:16]),
     .ctl_slice_id        (3'd4),
     .ctl_batch           (slice_batch[0]),
     .ctl_inv_n           (slice_inv_n[0]),
@@ -898,7 +906,7 @@ module mla_tile (
     .rst_n               (slice_reset_n[1]),
     .scan_en             (scan_en),
     .scan_in             (scan_in[23:20]),
-    .scan_out            (scan_out[23:20]),
+    .scan_out            (slice_scan_out[23:20]),
     .ctl_slice_id        (3'd5),
     .ctl_batch           (slice_batch[1]),
     .ctl_inv_n           (slice_inv_n[1]),
@@ -950,7 +958,7 @@ module mla_tile (
     .rst_n               (slice_reset_n[2]),
     .scan_en             (scan_en),
     .scan_in             (scan_in[27:24]),
-    .scan_out            (scan_out[27:24]),
+    .scan_out            (slice_scan_out[27:24]),
     .ctl_slice_id        (3'd6),
     .ctl_batch           (slice_batch[2]),
     .ctl_inv_n           (slice_inv_n[2]),
@@ -1002,7 +1010,7 @@ module mla_tile (
     .rst_n               (slice_reset_n[3]),
     .scan_en             (scan_en),
     .scan_in             (scan_in[31:28]),
-    .scan_out            (scan_out[31:28]),
+    .scan_out            (slice_scan_out[31:28]),
     .ctl_slice_id        (3'd7),
     .ctl_batch           (slice_batch[3]),
     .ctl_inv_n           (slice_inv_n[3]),

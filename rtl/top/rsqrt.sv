@@ -9,6 +9,10 @@ module rsqrt (
 
   localparam int WIDTH = 49;
   localparam int LEVELS = 7;
+  // The multiply takes three cycles: four levels, three levels with the
+  // low carry, then the high add
+  localparam int SPLIT_LEVEL = 4;
+  localparam int SPLIT_ROWS = 6;
 
   // Rows left after each level of 3:2 compressors, starting from 24
   function automatic int rows_after(int level);
@@ -63,7 +67,7 @@ module rsqrt (
     zero_1 <= value[31] | (value[30:23] == 8'd0);
   end
 
-  // Form the partial products and reduce them to two rows
+  // Form the partial products and reduce them to six rows
   // The reduction runs in place: each 3:2 group writes rows that every
   // later group has already read.
   logic [WIDTH-1:0] rows [24];
@@ -76,7 +80,7 @@ module rsqrt (
     for (int i = 0; i < 24; i++) begin
       rows[i] = c_value_1[i] ? WIDTH'(t_value_1) << i : '0;
     end
-    for (int l = 0; l < LEVELS; l++) begin
+    for (int l = 0; l < SPLIT_LEVEL; l++) begin
       for (int g = 0; g < 8; g++) begin
         if (g < rows_after(l) / 3) begin
           x = rows[3*g];
@@ -94,56 +98,97 @@ module rsqrt (
     end
   end
 
-  // Register the two rows
-  logic [WIDTH-1:0]  sum_row_2;
-  logic [WIDTH-1:0]  carry_row_2;
+  // Register the six rows
+  logic [WIDTH-1:0]  middle_rows_2 [SPLIT_ROWS];
   logic [24:0]       a_value_2;
   logic signed [7:0] scale_f_2;
   logic              zero_2;
 
   always_ff @(posedge clk) begin
-    sum_row_2 <= rows[0];
-    carry_row_2 <= rows[1];
+    for (int r = 0; r < SPLIT_ROWS; r++) begin
+      middle_rows_2[r] <= rows[r];
+    end
     a_value_2 <= a_value_1;
     scale_f_2 <= scale_f_1;
     zero_2 <= zero_1;
   end
 
-  // Add the rows, P = (T x C) >> 23
-  logic [WIDTH-1:0]  product;
-  logic [25:0]       product_3;
+  // Reduce the six rows to two
+  logic [WIDTH-1:0] last_rows [SPLIT_ROWS];
+
+  always_comb begin
+    logic [WIDTH-1:0] x;
+    logic [WIDTH-1:0] y;
+    logic [WIDTH-1:0] z;
+
+    for (int r = 0; r < SPLIT_ROWS; r++) begin
+      last_rows[r] = middle_rows_2[r];
+    end
+    for (int l = SPLIT_LEVEL; l < LEVELS; l++) begin
+      for (int g = 0; g < SPLIT_ROWS / 3; g++) begin
+        if (g < rows_after(l) / 3) begin
+          x = last_rows[3*g];
+          y = last_rows[3*g+1];
+          z = last_rows[3*g+2];
+          last_rows[2*g] = x ^ y ^ z;
+          last_rows[2*g+1] = ((x & y) | (x & z) | (y & z)) << 1;
+        end
+      end
+      for (int r = 0; r < SPLIT_ROWS; r++) begin
+        if (r >= 3 * (rows_after(l) / 3) && r < rows_after(l)) begin
+          last_rows[r - rows_after(l) / 3] = last_rows[r];
+        end
+      end
+    end
+  end
+
+  // Add the low 23 bits for their carry alone
+  // Only bits 48 to 23 of the product are kept, so the high part is added
+  // in the next stage with this carry.
+  logic [23:0]       low_sum;
+  logic [25:0]       sum_row_3;
+  logic [25:0]       carry_row_3;
+  logic              low_carry_3;
   logic [24:0]       a_value_3;
   logic signed [7:0] scale_f_3;
   logic              zero_3;
 
-  assign product = sum_row_2 + carry_row_2;
+  assign low_sum = {1'b0, last_rows[0][22:0]} + {1'b0, last_rows[1][22:0]};
 
   always_ff @(posedge clk) begin
-    product_3 <= product[48:23];
+    sum_row_3 <= last_rows[0][48:23];
+    carry_row_3 <= last_rows[1][48:23];
+    low_carry_3 <= low_sum[23];
     a_value_3 <= a_value_2;
     scale_f_3 <= scale_f_2;
     zero_3 <= zero_2;
   end
 
-  // Subtract, y1 = A - P
-  logic [26:0]       y1_4;
+  // Add the high part, P = (T x C) >> 23
+  logic [25:0]       product_4;
+  logic [24:0]       a_value_4;
   logic signed [7:0] scale_f_4;
   logic              zero_4;
 
   always_ff @(posedge clk) begin
-    y1_4 <= {2'b00, a_value_3} - {1'b0, product_3};
+    product_4 <= sum_row_3 + carry_row_3 + {25'd0, low_carry_3};
+    a_value_4 <= a_value_3;
     scale_f_4 <= scale_f_3;
     zero_4 <= zero_3;
   end
 
-  // Clamp and pack m and f
+  // Subtract, y1 = A - P, then clamp and pack m and f
+  logic [26:0] y1;
+
+  assign y1 = {2'b00, a_value_4} - {1'b0, product_4};
+
   always_ff @(posedge clk) begin
-    if (zero_4 || y1_4[26]) begin
+    if (zero_4 || y1[26]) begin
       scale_m <= 24'd0;
-    end else if (y1_4[25:24] != 2'b00) begin
+    end else if (y1[25:24] != 2'b00) begin
       scale_m <= 24'hFFFFFF;
     end else begin
-      scale_m <= y1_4[23:0];
+      scale_m <= y1[23:0];
     end
     scale_f <= zero_4 ? 8'sd0 : scale_f_4;
   end
