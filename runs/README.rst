@@ -21,6 +21,7 @@ slice, 3b74030         placement     -20.9       -82.1          n/a     n/a     
 slice, e247475         placement     -55.3       -6,481.8       n/a     n/a       n/a     9,600 + 7,022        this table
 slice, e247475         clock tree    -71.1       -8,842.7       +0.9    n/a       n/a     not kept             this table
 slice, e247475         global route  -97.7       not kept       -18.1   not kept  n/a     not kept             this table
+slice, Kogge-Stone     placement     +1.3        0              n/a     n/a       n/a     9,577 + 7,022        ``slice_prefix_adders``
 tile, first RTL        synthesis     not timed   not timed      n/a     n/a       n/a     8,873                ``tile_synth``
 tile, second RTL       synthesis     not timed   not timed      n/a     n/a       n/a     7,167                ``tile_synth``
 tile, base             placement     -673.8      -3,752,253     n/a     n/a       n/a     not kept             ``tile_placement``

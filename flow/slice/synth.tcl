@@ -21,6 +21,14 @@ hierarchy -check -top $top
 # Elaborate and flatten
 # Multipliers are Booth encoded here. The kit's adder cells are left to ABC, since their map was slow.
 synth -top $top -flatten -booth -noabc -run :fine
+
+# Map carry chains to Kogge-Stone prefix trees
+# The default Brent-Kung tree left the FP32 adders' near-path subtract
+# about 20 cells deep after ABC, and it bounded the slice's setup slack.
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $top -flatten -booth -noabc -run fine:check
 
 # Name flops after their registers
