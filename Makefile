@@ -9,6 +9,8 @@ SHELL := bash
 -include flow/slice.mk
 -include flow/tile.mk
 -include scripts/checks.mk
+-include scripts/sim_checks.mk
+-include scripts/flat_timing.mk
 
 # Build results
 # The fragments may set these first; the defaults follow the flow's stage names.
@@ -58,6 +60,7 @@ TEST_STEPS := \
   unit \
   floorplan-bad-input \
   own-checks-bad-input \
+  reset-x \
   slice-flow \
   floorplan-slice \
   early-slice \
@@ -110,6 +113,12 @@ $(CI_BUILD)/status/early-tile: $(CI_BUILD)/status/slice-flow
 # Show that each own check fails on its bad inputs
 test-own-checks-bad-input:
 	$(MAKE) --no-print-directory check-bad-inputs
+	$(MAKE) --no-print-directory check-sim-bad-inputs
+	$(MAKE) --no-print-directory check-flat-ir-bad-inputs
+
+# Simulate both resets from unknown state
+test-reset-x:
+	$(MAKE) --no-print-directory check-reset-x
 
 # Check the configuration, the design and the bench at each level
 test-signoff-slice:
@@ -175,7 +184,8 @@ test-early-slice:
 # CI writes them from the slice it placed for its own check, because the
 # timing-driven placement behind the full views takes another 20 minutes.
 test-early-tile:
-	$(MAKE) --no-print-directory SLICE_VIEWS_SOURCE=$(SLICE_PLACED) $(TILE_SYNTH) $(TILE_SLICE_LEF) $(TILE_SLICE_LIBS)
+	$(MAKE) --no-print-directory SLICE_VIEWS_SOURCE=$(SLICE_PLACED) SLICE_VIEWS_PROPAGATED=0 \
+	  SLICE_VIEWS_PARASITICS=placement $(TILE_SYNTH) $(TILE_SLICE_LEF) $(TILE_SLICE_LIBS)
 	$(SIGNOFF) run signoff/tile.toml --early $(TILE_SYNTH)
 
 # Model tests
@@ -212,11 +222,11 @@ tile-place: $(TILE_PLACED)
 	  --floorplan $(TILE_FLOORPLAN) $(TILE_FLOOR_SETTINGS)
 
 # Early sign-off runs, as in CI
-early: $(SLICE_PLACED) $(TILE_SYNTH) $(TILE_SLICE_LEF) $(TILE_SLICE_LIBS)
+early:
 	@echo "early: slice on its placed database"
-	$(SIGNOFF) run signoff/slice.toml --early $(SLICE_PLACED)
+	$(MAKE) --no-print-directory test-slice-flow test-early-slice
 	@echo "early: tile on its synthesized netlist"
-	$(SIGNOFF) run signoff/tile.toml --early $(TILE_SYNTH)
+	$(MAKE) --no-print-directory test-early-tile
 
 # Full sign-off of both levels, slice first
 # This rebuilds through GDS and takes hours, so CI does not run it. Every part
@@ -233,7 +243,16 @@ signoff: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) $(TILE_FINAL) $(TILE_GDS)
 	$(SIGNOFF) run signoff/slice.toml $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	echo "signoff: tile"; \
 	$(SIGNOFF) run signoff/tile.toml -D variant=$(TILE_VARIANT) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 4 parts failed"; \
+	echo "signoff: slice scan shift"; \
+	$(MAKE) --no-print-directory check-scan-shift-slice SCAN_SLICE_NETLIST=$(SLICE_BUILD)/6_final.v \
+	  || failed=$$((failed + 1)); \
+	echo "signoff: four-state reset"; \
+	$(MAKE) --no-print-directory check-reset-x || failed=$$((failed + 1)); \
+	echo "signoff: flat timing"; \
+	$(MAKE) --no-print-directory check-flat-timing || failed=$$((failed + 1)); \
+	echo "signoff: IR shares"; \
+	$(MAKE) --no-print-directory check-ir-share || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 8 parts failed"; \
 	[ $$failed -eq 0 ]
 
 help:
