@@ -17,7 +17,7 @@
       "+test=workload",
       "+test=b1",
       "+test=b12",
-      "+test=lower_exponent",
+      "+test=numerics",
       "+test=backpressure +seed=1",
       "+test=pauses +seed=1",
       "+test=core_reset",

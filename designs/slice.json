@@ -23,12 +23,15 @@
       "+test=workload",
       "+test=b1",
       "+test=b12",
-      "+test=lower_exponent",
+      "+test=numerics",
       "+test=backpressure +seed=1",
       "+test=pauses +seed=1",
       "+test=core_reset",
       "+test=management_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=pauses +case=b1 +seed=2",
+      "+test=pauses +case=b12 +seed=3",
+      "+test=two_jobs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,7 +23,20 @@ CASES = {
     "b12": dict(BATCH=12, SEGMENTS=16, K_TILES=1, KV_GROUPS=2, Q_GROUPS=3, OUT_GROUPS=2, HEADS=1),
     "lower_exponent": dict(BATCH=4, SEGMENTS=8, K_TILES=1, KV_GROUPS=2, Q_GROUPS=2, OUT_GROUPS=1, HEADS=1),
     "full_segments": dict(BATCH=2, SEGMENTS=224, K_TILES=1, KV_GROUPS=1, Q_GROUPS=1, OUT_GROUPS=1, HEADS=1),
+    "block_sums_a": dict(BATCH=4, SEGMENTS=12, K_TILES=1, KV_GROUPS=4, Q_GROUPS=4, OUT_GROUPS=1, HEADS=1),
+    "block_sums_b": dict(BATCH=4, SEGMENTS=12, K_TILES=1, KV_GROUPS=4, Q_GROUPS=4, OUT_GROUPS=1, HEADS=1),
+    "square_sums": dict(BATCH=4, SEGMENTS=4, K_TILES=1, KV_GROUPS=1, Q_GROUPS=1, OUT_GROUPS=1, HEADS=1),
 }
+
+# Crafted cases
+# Each token owns one segment of every block, whose activations are seven
+# elements of 127 and one of 1, so that a row's weights in that segment set
+# the token's block sum exactly. Weight scales are all FIXED_WEIGHT_SCALE and
+# the token's activation scale of each block sets the block value's binade.
+FIXED_WEIGHT_SCALE = 100
+COARSE = 127
+LARGEST_SUM = 7 * 127 * COARSE + 127
+UNIT_COS = 16384
 
 
 def full_settings(sizes):
@@ -133,6 +146,349 @@ def lower_exponent_data(rng, settings):
     return activation_stream(rng, settings, cossin, chosen, scales), weights
 
 
+# Crafted block sums
+
+def value_of(block_sum, activation_scale):
+    return model.block_value(block_sum, FIXED_WEIGHT_SCALE, activation_scale)
+
+
+def segment_weights(rng, block_sum):
+    """Return eight weights whose dot product with the token's activations is block_sum."""
+    if abs(block_sum) > LARGEST_SUM:
+        raise ValueError(f"block sum {block_sum} is out of reach")
+    coarse = round(block_sum / COARSE)
+    fine = block_sum - COARSE * coarse
+    parts = [coarse // 7 + (1 if i < coarse % 7 else 0) for i in range(7)]
+    for _ in range(4):
+        i, j = rng.randrange(7), rng.randrange(7)
+        move = rng.randint(-20, 20)
+        if -128 <= parts[i] + move <= 127 and -128 <= parts[j] - move <= 127:
+            parts[i] += move
+            parts[j] -= move
+    assert sum(parts) * COARSE + fine == block_sum and all(-128 <= w <= 127 for w in parts + [fine])
+    return parts + [fine]
+
+
+def near_leading_bit(a, b):
+    """Return the leading one of the near-path difference of a + b, or None off the near path."""
+    sign_a, exponent_a, significand_a = model.fp32_unpack(a)
+    sign_b, exponent_b, significand_b = model.fp32_unpack(b)
+    if sign_a == sign_b or significand_a == 0 or significand_b == 0:
+        return None
+    if exponent_a == exponent_b:
+        difference = abs(significand_a - significand_b) << 1
+    elif exponent_a == exponent_b + 1:
+        difference = (significand_a << 1) - significand_b
+    elif exponent_b == exponent_a + 1:
+        difference = (significand_b << 1) - significand_a
+    else:
+        return None
+    if difference <= 0 or difference >> 24:
+        return None
+    return difference.bit_length() - 1
+
+
+def plan_carry_tie(rng, group, parity):
+    """Two same-sign blocks whose exact sum carries into the next binade at a quantizer tie."""
+    rows = []
+    for _ in range(model.BLOCK):
+        whole = rng.randrange(64, 128, 2) + parity
+        total = (2 * whole + 1) << 8
+        first = rng.randrange(total - (1 << 15) + 1, 1 << 15)
+        sign = rng.choice((1, -1))
+        rows.append([sign * first, sign * (total - first), 0])
+    return rows, [150, 150, 150]
+
+
+def plan_tiny(rng, group):
+    """Blocks at the bottom of the normal range that carry up, or cancel below it."""
+    rows = []
+    for row in range(model.BLOCK):
+        first = (1 << 15) + rng.randrange(1 << 15)
+        sign = rng.choice((1, -1))
+        if row % 4 == 3:
+            second = -(first - rng.randrange(1, 1 << 14))
+        else:
+            second = (1 << 15) + rng.randrange((1 << 16) - first)
+        rows.append([sign * first, sign * second, 0])
+    return rows, [25, 25, 25]
+
+
+def plan_cancel(rng, group, bands):
+    """A third block that cancels the first two down to a chosen near-path leading one."""
+    scales = [150, 138, 150]
+    rows = []
+    for row in range(model.BLOCK):
+        target = min(23, max(1, bands[group] + row % 3 - 1))
+        for _ in range(200000):
+            first = rng.choice((1, -1)) * rng.randrange(1 << 15, 1 << 16)
+            second = rng.randrange(-(1 << 16), 1 << 16)
+            partial = model.fp32_add(model.fp32_add(0, value_of(first, scales[0])), value_of(second, scales[1]))
+            sign, exponent, significand = model.fp32_unpack(partial)
+            found = None
+            for cut in range(7, 24):
+                base = significand - significand % (1 << cut)
+                for top in (base, base + (1 << cut)):
+                    scaled = Fraction(top) * Fraction(2) ** (exponent - 150 + 166 - scales[2])
+                    if scaled.denominator != 1 or not 0 < scaled.numerator <= 100000:
+                        continue
+                    third = -scaled.numerator if sign == 0 else scaled.numerator
+                    if near_leading_bit(partial, value_of(third, scales[2])) == target:
+                        found = third
+                        break
+                if found is not None:
+                    break
+            if found is not None:
+                rows.append([first, second, found])
+                break
+        else:
+            raise RuntimeError(f"no cancelling block for leading bit {target}")
+    return rows, scales
+
+
+def plan_sticky(rng, group, larger_first):
+    """Two blocks 11 binades apart whose only lost bit turns a rounding tie into a round-up."""
+    large_scale, small_scale = 160, 145
+    small = ((1 << 23) + (1 << 10) + (1 << 8)) >> 8
+    rows = []
+    for _ in range(model.BLOCK):
+        whole = rng.randrange(64, 128, 2)
+        large = (((2 * whole + 1) << 16) - (1 << 12)) >> 12
+        sign = rng.choice((1, -1))
+        pair = [sign * large, sign * small] if larger_first else [sign * small, sign * large]
+        rows.append(pair + [0])
+    scales = [large_scale, small_scale] if larger_first else [small_scale, large_scale]
+    return rows, scales + [150]
+
+
+def plan_small(rng, group, lengths):
+    """One block whose sums all have the same short bit length."""
+    length = lengths[group]
+    rows = []
+    for _ in range(model.BLOCK):
+        magnitude = rng.randrange(1 << (length - 1), 1 << length)
+        rows.append([rng.choice((1, -1)) * magnitude, 0, 0])
+    return rows, [150, 150, 150]
+
+
+def crafted_streams(rng, settings, planners, cossin=None):
+    """Build both streams from one planner per token, each giving sums[row][block] per row group."""
+    batch = settings["BATCH"]
+    segments = settings["SEGMENTS"]
+    blocks = segments // model.SEGMENTS_PER_BLOCK
+    assert settings["K_TILES"] == 1 and batch == model.SEGMENTS_PER_BLOCK
+    row_groups = settings["KV_GROUPS"] + model.ROTARY_GROUPS + settings["Q_GROUPS"]
+
+    # Plan every row group, and keep each token's activation scales
+    plans = []
+    token_scales = [None] * batch
+    for g in range(row_groups):
+        plan = []
+        for t, planner in enumerate(planners):
+            sums, scales = planner(rng, g)
+            if token_scales[t] is None:
+                token_scales[t] = scales
+            assert token_scales[t] == scales
+            plan.append(sums)
+        plans.append(plan)
+
+    # Put unit cos/sin first, so that the rotary records show the raw blocks
+    if cossin is None:
+        cossin = [[(UNIT_COS, 0)] * model.ROTARY_PAIRS for _ in range(batch)]
+    activation = []
+    for t in range(batch):
+        for b in range(model.COSSIN_BEATS):
+            data = 0
+            for half in range(2):
+                cosine, sine = cossin[t][2 * b + half]
+                data |= ((cosine & 0xFFFF) | ((sine & 0xFFFF) << 16)) << (32 * half)
+            activation.append((rng.randint(0, 255), data))
+
+    # Replay the same hidden state for every row group
+    for _ in range(row_groups):
+        for w in range(segments):
+            for t in range(batch):
+                values = [COARSE] * 7 + [1] if w % model.SEGMENTS_PER_BLOCK == t else [0] * 8
+                activation.append((token_scales[t][w // model.SEGMENTS_PER_BLOCK], model.pack_bytes(values)))
+
+    # Give each row the weights of its planned sums
+    weight = []
+    for g in range(row_groups):
+        for w in range(segments):
+            t = w % model.SEGMENTS_PER_BLOCK
+            k = w // model.SEGMENTS_PER_BLOCK
+            for s in range(model.SLICES):
+                values = []
+                for r in range(model.ROWS):
+                    values += segment_weights(rng, plans[g][t][model.ROWS * s + r][k])
+                weight.append((FIXED_WEIGHT_SCALE, model.pack_bytes(values)))
+    for _ in range(settings["HEADS"] * settings["OUT_GROUPS"]):
+        weight += weight_tile(rng, model.SEGMENTS_PER_BLOCK * settings["Q_GROUPS"])
+    assert blocks * model.SEGMENTS_PER_BLOCK == segments
+    return activation, weight
+
+
+BANDS_A = [16, 13, 10, 7, 4, 22, 19, 2, 11, 20]
+BANDS_B = [14, 5, 8, 17, 21, 2, 11, 20, 3, 6]
+LENGTHS = [1, 2, 3, 4, 5, 3, 6, 7, 2, 1]
+
+
+def block_sums_a(rng, settings):
+    planners = [lambda r, g: plan_carry_tie(r, g, 0),
+                lambda r, g: plan_carry_tie(r, g, 1),
+                plan_tiny,
+                lambda r, g: plan_cancel(r, g, BANDS_A)]
+    return crafted_streams(rng, settings, planners)
+
+
+def block_sums_b(rng, settings):
+    planners = [lambda r, g: plan_sticky(r, g, True),
+                lambda r, g: plan_sticky(r, g, False),
+                lambda r, g: plan_small(r, g, LENGTHS),
+                lambda r, g: plan_cancel(r, g, BANDS_B)]
+    return crafted_streams(rng, settings, planners)
+
+
+# Sums of squares
+
+class RecordingJob(model.Job):
+    """A job that keeps the slices' sums of squares of each latent."""
+
+    def rms_scales(self, sums):
+        self.recorded = getattr(self, "recorded", []) + [sums]
+        return super().rms_scales(sums)
+
+
+def mean_square(results, inverse_n):
+    """Return the reduction's sum for one token of a one-group latent, before EPSILON."""
+    sums = [model.slice_sum_of_squares(results[model.ROWS * s:model.ROWS * s + model.ROWS], inverse_n)
+            for s in range(model.SLICES)]
+    return model.reduce_slices(sums, 0)
+
+
+def radix4_product(magnitude, scale):
+    """Return the sum and carry rows of |q| x m as the normalizer forms them, radix 4 in two 3:2 levels."""
+    mask = (1 << 31) - 1
+    rows = []
+    for d in range(3):
+        digit = (magnitude >> (2 * d)) & 3
+        rows.append({0: 0, 1: scale << (2 * d), 2: scale << (2 * d + 1), 3: (3 * scale) << (2 * d)}[digit] & mask)
+    rows.append({1: scale << 6, 2: scale << 7}.get(magnitude >> 6, 0) & mask)
+
+    def compress(x, y, z):
+        return (x ^ y ^ z) & mask, (((x & y) | (x & z) | (y & z)) << 1) & mask
+
+    first_sum, first_carry = compress(rows[0], rows[1], rows[2])
+    return compress(first_sum, first_carry, rows[3])
+
+
+def normalized_with(products, exponent, scale_exponent):
+    """Requantize a block from its products P, as the model's normalize_block does."""
+    peak = max(abs(p) for p in products)
+    if peak == 0:
+        return [0] * len(products)
+    position = peak.bit_length() - 1
+    new_exponent = position + exponent + scale_exponent - 30
+    if new_exponent < 1:
+        return [0] * len(products)
+    new_exponent = min(new_exponent, 254)
+    shift = min(max(new_exponent - exponent - scale_exponent + 24, 0), 63)
+    return [model.clamp_signed(model.round_half_even(abs(p), shift), p < 0) for p in products]
+
+
+def carry_bit_sensitive(results, epsilon, inverse_n, element):
+    """Tell whether forcing carry-row bit 9 of one element's product changes the normalized block."""
+    scale, scale_exponent = model.rsqrt(model.fp32_add(mean_square(results, inverse_n), epsilon))
+    values, exponent = model.quantize_block(results)
+    products = [q * scale for q in values]
+    sum_row, carry_row = radix4_product(abs(values[element]), scale)
+    if carry_row & (1 << 9):
+        return False
+    changed = list(products)
+    magnitude = (sum_row + (carry_row | (1 << 9))) & ((1 << 31) - 1)
+    changed[element] = -magnitude if values[element] < 0 else magnitude
+    return normalized_with(changed, exponent, scale_exponent) != normalized_with(products, exponent, scale_exponent)
+
+
+def square_sums(rng, settings):
+    """Tokens at the squarer's range limits, and an EPSILON that cancels token 0's mean square.
+
+    Token 0's sum of squares is led by one result in slice 0, and EPSILON is
+    minus that mean square plus 64 units in its last place, so that a small
+    error in any square shows in the scale. The query row group repeats the
+    KV row group's weights, so both latents cancel alike. Token 1's results
+    lie in [2^60, 1.41 x 2^60), whose squares are just below the top binade
+    without a carry, and token 2's reach past 2^64, whose squares saturate.
+    Token 3's last row is tuned until a product of its block lies within
+    512 below a rounding tie of the normalization, so that a small error in
+    the normalizer's multiplier changes an output element.
+    """
+    scales = [[150], [211], [216], [152]]
+    inverse_n = settings["INV_N_KV"]
+    kv_plan = []
+    for t in range(settings["BATCH"]):
+        rows = []
+        for row in range(model.BLOCK):
+            if t == 0 and row == 0:
+                while True:
+                    odd = rng.randrange(4097, 5793, 2)
+                    square = model.fp32_mul(value_of(16 * odd, 150), value_of(16 * odd, 150))
+                    if square & 0x20:
+                        break
+                magnitude = 16 * odd
+            elif t == 0:
+                magnitude = rng.randrange(1 << 10, 1 << 12)
+            elif t == 1:
+                magnitude = rng.randrange(1 << 15, 46300)
+            elif t == 2:
+                magnitude = rng.randrange(1 << 13, 1 << 16)
+            else:
+                magnitude = rng.randrange(1 << 12, 1 << 16)
+            rows.append([rng.choice((1, -1)) * magnitude])
+        kv_plan.append(rows)
+
+    # Set EPSILON 64 units below token 0's mean square
+    def results_of(t):
+        return [value_of(row[0], scales[t][0]) for row in kv_plan[t]]
+
+    means = [mean_square(results_of(t), inverse_n) for t in range(settings["BATCH"])]
+    assert means[0] & 0x7FFFFF >= 64 and all(m > means[0] for m in means[1:]), means
+    epsilon = 0x80000000 | (means[0] - 64)
+    settings["EPSILON"] = epsilon
+
+    # Tune token 3's last row until slice 0's row 3 product sits just below a tie
+    for trial in range(400000):
+        kv_plan[3][-1] = [rng.choice((1, -1)) * rng.randrange(1 << 12, 1 << 16)]
+        if carry_bit_sensitive(results_of(3), epsilon, inverse_n, 3):
+            break
+    else:
+        raise RuntimeError("no product of token 3 reached a rounding tie")
+    means[3] = mean_square(results_of(3), inverse_n)
+    print(f"square_sums: token 3 tuned in {trial + 1} trials")
+
+    def planner_for(t):
+        def planner(r, g):
+            if g in (0, 3):
+                return kv_plan[t], scales[t]
+            return [[r.choice((1, -1)) * r.randrange(1 << 12, 1 << 16)] for _ in range(model.BLOCK)], scales[t]
+        return planner
+
+    activation, weight = crafted_streams(rng, settings, [planner_for(t) for t in range(settings["BATCH"])],
+                                         cossin=make_cossin(rng, settings["BATCH"]))
+
+    # Check the mean squares against the model's own
+    job = RecordingJob(settings, activation, weight)
+    job.run()
+    for latent in job.recorded:
+        assert [model.reduce_slices([latent[s][t] for s in range(model.SLICES)], 0)
+                for t in range(settings["BATCH"])] == means
+    print(f"square_sums: mean squares {[f'{m:08x}' for m in means]}, EPSILON {epsilon:08x}")
+    return activation, weight
+
+
+CRAFTED = {"block_sums_a": block_sums_a, "block_sums_b": block_sums_b, "square_sums": square_sums}
+
+
 def write_hex(path, words, digits):
     lines = [HEADER] + [f"{word:0{digits}x}" for word in words]
     path.write_text("\n".join(lines) + "\n")
@@ -144,6 +500,8 @@ def generate(name, sizes, root, seed):
     print(f"{name}: generating streams")
     if name == "lower_exponent":
         activation, weight = lower_exponent_data(rng, settings)
+    elif name in CRAFTED:
+        activation, weight = CRAFTED[name](rng, settings)
     else:
         cossin = make_cossin(rng, settings["BATCH"])
         elements, scales = make_hidden_state(rng, settings)

@@ -88,3 +88,175 @@ What was not done
 * Coverage was not built or measured. ``scripts/coverage.py``,
   ``tb/coverage.mk``, ``tb/coverage_exclusions.rst`` and the failing case
   under ``tests/cases/coverage_*`` do not exist yet.
+
+Numeric cases and a held request
+================================
+
+This round adds tests for the survivors above and measures both levels
+again. No RTL file was changed for it.
+
+Cause and fix
+-------------
+
+Most slice survivors change an FP32 result by one unit in its last place,
+or act only on values that random data never makes: block sums that carry
+into the next binade, cancel deeply, or lie at the bottom of the normal
+range, and squares near the top of the range. The latent output is INT8, so
+a one-unit change in an accumulator shows only when the result sits on a
+quantizer tie, and a change in a square shows only when the mean square is
+itself small against its rounding.
+
+``model/gen_cases.py`` now writes three crafted cases, ``block_sums_a``,
+``block_sums_b`` and ``square_sums``. Each token owns one segment of every
+block, so the generator sets every block sum exactly and places each
+result on a tie, a carry, a chosen cancellation depth or a range limit.
+``square_sums`` also writes an ``EPSILON`` of minus token 0's mean square
+plus 64 units, which leaves v at 64 units and so magnifies any error in the
+sums of squares, and tunes one row until a normalization product lies just
+below a rounding tie. The model gives every expected beat, and the bench
+runs the three cases after ``lower_exponent`` in a new run ``numerics``,
+which takes the place of the ``lower_exponent`` run at both levels. The
+tile testbench's description lists what each token holds.
+
+The register bridge's survivor drops ``reg_ack`` one ``mclk`` cycle after
+raising it, even while ``reg_req`` stays high. The bench never saw this,
+because it dropped ``reg_req`` at once. The ``registers`` run now holds ``reg_req`` for 3
+``mclk`` cycles past ``reg_ack`` while it reads the reset values, and the
+existing check that ``reg_ack`` falls only after ``reg_req`` catches it.
+
+The slice's design description now lists all twelve runs of the tile's
+(``two_jobs`` and the two ``pauses`` runs on ``b1`` and ``b12`` were
+missing). Before each full run, every survivor was tried against the
+``numerics`` run on a mutant bench built from the earlier run's mutated
+netlist.
+
+Results
+-------
+
+Both runs used ``signoff run CONFIG --only mutants``, side by side, the
+slice with ``-j 2`` (475 s) and the tile with ``-j 1`` (1877 s), on the
+working tree at commit a73e9eb. That tree held uncommitted changes to
+``fp32_add.sv``, ``rsqrt.sv``, ``mla_reduction.sv`` and
+``mla_port_strip.sv``, and sign-off's input hashes still matched every file
+after both runs. The before rows are this round's first runs of the same
+commands on the bench as it stood (643 s and 1716 s). The slice's draw did
+not move. At the tile, a new mutant
+in ``rsqrt.sv`` took number 19, so the earlier tile survivors 19 and 20
+are now 20 and 21.
+
+============  ==============  =================  ======  ==================
+Level         Run             All modules        Bar     Control logic
+============  ==============  =================  ======  ==================
+slice         before          19 of 30           26      18 of 20
+slice         after           28 of 30           26      19 of 20
+tile          before          25 of 30           26      17 of 20
+tile          after           26 of 30           26      17 of 20
+============  ==============  =================  ======  ==================
+
+The slice's report reads::
+
+    all: 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent, 1 set aside)
+    control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    pending/*: nothing fails under the pending row slice:mutants: remove the row
+
+The tile's report reads::
+
+    all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+    pending/*: nothing fails under the pending row tile:mutants: remove the row
+
+Sign-off did not try the tile's survivors for differences that no output
+uses, since the design is too large.
+
+The mutants that the new tests catch, with the case that shows each:
+
+=======  ======  ===========================================================  ==================
+Level    Number  Change                                                       Caught by
+=======  ======  ===========================================================  ==================
+slice    5, 103  block conversion's leading-zero count, short block sums      ``block_sums_b``
+slice    9       a propagate term of the normalizer's prefix adder            ``block_sums_b``
+slice    15      ``square_held[5]`` stuck at 0                                ``square_sums``
+slice    17      ``round_carry[4]`` stuck at 1, carry-position rounding       ``block_sums_a``
+slice    23      normalizer carry row bit 9 stuck at 1                        ``square_sums``
+slice    25      ``carry_position`` lost from ``far_zero``                    ``block_sums_a``
+slice    26      squarer overflow compare against 247 instead of 255          ``square_sums``
+slice    29      near-path leading-zero count at bit 16                       ``block_sums_a``
+slice    30      ``a_minus_b[0]`` lost from the sticky bit, odd distances     ``block_sums_b``
+tile     16      ``ack_q`` not held while ``reg_req`` stays high              ``registers``
+=======  ======  ===========================================================  ==================
+
+Survivors left
+--------------
+
+Slice 32 (``b_exponent[2]`` in the one-apart match of the sum-of-squares
+adder) cannot be reached from the tile's ports. The match steers only the
+near path, which is used only when the operands' signs differ. This adder
+adds squares, pair sums and totals, all non-negative, and then the running
+sum and the scaled total of one latent, which share the sign of that
+latent's 1/N. The only other subtraction is the first row group's 0 plus a
+negative scaled total, where a zero operand makes the near difference
+overflow and the far path gives the result. The tile holds 1/N steady for a
+whole latent, so the slice never sees operands that would show this
+mutant. Sign-off could not prove it because ``ctl_inv_n`` is a free input
+at the slice.
+
+Slice 7 (bit 11 of ``x & z`` in one 3:2 compressor of the squarer) is not
+answered. It drops one carry of about 2^12 in the 48-bit product, which
+moves the rounded square only when the product lies within that distance
+of a rounding point. In ``square_sums`` the leading square comes from a
+single block value, whose operand has at most 17 significant bits and so
+leaves the low partial products zero. An answer needs an accumulated
+result with a chosen bit pattern in that row, and the compressor that the
+mutant sits in has to be traced in the netlist first. Neither was done.
+
+Tile 9 (``zero`` of slice 4's quantizer for row 2 stuck at 1 while the
+quantizer holds) cannot show. The register loads on the cycle after a
+QUANT and is read only in the next cycle, when the word goes to the store
+or to ``res_data``. The mutant acts in the cycles after that, when the
+two-cycle spacing of store commands leaves ``quant_word`` unread.
+
+Tile 12 (``ready_last`` of slice 5's sum-of-squares unit) changes only
+slice 5's ``res_ss_valid``. The top takes the eight sums in the cycle of
+slice 0's ``res_ss_valid`` and leaves the other seven valid bits unread, so
+no output changes. At the slice level this is a port and would be seen.
+
+Tile 20 (the core reset synchronizer's first stage never reset) makes every
+core reset after the first release one ``clk`` edge early. The whole core
+then runs one cycle sooner, and the register bridge sees the release
+through a synchronizer on the asynchronous ``mclk``. The interface
+description gives no cycle count for the release, so no port-level check
+rests on it.
+
+Tile 21 (slice 1's write gate not opened during reset) is equivalent.
+``write_data`` has no reset and is read only with ``write_valid``, which is
+reset and rises in the cycle after the ``wt_valid`` that loads
+``write_data`` through the same gate.
+
+Control logic at the tile left 96, 99 (data registers loaded on every cycle
+instead of on their valid, each read only one cycle after a valid load)
+and 101 (the sum-of-squares column gate not opened during reset), and the
+bar passes.
+
+Bench time
+----------
+
+``tb/run_bench.sh`` passes all twelve runs on the unmutated RTL. The runs
+took 12.9 s of wall time together on this machine, of which ``numerics``
+took 1.7 s and ``registers`` 2.3 s, against the requirements' 40 s.
+``signoff run signoff/tile.toml --only lock,design,bench`` passes lock,
+design and bench with its twelve runs (70 s with the build), and
+``signoff run signoff/slice.toml --only design,bench`` passes with the
+slice's twelve runs.
+
+What was not done
+-----------------
+
+* Slice 7 has no test (see above).
+* The model's unit tests were not run here, since pytest is not installed
+  on this machine. ``python3 model/mla_model.py`` passes on the three new
+  case folders, and a full ``python3 model/gen_cases.py`` rewrites every
+  older case unchanged.
+* The pending rows ``slice:mutants`` and ``tile:mutants`` still stand,
+  and both mutant checks now fail only because sign-off asks for their
+  removal.
+* The model's description does not list the three new cases yet.

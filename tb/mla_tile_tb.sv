@@ -180,6 +180,7 @@ module mla_tile_tb;
   bit reg_prev_ack;
   bit reg_acked;
   logic [31:0] reg_held;
+  int reg_linger;
 
   int access_ack_cycle;
   int access_ack_edges;
@@ -443,6 +444,10 @@ module mla_tile_tb;
     access_ack_cycle = cycle;
     access_ack_edges = edges;
     access_ack_gemv1 = gemv1_taken();
+
+    // Hold the request past the acknowledge when a run asks for it
+    repeat (reg_linger) @(posedge mclk);
+    if (reg_linger > 0 && !reg_ack) fail($sformatf("%s: reg_ack fell while reg_req was still high", label));
     @(negedge mclk);
     reg_req = 1'b0;
     edges = 0;
@@ -995,6 +1000,21 @@ module mla_tile_tb;
     reg_write(ADDR_ERROR, 32'h0);
   endtask
 
+  // Numeric corner cases, one job each
+  // The crafted cases put block sums at rounding ties, carries and
+  // cancellations, values at the FP32 range limits, and an EPSILON that
+  // cancels a mean square, so that one unit in the last place shows.
+  task automatic run_numerics();
+    string names [4];
+    names = '{"lower_exponent", "block_sums_a", "block_sums_b", "square_sums"};
+    foreach (names[i]) begin
+      case_name = names[i];
+      if (i > 0) load_case();
+      note($sformatf("numeric case %0d of 4: %s", i + 1, case_name));
+      run_job();
+    end
+  endtask
+
   task automatic run_two_jobs();
     // First job, with accesses as it ends
     write_settings();
@@ -1028,10 +1048,13 @@ module mla_tile_tb;
     logic [31:0] second;
     logic [31:0] value;
 
-    // Reset values and address decoding
+    // Reset values and address decoding, with requests held past reg_ack
+    reg_linger = 3;
     check_reset_values();
     expect_reg(12'h003, ID_VALUE, "ID at 0x003");
     expect_reg(12'h011, 32'd8, "BATCH at 0x011");
+    reg_linger = 0;
+    note("requests held 3 mclk cycles past reg_ack");
 
     // Write and read back every setting
     reg_write(ADDR_BATCH, 32'd12);
@@ -1197,6 +1220,7 @@ module mla_tile_tb;
     reg_prev_ack = 1'b0;
     reg_acked = 1'b0;
     reg_held = 32'h0;
+    reg_linger = 0;
     access_ack_cycle = 0;
     access_ack_edges = 0;
     access_req_gemv1 = 0;
@@ -1217,7 +1241,7 @@ module mla_tile_tb;
       "workload": case_name = "workload_b8";
       "b1": case_name = "b1";
       "b12": case_name = "b12";
-      "lower_exponent": case_name = "lower_exponent";
+      "lower_exponent", "numerics": case_name = "lower_exponent";
       "backpressure", "pauses", "management_reset", "registers": case_name = "small_b8";
       "core_reset": case_name = "b12";
       "two_jobs": case_name = "b12";
@@ -1245,6 +1269,7 @@ module mla_tile_tb;
       "management_reset": run_management_reset();
       "registers": run_registers();
       "two_jobs": run_two_jobs();
+      "numerics": run_numerics();
       default: run_job();
     endcase
 

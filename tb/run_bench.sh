@@ -10,7 +10,7 @@ runs=(
   "+test=workload"
   "+test=b1"
   "+test=b12"
-  "+test=lower_exponent"
+  "+test=numerics"
   "+test=backpressure +seed=1"
   "+test=pauses +seed=1"
   "+test=pauses +case=b1 +seed=2"
