@@ -310,17 +310,26 @@ may be taken in the current cycle. With valid held high the port takes a
 beat every cycle while credits last. When valid is low at the last
 credit, ready falls for one cycle.
 
-The ``lat_`` port has one output register, which drives ``lat_data``
-directly and is loaded only while it is empty, a decision made from
-registers alone. ``lat_ready`` reaches only ``lat_valid`` and the record
-flag. After a transfer the register is empty for one cycle, so the port
-offers at most one beat every two cycles. A record of B + 1 beats then
-takes 2B + 2 cycles, far below the row group's compute time.
+The next ready flag compares the credits, with the grant added and the
+beat not yet taken off, with 0, 1 and 2. The registered beat and the
+ready flag, which sit at the pins across the strip, select among the
+three results last.
 
-The output packer's queue holds 13 beats, one record at B = 12. Its head
-is moved into a head register, which the rotary unit copies and
-overwrites with the rotated beat, and from which the port register takes
-beats that are not raw. The queue's credits return as beats enter the head register.
+The ``lat_`` port has one output register, which drives ``lat_data``
+directly. Its data flops take the queue head in every cycle that
+``lat_valid`` is low, whether the head is valid or not, so that their
+enable is the valid flop alone. ``lat_data`` is steady only while
+``lat_valid`` is high. ``lat_ready`` reaches only ``lat_valid`` and the
+record flag. After a transfer the register is empty for one cycle, so the
+port offers at most one beat every two cycles. A record of B + 1 beats
+then takes 2B + 2 cycles, far below the row group's compute time.
+
+The output packer's queue holds 13 beats, one record at B = 12. A
+one-hot read select, one flop for each entry, picks the entry to read, and
+the entries meet in an OR. The head is moved into a head register, which
+the rotary unit copies and overwrites with the rotated beat, and from
+which the port register takes beats that are not raw. The queue's credits
+return as beats enter the head register.
 
 Slice interface
 ===============
@@ -502,8 +511,17 @@ tree and the epsilon add. The order of the additions is the one given
 under numerics. At SS an FP32 add or a 24 x 24 multiply takes 3 cycles. A
 table lookup, a fixed-point subtract with its clamp, an operand register
 or a wire stage takes 1. The first level reads its operands from
-registers, and every later add takes its operands directly from the adder
-before it, so no operand register or wait remains after the first level.
+registers. A later add takes each operand from a register that stands in
+place of the last register of the adder before it, so no operand register
+or wait remains after the first level.
+
+Each input of the first two adders is the OR of two registers, one loaded
+from the column registers for the first level and one from an adder's
+result for a later level. Each holds zero while the other is in use, so
+no multiplexer select reaches an adder input. The three-stage adder
+compares exponents and orders the operands in its first stage, aligns and
+subtracts in the near path in its second, and normalizes and adds in the
+far path in its third.
 
 =================================================================  ======
 Stage                                                              Cycles

@@ -157,3 +157,156 @@ drives an output port through buffers (``u_register_bridge.reg_rdata[7]``
 in chain 32, ``u_port_strip.lat_data[0]`` in chain 34), which stops its
 trace and its coverage count. That was found by tracing the chains in
 run 2's database, and no chain was seen to be broken.
+
+Second round: adders, rsqrt, port strip and queue
+==================================================
+
+This round reads the slices through views written from the slice's placed
+database, in place of the wirelength-driven CI placement above. The RTL
+of b7f098d was placed again on those views first (run B), and five
+placements followed on the changed RTL (runs 3 to 7). Every run is
+``make tile-place`` with three threads, func mode at SS with ideal clocks,
+from ``place_func.txt`` and ``place_func_endpoints.rpt``.
+
+Cause and fix
+-------------
+
+Synthesis maps the top with ``abc -D 833``, a delay target of the whole
+period with no room for the clock-to-output, setup, uncertainty or wires.
+The mapper folds any carry tree whose path looks shorter than that back
+into a carry chain, and placement adds no timing repair, so every stage
+that the mapper can stretch lands 100 to 150 ps short once placed. In run
+4 the rsqrt's subtract was a chain of 13 AND-OR cells although the RTL
+wrote a Kogge-Stone tree. A stage therefore has to be shallow in its
+mapped structure, not only in its written form. The RTL keeps (``keep``)
+each level of the trees that matter, which holds the structure through
+the mapper.
+
+Three-stage adder. The first stage now only unpacks, compares the
+exponents and orders the operands. The near path's subtractions move to
+the second stage beside the alignment, which also forms the far path's
+half sum and carry and every exponent that the third stage may pick. The
+third stage counts the near difference's leading zeros in a tree and
+looks up its underflow in a 25-bit flag word made one stage earlier. The
+three far sums, the three near differences, the leading-zero tree and
+the near exponent keep their levels. The two-stage form of the slice is
+not changed. A parameter ``REGISTER_OUTPUT`` of 0 leaves the last register
+to the user.
+
+Reduction. The adders' last registers are replaced by the registers that
+take their results. Each input of the first two adders is the OR of a
+register loaded from the column registers for the first level and one
+loaded from an adder's result for a later level, and each holds zero
+while the other is in use. No multiplexer select reaches an adder input,
+and a later level's select acts at a register's data input. The samples
+stay in the cycles of the specification's table, so the loop keeps its
+24 cycles.
+
+rsqrt. The high add of T x C and the subtract A - P are Kogge-Stone trees
+with their levels kept.
+
+Port strip. ``lat_data`` loads in every cycle that ``lat_valid`` is low,
+so its 256 enables come from the valid flop in the strip and no longer
+from the queue head's valid at the spine. ``act_ready_q`` and
+``wgt_ready_q`` compare the credits with the grant added against 0, 1
+and 2, kept, and the registered beat and the ready flag select last.
+
+Output queue. The head register reads its entry under a one-hot read
+select of 13 flops in place of a 4-bit pointer and its decode, and the
+entries meet in an OR.
+
+What was run
+------------
+
+* ``bash tb/run_bench.sh`` on the final RTL: 12 passed, 0 failed, with
+  ``FIGURE macs_per_cycle 256.00`` and ``FIGURE rms_latency_cycles 24``.
+* ``signoff run signoff/tile.toml --only lock,design,bench``: lock, design
+  and bench pass, ``bench_macs_per_cycle=256``,
+  ``bench_gemv2_macs_per_cycle=256``, ``bench_rms_latency_cycles=24``.
+* ``tests/unit/top/run_smoke.sh``: 12 passed, 0 failed.
+* ``tests/unit/numerics/run.sh``: 801,596 passed, 0 failed.
+* A run-time copy of the numerics bench with ``STAGES`` of 3, an add
+  latency of 3 and the multiplier's result delayed one cycle to keep its
+  latency of 2 (outside the repository): 801,596 passed, 0 failed.
+* A run-time bench outside the repository that adds 20,000,000 random
+  pairs, biased to near exponents, cancellations and the ends of the
+  range, in both forms of ``fp32_add`` and compares the sums: 20,000,000
+  compared, 0 differ.
+* ``make tile-place TILE_THREADS=3`` six times, about 9 minutes each. Run
+  B is b7f098d. Run 3 has the new adder, the reduction's result registers
+  and the rsqrt's trees unkept. Run 4 adds the OR-combined operands and
+  the port strip, run 5 the kept far sums and rsqrt trees, run 6 the kept
+  near path and the one-hot queue read, and run 7 the kept leading-zero
+  tree and the kept ready comparisons.
+
+The mapped top has 51,968 cells after synthesis in run 7 against 49,128
+in run B (``synth_cells.rst``). 9.3% of them are SLVT.
+
+Result
+------
+
+Worst slack of each endpoint group in ps. ``met`` means that the group
+has no path among the 1,000 worst. Run 3's report was overwritten by run
+4, so its counts were not kept. The ``column_ss`` figures come from
+``report_checks`` on the placed databases of runs B, 5 and 7.
+
+=========================================  =========  =========  =========  =========  =========  =========
+Endpoint group                             Run B      Run 3      Run 4      Run 5      Run 6      Run 7
+=========================================  =========  =========  =========  =========  =========  =========
+setup WNS                                  -305.3     -310.4     -217.2     -446.3     -79.5      -81.6
+setup TNS                                  -74,246    -35,044    -25,121    -56,815    -1,977     -4,478
+violating among the 1,000 worst            895        not kept   508        665        117        201
+reduction adders, first stage              -288.0     met        -76.0      -31.1      -11.3      9.2
+reduction adders, second and third stages  -189.3     -62.7      -71.2      -124.8     37.4       19.7
+adder results into operand registers                  -310.4     -217.2     -206.2     -50.4      -53.6
+``u_reduction.u_rsqrt``                    -143.6     -97.3      -119.7     -7.5       19.9       57.0
+``u_result_collect.column_ss``             419.4                            456.4                 411.4
+``u_port_strip.lat_data`` registers        -157.0     -5.7       met        192.5      met        147.0
+``u_port_strip.act_ready_q``               -87.0      -81.8      1.1        28.6       -67.1      52.0
+``u_output_packer.head_data``              -122.8     -108.6     -142.7     -446.3     -79.5      met
+``u_output_packer`` queue entries          15.1                  10.3       -45.8      -32.8      -81.6
+``u_rotary.g_assembly``                    -40.0      -33.0      3.7        -12.5      -10.8      -37.2
+``u_register_file.u_gemv1_beats``          -40.7                 -118.2     -26.6      9.6        47.1
+``lat_valid``                              3.0                   27.6       met        18.2       -5.7
+``scan_out[33..35]``                       -305.3     met        met        met        met        met
+=========================================  =========  =========  =========  =========  =========  =========
+
+The ``column_ss`` miss of -162.0 ps in run 2 above rested on the CI
+placement's view of the slices' outputs. On the views of the placed slice
+it has over 400 ps to spare.
+
+What is left
+------------
+
+* Run 7 misses the -42 ps target by 40 ps. Its worst group is the output
+  queue's entries at -81.6 ps, on the append data, from the decode of the
+  taken command's operation (``take_op``) through about 300 ps of wire to
+  entries spread along the spine. It was met in
+  runs B and 4, and its figure follows the queue's place.
+* The adders' results reach the next operand registers at -53.6 ps
+  (``first_later_a``) and -41.1 ps (``half_b``), through the near path's
+  shift and the merge, and about 100 ps of wire between the adders.
+* ``u_rotary.g_assembly`` (-37.2 ps) and ``lat_valid`` (-5.7 ps) move by
+  30 to 50 ps between runs with no change of their RTL, so a single run
+  does not settle a group within that range.
+* The target of ``abc -D 833`` in the tile's synthesis stays. A target
+  that leaves room for the clock-to-output, setup and uncertainty would
+  let the mapper keep shallow forms without ``keep``.
+
+A latent port at full rate would need ``lat_ready`` at the 256
+``lat_data`` enables. In run 4 the pin reaches the port register block at
+551.6 ps, against a required time of about 775 ps at the data flops, so
+about 225 ps would remain for an OR with the valid flop, a fan-out tree
+over 256 flops and the enable multiplexer. In run 5 the same tree and
+multiplexer, driven from ``lat_valid_q`` inside the block, take 521 ps
+after the flop's output. The full rate would miss its 330 ps input budget
+by about 300 ps, so the port stays at one beat every two cycles.
+
+What was not checked
+--------------------
+
+Hold, the fast corner, shift mode and routing were not run. The
+floorplan and scan check after placement reported the same four failures
+as before in every run. The equality of the two adder forms rests on the
+numerics benches and the random comparison, with no formal proof. The
+mutant and coverage checks were not run on the new RTL.

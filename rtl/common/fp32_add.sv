@@ -1,13 +1,36 @@
 // FP32 adder
 
 module fp32_add #(
-  parameter int STAGES = 2
+  parameter int STAGES = 2,
+  // With 0, the three-stage form leaves its last register to the user
+  parameter bit REGISTER_OUTPUT = 1
 ) (
   input  logic        clk,
   input  logic [31:0] a,
   input  logic [31:0] b,
   output logic [31:0] sum
 );
+
+  // Add in a parallel prefix tree
+  // Synthesis maps a plain + or - to a slower carry network, so the
+  // three-stage form spells out a Kogge-Stone tree.
+  function automatic logic [28:0] prefix_add(input logic [28:0] x, input logic [28:0] y, input logic carry_in);
+    logic [28:0] generate_bits;
+    logic [28:0] propagate_bits;
+    logic [28:0] carries;
+
+    generate_bits = x & y;
+    propagate_bits = x ^ y;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int span = 1; span < 29; span = span * 2) begin
+      for (int i = 28; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+    end
+    carries = {generate_bits[27:0], carry_in};
+    return x ^ y ^ carries;
+  endfunction
 
   // Unpack, subnormals as zero, exponent 255 as the largest finite value
   logic        a_zero;
@@ -269,10 +292,9 @@ module fp32_add #(
       end
     end
   end else begin : g_three_stages
-    // Register the compared operands and the near difference
-    // The third stage takes the unpacked operands and the near path from
-    // the first stage above, then aligns, normalizes the near difference,
-    // and adds in the far path one stage later.
+    // Register the ordered operands
+    // The first stage only compares exponents and orders the operands. The
+    // near path subtracts in the second stage, beside the alignment.
     logic [23:0] large_significand_1;
     logic [23:0] small_significand_1;
     logic [4:0]  distance_1;
@@ -280,32 +302,34 @@ module fp32_add #(
     logic [7:0]  large_exponent_1;
     logic        large_sign_1;
     logic        subtract_1;
-    logic [23:0] near_difference_1;
-    logic [22:0] near_swapped_1;
-    logic        near_swap_1;
-    logic        near_sign_1;
-    logic        near_used_1;
+    logic        exponent_equal_1;
+    logic        exponent_one_1;
+
+    // Compare exponents both ways in prefix trees
+    logic [8:0] a_exponent_above;
+    logic [8:0] b_exponent_above;
+    logic       a_exponent_larger;
+
+    assign a_exponent_above = 9'(prefix_add(29'(a_exponent), ~29'(b_exponent), 1'b1));
+    assign b_exponent_above = 9'(prefix_add(29'(b_exponent), ~29'(a_exponent), 1'b1));
+    assign a_exponent_larger = ~a_exponent_above[8];
 
     always_ff @(posedge clk) begin
-      large_significand_1 <= a_larger ? a_significand : b_significand;
-      small_significand_1 <= a_larger ? b_significand : a_significand;
-      distance_1 <= a_larger ? a_minus_b[4:0] : b_minus_a[4:0];
-      small_far_1 <= a_larger ? b_far : a_far;
-      large_exponent_1 <= a_larger ? a_exponent : b_exponent;
-      large_sign_1 <= a_larger ? a[31] : b[31];
+      large_significand_1 <= a_exponent_larger ? a_significand : b_significand;
+      small_significand_1 <= a_exponent_larger ? b_significand : a_significand;
+      distance_1 <= a_exponent_larger ? a_exponent_above[4:0] : b_exponent_above[4:0];
+      small_far_1 <= a_exponent_larger ? a_exponent_above[7:5] != 3'd0 : b_exponent_above[7:5] != 3'd0;
+      large_exponent_1 <= a_exponent_larger ? a_exponent : b_exponent;
+      large_sign_1 <= a_exponent_larger ? a[31] : b[31];
       subtract_1 <= subtract;
-      near_difference_1 <= near_difference;
-      near_swapped_1 <= near_equal_swapped[22:0];
-      near_swap_1 <= near_swap;
-      near_sign_1 <= near_sign;
-      near_used_1 <= near_used & subtract;
+      exponent_equal_1 <= exponent_equal;
+      exponent_one_1 <= a_above_by_one | b_above_by_one;
     end
 
     // Align the smaller operand and take its sticky bit
     logic [25:0] small_aligned;
     logic [23:0] small_lost;
     logic [26:0] small_extended_2;
-    logic [28:0] small_operand_2;
 
     assign small_aligned = small_far_1 ? 26'd0 : {small_significand_1, 2'b00} >> distance_1;
 
@@ -314,83 +338,220 @@ module fp32_add #(
     end
 
     assign small_extended_2 = {small_aligned, |small_lost};
-    assign small_operand_2 = subtract_1 ? ~{2'b00, small_extended_2} : {2'b00, small_extended_2};
 
-    // Normalize the near difference
-    logic [23:0] near_value_2;
-    logic [4:0]  near_zeros_2;
-    logic [23:0] near_normalized_2;
-    logic [8:0]  near_exponent_2;
+    // Subtract in the near path
+    // With equal exponents both differences are formed and the positive
+    // one kept, and one apart the difference is always positive.
+    // The three are Kogge-Stone trees with their generate levels kept, as
+    // the far sums below are.
+    logic [24:0]      equal_difference;
+    logic [24:0]      equal_swapped;
+    logic [25:0]      one_difference;
+    logic [2:0][25:0] near_minuends;
+    logic [2:0][25:0] near_subtrahends;
+    logic [2:0][25:0] near_differences;
 
-    assign near_value_2 = near_swap_1 ? {near_swapped_1, 1'b0} : near_difference_1;
+    assign near_minuends[0] = 26'(large_significand_1);
+    assign near_subtrahends[0] = 26'(small_significand_1);
+    assign near_minuends[1] = 26'(small_significand_1);
+    assign near_subtrahends[1] = 26'(large_significand_1);
+    assign near_minuends[2] = {1'b0, large_significand_1, 1'b0};
+    assign near_subtrahends[2] = 26'(small_significand_1);
 
-    always_comb begin
-      near_zeros_2 = 5'd0;
-      for (int i = 0; i < 24; i++) begin
-        if (near_value_2[i]) begin
-          near_zeros_2 = 5'(23 - i);
+    for (genvar k = 0; k < 3; k++) begin : g_near_difference
+      logic [25:0] inverted;
+      logic [25:0] propagate_bits [6];
+      (* keep *) logic [25:0] generate_bits [6];
+
+      assign inverted = ~near_subtrahends[k];
+      assign generate_bits[0] = (near_minuends[k] & inverted) | {25'd0, near_minuends[k][0] ^ inverted[0]};
+      assign propagate_bits[0] = near_minuends[k] ^ inverted;
+
+      for (genvar level = 0; level < 5; level++) begin : g_level
+        for (genvar i = 0; i < 26; i++) begin : g_bit
+          if (i >= (1 << level)) begin : g_merge
+            assign generate_bits[level + 1][i] = generate_bits[level][i]
+                                               | (propagate_bits[level][i] & generate_bits[level][i - (1 << level)]);
+            assign propagate_bits[level + 1][i] = propagate_bits[level][i] & propagate_bits[level][i - (1 << level)];
+          end else begin : g_pass
+            assign generate_bits[level + 1][i] = generate_bits[level][i];
+            assign propagate_bits[level + 1][i] = propagate_bits[level][i];
+          end
         end
       end
+
+      assign near_differences[k] = propagate_bits[0] ^ {generate_bits[5][24:0], 1'b1};
     end
 
-    assign near_normalized_2 = near_value_2 << near_zeros_2;
-    assign near_exponent_2 = {1'b0, large_exponent_1} - 9'd1 - {4'd0, near_zeros_2};
+    assign equal_difference = near_differences[0][24:0];
+    assign equal_swapped = near_differences[1][24:0];
+    assign one_difference = near_differences[2];
 
-    // Register the second stage
-    logic [23:0] large_significand_2;
-    logic [28:0] small_operand_3;
-    logic [7:0]  large_exponent_2;
+    // Half-add the far path's operands
+    // The rounding constants touch only the low four bits, so the third
+    // stage's 3:2 step needs no more than this half sum and carry.
+    logic [28:0] far_large_1;
+    logic [28:0] far_small_1;
+
+    assign far_large_1 = {2'b00, large_significand_1, 3'b000};
+    assign far_small_1 = subtract_1 ? ~{2'b00, small_extended_2} : {2'b00, small_extended_2};
+
+    // Register the aligned operands, the near difference and the exponents
+    // Every exponent the third stage may pick, and its range flags, are
+    // formed here so that the third stage only selects. Bit z of the near
+    // path's underflow flags is set when z leading zeros leave no normal
+    // exponent.
+    logic [28:0] far_half_sum_2;
+    logic [28:0] far_half_carry_2;
     logic        large_sign_2;
     logic        subtract_2;
-    logic [22:0] near_fraction_2;
-    logic [7:0]  near_exponent_3;
-    logic        near_zero_2;
+    logic [7:0]  exponent_2;
+    logic [7:0]  exponent_plus_one_2;
+    logic [7:0]  exponent_plus_two_2;
+    logic [7:0]  exponent_minus_one_2;
+    logic        left_underflow_2;
+    logic        normal_underflow_2;
+    logic        carry_overflow_2;
+    logic        double_overflow_2;
+    logic [23:0] near_value_2;
+    logic [24:0] near_underflow_2;
     logic        near_sign_2;
     logic        near_used_2;
 
     always_ff @(posedge clk) begin
-      large_significand_2 <= large_significand_1;
-      small_operand_3 <= small_operand_2;
-      large_exponent_2 <= large_exponent_1;
+      far_half_sum_2 <= far_large_1 ^ far_small_1;
+      far_half_carry_2 <= far_large_1 & far_small_1;
       large_sign_2 <= large_sign_1;
       subtract_2 <= subtract_1;
-      near_fraction_2 <= near_normalized_2[22:0];
-      near_exponent_3 <= near_exponent_2[7:0];
-      near_zero_2 <= near_value_2 == 24'd0 || near_exponent_2[8] || near_exponent_2 == 9'd0;
-      near_sign_2 <= near_sign_1;
-      near_used_2 <= near_used_1;
+      exponent_2 <= large_exponent_1;
+      exponent_plus_one_2 <= large_exponent_1 + 8'd1;
+      exponent_plus_two_2 <= large_exponent_1 + 8'd2;
+      exponent_minus_one_2 <= large_exponent_1 - 8'd1;
+      left_underflow_2 <= large_exponent_1 <= 8'd1;
+      normal_underflow_2 <= large_exponent_1 == 8'd0;
+      carry_overflow_2 <= large_exponent_1 >= 8'd254;
+      double_overflow_2 <= large_exponent_1 >= 8'd253;
+      if (!exponent_equal_1) begin
+        near_value_2 <= one_difference[23:0];
+      end else if (equal_difference[24]) begin
+        near_value_2 <= {equal_swapped[22:0], 1'b0};
+      end else begin
+        near_value_2 <= {equal_difference[22:0], 1'b0};
+      end
+      for (int z = 0; z < 25; z++) begin
+        near_underflow_2[z] <= large_exponent_1 <= 8'(z + 1);
+      end
+      near_sign_2 <= large_sign_1 ^ (exponent_equal_1 & equal_difference[24]);
+      near_used_2 <= subtract_1 & (exponent_equal_1 | (exponent_one_1 & ~one_difference[24]));
     end
 
-    // Add in the far path, as in the two-stage form
-    logic [28:0] far_large;
-    logic [28:0] far_carry_sum;
-    logic [28:0] far_normal_sum;
-    logic [28:0] far_left_sum;
+    // Count the near difference's leading zeros in a tree
+    // Pairs of bits merge into groups of 4, 8, 16 and 32. The low byte of
+    // padding ends the count at 24 for a zero difference. The levels are
+    // kept, as the trees of the adds are.
+    logic [31:0] near_padded;
+    logic [4:0]  near_zeros_3;
 
-    assign far_large = {2'b00, large_significand_2, 3'b000};
+    assign near_padded = {near_value_2, 8'h80};
 
-    always_comb begin
+    for (genvar level = 0; level < 5; level++) begin : g_near_level
+      (* keep *) logic [(16 >> level)-1:0]      found;
+      (* keep *) logic [(16 >> level)-1:0][4:0] count;
+
+      for (genvar i = 0; i < (16 >> level); i++) begin : g_group
+        if (level == 0) begin : g_pair
+          assign found[i] = near_padded[2*i+1] | near_padded[2*i];
+          assign count[i] = {4'd0, ~near_padded[2*i+1]};
+        end else begin : g_merge
+          assign found[i] = g_near_level[level - 1].found[2*i+1] | g_near_level[level - 1].found[2*i];
+          assign count[i] = g_near_level[level - 1].found[2*i+1] ? g_near_level[level - 1].count[2*i+1]
+                          : g_near_level[level - 1].count[2*i] | (5'd1 << level);
+        end
+      end
+    end
+
+    assign near_zeros_3 = g_near_level[4].count[0];
+
+    // Normalize the near difference, which is exact
+    logic [23:0] near_normalized_3;
+    logic [8:0]  near_exponent_3;
+    logic        near_zero_3;
+
+    assign near_normalized_3 = near_value_2 << near_zeros_3;
+
+    // Subtract the zeros from the exponent in a kept tree
+    // The exponent is e - 1 - zeros, which is e + ~zeros in nine bits.
+    logic [8:0] near_exponent_addend;
+    logic [8:0] near_exponent_propagate [5];
+    (* keep *) logic [8:0] near_exponent_generate [5];
+
+    assign near_exponent_addend = {4'hF, ~near_zeros_3};
+    assign near_exponent_generate[0] = {1'b0, exponent_2} & near_exponent_addend;
+    assign near_exponent_propagate[0] = {1'b0, exponent_2} ^ near_exponent_addend;
+
+    for (genvar level = 0; level < 4; level++) begin : g_near_exponent_level
+      for (genvar i = 0; i < 9; i++) begin : g_bit
+        if (i >= (1 << level)) begin : g_merge
+          assign near_exponent_generate[level + 1][i] = near_exponent_generate[level][i]
+              | (near_exponent_propagate[level][i] & near_exponent_generate[level][i - (1 << level)]);
+          assign near_exponent_propagate[level + 1][i] = near_exponent_propagate[level][i]
+              & near_exponent_propagate[level][i - (1 << level)];
+        end else begin : g_pass
+          assign near_exponent_generate[level + 1][i] = near_exponent_generate[level][i];
+          assign near_exponent_propagate[level + 1][i] = near_exponent_propagate[level][i];
+        end
+      end
+    end
+
+    assign near_exponent_3 = near_exponent_propagate[0] ^ {near_exponent_generate[4][7:0], 1'b0};
+    assign near_zero_3 = near_value_2 == 24'd0 || near_underflow_2[near_zeros_3];
+
+    // Add in the far path, one sum for each rounding position
+    // Each sum is a Kogge-Stone tree whose levels of generate bits are
+    // kept, because synthesis folds a tree back into a carry chain when
+    // its target period leaves room, and the chain then misses once
+    // placed.
+    logic [2:0][28:0] far_sums;
+    logic [28:0]      far_carry_sum;
+    logic [28:0]      far_normal_sum;
+    logic [28:0]      far_left_sum;
+
+    for (genvar k = 0; k < 3; k++) begin : g_far_sum
       logic [28:0] constant;
       logic [28:0] half_sum;
       logic [28:0] half_carry;
+      logic [28:0] propagate_bits [6];
+      (* keep *) logic [28:0] generate_bits [6];
 
-      constant = 29'd8 + {28'd0, subtract_2};
-      half_sum = far_large ^ small_operand_3 ^ constant;
-      half_carry = ((far_large & small_operand_3) | ((far_large | small_operand_3) & constant)) << 1;
-      far_carry_sum = half_sum + half_carry;
+      // Round at bit 3 - k, with a subtraction's +1 in the same constant
+      assign constant = (29'd8 >> k) + {28'd0, subtract_2};
+      assign half_sum = far_half_sum_2 ^ constant;
+      assign half_carry = (far_half_carry_2 | ((far_half_sum_2 | far_half_carry_2) & constant)) << 1;
 
-      constant = 29'd4 + {28'd0, subtract_2};
-      half_sum = far_large ^ small_operand_3 ^ constant;
-      half_carry = ((far_large & small_operand_3) | ((far_large | small_operand_3) & constant)) << 1;
-      far_normal_sum = half_sum + half_carry;
+      assign generate_bits[0] = half_sum & half_carry;
+      assign propagate_bits[0] = half_sum ^ half_carry;
 
-      constant = 29'd2 + {28'd0, subtract_2};
-      half_sum = far_large ^ small_operand_3 ^ constant;
-      half_carry = ((far_large & small_operand_3) | ((far_large | small_operand_3) & constant)) << 1;
-      far_left_sum = half_sum + half_carry;
+      for (genvar level = 0; level < 5; level++) begin : g_level
+        for (genvar i = 0; i < 29; i++) begin : g_bit
+          if (i >= (1 << level)) begin : g_merge
+            assign generate_bits[level + 1][i] = generate_bits[level][i]
+                                               | (propagate_bits[level][i] & generate_bits[level][i - (1 << level)]);
+            assign propagate_bits[level + 1][i] = propagate_bits[level][i] & propagate_bits[level][i - (1 << level)];
+          end else begin : g_pass
+            assign generate_bits[level + 1][i] = generate_bits[level][i];
+            assign propagate_bits[level + 1][i] = propagate_bits[level][i];
+          end
+        end
+      end
+
+      assign far_sums[k] = propagate_bits[0] ^ {generate_bits[5][27:0], 1'b0};
     end
 
-    // Select the far result position and merge the paths
+    assign far_carry_sum = far_sums[0];
+    assign far_normal_sum = far_sums[1];
+    assign far_left_sum = far_sums[2];
+
+    // Select the far result position
     logic        far_carry;
     logic        far_double;
     logic        far_normal;
@@ -406,22 +567,33 @@ module fp32_add #(
                                    : {far_carry_sum[26:5], far_carry_sum[4] & (far_carry_sum[3:0] != 4'd0)})
                                : far_normal ? {far_normal_sum[25:4], far_normal_sum[3] & (far_normal_sum[2:0] != 3'd0)}
                                : {far_left_sum[24:3], far_left_sum[2] & (far_left_sum[1:0] != 2'd0)};
-    assign far_result_exponent = far_carry ? (far_double ? large_exponent_2 + 8'd2 : large_exponent_2 + 8'd1)
-                               : far_normal ? large_exponent_2
-                               : large_exponent_2 - 8'd1;
-    assign far_result_zero = ~far_carry & (far_normal ? large_exponent_2 == 8'd0 : large_exponent_2 <= 8'd1);
-    assign far_result_saturate = far_carry & (far_double ? large_exponent_2 >= 8'd253 : large_exponent_2 >= 8'd254);
+    assign far_result_exponent = far_carry ? (far_double ? exponent_plus_two_2 : exponent_plus_one_2)
+                               : far_normal ? exponent_2
+                               : exponent_minus_one_2;
+    assign far_result_zero = ~far_carry & (far_normal ? normal_underflow_2 : left_underflow_2);
+    assign far_result_saturate = far_carry & (far_double ? double_overflow_2 : carry_overflow_2);
 
-    always_ff @(posedge clk) begin
-      if (near_used_2 ? near_zero_2 : far_result_zero) begin
-        sum <= 32'd0;
+    // Merge the paths and apply the range rules
+    logic [31:0] result;
+
+    always_comb begin
+      if (near_used_2 ? near_zero_3 : far_result_zero) begin
+        result = 32'd0;
       end else if (~near_used_2 & far_result_saturate) begin
-        sum <= {large_sign_2, 31'h7F7FFFFF};
+        result = {large_sign_2, 31'h7F7FFFFF};
       end else if (near_used_2) begin
-        sum <= {near_sign_2, near_exponent_3, near_fraction_2};
+        result = {near_sign_2, near_exponent_3[7:0], near_normalized_3[22:0]};
       end else begin
-        sum <= {large_sign_2, far_result_exponent, far_result_fraction};
+        result = {large_sign_2, far_result_exponent, far_result_fraction};
       end
+    end
+
+    if (REGISTER_OUTPUT) begin : g_output_register
+      always_ff @(posedge clk) begin
+        sum <= result;
+      end
+    end else begin : g_output_open
+      assign sum = result;
     end
   end
 

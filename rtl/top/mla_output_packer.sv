@@ -154,7 +154,7 @@ module mla_output_packer (
   logic [DEPTH-1:0]        entry_raw;
   logic [DEPTH-1:0]        entry_last;
   logic [3:0]              write_pointer;
-  logic [3:0]              read_pointer;
+  logic [DEPTH-1:0]        read_select;
   logic [4:0]              count;
 
   // Write appends at the tail
@@ -204,20 +204,18 @@ module mla_output_packer (
   // never meets a load.
   logic       head_load;
   logic       head_clk;
-  logic [3:0] read_pointer_next;
   logic [4:0] count_less;
   logic [4:0] count_more;
 
   assign head_load = count != 5'd0 && (!head_valid || head_pop);
   assign rotary_write_granted = rotary_write_valid;
-  assign read_pointer_next = read_pointer == 4'(DEPTH - 1) ? 4'd0 : read_pointer + 4'd1;
   assign count_less = count - 5'd1;
   assign count_more = count + 5'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n || job_start) begin
       write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
+      read_select <= DEPTH'(1);
       count <= 5'd0;
       credit_return <= 1'b0;
     end else begin
@@ -225,7 +223,7 @@ module mla_output_packer (
         write_pointer <= write_pointer == 4'(DEPTH - 1) ? 4'd0 : write_pointer + 4'd1;
       end
       if (head_load) begin
-        read_pointer <= read_pointer_next;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       if (head_load && !append_valid) begin
         count <= count_less;
@@ -233,6 +231,28 @@ module mla_output_packer (
         count <= count_more;
       end
       credit_return <= head_load;
+    end
+  end
+
+  // Read the entry under the one-hot read select
+  // Each select bit is a flop of its own that gates one entry, so no
+  // pointer decode spreads across the queue, and the entries meet in an
+  // OR.
+  logic [255:0] read_data;
+  logic [7:0]   read_exponent;
+  logic         read_raw;
+  logic         read_last;
+
+  always_comb begin
+    read_data = '0;
+    read_exponent = '0;
+    read_raw = 1'b0;
+    read_last = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      read_data = read_data | (entry_data[e] & {256{read_select[e]}});
+      read_exponent = read_exponent | (entry_exponent[e] & {8{read_select[e]}});
+      read_raw = read_raw | (entry_raw[e] & read_select[e]);
+      read_last = read_last | (entry_last[e] & read_select[e]);
     end
   end
 
@@ -244,7 +264,7 @@ module mla_output_packer (
       head_raw <= 1'b0;
     end else if (head_load) begin
       head_valid <= 1'b1;
-      head_raw <= entry_raw[read_pointer];
+      head_raw <= read_raw;
     end else if (head_pop) begin
       head_valid <= 1'b0;
       head_raw <= 1'b0;
@@ -267,9 +287,9 @@ module mla_output_packer (
     if (rotary_write_valid) begin
       head_data <= rotary_write_data;
     end else begin
-      head_last <= entry_last[read_pointer];
-      head_data <= entry_data[read_pointer];
-      head_exponent <= entry_exponent[read_pointer];
+      head_last <= read_last;
+      head_data <= read_data;
+      head_exponent <= read_exponent;
     end
   end
 

@@ -109,6 +109,25 @@ module mla_port_strip (
   assign act_credits_next = act_credits + (act_grant_q ? act_grant_beats_q : 4'd0)
                           - {3'd0, act_beat_valid};
 
+  // Compare the credits before the beat is taken off
+  // The next ready flag is credits + grant - beat > ready. The comparisons
+  // of credits + grant with 0, 1 and 2 come first, and the beat and ready
+  // flops, which sit at the pins across the strip, select among them last.
+  // The comparisons are kept, so that synthesis does not fold the late
+  // flops back into the compare.
+  logic [12:0] wgt_credits_granted;
+  logic [4:0]  act_credits_granted;
+  (* keep *) logic [2:0] wgt_above;
+  (* keep *) logic [2:0] act_above;
+
+  assign wgt_credits_granted = {1'b0, wgt_credits} + (wgt_grant_q ? {2'b00, wgt_grant_beats_q} : 13'd0);
+  assign act_credits_granted = {1'b0, act_credits} + (act_grant_q ? {1'b0, act_grant_beats_q} : 5'd0);
+
+  for (genvar i = 0; i < 3; i++) begin : g_above
+    assign wgt_above[i] = wgt_credits_granted > 13'(i);
+    assign act_above[i] = act_credits_granted > 5'(i);
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       wgt_credits <= 12'd0;
@@ -117,17 +136,19 @@ module mla_port_strip (
       act_ready_q <= 1'b0;
     end else begin
       wgt_credits <= wgt_credits_next;
-      wgt_ready_q <= wgt_credits_next > {11'd0, wgt_ready_q};
+      wgt_ready_q <= wgt_above[{1'b0, wgt_ready_q} + {1'b0, wgt_beat_valid}];
       act_credits <= act_credits_next;
-      act_ready_q <= act_credits_next > {3'd0, act_ready_q};
+      act_ready_q <= act_above[{1'b0, act_ready_q} + {1'b0, act_beat_valid}];
     end
   end
 
-  // Load the output register only while it is empty
+  // Load the output register every cycle it is empty
   // lat_ready reaches only the valid flag and the record flag, and
-  // lat_data comes straight from its register. After each transfer the
-  // register is empty for one cycle, so the port offers at most one beat
-  // every two cycles.
+  // lat_data comes straight from its register. The data flops take the
+  // head whether it is valid or not, so their enable is the valid flop
+  // alone and not the head's valid from the spine. After each transfer
+  // the register is empty for one cycle, so the port offers at most one
+  // beat every two cycles.
   logic lat_last_q;
   logic lat_transfer;
 
@@ -145,7 +166,7 @@ module mla_port_strip (
   end
 
   always_ff @(posedge clk) begin
-    if (lat_pop) begin
+    if (!lat_valid_q) begin
       lat_data <= lat_head_data;
       lat_last_q <= lat_head_last;
     end

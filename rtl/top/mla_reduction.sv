@@ -68,110 +68,135 @@ module mla_reduction (
   end
 
   // Add the eight sums in the specification's order, then epsilon
-  // Each adder takes three cycles. The first two take the first level from
-  // operand registers, and later operands directly. The third adds their
-  // two sums directly. Counting from the token's sums in the column
-  // registers, each adder samples its operands in these cycles:
+  // Each adder takes three cycles and leaves its last register to the
+  // registers that take its result. Counting from the token's sums in the
+  // column registers, each adder samples its operands in these cycles:
   //   cycle 1   first adder s0 + s1, second adder s2 + s3
   //   cycle 2   first adder s4 + s5, second adder s6 + s7
   //   cycle 4   third adder (s0 + s1) + (s2 + s3)
   //   cycle 5   third adder (s4 + s5) + (s6 + s7)
   //   cycle 8   second adder, the two halves
   //   cycle 11  first adder, the total and epsilon
-  // and v leaves the first adder in cycle 14. Each adder's samples fall in
-  // different cycles modulo 4 and within 12 cycles, so tokens 4, 8 or 12
-  // and more cycles apart never meet.
+  // and v reaches the rsqrt's input register in cycle 14. Each adder's
+  // samples fall in different cycles modulo 4 and within 12 cycles, so
+  // tokens 4, 8 or 12 and more cycles apart never meet.
   logic [31:0] first_a;
   logic [31:0] first_b;
-  logic [31:0] first_sum;
+  logic [31:0] first_result;
   logic [31:0] second_a;
   logic [31:0] second_b;
-  logic [31:0] second_sum;
-  logic [31:0] half_sum;
-  logic [31:0] half_held;
+  logic [31:0] second_result;
+  logic [31:0] half_a;
+  logic [31:0] half_b;
+  logic [31:0] half_result;
+  logic [31:0] total;
   logic [7:0]  rsqrt_f;
 
-  // Load the operand registers of the first level
-  logic operand_clk;
-  logic held_clk;
+  // Load the first level's operand registers, then clear them
+  // The first two adders take each operand as the OR of a register for
+  // the first level and one for the later level, each zero while the
+  // other is in use, so that no select reaches an adder input. The later
+  // levels' registers hold a value only in the cycles before their
+  // adder's sample, which tokens 4, 8 or 12 and more cycles apart never
+  // share with a first level.
+  logic        column_clk;
+  logic [31:0] first_column_a;
+  logic [31:0] first_column_b;
+  logic [31:0] second_column_a;
+  logic [31:0] second_column_b;
 
-  clock_gate u_operand_gate (
+  clock_gate u_column_gate (
     .clk          (clk),
-    .enable       (ss_valid || step[0]),
+    .enable       (ss_valid || step[0] || step[1]),
     .reset_active (!reset_n),
     .scan_en      (scan_en),
-    .gated_clk    (operand_clk)
+    .gated_clk    (column_clk)
   );
 
-  always_ff @(posedge operand_clk) begin
+  always_ff @(posedge column_clk) begin
     if (ss_valid) begin
-      first_a <= ss[0];
-      first_b <= ss[1];
-      second_a <= ss[2];
-      second_b <= ss[3];
+      first_column_a <= ss[0];
+      first_column_b <= ss[1];
+      second_column_a <= ss[2];
+      second_column_b <= ss[3];
+    end else if (step[0]) begin
+      first_column_a <= ss[4];
+      first_column_b <= ss[5];
+      second_column_a <= ss[6];
+      second_column_b <= ss[7];
     end else begin
-      first_a <= ss[4];
-      first_b <= ss[5];
-      second_a <= ss[6];
-      second_b <= ss[7];
+      first_column_a <= 32'd0;
+      first_column_b <= 32'd0;
+      second_column_a <= 32'd0;
+      second_column_b <= 32'd0;
     end
   end
 
-  // Select the operands of the later levels
-  logic [31:0] first_operand_a;
-  logic [31:0] first_operand_b;
-  logic [31:0] second_operand_a;
-  logic [31:0] second_operand_b;
+  // Take the later levels' operands for one sample each
+  // The halves come from the third adder in cycles 6 and 7 and are both
+  // used in cycle 8, the total and epsilon in cycle 11.
+  logic [31:0] first_later_a;
+  logic [31:0] first_later_b;
+  logic [31:0] second_later_a;
+  logic [31:0] second_later_b;
 
-  assign first_operand_a = step[10] ? second_sum : first_a;
-  assign first_operand_b = step[10] ? epsilon : first_b;
-  assign second_operand_a = step[7] ? half_held : second_a;
-  assign second_operand_b = step[7] ? half_sum : second_b;
+  always_ff @(posedge clk) begin
+    first_later_a <= step[9] ? second_result : 32'd0;
+    first_later_b <= step[9] ? epsilon : 32'd0;
+    second_later_b <= step[6] ? half_result : 32'd0;
+    if (step[5]) begin
+      second_later_a <= half_result;
+    end else if (!step[6]) begin
+      second_later_a <= 32'd0;
+    end
+  end
+
+  assign first_a = first_column_a | first_later_a;
+  assign first_b = first_column_b | first_later_b;
+  assign second_a = second_column_a | second_later_a;
+  assign second_b = second_column_b | second_later_b;
 
   fp32_add #(
-    .STAGES (3)
+    .STAGES          (3),
+    .REGISTER_OUTPUT (0)
   ) u_add_first (
     .clk (clk),
-    .a   (first_operand_a),
-    .b   (first_operand_b),
-    .sum (first_sum)
+    .a   (first_a),
+    .b   (first_b),
+    .sum (first_result)
   );
 
   fp32_add #(
-    .STAGES (3)
+    .STAGES          (3),
+    .REGISTER_OUTPUT (0)
   ) u_add_second (
     .clk (clk),
-    .a   (second_operand_a),
-    .b   (second_operand_b),
-    .sum (second_sum)
+    .a   (second_a),
+    .b   (second_b),
+    .sum (second_result)
   );
+
+  // Register the third adder's operands and the rsqrt's input
+  always_ff @(posedge clk) begin
+    half_a <= first_result;
+    half_b <= second_result;
+    total <= first_result;
+  end
 
   fp32_add #(
-    .STAGES (3)
+    .STAGES          (3),
+    .REGISTER_OUTPUT (0)
   ) u_add_half (
     .clk (clk),
-    .a   (first_sum),
-    .b   (second_sum),
-    .sum (half_sum)
+    .a   (half_a),
+    .b   (half_b),
+    .sum (half_result)
   );
-
-  // Hold the first half until the second is done
-  clock_gate u_held_gate (
-    .clk          (clk),
-    .enable       (step[6]),
-    .reset_active (!reset_n),
-    .scan_en      (scan_en),
-    .gated_clk    (held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    half_held <= half_sum;
-  end
 
   // Take the reciprocal square root
   rsqrt u_rsqrt (
     .clk     (clk),
-    .value   (first_sum),
+    .value   (total),
     .scale_m (scale_m),
     .scale_f (rsqrt_f)
   );

@@ -164,23 +164,59 @@ module rsqrt (
     zero_3 <= zero_2;
   end
 
-  // Add the high part, P = (T x C) >> 23
+  // Add the high part, P = (T x C) >> 23, and subtract, y1 = A - P
+  // Both are Kogge-Stone trees whose levels of generate bits are kept,
+  // because synthesis folds a tree back into a carry chain when its target
+  // period leaves room, and the chain then misses once placed.
   logic [25:0]       product_4;
   logic [24:0]       a_value_4;
   logic signed [7:0] scale_f_4;
   logic              zero_4;
+  logic [26:0]       y1;
+  logic [1:0][26:0]  add_x;
+  logic [1:0][26:0]  add_y;
+  logic [1:0]        add_carry_in;
+  logic [1:0][26:0]  add_sum;
+
+  assign add_x[0] = 27'(sum_row_3);
+  assign add_y[0] = 27'(carry_row_3);
+  assign add_carry_in[0] = low_carry_3;
+  assign add_x[1] = 27'(a_value_4);
+  assign add_y[1] = ~27'(product_4);
+  assign add_carry_in[1] = 1'b1;
+
+  for (genvar k = 0; k < 2; k++) begin : g_add
+    logic [26:0] propagate_bits [6];
+    (* keep *) logic [26:0] generate_bits [6];
+
+    assign generate_bits[0] = (add_x[k] & add_y[k]) | {26'd0, (add_x[k][0] ^ add_y[k][0]) & add_carry_in[k]};
+    assign propagate_bits[0] = add_x[k] ^ add_y[k];
+
+    for (genvar level = 0; level < 5; level++) begin : g_level
+      for (genvar i = 0; i < 27; i++) begin : g_bit
+        if (i >= (1 << level)) begin : g_merge
+          assign generate_bits[level + 1][i] = generate_bits[level][i]
+                                             | (propagate_bits[level][i] & generate_bits[level][i - (1 << level)]);
+          assign propagate_bits[level + 1][i] = propagate_bits[level][i] & propagate_bits[level][i - (1 << level)];
+        end else begin : g_pass
+          assign generate_bits[level + 1][i] = generate_bits[level][i];
+          assign propagate_bits[level + 1][i] = propagate_bits[level][i];
+        end
+      end
+    end
+
+    assign add_sum[k] = propagate_bits[0] ^ {generate_bits[5][25:0], add_carry_in[k]};
+  end
 
   always_ff @(posedge clk) begin
-    product_4 <= sum_row_3 + carry_row_3 + {25'd0, low_carry_3};
+    product_4 <= add_sum[0][25:0];
     a_value_4 <= a_value_3;
     scale_f_4 <= scale_f_3;
     zero_4 <= zero_3;
   end
 
-  // Subtract, y1 = A - P, then clamp and pack m and f
-  logic [26:0] y1;
-
-  assign y1 = {2'b00, a_value_4} - {1'b0, product_4};
+  // Clamp and pack m and f
+  assign y1 = add_sum[1];
 
   always_ff @(posedge clk) begin
     if (zero_4 || y1[26]) begin
