@@ -3,6 +3,7 @@
 ifndef ASAP7_DIR
 include flow/common/platform.mk
 endif
+include flow/common/gds.mk
 
 SLICE_TOP := mla_slice
 SLICE_BUILD := build/slice
@@ -58,9 +59,11 @@ SLICE_VIEWS_DIR := $(SLICE_BUILD)/views
 SLICE_VIEWS := $(SLICE_VIEWS_DIR)/mla_slice.lef
 SLICE_VIEW_LIBS := $(foreach corner,SS TT FF,$(SLICE_VIEWS_DIR)/mla_slice_$(corner).lib)
 
-# The views follow the latest database, the placed one for now, whose clocks are ideal
-SLICE_VIEWS_SOURCE ?= $(SLICE_DETAIL_PLACED)
-SLICE_VIEWS_PROPAGATED ?= 0
+# The views come from the final database, with the built tree and extracted wires
+# CI writes its own from its placement, with ideal clocks and estimated wires.
+SLICE_VIEWS_SOURCE ?= $(SLICE_BUILD)/6_final.odb
+SLICE_VIEWS_PROPAGATED ?= 1
+SLICE_VIEWS_PARASITICS ?= extracted
 
 # Kit Liberty unzipped for this build
 SLICE_LIBRARY_CACHE := $(call asap7_liberty_cache,$(SLICE_BUILD))
@@ -80,7 +83,8 @@ slice_environment = TMPDIR=/tmp LIBRARY_CACHE=$(SLICE_BUILD)/lib \
   SLICE_REPAIR_ITERATIONS=$(SLICE_REPAIR_ITERATIONS) \
   SLICE_MIN_ROUTING_LAYER=$(SLICE_MIN_ROUTING_LAYER) \
   SLICE_MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) SLICE_VIEWS_DIR=$(SLICE_VIEWS_DIR) \
-  SLICE_VIEWS_SOURCE=$(SLICE_VIEWS_SOURCE) SLICE_VIEWS_PROPAGATED=$(SLICE_VIEWS_PROPAGATED)
+  SLICE_VIEWS_SOURCE=$(SLICE_VIEWS_SOURCE) SLICE_VIEWS_PROPAGATED=$(SLICE_VIEWS_PROPAGATED) \
+  SLICE_VIEWS_PARASITICS=$(SLICE_VIEWS_PARASITICS)
 slice_openroad = $(slice_environment) $(3) $(OPENROAD) -no_init -no_splash -threads $(SLICE_THREADS) \
   -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "$(1) failed, log in $(2)"; exit 1; }
 SLICE_LEFS := $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -152,3 +156,73 @@ $(SLICE_VIEWS_DIR)/mla_slice_%.lib: $(SLICE_VIEWS_SOURCE) flow/slice/views.tcl $
                                     $(SLICE_SDC) $(SLICE_MODEL_SDC)
 	@mkdir -p $(SLICE_VIEWS_DIR)
 	$(call slice_openroad,flow/slice/views.tcl,$(SLICE_LOGS)/views_$*.log,SLICE_VIEW=$*)
+
+# Back-end settings
+SLICE_HOLD_MARGIN_PS ?= 10
+SLICE_ROUTE_ITERATIONS ?= 64
+SLICE_FINAL_SOURCE ?= 5_2_route.odb
+SLICE_GDS_ALLOW_EMPTY := fakeram_.*
+
+# Back-end stage results
+SLICE_SCANNED := $(SLICE_BUILD)/3_3_scan.odb
+SLICE_CTS := $(SLICE_BUILD)/4_cts.odb
+SLICE_GLOBAL_ROUTED := $(SLICE_BUILD)/5_1_grt.odb
+SLICE_ROUTED := $(SLICE_BUILD)/5_2_route.odb
+SLICE_FINAL := $(SLICE_BUILD)/6_final.odb
+SLICE_GDS := $(SLICE_BUILD)/6_final.gds
+slice_backend = $(call slice_openroad,$(1),$(2),SLICE_HOLD_MARGIN_PS=$(SLICE_HOLD_MARGIN_PS) \
+  SLICE_ROUTE_ITERATIONS=$(SLICE_ROUTE_ITERATIONS) SLICE_FINAL_SOURCE=$(SLICE_FINAL_SOURCE))
+
+.PHONY: slice-clock-report slice-scan slice-cts slice-global-route slice-route slice-final slice-gds slice-signoff
+
+# Scan chains by location
+slice-scan: $(SLICE_SCANNED)
+
+$(SLICE_SCANNED): $(SLICE_DETAIL_PLACED) flow/slice/scan_chains.tcl flow/common/scan.tcl $(SLICE_COMMON)
+	$(call slice_backend,flow/slice/scan_chains.tcl,$(SLICE_LOGS)/3_3_scan.log)
+
+# Clock tree and repair
+slice-cts: $(SLICE_CTS)
+
+$(SLICE_CTS): $(SLICE_SCANNED) flow/slice/cts.tcl $(SLICE_COMMON) $(SLICE_SDC)
+	$(call slice_backend,flow/slice/cts.tcl,$(SLICE_LOGS)/4_cts.log)
+
+# Insertion delay and skew at the port registers, one report a corner
+slice-clock-report: $(SLICE_REPORTS)/4_cts_clock_SS.txt $(SLICE_REPORTS)/4_cts_clock_FF.txt
+
+$(SLICE_REPORTS)/4_cts_clock_%.txt: $(SLICE_CTS) scripts/clock_report.py
+	$(PYTHON) scripts/clock_report.py $(SLICE_REPORTS)/4_cts_clock_arrivals_$*.rpt --output $@
+
+# Global and detailed routing
+slice-global-route: $(SLICE_GLOBAL_ROUTED)
+slice-route: $(SLICE_ROUTED)
+
+$(SLICE_GLOBAL_ROUTED): $(SLICE_CTS) flow/slice/global_route.tcl $(SLICE_COMMON) $(SLICE_SDC)
+	$(call slice_backend,flow/slice/global_route.tcl,$(SLICE_LOGS)/5_1_grt.log)
+
+$(SLICE_ROUTED): $(SLICE_GLOBAL_ROUTED) flow/slice/detail_route.tcl $(SLICE_COMMON) $(SLICE_SDC)
+	$(call slice_backend,flow/slice/detail_route.tcl,$(SLICE_LOGS)/5_2_route.log)
+
+# Fill and final database
+slice-final: $(SLICE_FINAL)
+
+$(SLICE_FINAL): $(SLICE_BUILD)/$(SLICE_FINAL_SOURCE) flow/slice/final.tcl $(SLICE_COMMON) $(SLICE_SDC)
+	$(call slice_backend,flow/slice/final.tcl,$(SLICE_LOGS)/6_final.log)
+
+# GDS from the final DEF and the kit's cell layouts
+# The kit's SRAMs have no layout, so their cells stay empty.
+slice-gds: $(SLICE_GDS)
+
+$(SLICE_GDS): $(SLICE_FINAL) flow/common/gds.mk
+	$(call stream_gds,$(SLICE_BUILD),$(SLICE_TOP),$(SLICE_BUILD)/6_final.def,,$(SLICE_GDS_ALLOW_EMPTY),$@)
+
+# The GDS beside the views, for the tile's merge and its sign-off
+slice-views: $(SLICE_VIEWS_DIR)/mla_slice.gds
+
+$(SLICE_VIEWS_DIR)/mla_slice.gds: $(SLICE_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Whole sign-off
+slice-signoff: $(SLICE_GDS)
+	$(SIGNOFF) run signoff/slice.toml -j $(SLICE_THREADS) --out build/signoff/slice

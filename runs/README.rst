@@ -5,9 +5,10 @@ Runs
 Each row is a flow run that decided something. Its record, where there is
 one, gives the cause, the fix and what was not checked. Timing is setup at
 SS (0.63 V, 100 C) with 5% derates, 25 ps of uncertainty and ideal clocks,
-in the flow's constraints unless the row says func. No run has reached the
-clock tree, so hold, overflow and DRC were not measured. SRAM figures rest
-on the macros' typical-only model and are estimates.
+in the flow's constraints unless the row says func. Hold is the worst over
+the slow and fast corners. The sign-off row is sign-off's own timing of the
+routed slice, and its DRC count is of the markers that sign-off judges.
+SRAM figures rest on the macros' typical-only model and are estimates.
 
 =====================  ============  ==========  =============  ======  ========  ======  ===================  ============================
 Run                    Stage         WNS, ps     TNS, ps        Hold    Overflow  DRC     Area, um2            Record
@@ -22,6 +23,9 @@ slice, e247475         placement     -55.3       -6,481.8       n/a     n/a     
 slice, e247475         clock tree    -71.1       -8,842.7       +0.9    n/a       n/a     not kept             this table
 slice, e247475         global route  -97.7       not kept       -18.1   not kept  n/a     not kept             this table
 slice, Kogge-Stone     placement     +1.3        0              n/a     n/a       n/a     9,577 + 7,022        ``slice_prefix_adders``
+slice, a73e9eb         clock tree    -11.1 func  -118 func      +6.2    n/a       n/a     not kept             ``slice_first_pass``
+slice, a73e9eb         global route  -35.3 func  -677 func      +4.6    0         n/a     not kept             ``slice_first_pass``
+slice, a73e9eb         sign-off      -47.0       -584.5         +2.1    0         0       10,658 + 7,022       ``slice_first_pass``
 tile, first RTL        synthesis     not timed   not timed      n/a     n/a       n/a     8,873                ``tile_synth``
 tile, second RTL       synthesis     not timed   not timed      n/a     n/a       n/a     7,167                ``tile_synth``
 tile, base             placement     -673.8      -3,752,253     n/a     n/a       n/a     not kept             ``tile_placement``
@@ -37,7 +41,8 @@ path that crosses a slice pin is an estimate.
 Pictures
 ========
 
-``slice_place.png`` is the placed slice of run 3b74030: the six SRAMs in
+``slice_final.png`` is the routed slice of the first full pass, with the
+wires of M5 and M6 drawn over the cells. ``slice_place.png`` is the placed slice of run 3b74030: the six SRAMs in
 three mirrored pairs along the south edge, the datapath along the north
 (spine-facing) edge with its ports. ``tile_place_base.png`` is the placed
 tile's density: eight slices in two rows, the spine between them and the

@@ -173,7 +173,7 @@ proc build_fanout_tree {net_name max_fanout leaf_master upper_master} {
       set group [lrange $ordered $start [expr {$start + $group_size - 1}]]
       set name ${net_name}_tree_${level}_[expr {$start / $group_size}]
       set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block ${name}_net]
       set x_sum 0
       set y_sum 0
       foreach entry $group {

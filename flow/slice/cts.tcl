@@ -33,42 +33,63 @@ puts "cts: took [llength $sram_clocks] SRAM clock pins off the tree"
 # Build the tree
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
-  -repair_clock_nets
+  -balance_levels -repair_clock_nets
 puts "cts: tree built"
 
-# Hang each SRAM on the nearest branch one level above the leaves
-# Clocking the SRAM a buffer stage ahead of its registers gives its inputs hold margin.
-proc branch_nets {} {
-  set block [ord::get_db_block]
+# Hang each SRAM on the nearest branch of its own clock's tree
+# Clocking the SRAM a buffer stage ahead of its registers gives its inputs
+# hold margin. Only branches below the SRAM's own clock net are candidates,
+# since a branch behind another clock gate would gate the SRAM's clock too.
+proc tree_nets {root} {
+  set nets [list $root]
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL" && [lsearch -exact $nets $next] < 0} {
+        lappend nets $next
+        lappend queue $next
+      }
+    }
+  }
+  return $nets
+}
+proc branch_nets {root} {
   set branches {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} { continue }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} { continue }
+  foreach net [tree_nets $root] {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![string match clkbuf* [$driver getName]]} { continue }
     set leaf 0
     set buffers 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "A"} {
-        if {[string match clkbuf* [[$iterm getInst] getName]]} { incr buffers } else { incr leaf }
-      }
+      if {![$iterm isInputSignal]} { continue }
+      if {[string match clkbuf* [[$iterm getInst] getName]]} { incr buffers } else { incr leaf }
     }
     if {$buffers > 0 && $leaf == 0} {
-      set box [$inst getBBox]
+      set box [$driver getBBox]
       lappend branches [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
   return $branches
 }
-set branches [branch_nets]
-if {[llength $branches] == 0} {
-  flow_fail "cts: no branch net above the leaves"
-}
 foreach entry $sram_clocks {
   lassign $entry pin old_net
+  set branches [branch_nets $old_net]
+  set best $old_net
+  if {[llength $branches] == 0} {
+    puts "cts: no branch below [$old_net getName], [[$pin getInst] getName] stays on its root net"
+  }
   set box [[$pin getInst] getBBox]
   set x [$box xMin]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
   set best_distance 1e30
   foreach branch $branches {
     lassign $branch net bx by
@@ -79,7 +100,7 @@ foreach entry $sram_clocks {
     }
   }
   $pin connect $best
-  puts "cts: [[$pin getInst] getName] clock on [$best getName]"
+  puts "cts: [[$pin getInst] getName] clock from [$old_net getName] on [$best getName]"
 }
 
 # Read the constraints again with the built tree
@@ -89,10 +110,17 @@ read_sdc_strict $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair after the tree
-# scan_en is free in the flow constraints, so shift paths get hold repair too.
+# Repair setup in func
+# Setup repair holds scan_en low, as sign-off's func mode does. Neither mode
+# of sign-off times scan_en's own paths to the SE pins, which otherwise take
+# the repair's effort. Hold repair runs with scan_en free, so that the shift
+# hops behind clock gates are repaired too.
+set_case_analysis 0 [get_ports scan_en]
 repair_design
 repair_timing -setup -max_iterations $::env(SLICE_REPAIR_ITERATIONS)
+unset_case_analysis [get_ports scan_en]
+
+# Repair hold in both modes
 repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN_PS)
 detailed_placement
 optimize_mirroring
@@ -107,8 +135,15 @@ foreach corner [list $slow_corner $fast_corner] {
     -digits 1 > $report_dir/4_cts_hold_paths_$corner.rpt
 }
 report_tns -digits 1
-puts [format "cts: setup WNS %.1f ps, hold WNS %.1f ps over both corners" \
+puts [format "cts: setup WNS %.1f ps, hold WNS %.1f ps over both corners, scan_en free" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
+set_case_analysis 0 [get_ports scan_en]
+report_tns -digits 1
+puts [format "cts: setup WNS %.1f ps, hold WNS %.1f ps over both corners in func" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -format full_clock_expanded \
+  -digits 1 > $report_dir/4_cts_setup_paths_func.rpt
+unset_case_analysis [get_ports scan_en]
 report_clock_skew -digits 1 > $report_dir/4_cts_skew.rpt
 
 # Report clock arrivals at the port registers and SRAMs

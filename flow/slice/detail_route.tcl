@@ -11,10 +11,10 @@ set_thread_count $::env(SLICE_THREADS)
 read_platform_liberty $slow_corner
 read_db $build_dir/5_1_grt.odb
 
-# Route
+# Route M2 to M6
+set_routing_layers -signal $::env(SLICE_MIN_ROUTING_LAYER)-$::env(SLICE_MAX_ROUTING_LAYER) \
+  -clock $::env(SLICE_MIN_ROUTING_LAYER)-$::env(SLICE_MAX_ROUTING_LAYER)
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt \
-  -bottom_routing_layer $::env(SLICE_MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(SLICE_MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(SLICE_ROUTE_ITERATIONS) -save_guide_updates -verbose 1
 
 # Check antennas on the routed wires

@@ -25,6 +25,23 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M6 0.15
 global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
+# Repair on global-route parasitics
+# The routes of the cells that repair moves or adds are redone incrementally.
+estimate_parasitics -global_routing
+report_tns -digits 1
+puts [format "grt: before repair, setup WNS %.1f ps, hold WNS %.1f ps" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+# Setup is repaired in func and hold with scan_en free, as after the tree.
+global_route -start_incremental
+set_case_analysis 0 [get_ports scan_en]
+repair_design
+repair_timing -setup -max_iterations $::env(SLICE_REPAIR_ITERATIONS)
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN_PS)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repair.rpt
+
 # Repair antennas
 repair_antennas -iterations 3
 check_antennas -report_file $report_dir/5_1_antenna.rpt
@@ -38,8 +55,13 @@ foreach corner [list $slow_corner $fast_corner] {
     > $report_dir/5_1_hold_paths_$corner.rpt
 }
 report_tns -digits 1
-puts [format "grt: setup WNS %.1f ps, hold WNS %.1f ps over both corners" \
+puts [format "grt: setup WNS %.1f ps, hold WNS %.1f ps over both corners, scan_en free" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
+set_case_analysis 0 [get_ports scan_en]
+report_tns -digits 1
+puts [format "grt: setup WNS %.1f ps, hold WNS %.1f ps over both corners in func" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+unset_case_analysis [get_ports scan_en]
 
 # Save
 write_db $build_dir/5_1_grt.odb

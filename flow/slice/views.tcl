@@ -34,7 +34,14 @@ if {$::env(SLICE_VIEWS_PROPAGATED)} {
 read_sdc_strict $::env(SLICE_MODEL_SDC)
 read_sdc_strict $::env(SLICE_SDC)
 set_platform_rc
-estimate_parasitics -placement
+
+# Extract a routed database, estimate a placed one
+if {$::env(SLICE_VIEWS_PARASITICS) eq "extracted"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the timing model
 write_timing_model -library_name ${top}_$view -cell_name $top $views_dir/${top}_$view.lib

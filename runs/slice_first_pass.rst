@@ -1,0 +1,108 @@
+=====================================
+Slice: first full pass and sign-off
+=====================================
+
+What was run
+============
+
+The slice flow of commit a73e9eb, from the Kogge-Stone placement of
+``slice_prefix_adders`` through scan stitching, clock tree, global route,
+detailed route, fill and GDS, then ``signoff run signoff/slice.toml`` in
+full, both modes and every check. The flow ran with 6 to 8 threads, and
+the sign-off run with ``-j 6`` took 25 minutes. Detailed routing took 65
+minutes of that pass. This first pass is run 1 below. The stage scripts
+are now make targets (``flow/slice/README.rst``).
+
+Cause and fix
+=============
+
+Clock tree. The first tree ended at setup -62.9 ps over 32 ns of TNS, but
+every worst path ran from ``scan_en`` to an SE pin, through a 336 ps
+buffer tree, against the 81 ps setup of ``SDFHx2``. Sign-off times none
+of these paths, since each mode holds ``scan_en`` by case analysis, and
+the repair had spent its effort there. With ``scan_en`` held low the same
+database was at -36.3 ps, and those paths launched from the register tree
+about 60 ps after the clock gates' branches captured them. The stage now
+balances the tree's levels across the clock gates, repairs setup with
+``scan_en`` held low and repairs hold with it free, so that R8's shift
+hops behind clock gates still get hold repair. Global routing repairs in
+the same way on its own parasitics.
+
+Detailed routing stopped at ``DRT-0509`` because the deprecated layer
+options of ``detailed_route`` are gone. The script now sets the layers
+with ``set_routing_layers``.
+
+Netlist names. The scan enable tree's buffers and their output nets had
+one name each, which Verilog does not allow and which the scan shift
+simulation found. ``build_fanout_tree`` now names the nets apart, and the
+final stage renames any net that still shares an instance's name (412 on
+this pass, whose placement predates the fix).
+
+SRAM clocks. Sign-off's equivalence check and every simulation of the
+final netlist failed, with latent beat 0 wrong in every bench run. The
+clock tree stage hung each SRAM on the nearest branch above the leaves of
+any tree, and three of the six landed behind the clock gates of a dot
+product and of the normalizer. The stage now chooses among the branches
+below the SRAM's own clock net only. That second pass is running and has
+not been judged.
+
+::
+
+    cts: setup WNS -62.9 ps, hold WNS 6.0 ps over both corners
+    cts: setup WNS -11.1 ps, hold WNS 6.2 ps over both corners in func
+    grt: setup WNS -35.3 ps, hold WNS 4.6 ps over both corners in func
+    [INFO DRT-0199]   Number of violations = 0.
+    fail synth/test=b1 | fails from ones: mla_sequencer.sv:1221: Assertion failed
+      in mla_tile_tb.dut.u_sequencer.credits_bounded
+    fail final/test=workload | MISMATCH [cycle 3162] latent beat 0, record 0
+
+Results
+=======
+
+The clock tree and global route rows are func mode, with ``scan_en``
+held low. Slack at SS includes SRAM paths, which rest on the SRAMs'
+typical-only model and are estimates.
+
+========================================  ==============  ===================
+Figure                                    First tree      Run 1
+========================================  ==============  ===================
+setup WNS after the tree, func            -36.3 ps        -11.1 ps
+hold WNS after the tree, both corners     +6.0 ps         +6.2 ps
+setup WNS at global route, func           not run         -35.3 ps
+global route overflow                     not run         0
+detailed route violations                 not run         0
+sign-off setup slack, func, SS            not run         -47.0 ps (estimate)
+sign-off setup slack, func, TT and FF     not run         +169.6 and +253.9 ps
+sign-off hold slack, worst corner         not run         +2.1 ps at FF
+sign-off clock skew and latency           not run         75.7 ps, 324.1 ps
+cells placed (with taps and fill)         not run         80,317
+cell area                                 not run         10,658 um2
+utilization (cells and SRAMs over core)   not run         61.3%
+wire length                               not run         520,776 um
+DRC markers judged                        not run         0
+========================================  ==============  ===================
+
+Sign-off's verdict on run 1 was FAIL. The checks structure, antenna,
+crossings, placement, macros, grid, routing, drc, lvs, corners,
+parasitics, clocks, sdc, constrained, exceptions and mutants failed only
+because their rows in ``signoff/pending`` had nothing left to cover, and
+those rows are gone. Design, bench, coverage (99.4% of lines, 98.7% of
+branches) and size passed. The open checks are in ``signoff/pending``.
+
+What failed or went unchecked
+=============================
+
+* gatesim, equiv, power and ir, through the SRAM clocks above.
+* gatesim on the synthesized netlist stops at time 0 when every flop
+  starts at one. The top's assertion ``credits_bounded`` is disabled by
+  the synchronized reset, which is itself a flop that starts at one, so
+  it fires before any reset.
+* rtl: 1,051 registers of the normalizer differ from the RTL, and 7
+  registers of the netlist and 11 of the RTL have no partner. The cause
+  has not been found.
+* slack: 49 endpoints at SS miss by up to 47.0 ps, the worst into an SRAM
+  data pin, and electrical: 62 pins at SS are over the 0.32 ns slew
+  limit. The flow has no repair stage after detailed routing yet.
+* drc ran on 64 of the die's 320 windows, as sign-off draws them, and
+  26,048 markers in the 14 rules that stock blocks also break were not
+  judged.
