@@ -30,7 +30,10 @@ that says "open" has no covering result yet.
        clock comes from an early branch of the tree.
      - slice floorplan run (macro legality, orientation and channel
        checks); hold at FF after the clock tree
-     - floorplan check passes orientation, pairs and channels; hold after the clock tree open
+     - floorplan check passes orientation, pairs and channels; the slice's
+       first full pass (``runs/slice_first_pass.rst``) holds at +2.1 ps at
+       worst over every endpoint and corner, and the 50 ps SRAM input
+       margin is not yet measured on its own
    * - R2
      - Priced at one rate, the plan's first RMS loop took 25 cycles
        against a fixed 24, because it priced a multiply-add faster than an
@@ -41,7 +44,8 @@ that says "open" has no covering result yet.
        cycles.
      - SVA assertion on the loop's ports in the top; ``RMS_LATENCY`` read
        by the testbench's workload run; model test of the rsqrt accuracy
-     - assertion holds; ``RMS_LATENCY`` reads 23 in every bench run; rsqrt error 2^-15.4
+     - assertion holds; ``RMS_LATENCY`` reads 24 in every bench run since
+       the three-cycle adds; rsqrt error 2^-15.4
    * - R3
      - KV output sent through the activation broadcast would stall GEMV1
        for 512 cycles at B = 8.
@@ -62,8 +66,9 @@ that says "open" has no covering result yet.
        gives 48 at E + f where MX gives 96 at E + f - 1.
      - A normalization pass requantizes each latent in place, with the
        exponent chosen from the normalized block over the slices.
-     - model unit tests; testbench run ``lower_exponent``
-     - model tests pass; ``lower_exponent`` run passes with 14 of 16 blocks lowered
+     - model unit tests; the ``lower_exponent`` job of the testbench run
+       ``numerics``
+     - model tests pass; the job passes with 14 of 16 blocks lowered
    * - R6
      - With a synchronous reset behind a two-stage synchronizer, the
        ports accept three beats while ``rst_n`` is already low.
@@ -88,7 +93,9 @@ that says "open" has no covering result yet.
        analysis.
      - shift-mode hold in the flow's reports and in sign-off; scan shift
        simulation
-     - open
+     - slice: sign-off's shift-mode hold is +2.1 ps at FF on the first
+       full pass, and the scan shift simulation returns every bit of the
+       four chains of the stitched netlist; tile open
    * - R9
      - At B = 8 in GEMV2 two slices send the query operand in every
        cycle, and a row group's results need all eight ``res_`` ports at
@@ -136,7 +143,7 @@ that says "open" has no covering result yet.
      - The stage table is kept in the specification, and the assertion
        checks every token at the slice ports.
      - assertion in the top; ``RMS_LATENCY`` in the bench
-     - 23 cycles in every run
+     - 24 cycles in every run, with no margin
 
 Two points of the plan were checked and held: the capacity of the weight
 buffers (231 of 256 words) and of the latent stores (504 of 512 words at

@@ -31,12 +31,18 @@ tile, second RTL       synthesis     not timed   not timed      n/a     n/a     
 tile, base             placement     -673.8      -3,752,253     n/a     n/a       n/a     not kept             ``tile_placement``
 tile, base, func       placement     -640.8      -218,794       n/a     n/a       n/a     not kept             ``tile_placement``
 tile, own slice views  placement     -678.6      -169,557       n/a     n/a       n/a     not kept             ``tile_placement``
+tile, b7f098d, func    placement     -285.5      -68,767        n/a     n/a       n/a     not kept             ``tile_backend``
+tile, b7f098d          clock tree    not read    not read       -168.0  n/a       n/a     not kept             ``tile_backend``
+tile, b7f098d          global route  not read    not read       n/a     121,615   n/a     not kept             ``tile_backend``
+tile, 64515a4, func    placement     -81.6       -4,478         n/a     n/a       n/a     not kept             ``tile_rtl_timing``
+tile, views, func      placement     -190.9      -14,350        n/a     n/a       n/a     not kept             ``tile_backend``
 =====================  ============  ==========  =============  ======  ========  ======  ===================  ============================
 
-Hold figures are from placement with ideal clocks, before any hold repair,
-and say little until the clock tree is built. The tile's rows read the
-slices through provisional views written from the slice's RTL, so every
-path that crosses a slice pin is an estimate.
+Hold figures of placement rows are with ideal clocks, before any hold
+repair, and say little. The tile's rows up to ``tile, own slice views``
+read the slices through views written from the slice's RTL or placement,
+and every path that crosses a slice pin there is an estimate. The row
+``tile, views, func`` reads the views of the slice's first full pass.
 
 Pictures
 ========
