@@ -24,6 +24,11 @@ TILE_SLICE_VIEWS ?= build/slice/views
 TILE_SLICE_LEF ?= $(TILE_SLICE_VIEWS)/mla_slice.lef
 TILE_SLICE_LIB ?= $(TILE_SLICE_VIEWS)/mla_slice_SS.lib
 TILE_SLICE_LIBS ?= $(foreach corner,SS TT FF,$(TILE_SLICE_VIEWS)/mla_slice_$(corner).lib)
+# The slice's GDS, merged when it exists, else the slice stays an empty abstract
+TILE_SLICE_GDS ?= $(TILE_SLICE_VIEWS)/mla_slice.gds
+
+# Synthesis settings
+TILE_ABC_DELAY_PS ?= 680
 
 # Floorplan settings
 TILE_CHANNEL_WIDTH ?= 11.9
@@ -38,12 +43,21 @@ TILE_PLACE_DENSITY ?= 0.55
 TILE_SCAN_ENABLE_FANOUT ?= 24
 TILE_PORT_BLOCK_CENTRE ?= 495
 
+# Clock tree and repair settings
+TILE_CTS_BUFFER ?= BUFx12_ASAP7_75t_L
+TILE_REPAIR_TNS ?= 100
+TILE_REPAIR_PASSES ?= 10
+TILE_HOLD_MARGIN ?= 10
+
+# Routing settings
+TILE_ROUTE_ADJUSTMENT ?= 0.25
+
 # Kit Liberty unzipped for this build
 TILE_LIBRARY_CACHE := $(call asap7_liberty_cache,$(TILE_BUILD))
 $(eval $(call asap7_unzip_rule,$(TILE_BUILD)))
 
 # Tool sessions with their log
-tile_environment = TMPDIR=/tmp LIBRARY_CACHE=$(TILE_BUILD)/lib TILE_BUILD=$(TILE_BUILD) \
+tile_environment = TMPDIR=/tmp LIBRARY_CACHE=$(TILE_BUILD)/lib TILE_BUILD=$(TILE_BUILD) TILE_ABC_DELAY_PS=$(TILE_ABC_DELAY_PS) \
   TILE_OUT=$(TILE_OUT) TILE_VARIANT=$(TILE_VARIANT) TILE_THREADS=$(TILE_THREADS) \
   TILE_SLICE_LEF=$(TILE_SLICE_LEF) TILE_SLICE_LIB=$(TILE_SLICE_LIB) \
   TILE_SLICE_LIBS="$(TILE_SLICE_LIBS)" TILE_SDC="$(TILE_VARIANT_SDC) $(TILE_SDC)" \
@@ -51,11 +65,15 @@ tile_environment = TMPDIR=/tmp LIBRARY_CACHE=$(TILE_BUILD)/lib TILE_BUILD=$(TILE
   TILE_STRIP_HEIGHT=$(TILE_STRIP_HEIGHT) TILE_TAP_DISTANCE=$(TILE_TAP_DISTANCE) \
   TILE_MIN_ROUTING_LAYER=$(TILE_MIN_ROUTING_LAYER) TILE_MAX_ROUTING_LAYER=$(TILE_MAX_ROUTING_LAYER) \
   TILE_PLACE_DENSITY=$(TILE_PLACE_DENSITY) TILE_SCAN_ENABLE_FANOUT=$(TILE_SCAN_ENABLE_FANOUT) \
-  TILE_PORT_BLOCK_CENTRE=$(TILE_PORT_BLOCK_CENTRE)
+  TILE_PORT_BLOCK_CENTRE=$(TILE_PORT_BLOCK_CENTRE) TILE_CTS_BUFFER=$(TILE_CTS_BUFFER) \
+  TILE_REPAIR_TNS=$(TILE_REPAIR_TNS) TILE_REPAIR_PASSES=$(TILE_REPAIR_PASSES) \
+  TILE_HOLD_MARGIN=$(TILE_HOLD_MARGIN) TILE_ROUTE_ADJUSTMENT=$(TILE_ROUTE_ADJUSTMENT) \
+  TILE_SLICE_GDS=$(TILE_SLICE_GDS)
 tile_openroad = bash -o pipefail -c '$(tile_environment) $(OPENROAD) -no_init -no_splash \
   -threads $(TILE_THREADS) -exit $(1) 2>&1 | tee $(2)'
 
-.PHONY: tile-synth tile-floorplan tile-place tile-picture tile-rev2 tile-early tile-early-inputs
+.PHONY: tile-synth tile-floorplan tile-place tile-picture tile-rev2 tile-early tile-early-inputs \
+  tile-cts tile-global-route tile-route tile-final tile-signoff
 
 # Synthesis
 tile-synth: $(TILE_BUILD)/synth.v
@@ -84,6 +102,43 @@ $(TILE_OUT)/2_place.odb: $(TILE_OUT)/1_floorplan.odb $(TILE_PLACE_SCRIPTS) $(TIL
 	$(PYTHON) scripts/tile_cells.py $(TILE_OUT)/2_place.v --title "Tile after placement" \
 	  --out $(TILE_OUT)/place_cells.rst
 
+# Clock tree and repair
+TILE_STAGE_SCRIPTS := flow/tile/stages.tcl flow/tile/timing.tcl $(TILE_COMMON)
+
+tile-cts: $(TILE_OUT)/3_cts.odb
+
+$(TILE_OUT)/3_1_cts.odb: $(TILE_OUT)/2_place.odb flow/tile/cts.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC)
+	$(call tile_openroad,flow/tile/cts.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_cts.log)
+
+$(TILE_OUT)/3_cts.odb: $(TILE_OUT)/3_1_cts.odb flow/tile/cts_repair.tcl $(TILE_STAGE_SCRIPTS) \
+                       $(TILE_SDC) $(TILE_SLICE_LIBS)
+	$(call tile_openroad,flow/tile/cts_repair.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_cts_repair.log)
+
+# Global route, then detailed route once it has no overflow
+tile-global-route: $(TILE_OUT)/4_global_route.odb
+tile-route: $(TILE_OUT)/5_route.odb
+
+$(TILE_OUT)/4_global_route.odb: $(TILE_OUT)/3_cts.odb flow/tile/global_route.tcl $(TILE_STAGE_SCRIPTS)
+	$(call tile_openroad,flow/tile/global_route.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_global_route.log)
+
+$(TILE_OUT)/5_route.odb: $(TILE_OUT)/4_global_route.odb flow/tile/detail_route.tcl $(TILE_STAGE_SCRIPTS)
+	$(call tile_openroad,flow/tile/detail_route.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_detail_route.log)
+
+# Fill, final database and GDS
+tile-final: $(TILE_OUT)/6_final.gds
+
+$(TILE_OUT)/6_final.odb: $(TILE_OUT)/5_route.odb flow/tile/final.tcl $(TILE_STAGE_SCRIPTS)
+	$(call tile_openroad,flow/tile/final.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_final.log)
+
+$(TILE_OUT)/6_final.gds: $(TILE_OUT)/6_final.odb flow/tile/gds.py $(wildcard $(TILE_SLICE_GDS))
+	bash -o pipefail -c '$(tile_environment) $(KLAYOUT) -zz -r flow/tile/gds.py \
+	  2>&1 | tee $(TILE_LOGS)/$(TILE_VARIANT)_gds.log'
+
+# Whole sign-off, one folder a variant
+tile-signoff: $(TILE_OUT)/6_final.gds
+	$(SIGNOFF) run signoff/tile.toml -D variant=$(TILE_VARIANT) -D views=$(TILE_SLICE_VIEWS) \
+	  -j $(TILE_THREADS) --out build/signoff/tile-$(TILE_VARIANT)
+
 # Layout picture
 tile-picture: $(TILE_OUT)/place.png
 
@@ -110,6 +165,7 @@ tile-early-inputs: $(TILE_BUILD)/synth.v $(TILE_SDC) constraints/tile_func.sdc \
                    constraints/tile_shift.sdc constraints/tile_rev2.sdc
 
 SIGNOFF ?= signoff
+KLAYOUT ?= klayout
 
 tile-early: tile-early-inputs
 	$(SIGNOFF) run signoff/tile.toml --early $(TILE_BUILD)/synth.v

@@ -51,6 +51,8 @@ SCAN_FLOP = re.compile(r"^SDF")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^INV")
+AND_GATE = re.compile(r"^AND2x")
+SCAN_OUT = re.compile(r"^scan_out(\[\d+\])?$")
 EDGE_SLACK_UM = 0.2
 
 
@@ -216,9 +218,17 @@ def scan_facts(block):
                 return f"{inst.getName()} ({master})"
         return "too deep"
 
+    def gated_by_scan_enable(inst, pin):
+        # An AND gate whose other input comes from scan_en passes the chain in shift.
+        if not AND_GATE.match(inst.getMaster().getName()):
+            return False
+        others = [other for other in inst.getITerms() if other.isInputSignal() and other.getMTerm().getName() != pin]
+        return len(others) == 1 and source_port(others[0].getNet()) == "scan_en"
+
     def scan_sinks(net, limit=5000):
-        # Follow buffers and inverters forward to SI pins, scan outputs and hardened blocks.
-        # A flop's output may also feed a wide buffer tree of its function, hence the limit.
+        # Follow buffers, inverters and scan_en gates forward to SI pins, scan outputs and
+        # hardened blocks. A flop's output may also feed a wide buffer tree of its function,
+        # hence the limit, and ports of that function, which end no chain.
         found, waiting, seen = [], [net], set()
         while waiting and len(seen) < limit:
             net = waiting.pop()
@@ -226,7 +236,7 @@ def scan_facts(block):
                 continue
             seen.add(net.getName())
             for term in net.getBTerms():
-                if term.getIoType() == "OUTPUT":
+                if term.getIoType() == "OUTPUT" and SCAN_OUT.match(term.getName()):
                     found.append(("port", term.getName()))
             for iterm in net.getITerms():
                 if iterm.isOutputSignal():
@@ -237,7 +247,8 @@ def scan_facts(block):
                     found.append(("flop", inst))
                 elif master.isBlock() and pin.startswith("scan_in"):
                     found.append(("block", iterm))
-                elif BUFFER.match(master.getName()) or INVERTER.match(master.getName()):
+                elif (BUFFER.match(master.getName()) or INVERTER.match(master.getName())
+                      or gated_by_scan_enable(inst, pin)):
                     output = next((other for other in inst.getITerms() if other.isOutputSignal()), None)
                     waiting.append(output.getNet() if output else None)
         return found

@@ -99,9 +99,67 @@ proc stitch_chain {chain insts} {
   puts "tile scan: chain $chain has [llength $insts] flops"
 }
 
+# Order one leg of a loop along x
+# Columns of 10 um are walked in turn, each alternately up and down, east
+# for the outward leg and west for the return.
+proc leg_order {insts direction} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set band [expr {10 * $dbu}]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $band}]
+    if {$direction eq "west"} {
+      set column [expr {-$column}]
+    }
+    set up [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $up $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# Order a band of flops as a loop from the west edge and back
+# The band is cut into two legs at its widest gap in y when that gap spans a
+# row of slices, else at its middle. The leg nearer the scan ports in y comes
+# back west, so that the chain ends beside its scan_out pin.
+proc loop_order {insts port_y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set by_y {}
+  foreach inst $insts {
+    lappend by_y [list [lindex [$inst getLocation] 1] $inst]
+  }
+  set by_y [lsort -integer -index 0 $by_y]
+  set cut [expr {[llength $by_y] / 2}]
+  set widest 0
+  for {set i 1} {$i < [llength $by_y]} {incr i} {
+    set gap [expr {[lindex $by_y $i 0] - [lindex $by_y [expr {$i - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set widest_at $i
+    }
+  }
+  if {$widest > 50 * $dbu} {
+    set cut $widest_at
+  }
+  set low [lmap entry [lrange $by_y 0 [expr {$cut - 1}]] {lindex $entry 1}]
+  set high [lmap entry [lrange $by_y $cut end] {lindex $entry 1}]
+  set low_y [lindex $by_y [expr {$cut / 2}] 0]
+  set high_y [lindex $by_y [expr {($cut + [llength $by_y]) / 2}] 0]
+  if {abs($low_y - $port_y) < abs($high_y - $port_y)} {
+    return [concat [leg_order $high east] [leg_order $low west]]
+  }
+  return [concat [leg_order $low east] [leg_order $high west]]
+}
+
 # Build the top's chains
-# Chain 32 holds the mclk flops and chains 33 to 35 the clk flops, split
-# into west, middle and east thirds.
+# Chain 32 holds the mclk flops. The clk flops are cut by height into three
+# bands of equal count for chains 33 to 35, each a loop that starts and ends
+# on the west edge beside the scan pins. A chain cut by x would end up to
+# 600 um from its scan_out pin.
 proc stitch_top_chains {} {
   set block [ord::get_db_block]
   set domains [dict create clk {} mclk {}]
@@ -117,18 +175,17 @@ proc stitch_top_chains {} {
 
   set keyed {}
   foreach inst [dict get $domains clk] {
-    lappend keyed [list [lindex [$inst getLocation] 0] $inst]
+    lappend keyed [list [lindex [$inst getLocation] 1] $inst]
   }
   set keyed [lsort -integer -index 0 $keyed]
   set count [llength $keyed]
   foreach chain {33 34 35} part {0 1 2} {
     set first [expr {$part * $count / 3}]
     set last [expr {($part + 1) * $count / 3 - 1}]
-    set insts {}
-    foreach entry [lrange $keyed $first $last] {
-      lappend insts [lindex $entry 1]
-    }
-    stitch_chain $chain [join_synchronizer_stages [serpentine $insts]]
+    set insts [lmap entry [lrange $keyed $first $last] {lindex $entry 1}]
+    set pin [lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0]
+    set port_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+    stitch_chain $chain [join_synchronizer_stages [loop_order $insts $port_y]]
   }
 }
 

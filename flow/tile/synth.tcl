@@ -24,6 +24,13 @@ select -assert-count 8 t:mla_slice
 
 # Elaborate and flatten
 synth -top mla_tile -flatten -booth -noabc -run :fine
+
+# Map carry chains to Kogge-Stone prefix trees
+# As in the slice, the default Brent-Kung tree leaves ABC a rippled chain.
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top mla_tile -flatten -booth -noabc -run fine:check
 
 # Name flops after their registers
@@ -39,7 +46,10 @@ dfflibmap -liberty [lindex [liberty_files $slow_corner L] end] {*}$dff_dont_use
 opt
 
 # Map logic for delay over every Vt
-set clock_period_ps 833
+# ABC times the logic between registers alone, so its target is the logic's
+# share of the period, as in the slice: less uncertainty, clock to output,
+# setup and the late derate.
+set abc_delay_ps $::env(TILE_ABC_DELAY_PS)
 set abc_constraints $build_dir/abc.constr
 set constraints_file [open $abc_constraints w]
 puts $constraints_file "set_driving_cell $port_driver_cell"
@@ -50,7 +60,7 @@ foreach lib $synth_libs {
   lappend abc_libs -liberty $lib
 }
 setundef -zero
-abc -D $clock_period_ps -constr $abc_constraints {*}$abc_libs {*}$dff_dont_use
+abc -D $abc_delay_ps -constr $abc_constraints {*}$abc_libs {*}$dff_dont_use
 opt_clean
 
 # Tie constants and buffer feedthroughs

@@ -1,0 +1,74 @@
+# MLA tile global route
+
+source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common checks.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] stages.tcl]
+
+set out_dir $::env(TILE_OUT)
+set_thread_count $::env(TILE_THREADS)
+
+# Read the clock tree stage
+read_db $out_dir/3_cts.odb
+read_tile_corners
+set ::clock_tree_built 1
+foreach sdc $::env(TILE_SDC) {
+  read_sdc_strict $sdc
+}
+set_platform_rc
+set_propagated_clock [all_clocks]
+
+# Keep flops, clock gates and the platform's barred sizes out of repair
+set_platform_dont_use
+set_dont_use [get_lib_cells */SDFH*]
+set_dont_use [get_lib_cells */ICG*]
+
+# Route globally on M2 to M7
+# Clock nets take M5 and up, as their wire estimate assumed.
+set_routing_layers -signal $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTING_LAYER) \
+  -clock M5-$::env(TILE_MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment \
+  $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTING_LAYER) $::env(TILE_ROUTE_ADJUSTMENT)
+global_route -allow_congestion -congestion_report_file $out_dir/global_route_congestion.rpt \
+  -verbose
+
+# Report timing before repair
+estimate_parasitics -global_routing
+report_tile_timing global_route_before_repair $out_dir/global_route_before_repair.txt
+report_func_timing global_route_before_repair $out_dir/global_route_before_repair_func
+
+# Repair on routed wire estimates
+# Setup is repaired in func mode and hold with scan_en free, as after the tree.
+# The routes of moved and added cells are redone incrementally.
+global_route -start_incremental
+repair_design
+set test_ports [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_ports
+repair_timing -setup -repair_tns $::env(TILE_REPAIR_TNS) -max_passes $::env(TILE_REPAIR_PASSES)
+unset_case_analysis $test_ports
+repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) -max_buffer_percent 20
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $out_dir/global_route_congestion.rpt
+
+# Repair antennas
+repair_antennas -iterations 3
+check_antennas -report_file $out_dir/global_route_antenna.rpt
+
+# Report timing and overflow
+estimate_parasitics -global_routing
+report_tile_timing global_route $out_dir/global_route_timing.txt
+report_hold_timing global_route $out_dir/global_route_hold.txt
+report_func_timing global_route $out_dir/global_route_func
+report_clock_tree global_route $out_dir/global_route_clock.txt
+foreach port {scan_out[33] scan_out[34] scan_out[35]} {
+  puts "tile global_route: $port slack [worst_port_slack to [get_ports $port]] ps"
+}
+report_design_area
+
+# Save the database
+write_db $out_dir/4_global_route.odb
+write_guides $out_dir/4_global_route.guide
+write_tile_status global_route
+puts "tile global route: wrote $out_dir/4_global_route.odb"
