@@ -97,9 +97,11 @@ What failed or went unchecked
   starts at one. The top's assertion ``credits_bounded`` is disabled by
   the synchronized reset, which is itself a flop that starts at one, so
   it fires before any reset.
-* rtl: 1,051 registers of the normalizer differ from the RTL, and 7
-  registers of the netlist and 11 of the RTL have no partner. The cause
-  has not been found.
+* rtl: 1,039 registers of the normalizer differ from the RTL. Its
+  unpacked array ``whole[8]`` of 7 bits is mapped as a memory into flops
+  named ``whole[0][0]`` to ``whole[0][55]``, which sign-off cannot pair
+  with the RTL's ``whole[i][b]``, and the ``held`` registers that read it
+  then differ too. A packed array in the RTL would keep the names.
 * slack: 49 endpoints at SS miss by up to 47.0 ps, the worst into an SRAM
   data pin, and electrical: 62 pins at SS are over the 0.32 ns slew
   limit. The flow has no repair stage after detailed routing yet.
