@@ -95,7 +95,8 @@ that says "open" has no covering result yet.
        simulation
      - slice: sign-off's shift-mode hold is +2.1 ps at FF on the first
        full pass, and the scan shift simulation returns every bit of the
-       four chains of the stitched netlist; tile open
+       four chains of the stitched netlist and of the first pass's final
+       netlist; tile open
    * - R9
      - At B = 8 in GEMV2 two slices send the query operand in every
        cycle, and a row group's results need all eight ``res_`` ports at

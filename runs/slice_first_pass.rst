@@ -89,6 +89,11 @@ because their rows in ``signoff/pending`` had nothing left to cover, and
 those rows are gone. Design, bench, coverage (99.4% of lines, 98.7% of
 branches) and size passed. The open checks are in ``signoff/pending``.
 
+The project's scan shift simulation (``make check-scan-shift-slice`` on
+``6_final.v``, Icarus, 662 s) shifted 2,423 or 2,424 bits through each of
+the four chains and got every one back after 2,359 or 2,360 cycles, with
+the inversion that the chain report gives.
+
 What failed or went unchecked
 =============================
 
