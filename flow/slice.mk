@@ -161,6 +161,7 @@ $(SLICE_VIEWS_DIR)/mla_slice_%.lib: $(SLICE_VIEWS_SOURCE) flow/slice/views.tcl $
 SLICE_HOLD_MARGIN_PS ?= 10
 SLICE_ROUTE_ITERATIONS ?= 64
 SLICE_FINAL_SOURCE ?= 5_2_route.odb
+SLICE_ECO_SLEW_MARGIN ?= 10
 SLICE_GDS_ALLOW_EMPTY := fakeram_.*
 
 # Back-end stage results
@@ -168,12 +169,13 @@ SLICE_SCANNED := $(SLICE_BUILD)/3_3_scan.odb
 SLICE_CTS := $(SLICE_BUILD)/4_cts.odb
 SLICE_GLOBAL_ROUTED := $(SLICE_BUILD)/5_1_grt.odb
 SLICE_ROUTED := $(SLICE_BUILD)/5_2_route.odb
+SLICE_ECO := $(SLICE_BUILD)/6_1_eco.odb
 SLICE_FINAL := $(SLICE_BUILD)/6_final.odb
 SLICE_GDS := $(SLICE_BUILD)/6_final.gds
 slice_backend = $(call slice_openroad,$(1),$(2),SLICE_HOLD_MARGIN_PS=$(SLICE_HOLD_MARGIN_PS) \
-  SLICE_ROUTE_ITERATIONS=$(SLICE_ROUTE_ITERATIONS) SLICE_FINAL_SOURCE=$(SLICE_FINAL_SOURCE))
+  SLICE_ROUTE_ITERATIONS=$(SLICE_ROUTE_ITERATIONS) SLICE_FINAL_SOURCE=$(SLICE_FINAL_SOURCE) $(3))
 
-.PHONY: slice-clock-report slice-scan slice-cts slice-global-route slice-route slice-final slice-gds slice-signoff
+.PHONY: slice-eco slice-clock-report slice-scan slice-cts slice-global-route slice-route slice-final slice-gds slice-signoff
 
 # Scan chains by location
 slice-scan: $(SLICE_SCANNED)
@@ -202,6 +204,13 @@ $(SLICE_GLOBAL_ROUTED): $(SLICE_CTS) flow/slice/global_route.tcl $(SLICE_COMMON)
 
 $(SLICE_ROUTED): $(SLICE_GLOBAL_ROUTED) flow/slice/detail_route.tcl $(SLICE_COMMON) $(SLICE_SDC)
 	$(call slice_backend,flow/slice/detail_route.tcl,$(SLICE_LOGS)/5_2_route.log)
+
+# Repair on the routed database, rerouting what the repair touched
+slice-eco: $(SLICE_ECO)
+
+$(SLICE_ECO): $(SLICE_ROUTED) flow/slice/eco.tcl $(SLICE_COMMON) $(SLICE_SDC)
+	$(call slice_backend,flow/slice/eco.tcl,$(SLICE_LOGS)/6_1_eco.log,\
+	  SLICE_ECO_SOURCE=$(SLICE_ROUTED) SLICE_ECO_OUTPUT=$@ SLICE_ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN))
 
 # Fill and final database
 slice-final: $(SLICE_FINAL)

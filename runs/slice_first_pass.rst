@@ -94,6 +94,32 @@ The project's scan shift simulation (``make check-scan-shift-slice`` on
 the four chains and got every one back after 2,359 or 2,360 cycles, with
 the inversion that the chain report gives.
 
+Second pass and the repair stage
+================================
+
+The second pass starts from the same stitched placement with the SRAM
+clock fix. After the tree, func setup is -36.4 ps and hold +6.5 ps, and
+after global route -68.7 ps and +2.9 ps, worse than the first pass by 25
+and 33 ps. The fix moved three SRAMs onto branches nearer the root, which
+clocks them earlier and takes setup margin from the paths into their data
+pins. Its detailed route was killed by the kernel for lack of memory at
+25.8 GB (``Out of memory: Killed process ... openroad.bin``), 45 minutes
+in, while the repair stage below ran beside it, and it was started again.
+
+``flow/slice/eco.tcl`` (``make slice-eco``) is the repair stage on the
+routed database. It extracts the wires, repairs slew, setup in func and
+hold, takes the wires off the 724 nets that the repair touched and routes
+them again. Run on the first pass's routed database, it read setup at
++48.0 ps and hold at -15.0 ps in func with its own extraction, where
+sign-off reads -47.0 and +2.1 ps, so the two extractions disagree and the
+stage cannot yet be steered by its own figures. Its detailed route then
+grew to 2,096,060 violations at 80% of the first iteration and was
+stopped. The incremental global route of a session that reads a routed
+database has no congestion map of its own (``GRT-0116`` until
+``-allow_congestion``), and the likely cause is that it gave every net new
+guides, but this was not confirmed. The final stage still reads the
+detailed route, not this stage.
+
 What failed or went unchecked
 =============================
 
