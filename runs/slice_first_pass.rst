@@ -104,7 +104,9 @@ and 33 ps. The fix moved three SRAMs onto branches nearer the root, which
 clocks them earlier and takes setup margin from the paths into their data
 pins. Its detailed route was killed by the kernel for lack of memory at
 25.8 GB (``Out of memory: Killed process ... openroad.bin``), 45 minutes
-in, while the repair stage below ran beside it, and it was started again.
+in, while the repair stage below ran beside it. Started again alone on 12
+threads, it ended with 0 violations in 54 minutes, and the second pass
+then streamed its GDS and wrote its views. Sign-off has not judged it.
 
 ``flow/slice/eco.tcl`` (``make slice-eco``) is the repair stage on the
 routed database. It extracts the wires, repairs slew, setup in func and
