@@ -328,8 +328,17 @@ The output packer's queue holds 13 beats, one record at B = 12. A
 one-hot read select, one flop for each entry, picks the entry to read, and
 the entries meet in an OR. The head is moved into a head register, which
 the rotary unit copies and overwrites with the rotated beat, and from
-which the port register takes beats that are not raw. The queue's credits
-return as beats enter the head register.
+which the port register takes beats that are not raw. The head register
+is loaded only while it is empty, so after the port takes a beat the next
+one enters a cycle later, while the port register is still full. The
+queue's credits return as beats enter the head register.
+
+The rotary unit announces each write a cycle ahead from a flop, and the
+packer registers the announcement beside the head register, where it
+selects the head's data. A rotated data beat is written in the cycle that
+follows the unit's last step. The scale beat of a rotary record
+waits one cycle more in the unit, so that its announcement can come from
+a flop.
 
 Slice interface
 ===============
@@ -515,10 +524,13 @@ registers. A later add takes each operand from a register that stands in
 place of the last register of the adder before it, so no operand register
 or wait remains after the first level.
 
-Each input of the first two adders is the OR of two registers, one loaded
-from the column registers for the first level and one from an adder's
-result for a later level. Each holds zero while the other is in use, so
-no multiplexer select reaches an adder input. The three-stage adder
+The first adder reads only the column registers. Each input of the second
+adder is the OR of registers, one loaded from the column registers for the
+first level and the others from an adder's result or epsilon for a later
+level. Each holds a value only in the cycles of its samples and zero
+otherwise, so no multiplexer select reaches an adder input. The second
+adder adds epsilon to its own result, so that this operand does not cross
+from one adder to another. The three-stage adder
 compares exponents and orders the operands in its first stage, aligns and
 subtracts in the near path in its second, and normalizes and adds in the
 far path in its third.
@@ -531,7 +543,7 @@ operand registers of the two shared adders                         1
 first level, (s0 + s1) and (s2 + s3), then the other two pairs     4
 second level in the third adder                                    3
 third level in the second adder                                    3
-plus epsilon in the first adder                                    3
+plus epsilon in the second adder                                   3
 seed lookup (1), T x C (3), subtract and pack (1)                  5
 scale broadcast to every slice                                     2
 slice input register and scale register                            2

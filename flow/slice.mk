@@ -158,7 +158,12 @@ $(SLICE_VIEWS_DIR)/mla_slice_%.lib: $(SLICE_VIEWS_SOURCE) flow/slice/views.tcl $
 	$(call slice_openroad,flow/slice/views.tcl,$(SLICE_LOGS)/views_$*.log,SLICE_VIEW=$*)
 
 # Back-end settings
+# Each SRAM is clocked from the deepest branch of the tree that leaves its
+# inputs this much hold slack before repair, so that repair adds no delay
+# cells there. It covers the repair's own margin and the wire estimate's
+# error against extraction.
 SLICE_HOLD_MARGIN_PS ?= 10
+SLICE_HOLD_SRAM_MARGIN_PS ?= 30
 SLICE_ROUTE_ITERATIONS ?= 64
 SLICE_FINAL_SOURCE ?= 5_2_route.odb
 SLICE_ECO_SLEW_MARGIN ?= 10
@@ -173,6 +178,7 @@ SLICE_ECO := $(SLICE_BUILD)/6_1_eco.odb
 SLICE_FINAL := $(SLICE_BUILD)/6_final.odb
 SLICE_GDS := $(SLICE_BUILD)/6_final.gds
 slice_backend = $(call slice_openroad,$(1),$(2),SLICE_HOLD_MARGIN_PS=$(SLICE_HOLD_MARGIN_PS) \
+  SLICE_HOLD_SRAM_MARGIN_PS=$(SLICE_HOLD_SRAM_MARGIN_PS) \
   SLICE_ROUTE_ITERATIONS=$(SLICE_ROUTE_ITERATIONS) SLICE_FINAL_SOURCE=$(SLICE_FINAL_SOURCE) $(3))
 
 .PHONY: slice-eco slice-clock-report slice-scan slice-cts slice-global-route slice-route slice-final slice-gds slice-signoff

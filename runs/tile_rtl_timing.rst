@@ -310,3 +310,162 @@ floorplan and scan check after placement reported the same four failures
 as before in every run. The equality of the two adder forms rests on the
 numerics benches and the random comparison, with no formal proof. The
 mutant and coverage checks were not run on the new RTL.
+
+Round 3: write select, adder loop and assertions
+================================================
+
+This is the last round of RTL changes before the freeze. Every run below
+is ``make tile-place`` with three threads on the views that the slice's
+second pass wrote, func mode at SS with ideal clocks, read from
+``place_func.txt``, ``place_func_endpoints.rpt`` and ``report_checks`` on
+the placed database. Run C places the RTL of 5ec41c5. Runs 8 to 10 place
+the changed RTL with the flow scripts of 5ec41c5, so that only the RTL
+differs from run C. The ``scan_in`` pins of slices 3, 6 and 7 are left out
+of the figures, since the flow's pin sides are being changed for them.
+
+Cause and fix
+-------------
+
+Head write select. In run C the rotary unit's ``state`` reached the
+select of the head register's 256 data multiplexers through six buffers
+and about 500 ps of wire (-115.4 ps). The rotary unit now announces each
+write a cycle ahead from a flop (``write_next``), and the packer registers
+the announcement beside the head register (``rotary_write``), which
+selects the head's data, clears its raw flag and opens its clock gate. A
+data beat is written in the same cycle as before. The scale beat of a
+rotary record passes through a new state ``SCALE`` and is written one
+cycle later. The write is always granted, so the grant is gone.
+
+Rotary unit. ``state`` also selected the 768 copy multiplexers and moved
+the token, which put ``token`` at -73.5 ps. Two flops, ``waiting`` and
+``writing``, now mirror WAIT and WRITE and take these loads. The rounded
+pair is registered once more before it spreads over the sixteen pair
+registers of the assembly, and the last pair is still assembled in the
+step before the write. The exponent's sum is registered a step before the
+choice of exponent and shift, in step 22, and the choice moves to step 23.
+
+Adder loop. ``first_later_a`` took the second adder's result through
+about 250 ps of wire to the first adder's input (-97.1 ps). The second
+adder now adds the total to epsilon itself, in the same cycle 11, so its
+result returns to its own input. The first half waits in a register of its
+own, and epsilon and the total have their own operand registers, so that
+the registers on each input still hold values in different cycles modulo
+4. The loop keeps its 24 cycles and the order of the additions.
+
+Output queue. The queue entries' data (-49.2 ps) came from the decode of
+the taken command's operation, which selected between the data beat and
+the scale beat. A scale beat never meets a data beat, so the scale beat's
+pending flop alone now selects, and an assertion checks that they never
+meet.
+
+Port pop. With the write select gone, run 9's worst top paths ran from
+the port strip's ``lat_valid_q`` to the packer and back: the port's pop
+also reloaded the head, so it reached the 13 read selects, the count and
+the head's data (-104.0 ps), and the gate that formed the pop was shared
+with the port's own next valid (-42.8 ps). The head is now loaded only
+while it is empty, so a pop only clears the head's flags and the next
+entry moves in a cycle later, when the port is full anyway. The port reads
+``head_offered``, a flop equal to ``head_valid && !head_raw``, and the
+packer forms the pop from ``lat_empty``, so the two share no gate.
+
+Assertions from all-ones flops. Sign-off's gatesim starts every flop at
+one. Its runs of the slice's second pass stopped at time 0 on
+``credits_bounded`` in all 24 runs from ones, on the synthesized and the
+final netlist, while every run from a random start passed. The top's
+assertions were disabled only by the synchronized reset, itself a flop.
+Each module with assertions (sequencer, reduction, output packer,
+activation broadcast, weight distributor) now has a flag
+``awaiting_reset`` that the first reset clears and nothing sets. A start
+from all ones sets it, so no check judges state that no reset has
+written, and after a reset the checks are as before.
+
+Slice names. The slice's changes are in ``slice_rtl_names``.
+
+What was run
+------------
+
+* ``bash tb/run_bench.sh`` on each step: 12 passed, 0 failed, with
+  ``FIGURE macs_per_cycle 256.00``, ``FIGURE gemv2_macs_per_cycle 256.00``
+  and ``FIGURE rms_latency_cycles 24``. On the final RTL the numerics run
+  takes 947 and 845 cycles in two of its jobs where it took 938 and 835,
+  and two_jobs 3,016 cycles in its first job where it took 3,006, from the
+  scale beat's extra cycle and the head's later reload. The workload keeps
+  its 6,631 cycles.
+* ``tests/unit/top/run_smoke.sh``: 12 passed, 0 failed.
+* ``signoff run signoff/tile.toml --only lock,design,bench``: lock, design
+  and bench pass, ``bench_rms_latency_cycles=24``.
+* A run of the bench outside the repository, built with every variable
+  starting at one and the slices' assertions taken out as in a slice
+  netlist (b1, workload, core_reset and two_jobs, from ones and from
+  random values): every run passed. With the slices' assertions in, the
+  same run stops at time 0 on ``readback_alone`` in the latent store.
+* ``make tile-place`` four times (runs C, 8, 9 and 10). Run 8 has the
+  write select, the adder loop, the assertions and the packed arrays, run
+  9 adds the ``waiting`` and ``writing`` flops, the append select, the
+  rounded pair's register and epsilon's own register, and run 10 the port
+  pop and the exponent's sum.
+
+Result
+------
+
+Worst slack of each endpoint group in ps, and ``met`` where the group has
+no violating endpoint among the 1,000 worst.
+
+=========================================  =========  =========  =========  =========
+Endpoint group                             Run C      Run 8      Run 9      Run 10
+=========================================  =========  =========  =========  =========
+setup WNS, without slice ``scan_in``       -115.4     -61.0      -104.0     -213.6
+setup TNS, with slice ``scan_in``          -9,306     -11,012    -2,587     -4,190
+violating among the 1,000 worst            238        553        53         35
+``u_output_packer.head_data``              -115.4     -39.7      -91.3      -213.6
+``u_output_packer.read_select``, count     met        met        -104.0     met
+``u_output_packer`` queue entries          -49.1      -48.6      met        met
+``u_reduction.first_later_a``              -97.2      removed    removed    removed
+``u_reduction`` later operand registers    met        -26.6      -5.1       met
+``u_rotary.token``                         -73.5      met        met        met
+``u_rotary.g_assembly``                    -7.7       -61.0      met        met
+``u_rotary.shift``                         met        met        -31.6      met
+``u_rotary.beat``                          met        met        met        -30.3
+``u_port_strip.lat_valid_q``               met        met        -42.8      met
+``u_port_strip.act_ready_q``               met        met        -41.6      met
+latent out (``lat_data`` ports)            21.2       -23.5      -18.9      -10.4
+slice ``scan_in`` pins (3, 6, 7)           -143.2     -140.1     -144.6     -141.6
+=========================================  =========  =========  =========  =========
+
+The latent out paths run from the port registers, which the flow places in
+a fixed block, straight to the pins, and none of this round's changes
+touched them. Like ``act_ready_q``, which is also unchanged, they move by
+20 to 45 ps between placements.
+
+What is left
+------------
+
+* No run meets the target of -42 ps. Run 10 misses it by 172 ps, on the
+  head's data (-213.6 ps). Its worst path starts at ``rotary_write``,
+  the flop beside the head, and crosses about 600 ps of wire and buffers,
+  because in this placement the 256 head flops are spread between the
+  spine and the port strip. One flop cannot be beside all of them. Copies
+  of the select for groups of head bits would need a form that synthesis
+  does not merge, since Yosys merges flops with the same inputs, ``keep``
+  on the wire included. In run 9 the same select met and the head's worst
+  path was the read select's.
+* ``u_rotary.beat`` (-30.3 ps) is the copy multiplexers' select from
+  ``waiting``, a flop with 768 loads. The copy could take a cycle of its
+  own, since the cos/sin word arrives before the first step.
+* Each change was placed once, and groups move by 30 to 50 ps between
+  placements, so single figures do not separate the changes below that
+  range.
+* The runs with the working tree's flow scripts were not completed, so
+  this round's RTL has not been placed with the new pin sides.
+
+What was not checked
+--------------------
+
+Hold, the fast corner, shift mode and routing were not run. Sign-off's
+gatesim was not run on the new RTL, so its runs from ones are judged only
+by the bench run above. The tile's own gatesim simulates the slices as RTL,
+and the slices' assertions are disabled by the slice's registered reset in
+the same way, so that run will stop at time 0 until the slice's assertions
+get the same flag. The mutant and coverage checks were not run. The
+placement with the flow scripts of the working tree stopped in the flow
+with ``scan_en has no single port buffer``, and was not repeated.

@@ -25,12 +25,32 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M6 0.15
 global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 
+# Report the slack at each SRAM's inputs
+# The clock tree stage chose each SRAM's branch for its hold slack. Where the
+# global route's wires read it below the hold margin, repair adds delay cells
+# in front of the SRAM, and they cost the same inputs setup.
+proc report_sram_input_slack {stage} {
+  foreach inst [get_cells -filter "ref_name =~ fakeram*" *] {
+    set hold 1e30
+    set setup 1e30
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property $pin direction] ne "input" || [get_property $pin name] eq "clk"} { continue }
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $hold} { set hold $slack }
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $setup} { set setup $slack }
+    }
+    puts [format "grt: %s, %s inputs, setup %.1f ps, hold %.1f ps" $stage [get_full_name $inst] $setup $hold]
+  }
+}
+
 # Repair on global-route parasitics
 # The routes of the cells that repair moves or adds are redone incrementally.
 estimate_parasitics -global_routing
 report_tns -digits 1
 puts [format "grt: before repair, setup WNS %.1f ps, hold WNS %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
+report_sram_input_slack "before repair"
 # Setup is repaired in func and hold with scan_en free, as after the tree.
 global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
@@ -54,6 +74,7 @@ foreach corner [list $slow_corner $fast_corner] {
   report_checks -path_delay min -scenes $corner -group_path_count 20 -digits 1 \
     > $report_dir/5_1_hold_paths_$corner.rpt
 }
+report_sram_input_slack "after repair"
 report_tns -digits 1
 puts [format "grt: setup WNS %.1f ps, hold WNS %.1f ps over both corners, scan_en free" \
   [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -76,8 +76,20 @@ module slice_latent_store (
 
   assign read_data = high_macro ? macro_data[1] : macro_data[0];
 
+  // Hold the checks until a reset has acted
+  // The flag is cleared by the first reset and never set again. A simulation
+  // that starts every flop at one starts it set, so no check judges state
+  // that no reset has written.
+  logic awaiting_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_reset <= 1'b0;
+    end
+  end
+
   // Contract checks
-  readback_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  readback_alone: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
     !(readback_valid && access_valid));
 
 endmodule

@@ -477,18 +477,30 @@ module slice_mac_array (
     end
   end
 
+  // Hold the checks until a reset has acted
+  // The flag is cleared by the first reset and never set again. A simulation
+  // that starts every flop at one starts it set, so no check judges state
+  // that no reset has written.
+  logic awaiting_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_reset <= 1'b0;
+    end
+  end
+
   // Contract checks
-  quant_before_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
+  quant_before_overwrite: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
     !stage_valid[11] || !result_pending[stage11.token] || (quant_read && quant_token == stage11.token));
 
-  squares_before_overwrite: assert property (@(posedge clk) disable iff (!rst_n)
+  squares_before_overwrite: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
     !stage_valid[11] || !square_pending[stage11.token]
     || (square_read && square_row == 2'd3 && square_token == stage11.token));
 
-  token_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  token_in_range: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
     !gemv_valid || beat_token < 4'(TOKENS));
 
-  first_segment_not_forwarded: assert property (@(posedge clk) disable iff (!rst_n)
+  first_segment_not_forwarded: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
     !(stage_valid[4] && forward_total && stage4.first_segment));
 
 endmodule

@@ -35,7 +35,7 @@ module slice_normalizer (
   logic [7:0][31:0] entry [ENTRIES];
   logic [3:0][31:0] head_half;
 
-  logic [6:0]  whole [8];
+  logic [7:0][6:0] whole;
   logic [7:0]  round;
   logic [7:0]  sticky;
   logic [7:0]  over;
@@ -237,14 +237,26 @@ module slice_normalizer (
     assign normalized_word[8*i +: 8] = negative[i] ? 8'(-{1'b0, magnitude}) : {1'b0, magnitude};
   end
 
+  // Hold the checks until a reset has acted
+  // The flag is cleared by the first reset and never set again. A simulation
+  // that starts every flop at one starts it set, so no check judges state
+  // that no reset has written.
+  logic awaiting_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_reset <= 1'b0;
+    end
+  end
+
   // Contract checks
-  write_after_read: assert property (@(posedge clk) disable iff (!rst_n)
+  write_after_read: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
     !write_valid || held_count != 3'd0);
 
-  four_held_at_most: assert property (@(posedge clk) disable iff (!rst_n)
+  four_held_at_most: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
     !(sum_valid && !sum_odd && !pop) || held_count < 3'(ENTRIES));
 
-  halves_in_turn: assert property (@(posedge clk) disable iff (!rst_n)
+  halves_in_turn: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
     !(product_valid && product_odd) || sum_valid && !sum_odd);
 
 endmodule

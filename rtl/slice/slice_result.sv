@@ -582,20 +582,32 @@ module slice_result (
     end
   end
 
+  // Hold the checks until a reset has acted
+  // The flag is cleared by the first reset and never set again. A simulation
+  // that starts every flop at one starts it set, so no check judges state
+  // that no reset has written.
+  logic awaiting_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_reset <= 1'b0;
+    end
+  end
+
   // Contract checks
-  commands_two_cycles_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  commands_two_cycles_apart: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
     !(command_valid && stage2_valid));
 
-  known_command: assert property (@(posedge clk) disable iff (!rst_n)
+  known_command: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
     !command_valid || (command_op >= OP_QUANT && command_op <= OP_NORM_WRITE));
 
-  four_norm_reads_outstanding: assert property (@(posedge clk) disable iff (!rst_n)
+  four_norm_reads_outstanding: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
     !(command_valid && command_op == OP_NORM_READ) || (norm_outstanding < 3'd4));
 
-  norm_write_after_read: assert property (@(posedge clk) disable iff (!rst_n)
+  norm_write_after_read: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
     !norm_write || norm_outstanding != 3'd0);
 
-  one_store_request: assert property (@(posedge clk) disable iff (!rst_n)
+  one_store_request: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
     5'(cossin_write) + 5'(select_data_address) + 5'(select_scale_address) + 5'(stage2_first.read_cossin)
     + 5'(select_late_data) + 5'(select_late_scale) <= 5'd1);
 

@@ -38,7 +38,7 @@ module slice_sum_of_squares (
   logic              rhythm_open;
   logic              start;
   token_info_t       start_info;
-  token_info_t       info [5];
+  token_info_t [4:0] info;
   logic [DEPTH:1]    step;
 
   logic [31:0]       square_input;
@@ -232,8 +232,20 @@ module slice_sum_of_squares (
     end
   end
 
+  // Hold the checks until a reset has acted
+  // The flag is cleared by the first reset and never set again. A simulation
+  // that starts every flop at one starts it set, so no check judges state
+  // that no reset has written.
+  logic awaiting_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_reset <= 1'b0;
+    end
+  end
+
   // Contract checks
-  token_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  token_in_range: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
     !valid || token < batch);
 
 endmodule

@@ -115,7 +115,38 @@ module slice_weight_buffer (
     end
   end
 
-  assign macro_data = scale_write ? scale_pack : write_data;
+  // Hold the checks until a reset has acted
+  // The flag is cleared by the first reset and never set again. A simulation
+  // that starts every flop at one starts it set, so no check judges state
+  // that no reset has written.
+  logic awaiting_reset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      awaiting_reset <= 1'b0;
+    end
+  end
+
+  // Select the write data for each group of 32 bits
+  // Each group gets its own copy of the scale write flag, so that no flag
+  // drives more than 32 selects across the macros' pin edge. Keep stops
+  // synthesis from merging the copies back into one flop.
+  for (genvar g = 0; g < 8; g++) begin : g_select
+    logic scale_select;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        scale_select <= 1'b0;
+      end else begin
+        scale_select <= write_valid && write_word[1:0] == 2'd3;
+      end
+    end
+
+    assign macro_data[32*g +: 32] = scale_select ? scale_pack[32*g +: 32] : write_data[32*g +: 32];
+
+    scale_select_copy: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
+      scale_select == scale_write);
+  end
 
   sram_256x128 u_sram_a0 (
     .clk        (clk),
@@ -192,13 +223,13 @@ module slice_weight_buffer (
   end
 
   // Contract checks
-  write_not_on_read_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+  write_not_on_read_buffer: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
     !(write_valid && (read_word || read_scale) && write_buffer == beat_buffer));
 
-  scale_write_not_on_read_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+  scale_write_not_on_read_buffer: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
     !(scale_write && (read_word || read_scale) && scale_write_buffer == beat_buffer));
 
-  words_two_cycles_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  words_two_cycles_apart: assert property (@(posedge clk) disable iff (!rst_n || awaiting_reset)
     !(scale_write && write_valid));
 
 endmodule

@@ -198,8 +198,20 @@ module mla_activation_broadcast (
     end
   end
 
+  // Hold the checks until a reset has acted
+  // The flag is cleared by the first reset and never set again. A simulation
+  // that starts every flop at one starts it set, so no check judges state
+  // that no reset has written.
+  logic awaiting_reset;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      awaiting_reset <= 1'b0;
+    end
+  end
+
   // Check that read-back data arrives with its beat
-  readback_in_time: assert property (@(posedge clk) disable iff (!reset_n)
+  readback_in_time: assert property (@(posedge clk) disable iff (!reset_n || awaiting_reset)
     !(beat_valid && beat_readback && beat_kind == KIND_GEMV) || readback_valid);
 
 endmodule

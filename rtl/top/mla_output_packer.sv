@@ -20,10 +20,9 @@ module mla_output_packer (
   input  logic [7:0][31:0]   result_data,
   input  logic [15:0]        result_keeper,
 
-  // Rotary write-back
-  input  logic               rotary_write_valid,
+  // Rotary write-back, announced a cycle ahead
+  input  logic               rotary_write_next,
   input  logic [255:0]       rotary_write_data,
-  output logic               rotary_write_granted,
 
   // Queue head
   output logic               head_valid,
@@ -31,7 +30,8 @@ module mla_output_packer (
   output logic               head_last,
   output logic [255:0]       head_data,
   output logic [7:0]         head_exponent,
-  input  logic               head_pop,
+  output logic               head_offered,
+  input  logic               port_empty,
   output logic               credit_return
 );
 
@@ -93,7 +93,6 @@ module mla_output_packer (
 
   always_comb begin
     append_valid = 1'b0;
-    append_data = take_data;
     append_raw = 1'b0;
     append_last = 1'b0;
     append_exponent = take_exponent;
@@ -106,10 +105,14 @@ module mla_output_packer (
       append_last = 1'b1;
     end else if (scale_pending) begin
       append_valid = 1'b1;
-      append_data = {160'd0, scale_assembly};
       append_last = 1'b1;
     end
   end
+
+  // Select the scale beat by its pending flop alone
+  // A scale beat never meets a data beat, so the decode of the taken
+  // command stays off the select of the data that runs along the queue.
+  assign append_data = scale_pending ? {160'd0, scale_assembly} : take_data;
 
   always_ff @(posedge clk) begin
     if (!reset_n || job_start) begin
@@ -198,17 +201,21 @@ module mla_output_packer (
   end
 
   // Move the queue head into the head register
-  // The head register is loaded when it is empty or taken by the port, so
-  // neither the rotary unit nor the port reads through the queue's read
-  // multiplexer. A raw head is never taken, so the rotary unit's write
-  // never meets a load.
+  // The head register is loaded only while it is empty, so neither the
+  // rotary unit nor the port reads through the queue's read multiplexer. A
+  // raw head is never taken, so the rotary unit's write never meets a load.
+  // The port's pop empties the head, and the next entry moves in a cycle
+  // later. The port is then full for that cycle anyway, because it offers
+  // at most one beat every two cycles, so the pop's long way from the strip
+  // ends at the head's flags and does not reach the queue.
   logic       head_load;
+  logic       head_pop;
   logic       head_clk;
   logic [4:0] count_less;
   logic [4:0] count_more;
 
-  assign head_load = count != 5'd0 && (!head_valid || head_pop);
-  assign rotary_write_granted = rotary_write_valid;
+  assign head_pop = port_empty && head_valid && !head_raw;
+  assign head_load = count != 5'd0 && !head_valid;
   assign count_less = count - 5'd1;
   assign count_more = count + 5'd1;
 
@@ -256,26 +263,55 @@ module mla_output_packer (
     end
   end
 
-  // Hold the head, or the rotary unit's rotated beat over it
-  // A rotated beat keeps the head's last flag.
+  // Register the rotary unit's announced write beside the head
+  // The flop selects the head's 256 data multiplexers in the cycle that the
+  // rotary unit drives its beat.
+  logic rotary_write;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || job_start) begin
+      rotary_write <= 1'b0;
+    end else begin
+      rotary_write <= rotary_write_next;
+    end
+  end
+
+  // Hold the head's flags, and the flag that offers the head to the port
+  // head_offered equals head_valid && !head_raw in a flop of its own. The
+  // port's valid then shares no gate with the pop, since such a gate would
+  // put one of the two on a way to the far end of the strip and back.
+  logic head_valid_next;
+  logic head_raw_next;
+
+  always_comb begin
+    head_valid_next = head_valid;
+    head_raw_next = head_raw;
+    if (head_load) begin
+      head_valid_next = 1'b1;
+      head_raw_next = read_raw;
+    end else if (head_pop) begin
+      head_valid_next = 1'b0;
+      head_raw_next = 1'b0;
+    end else if (rotary_write) begin
+      head_raw_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n || job_start) begin
       head_valid <= 1'b0;
       head_raw <= 1'b0;
-    end else if (head_load) begin
-      head_valid <= 1'b1;
-      head_raw <= read_raw;
-    end else if (head_pop) begin
-      head_valid <= 1'b0;
-      head_raw <= 1'b0;
-    end else if (rotary_write_valid) begin
-      head_raw <= 1'b0;
+      head_offered <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      head_raw <= head_raw_next;
+      head_offered <= head_valid_next && !head_raw_next;
     end
   end
 
   clock_gate u_head_gate (
     .clk          (clk),
-    .enable       (head_load || rotary_write_valid),
+    .enable       (head_load || rotary_write),
     .reset_active (!reset_n),
     .scan_en      (scan_en),
     .gated_clk    (head_clk)
@@ -284,7 +320,7 @@ module mla_output_packer (
   // Select by the rotary unit's write, which never meets a load, so that
   // the port's pop reaches only the clock gate and not 256 multiplexers
   always_ff @(posedge head_clk) begin
-    if (rotary_write_valid) begin
+    if (rotary_write) begin
       head_data <= rotary_write_data;
     end else begin
       head_last <= read_last;
@@ -293,17 +329,36 @@ module mla_output_packer (
     end
   end
 
+  // Hold the checks until a reset has acted
+  // The flag is cleared by the first reset and never set again. A simulation
+  // that starts every flop at one starts it set, so no check judges state
+  // that no reset has written.
+  logic awaiting_reset;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      awaiting_reset <= 1'b0;
+    end
+  end
+
   // The credits reserved for each record keep the queue from overflowing
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && !awaiting_reset) begin
       assert (!(append_valid && count == 5'(DEPTH) && !head_load));
     end
   end
 
-  // Check that the port never takes a raw head
+  // Check that a scale beat or placeholder never meets a data beat
   always_ff @(posedge clk) begin
-    if (reset_n) begin
-      assert (!(head_pop && (!head_valid || head_raw)));
+    if (reset_n && !awaiting_reset) begin
+      assert (!(take_data_beat && (scale_pending || placeholder_pending)));
+    end
+  end
+
+  // Check that the port is offered exactly the valid heads that are not raw
+  always_ff @(posedge clk) begin
+    if (reset_n && !awaiting_reset) begin
+      assert (head_offered == (head_valid && !head_raw));
     end
   end
 

@@ -40,7 +40,7 @@ module mla_port_strip (
   input  logic         lat_head_valid,
   input  logic [255:0] lat_head_data,
   input  logic         lat_head_last,
-  output logic         lat_pop,
+  output logic         lat_empty,
   output logic         lat_record_taken
 );
 
@@ -152,7 +152,7 @@ module mla_port_strip (
   logic lat_last_q;
   logic lat_transfer;
 
-  assign lat_pop = ~lat_valid_q & lat_head_valid;
+  assign lat_empty = ~lat_valid_q;
   assign lat_transfer = lat_valid_q & lat_ready;
 
   always_ff @(posedge clk) begin

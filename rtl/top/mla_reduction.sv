@@ -76,7 +76,7 @@ module mla_reduction (
   //   cycle 4   third adder (s0 + s1) + (s2 + s3)
   //   cycle 5   third adder (s4 + s5) + (s6 + s7)
   //   cycle 8   second adder, the two halves
-  //   cycle 11  first adder, the total and epsilon
+  //   cycle 11  second adder, the total and epsilon
   // and v reaches the rsqrt's input register in cycle 14. Each adder's
   // samples fall in different cycles modulo 4 and within 12 cycles, so
   // tokens 4, 8 or 12 and more cycles apart never meet.
@@ -134,27 +134,37 @@ module mla_reduction (
 
   // Take the later levels' operands for one sample each
   // The halves come from the third adder in cycles 6 and 7 and are both
-  // used in cycle 8, the total and epsilon in cycle 11.
-  logic [31:0] first_later_a;
-  logic [31:0] first_later_b;
+  // used in cycle 8, the total and epsilon in cycle 11. The second adder
+  // adds the total to epsilon itself, so that its result returns to its
+  // own input and does not cross to the first adder. Each register that
+  // meets an adder input in an OR holds a value only in the cycles of its
+  // samples, and the registers of one input hold theirs in different cycles
+  // modulo 4. The
+  // first half waits in a register of its own for that reason, and epsilon
+  // has its own so that no select is added to the second half's path.
+  logic [31:0] half_first;
   logic [31:0] second_later_a;
   logic [31:0] second_later_b;
+  logic [31:0] second_total;
+  logic [31:0] second_epsilon;
 
   always_ff @(posedge clk) begin
-    first_later_a <= step[9] ? second_result : 32'd0;
-    first_later_b <= step[9] ? epsilon : 32'd0;
-    second_later_b <= step[6] ? half_result : 32'd0;
     if (step[5]) begin
-      second_later_a <= half_result;
-    end else if (!step[6]) begin
-      second_later_a <= 32'd0;
+      half_first <= half_result;
     end
   end
 
-  assign first_a = first_column_a | first_later_a;
-  assign first_b = first_column_b | first_later_b;
-  assign second_a = second_column_a | second_later_a;
-  assign second_b = second_column_b | second_later_b;
+  always_ff @(posedge clk) begin
+    second_later_a <= step[6] ? half_first : 32'd0;
+    second_total <= step[9] ? second_result : 32'd0;
+    second_later_b <= step[6] ? half_result : 32'd0;
+    second_epsilon <= step[9] ? epsilon : 32'd0;
+  end
+
+  assign first_a = first_column_a;
+  assign first_b = first_column_b;
+  assign second_a = second_column_a | second_later_a | second_total;
+  assign second_b = second_column_b | second_later_b | second_epsilon;
 
   fp32_add #(
     .STAGES          (3),
@@ -180,7 +190,7 @@ module mla_reduction (
   always_ff @(posedge clk) begin
     half_a <= first_result;
     half_b <= second_result;
-    total <= first_result;
+    total <= second_result;
   end
 
   fp32_add #(
@@ -440,11 +450,23 @@ module mla_reduction (
     norm_write_arg <= {shift[1], shift[0], exponent_new[1], exponent_new[0]};
   end
 
+  // Hold the checks until a reset has acted
+  // The flag is cleared by the first reset and never set again. A simulation
+  // that starts every flop at one starts it set, so no check judges state
+  // that no reset has written.
+  logic awaiting_reset;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      awaiting_reset <= 1'b0;
+    end
+  end
+
   // Check that the slices' maxima come at c+8 and c+9
-  norm_in_time: assert property (@(posedge clk) disable iff (!reset_n)
+  norm_in_time: assert property (@(posedge clk) disable iff (!reset_n || awaiting_reset)
     !norm_even_valid || norm_valid);
 
-  norm_odd_in_time: assert property (@(posedge clk) disable iff (!reset_n)
+  norm_odd_in_time: assert property (@(posedge clk) disable iff (!reset_n || awaiting_reset)
     !(norm_odd_valid && odd_token < batch) || norm_valid);
 
   // Check the loop for every token at the slice ports
@@ -464,11 +486,11 @@ module mla_reduction (
     check_token <= {check_token[LOOP_PORT_CYCLES-2:0], port_token};
   end
 
-  rms_loop_latency: assert property (@(posedge clk) disable iff (!reset_n)
+  rms_loop_latency: assert property (@(posedge clk) disable iff (!reset_n || awaiting_reset)
     scale_port_valid == check_valid[LOOP_PORT_CYCLES-1]
     && (!scale_port_valid || scale_port_token == check_token[LOOP_PORT_CYCLES-1]));
 
-  rms_loop_limit: assert property (@(posedge clk) disable iff (!reset_n)
+  rms_loop_limit: assert property (@(posedge clk) disable iff (!reset_n || awaiting_reset)
     LOOP_PORT_CYCLES + 2 <= LOOP_LIMIT);
 
 endmodule

@@ -23,10 +23,9 @@ module mla_rotary (
   input  logic          cossin_valid,
   input  logic [511:0]  cossin_data,
 
-  // Rotated beat, written back over the head
-  output logic          write_valid,
-  output logic [255:0]  write_data,
-  input  logic          write_granted
+  // Rotated beat, written over the head in the cycle after write_next
+  output logic          write_next,
+  output logic [255:0]  write_data
 );
 
   typedef enum logic [2:0] {
@@ -34,15 +33,17 @@ module mla_rotary (
     REQUEST,
     WAIT,
     RUN,
+    SCALE,
     WRITE
   } state_t;
 
   // One pair a step: the first pass issues in steps 0 to 15 and its
   // peak is complete in step 21, the second issues in steps 32 to 47, so
   // that the pair is the step's low four bits, and its last elements are
-  // assembled in step 53.
+  // assembled in step 54, the last before the write.
   localparam logic [5:0] STEP_POSITION = 6'd21;
-  localparam logic [5:0] STEP_EXPONENT = 6'd22;
+  localparam logic [5:0] STEP_SUM = 6'd22;
+  localparam logic [5:0] STEP_EXPONENT = 6'd23;
   localparam logic [5:0] STEP_SECOND = 6'd32;
   localparam logic [5:0] STEP_DONE = 6'd54;
 
@@ -66,15 +67,13 @@ module mla_rotary (
     if (!reset_n || job_start) begin
       state <= IDLE;
       step <= 6'd0;
-      token <= 4'd0;
-      group <= 1'b0;
       scale_beat <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (head_valid && head_raw) begin
             scale_beat <= head_last;
-            state <= head_last ? WRITE : REQUEST;
+            state <= head_last ? SCALE : REQUEST;
           end
         end
         REQUEST: begin
@@ -94,21 +93,49 @@ module mla_rotary (
             state <= WRITE;
           end
         end
+        SCALE: begin
+          state <= WRITE;
+        end
         WRITE: begin
-          if (write_granted) begin
-            state <= IDLE;
-            if (scale_beat) begin
-              token <= 4'd0;
-              group <= ~group;
-            end else begin
-              token <= token + 4'd1;
-            end
-          end
+          state <= IDLE;
         end
         default: begin
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // Mirror WAIT and WRITE in flops of their own
+  // Each is high exactly while the state is WAIT or WRITE. waiting selects
+  // the 768 copy multiplexers and writing moves the token and the scales,
+  // so that these wide loads hang on flops of their own and not on the
+  // state register.
+  logic waiting;
+  logic writing;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || job_start) begin
+      waiting <= 1'b0;
+      writing <= 1'b0;
+    end else begin
+      waiting <= (state == REQUEST && cossin_issued) || (state == WAIT && !cossin_valid);
+      writing <= (state == RUN && step == STEP_DONE) || state == SCALE;
+    end
+  end
+
+  // Move to the next token after each write
+  always_ff @(posedge clk) begin
+    if (!reset_n || job_start) begin
+      token <= 4'd0;
+      group <= 1'b0;
+    end else if (writing) begin
+      if (scale_beat) begin
+        token <= 4'd0;
+        group <= ~group;
+      end else begin
+        token <= token + 4'd1;
+      end
     end
   end
 
@@ -123,7 +150,7 @@ module mla_rotary (
 
   clock_gate u_cossin_gate (
     .clk          (clk),
-    .enable       (state == WAIT && cossin_valid),
+    .enable       (waiting && cossin_valid),
     .reset_active (!reset_n),
     .scan_en      (scan_en),
     .gated_clk    (cossin_clk)
@@ -158,14 +185,14 @@ module mla_rotary (
 
   clock_gate u_rotate_gate (
     .clk          (clk),
-    .enable       ((state == WAIT && cossin_valid) || issue_valid),
+    .enable       ((waiting && cossin_valid) || issue_valid),
     .reset_active (!reset_n),
     .scan_en      (scan_en),
     .gated_clk    (rotate_clk)
   );
 
   always_ff @(posedge rotate_clk) begin
-    if (state == WAIT) begin
+    if (waiting) begin
       cossin <= cossin_data;
       beat <= head_data;
     end else begin
@@ -386,7 +413,7 @@ module mla_rotary (
   // Collect the peak in the first pass
   // The leading one of the OR of all magnitudes is that of the largest.
   always_ff @(posedge clk) begin
-    if (state == WAIT) begin
+    if (waiting) begin
       peak <= 25'd0;
     end else if (magnitude_valid && !magnitude_second) begin
       peak <= peak | magnitude[0] | magnitude[1];
@@ -408,9 +435,16 @@ module mla_rotary (
 
   // Choose the exponent: X' = k + X - 20, with the block's zero and
   // saturation rules; the shift right of Y x 2^6 is then X' - X + 20
+  // The sum is registered a step before the choice, since the add, the
+  // compares and the select together take more than a cycle. The second
+  // pass first shifts in step 37.
   logic [9:0] exponent_sum;
 
-  assign exponent_sum = {5'd0, position} + {2'd0, token_exponent} - 10'd20;
+  always_ff @(posedge clk) begin
+    if (state == RUN && step == STEP_SUM) begin
+      exponent_sum <= {5'd0, position} + {2'd0, token_exponent} - 10'd20;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (state == RUN && step == STEP_EXPONENT) begin
@@ -487,13 +521,34 @@ module mla_rotary (
     end
   end
 
+  // Register the rounded pair before it spreads over the assembly
+  // The sixteen pair registers lie along the rotated beat's way to the head
+  // register, too far from the rounding for both in one cycle. The last
+  // pair is still assembled before the write.
+  logic            result_valid;
+  logic [3:0]      result_pair;
+  logic [1:0][7:0] result_elements;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= shifted_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_pair <= shifted_pair;
+    result_elements <= element;
+  end
+
   // Assemble the rotated beat
   for (genvar p = 0; p < 16; p++) begin : g_assembly
     logic pair_clk;
 
     clock_gate u_gate (
       .clk          (clk),
-      .enable       (shifted_valid && shifted_pair == 4'(p)),
+      .enable       (result_valid && result_pair == 4'(p)),
       .reset_active (!reset_n),
       .scan_en      (scan_en),
       .gated_clk    (pair_clk)
@@ -502,7 +557,7 @@ module mla_rotary (
     logic [15:0] pair_elements;
 
     always_ff @(posedge pair_clk) begin
-      pair_elements <= {element[1], element[0]};
+      pair_elements <= {result_elements[1], result_elements[0]};
     end
 
     assign assembly[16 * p +: 16] = pair_elements;
@@ -512,7 +567,7 @@ module mla_rotary (
   always_ff @(posedge clk) begin
     if (!reset_n || job_start) begin
       scales <= '0;
-    end else if (state == WRITE && write_granted) begin
+    end else if (writing) begin
       if (scale_beat) begin
         scales <= '0;
       end else begin
@@ -525,7 +580,20 @@ module mla_rotary (
     end
   end
 
-  assign write_valid = state == WRITE;
+  // Announce the write a cycle ahead from a flop
+  // The packer registers the announcement beside the head register, so
+  // the select of the head's 256 data multiplexers starts there and not at
+  // this unit's state. The scale beat passes through SCALE to leave room
+  // for the announcement.
+  always_ff @(posedge clk) begin
+    if (!reset_n || job_start) begin
+      write_next <= 1'b0;
+    end else begin
+      write_next <= (state == RUN && step == STEP_DONE - 6'd1)
+                 || (state == IDLE && head_valid && head_raw && head_last);
+    end
+  end
+
   assign write_data = scale_beat ? {160'd0, scales} : assembly;
 
 endmodule

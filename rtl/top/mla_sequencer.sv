@@ -1187,14 +1187,26 @@ module mla_sequencer (
   assign late_token = track_token[RESULT_STAGES+1];
   assign late_block = track_block[RESULT_STAGES+1];
 
+  // Hold the checks until a reset has acted
+  // The flag is cleared by the first reset and never set again. A simulation
+  // that starts every flop at one starts it set, so no check judges state
+  // that no reset has written.
+  logic awaiting_reset;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      awaiting_reset <= 1'b0;
+    end
+  end
+
   // Contract checks
-  quant_queue_bounded: assert property (@(posedge clk) disable iff (!reset_n)
+  quant_queue_bounded: assert property (@(posedge clk) disable iff (!reset_n || awaiting_reset)
     !(exp_valid && quant_count == 4'(QUANT_DEPTH) && !quant_pop));
 
-  norm_reads_bounded: assert property (@(posedge clk) disable iff (!reset_n)
+  norm_reads_bounded: assert property (@(posedge clk) disable iff (!reset_n || awaiting_reset)
     norm_outstanding <= 3'd4);
 
-  commands_spaced: assert property (@(posedge clk) disable iff (!reset_n)
+  commands_spaced: assert property (@(posedge clk) disable iff (!reset_n || awaiting_reset)
     !(ctl_valid && command_valid));
 
   // Check that each NORM_WRITE comes 6 cycles or more after its NORM_READ
@@ -1209,16 +1221,16 @@ module mla_sequencer (
     end
   end
 
-  norm_write_spacing: assert property (@(posedge clk) disable iff (!reset_n)
+  norm_write_spacing: assert property (@(posedge clk) disable iff (!reset_n || awaiting_reset)
     !norm_write_pop || norm_outstanding > 3'(norm_read_history[0]) + 3'(norm_read_history[1])
     + 3'(norm_read_history[2]) + 3'(norm_read_history[3]) + 3'(norm_read_history[4]));
 
   // The query latent's first sums of squares scale by 1/N at least 13
   // cycles after its first res_exp, so the switch reaches them in time.
-  inv_n_before_query: assert property (@(posedge clk) disable iff (!reset_n)
+  inv_n_before_query: assert property (@(posedge clk) disable iff (!reset_n || awaiting_reset)
     !(exp_valid && exp_query) || inv_n_query);
 
-  credits_bounded: assert property (@(posedge clk) disable iff (!reset_n)
+  credits_bounded: assert property (@(posedge clk) disable iff (!reset_n || awaiting_reset)
     credits <= QUEUE_DEPTH);
 
 endmodule

@@ -117,8 +117,13 @@ module mla_tile (
   logic         head_last;
   logic [255:0] head_data;
   logic [7:0]   head_exponent;
+  logic         head_offered;
+  logic         port_empty;
   logic         head_pop;
   logic         lat_record_taken;
+
+  // Name the head's pop at the top, where traces read it
+  assign head_pop = port_empty && head_valid && !head_raw;
 
   mla_port_strip u_port_strip (
     .clk              (clk),
@@ -145,10 +150,10 @@ module mla_tile (
     .act_beat_valid   (act_beat_valid),
     .act_beat_data    (act_beat_data),
     .act_beat_scale   (act_beat_scale),
-    .lat_head_valid   (head_valid && !head_raw),
+    .lat_head_valid   (head_offered),
     .lat_head_data    (head_data),
     .lat_head_last    (head_last),
-    .lat_pop          (head_pop),
+    .lat_empty        (port_empty),
     .lat_record_taken (lat_record_taken)
   );
 
@@ -571,9 +576,8 @@ module mla_tile (
 
   // Output packer and rotary unit
   logic [7:0][31:0] result_data;
-  logic             rotary_write_valid;
+  logic             rotary_write_next;
   logic [255:0]     rotary_write_data;
-  logic             rotary_write_granted;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
@@ -596,15 +600,15 @@ module mla_tile (
     .result_last          (result_last),
     .result_data          (result_data),
     .result_keeper        (keeper_scales[result_block[1:0]]),
-    .rotary_write_valid   (rotary_write_valid),
+    .rotary_write_next    (rotary_write_next),
     .rotary_write_data    (rotary_write_data),
-    .rotary_write_granted (rotary_write_granted),
     .head_valid           (head_valid),
     .head_raw             (head_raw),
     .head_last            (head_last),
     .head_data            (head_data),
     .head_exponent        (head_exponent),
-    .head_pop             (head_pop),
+    .head_offered         (head_offered),
+    .port_empty           (port_empty),
     .credit_return        (credit_return)
   );
 
@@ -624,9 +628,8 @@ module mla_tile (
     .cossin_issued  (cossin_issued),
     .cossin_valid   (result_valid && result_op == OP_READ_COSSIN),
     .cossin_data    (collected_data),
-    .write_valid    (rotary_write_valid),
-    .write_data     (rotary_write_data),
-    .write_granted  (rotary_write_granted)
+    .write_next     (rotary_write_next),
+    .write_data     (rotary_write_data)
   );
 
   // Top chains are stitched after placement

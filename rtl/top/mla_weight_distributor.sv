@@ -212,9 +212,21 @@ module mla_weight_distributor (
   assign wt_buffer = column_buffer;
   assign wt_word = column_word;
 
+  // Hold the checks until a reset has acted
+  // The flag is cleared by the first reset and never set again. A simulation
+  // that starts every flop at one starts it set, so no check judges state
+  // that no reset has written.
+  logic awaiting_reset;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      awaiting_reset <= 1'b0;
+    end
+  end
+
   // Check that a held write never meets the next beat of its column
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && !awaiting_reset) begin
       for (int c = 0; c < 4; c++) begin
         assert (!(column_arrive[c] && column_pending[c]));
       end
