@@ -72,19 +72,23 @@ def make_cossin(rng, batch):
     return pairs
 
 
-def activation_stream(rng, settings, cossin, elements, scales):
-    batch = settings["BATCH"]
-    segments = settings["SEGMENTS"]
+def cossin_stream(rng, cossin):
+    """Return the cos/sin beats, token outer, with a random ignored scale byte."""
     beats = []
-
-    # Put the cos/sin beats first, token outer
-    for t in range(batch):
+    for pairs in cossin:
         for b in range(model.COSSIN_BEATS):
             data = 0
             for half in range(2):
-                cosine, sine = cossin[t][2 * b + half]
+                cosine, sine = pairs[2 * b + half]
                 data |= ((cosine & 0xFFFF) | ((sine & 0xFFFF) << 16)) << (32 * half)
             beats.append((rng.randint(0, 255), data))
+    return beats
+
+
+def activation_stream(rng, settings, cossin, elements, scales):
+    batch = settings["BATCH"]
+    segments = settings["SEGMENTS"]
+    beats = cossin_stream(rng, cossin)
 
     # Replay the hidden state for every GEMV1 row group
     row_groups = settings["KV_GROUPS"] + model.ROTARY_GROUPS + settings["Q_GROUPS"]
@@ -295,14 +299,7 @@ def crafted_streams(rng, settings, planners, cossin=None):
     # Put unit cos/sin first, so that the rotary records show the raw blocks
     if cossin is None:
         cossin = [[(UNIT_COS, 0)] * model.ROTARY_PAIRS for _ in range(batch)]
-    activation = []
-    for t in range(batch):
-        for b in range(model.COSSIN_BEATS):
-            data = 0
-            for half in range(2):
-                cosine, sine = cossin[t][2 * b + half]
-                data |= ((cosine & 0xFFFF) | ((sine & 0xFFFF) << 16)) << (32 * half)
-            activation.append((rng.randint(0, 255), data))
+    activation = cossin_stream(rng, cossin)
 
     # Replay the same hidden state for every row group
     for _ in range(row_groups):
@@ -486,12 +483,236 @@ def square_sums(rng, settings):
     return activation, weight
 
 
+# Scale sweep
+# Each job has B = 12 and 12 segments, and token t owns segment t alone, so
+# that the weights of that segment set the token's 32 results exactly.
+# EPSILON is 0 and 1/N is 1/32, so v is the token's mean square as the slices
+# and the reduction round it. One row of the token steers v into a chosen
+# part of a seed table entry, found by bisection on its block sum.
+SWEEP_JOBS = 17
+SWEEP_SIZES = dict(BATCH=12, SEGMENTS=12, K_TILES=1, KV_GROUPS=1, Q_GROUPS=1, OUT_GROUPS=1, HEADS=1)
+SWEEP_POSITIONS = ("start", "middle", "end")
+SWEEP_EXPONENTS = (-110, 110)
+ENTRY_SPAN = 1 << 17
+EDGE_UNITS = 64
+
+
+def entry_window(odd, top, position, unbiased):
+    """Return the FP32 patterns (low, high) of one part of a seed table entry."""
+    assert unbiased & 1 == odd
+    base = ((unbiased + 127) << 23) | (top * ENTRY_SPAN)
+    if position == "start":
+        return base, base + EDGE_UNITS - 1
+    if position == "middle":
+        return base + ENTRY_SPAN // 4, base + 3 * ENTRY_SPAN // 4
+    return base + ENTRY_SPAN - EDGE_UNITS, base + ENTRY_SPAN - 1
+
+
+def token_mean_square(sums, activation_scale, inverse_n):
+    return mean_square([value_of(s, activation_scale) for s in sums], inverse_n)
+
+
+def steer_rows(rng, window, activation_scale, inverse_n, zero_rows):
+    """Return 32 block sums whose mean square lies in window, or None."""
+    low, high = window
+    goal = float(model.fp32_to_fraction(low))
+    free = [r for r in range(model.BLOCK) if r not in zero_rows]
+    for _ in range(400):
+        knob = rng.choice(free)
+        sign = rng.choice((1, -1))
+        sums = [0] * model.BLOCK
+        for r in free:
+            if r != knob:
+                sums[r] = rng.choice((1, -1)) * rng.randrange(1 << 12, 1 << 16)
+
+        # Scale the other rows to about 80% of the goal
+        base = float(model.fp32_to_fraction(token_mean_square(sums, activation_scale, inverse_n)))
+        factor = math.sqrt(0.8 * goal / base)
+        sums = [round(s * factor) for s in sums]
+        if max(abs(s) for s in sums) > LARGEST_SUM // 3:
+            continue
+
+        # Bisect the knob row for the first mean square at or above low
+        def mean_with(knob_sum):
+            sums[knob] = sign * knob_sum
+            return token_mean_square(sums, activation_scale, inverse_n)
+
+        below, above = 0, LARGEST_SUM
+        if mean_with(below) >= low or mean_with(above) < low:
+            continue
+        while above - below > 1:
+            middle = (below + above) // 2
+            if mean_with(middle) >= low:
+                above = middle
+            else:
+                below = middle
+        if mean_with(above) <= high:
+            return sums
+    return None
+
+
+def sweep_targets(rng):
+    """Return the (odd, top, position) of the KV and query latents of every sweep token."""
+    targets = [(odd, top, position) for odd in (0, 1) for top in range(64) for position in SWEEP_POSITIONS]
+    slots = SWEEP_JOBS * SWEEP_SIZES["BATCH"] * 2
+    targets += [("power", odd, None) for odd in (0, 1)] * 2
+
+    # Fill up at both ends of the scale's range, m just above 2^23 and just
+    # below 2^24, where the subtract of the Newton step carries furthest
+    fill = slots - len(targets) - 2
+    targets += [(1, 63, "middle"), (0, 0, "middle")] * (fill // 2)
+    rng.shuffle(targets)
+
+    # Leave the last token of the last job all zero
+    return targets + [("zero", 0, None)] * 2
+
+
+def plan_sweep_token(rng, kv_target, query_target):
+    """Choose the exponents of a token's two mean squares and its activation scale."""
+    kv_odd = kv_target[1] if kv_target[0] == "power" else kv_target[0]
+    query_odd = query_target[1] if query_target[0] == "power" else query_target[0]
+    unbiased_kv = rng.randrange(SWEEP_EXPONENTS[0] // 2, SWEEP_EXPONENTS[1] // 2) * 2 + kv_odd
+    scale = -(-(unbiased_kv + 304) // 2)
+    unbiased_query = unbiased_kv - rng.randrange(0, 7)
+    if unbiased_query & 1 != query_odd:
+        unbiased_query -= 1
+    return unbiased_kv, unbiased_query, scale
+
+
+def sweep_rows(rng, target, unbiased, scale, inverse_n, zero):
+    """Return a token's 32 block sums for one latent, or None when out of reach."""
+    if target[0] != "power":
+        return steer_rows(rng, entry_window(*target, unbiased), scale, inverse_n, zero)
+
+    # Make v an exact power of two, t = 1 for an even exponent or 2 for an odd one
+    # Equal rows of 2^14 give an exact mean square, which is a power of two
+    # when the count of rows is.
+    magnitude = 1 << 14
+    rows = [rng.choice((1, -1)) * magnitude if r not in zero else 0 for r in range(model.BLOCK)]
+    for count in range(model.BLOCK, 0, -1):
+        trial = [v if i < count else 0 for i, v in enumerate(rows)]
+        mean = token_mean_square(trial, scale, inverse_n)
+        if mean & 0x7FFFFF == 0 and (mean >> 23) - 127 & 1 == target[1] and mean != 0:
+            return trial
+    return None
+
+
+def sweep_job(rng, settings, targets, job_index, zero_token):
+    """Build one sweep job: targets holds each token's KV and query targets."""
+    batch = settings["BATCH"]
+    inverse_n = settings["INV_N_KV"]
+    assert inverse_n == settings["INV_N_Q"]
+    groups = ["kv", "rotary 0", "rotary 1", "query"]
+
+    # Put zero rows in a different slice for each token and group
+    def zero_rows(t, g):
+        slice_number = (t + job_index + 2 * g) % model.SLICES
+        return set(range(model.ROWS * slice_number, model.ROWS * slice_number + model.ROWS))
+
+    sums = [[None] * batch for _ in groups]
+    scales = [None] * batch
+    for t in range(batch):
+        if t == zero_token:
+            scales[t] = 150
+            for g in range(len(groups)):
+                sums[g][t] = [0] * model.BLOCK
+            continue
+        kv_target, query_target = targets[t]
+        for _ in range(100):
+            query_sums = None
+            unbiased_kv, unbiased_query, scale = plan_sweep_token(rng, kv_target, query_target)
+            kv_sums = sweep_rows(rng, kv_target, unbiased_kv, scale, inverse_n, zero_rows(t, 0))
+            if kv_sums is not None:
+                query_sums = sweep_rows(rng, query_target, unbiased_query, scale, inverse_n, zero_rows(t, 3))
+            if query_sums is not None:
+                break
+        else:
+            raise RuntimeError(f"sweep job {job_index} token {t}: no rows reach {kv_target} and {query_target}")
+        scales[t] = scale
+        sums[0][t] = kv_sums
+        sums[3][t] = query_sums
+        for g in (1, 2):
+            zero = zero_rows(t, g)
+            sums[g][t] = [0 if r in zero else rng.choice((1, -1)) * rng.randrange(1 << 12, 1 << 16)
+                          for r in range(model.BLOCK)]
+
+    # Give token t segment t alone
+    activation = cossin_stream(rng, make_cossin(rng, batch))
+    for _ in groups:
+        for w in range(settings["SEGMENTS"]):
+            for t in range(batch):
+                values = [COARSE] * 7 + [1] if w == t else [0] * 8
+                activation.append((scales[t], model.pack_bytes(values)))
+    weight = []
+    for g in range(len(groups)):
+        for w in range(settings["SEGMENTS"]):
+            for s in range(model.SLICES):
+                values = []
+                for r in range(model.ROWS):
+                    values += segment_weights(rng, sums[g][w][model.ROWS * s + r])
+                weight.append((FIXED_WEIGHT_SCALE, model.pack_bytes(values)))
+    weight += weight_tile(rng, model.SEGMENTS_PER_BLOCK * settings["Q_GROUPS"])
+    return activation, weight
+
+
+def rsqrt_sweep(root, seed):
+    """Write the sweep jobs and report which seed table entries they reach."""
+    rng = random.Random(seed)
+    targets = sweep_targets(rng)
+    reached = set()
+    clamped = 0
+    for j in range(SWEEP_JOBS):
+        settings = full_settings(SWEEP_SIZES)
+        settings["EPSILON"] = 0
+        batch = settings["BATCH"]
+        pairs = targets[2 * batch * j:2 * batch * (j + 1)]
+        token_targets = [(pairs[2 * t], pairs[2 * t + 1]) for t in range(batch)]
+        zero_token = batch - 1 if j == SWEEP_JOBS - 1 else None
+        activation, weight = sweep_job(rng, settings, token_targets, j, zero_token)
+
+        # Read back each token's v from the model and compare it with its target
+        job = RecordingJob(settings, activation, weight)
+        latent = job.run()
+        for latent_index, name in enumerate(("kv", "query")):
+            for t in range(batch):
+                v = model.reduce_slices([job.recorded[latent_index][s][t] for s in range(model.SLICES)], 0)
+                magnitude, _ = job.scales[name][t]
+                if t == zero_token:
+                    assert v == 0 and magnitude == 0
+                    continue
+                target = token_targets[t][latent_index]
+                odd = ((v >> 23) - 127) & 1
+                top = (v >> 17) & 0x3F
+                if target[0] == "power":
+                    assert v & 0x7FFFFF == 0 and odd == target[1], (j, t, name, hex(v))
+                else:
+                    assert (odd, top) == target[:2], (j, t, name, hex(v), target)
+                    low, high = entry_window(*target, ((v >> 23) - 127))
+                    assert low <= v <= high, (j, t, name, hex(v), target)
+                    reached.add(target)
+                clamped += magnitude == (1 << 24) - 1
+        write_case(root / "tests" / "cases" / f"rsqrt_sweep_{j:02d}", settings, job, activation, weight, latent)
+    print(f"rsqrt_sweep: {len(reached)} of {128 * len(SWEEP_POSITIONS)} entry parts reached, "
+          f"{clamped} scales at the clamp, {SWEEP_JOBS} jobs")
+
+
 CRAFTED = {"block_sums_a": block_sums_a, "block_sums_b": block_sums_b, "square_sums": square_sums}
 
 
 def write_hex(path, words, digits):
     lines = [HEADER] + [f"{word:0{digits}x}" for word in words]
     path.write_text("\n".join(lines) + "\n")
+
+
+def write_case(folder, settings, job, activation, weight, latent):
+    lengths = job.lengths
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder / "settings.hex", [(model.REGISTER_ADDRESS[k] << 32) | settings[k] for k in ORDER], 11)
+    write_hex(folder / "act.hex", [(s << 64) | d for s, d in activation], 18)
+    write_hex(folder / "wgt.hex", [(s << 256) | d for s, d in weight], 66)
+    write_hex(folder / "lat.hex", latent, 64)
+    write_hex(folder / "counts.hex", [len(ORDER), lengths["activation"], lengths["weight"], lengths["latent"],
+                                      lengths["gemv1_beats"], lengths["gemv2_beats"], lengths["records"]], 8)
 
 
 def generate(name, sizes, root, seed):
@@ -511,16 +732,8 @@ def generate(name, sizes, root, seed):
     print(f"{name}: running the model")
     job = model.Job(settings, activation, weight)
     latent = job.run()
+    write_case(root / "tests" / "cases" / name, settings, job, activation, weight, latent)
     lengths = job.lengths
-
-    folder = root / "tests" / "cases" / name
-    folder.mkdir(parents=True, exist_ok=True)
-    write_hex(folder / "settings.hex", [(model.REGISTER_ADDRESS[k] << 32) | settings[k] for k in ORDER], 11)
-    write_hex(folder / "act.hex", [(s << 64) | d for s, d in activation], 18)
-    write_hex(folder / "wgt.hex", [(s << 256) | d for s, d in weight], 66)
-    write_hex(folder / "lat.hex", latent, 64)
-    write_hex(folder / "counts.hex", [len(ORDER), lengths["activation"], lengths["weight"], lengths["latent"],
-                                      lengths["gemv1_beats"], lengths["gemv2_beats"], lengths["records"]], 8)
     statistics = job.statistics
     print(f"{name}: {lengths['activation']} activation beats, {lengths['weight']} weight beats, "
           f"{lengths['latent']} latent beats, {statistics['lower_exponent_blocks']} of "
@@ -529,10 +742,12 @@ def generate(name, sizes, root, seed):
 
 def main():
     root = Path(__file__).resolve().parent.parent
-    names = sys.argv[1:] or list(CASES)
+    names = sys.argv[1:] or list(CASES) + ["rsqrt_sweep"]
     for index, name in enumerate(CASES):
         if name in names:
             generate(name, CASES[name], root, seed=1000 + index)
+    if "rsqrt_sweep" in names:
+        rsqrt_sweep(root, seed=1000 + len(CASES))
 
 
 if __name__ == "__main__":

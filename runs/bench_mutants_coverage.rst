@@ -260,3 +260,134 @@ What was not done
   and both mutant checks now fail only because sign-off asks for their
   removal.
 * The model's description does not list the three new cases yet.
+
+Scale sweep and reset releases
+==============================
+
+This round answers the tile's survivors on commit 64515a4 with better
+tests and measures the tile again. No RTL file was changed for it.
+
+Cause and fix
+-------------
+
+Tile 18 holds one propagate term of the Newton step's subtract,
+y1 = A - P, at 0. It drops the carry into bit 23 when bits 15 to 22 of A
+and P agree and the bits below do not borrow, that is, when m lies from
+2^23 to 2^23 + 2^15. That is a scale just above one half, which needs an
+odd exponent of v and the top six bits of its fraction all ones, so t just
+below 4 in the last seed table entry. With the mutant, m there loses 2^23,
+and the normalized block takes an exponent at least 8 lower, or turns to
+zero. None of the 94 token scales of the earlier cases reached that entry.
+
+``model/gen_cases.py`` now writes 17 jobs, ``rsqrt_sweep_00`` to
+``rsqrt_sweep_16``, which the bench runs at the end of ``numerics``. Each
+has B = 12, 12 segments and one KV, one query and one output row group, and
+token t owns segment t. ``EPSILON`` is 0 and both 1/N are 1/32, so v is the
+token's mean square as the slices and the reduction round it. The
+generator bisects the block sum of one row of each token until its KV and
+its query v lie in a chosen part of a chosen seed table entry. The jobs
+reach the start, the middle half and the end of all 128 entries, with
+unbiased exponents from -113 to 109, and 18 more tokens sit in the first
+and the last entry, where the scale is at the ends of its range. Of the 408
+scales, 10 lie in the range that the mutant changes. Each token also has
+one slice's four results at zero in every row group, a different slice for
+each token and group, and one token is zero throughout.
+
+The core reset run now writes BATCH in the first ``mclk`` cycle after its
+second release and reads it back, and the management reset run does the
+same after a release with no access in flight. At the first ``clk`` edge
+after every release of ``rst_n``, the bench checks that no beat is taken on
+``act_`` or ``wgt_`` and that ``lat_valid`` is low, with both streams
+offered and ``lat_ready`` high. ``tests/cases/reset_release_bad`` holds a
+patch that opens ``act_ready`` for that cycle and drops both first writes.
+On a copy of the RTL with it applied, ``core_reset`` and
+``management_reset`` fail with these lines::
+
+    FAIL [cycle 45] activation beat taken in the first clk cycle after rst_n rose
+    FAIL [cycle 3917] BATCH reads 0x00000008 after a write in the first mclk cycle after the core reset, expected 0x00000005
+    FAIL [cycle 320] BATCH written in the first mclk cycle after the management reset (0x010) reads 0x00000008, expected 0x00000003
+
+Before the full run, the survivors were tried on a mutant bench built from
+the before run's mutated netlist with the new bench. Tile 18 fails
+``numerics`` in 6 of the 17 sweep jobs, the first of them in
+``rsqrt_sweep_00``::
+
+    MISMATCH [cycle 12354] latent beat 48, record 3 (head 0 query block 0), token 9
+    FAIL [cycle 12855] 2 of 52 latent beats differ from the model
+
+Tiles 9 and 12 pass ``numerics``, and tiles 20 and 21 pass ``core_reset``
+and ``management_reset``.
+
+Results
+-------
+
+Both runs used ``signoff run signoff/tile.toml --only
+lock,design,bench,mutants -j 3``, on the working tree over commit 5ec41c5,
+whose RTL held uncommitted changes to the top and slice modules that were
+being made at the same time. The draw did not move between the two runs.
+The before run used the bench as it stood (720 s for the mutants), the after
+run the new bench (731 s).
+
+============  ==============  =================  ======  ==================
+Level         Run             All modules        Bar     Control logic
+============  ==============  =================  ======  ==================
+tile          before          25 of 30           26      17 of 20
+tile          after           26 of 30           26      17 of 20
+============  ==============  =================  ======  ==================
+
+The after run's report reads::
+
+    all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+    pending/*: nothing fails under the pending row tile:mutants: remove the row
+
+Tile 18 is caught by ``test=numerics``. The check now fails only because
+sign-off asks for the pending row ``tile:mutants`` to be removed.
+
+Survivors left
+--------------
+
+Tile 9 (``zero`` of slice 4's quantizer for row 2 taken as 1 while the
+quantizer holds) still cannot show, whatever the data. The quantizer's
+output is read only in the cycle after it loads, and commands that use the
+store or ``res_data`` are at least 2 cycles apart, so the held value is
+never read. The new blocks of zeros in every slice quantize correctly on
+the mutant too.
+
+Tile 12 (``ready_last`` of slice 5's sum-of-squares unit) changes only
+slice 5's ``res_ss_valid``. The top reads slice 0's valid alone and takes
+all eight sums in that cycle, so no tile port can show it. The sweep's
+tokens wait for the four-cycle rhythm in every slice, and slice 0's copy of
+this logic is covered, but a bench at the tile cannot see the other seven.
+
+Tile 20 (the core reset synchronizer's first stage not reset) releases the
+core one ``clk`` edge early after every reset but the first. The register
+bridge follows ``rst_n`` through its own synchronizer on ``mclk`` and holds
+every access for two ``mclk`` edges after the release, which is longer than
+the core takes in either case. No job runs after a core reset, so the
+streams stay closed. The new first-cycle checks pass on the mutant, and no
+port shows the earlier release.
+
+Tile 21 (slice 1's write gate not opened during reset) is equivalent, as
+argued above.
+
+Bench time
+----------
+
+``tb/run_bench.sh`` passes all twelve runs on the working RTL, in 18.8 s
+of runs together, against 12.9 s in the round above and the limit of 40 s.
+``numerics`` now takes 8.9 s of that for its 21 jobs. The sign-off bench
+check passes with 16 of 16 items, and ``tests/unit/numerics/run.sh``
+passes 801,596 of 801,596 vectors.
+
+What was not done
+-----------------
+
+* The pending row ``tile:mutants`` still stands and must be removed.
+* The slice level was not run again. Its bench runs ``numerics`` too, so
+  its bench time grows by about 8 s.
+* The model's unit tests were not run (pytest is not installed). Each
+  sweep job was checked with ``python3 model/mla_model.py`` and passes,
+  and a full ``python3 model/gen_cases.py`` rewrites every older case
+  unchanged.
+* The model's description does not list the sweep jobs yet.

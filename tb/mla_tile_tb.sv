@@ -48,6 +48,7 @@ module mla_tile_tb;
   localparam int RMS_LIMIT_CYCLES = 24;
   localparam int PRINTED_FAILURES = 40;
   localparam int PRINTED_MISMATCHES = 8;
+  localparam int SWEEP_JOBS = 17;
 
   // Stream pacing modes
   localparam int PACE_STEADY = 0;
@@ -249,6 +250,24 @@ module mla_tile_tb;
       if (act_ready) fail("act_ready high while rst_n is low");
       if (lat_valid) fail("lat_valid high while rst_n is low");
     end
+  end
+
+  // Check the first clk edge after rst_n rises (design review R6)
+  // A core reset ends the job, so with both streams offered no beat may be
+  // taken there and no latent beat offered.
+  bit rst_n_before;
+  int core_releases_checked;
+
+  always @(posedge clk) begin
+    if (rst_n && !rst_n_before && reset_applied) begin
+      if (act_valid && act_ready) fail("activation beat taken in the first clk cycle after rst_n rose");
+      if (wgt_valid && wgt_ready) fail("weight beat taken in the first clk cycle after rst_n rose");
+      if (lat_valid) fail("lat_valid high in the first clk cycle after rst_n rose");
+      if (act_valid && wgt_valid && lat_ready) core_releases_checked++;
+      note($sformatf("first clk edge after rst_n rose: act_ready %b, wgt_ready %b, lat_valid %b",
+                     act_ready, wgt_ready, lat_valid));
+    end
+    rst_n_before = rst_n;
   end
 
   // Watch the run for hangs
@@ -818,17 +837,23 @@ module mla_tile_tb;
     note($sformatf("rst_n pulled low %s", moment));
   endtask
 
-  // Release rst_n just before an mclk edge that takes a read
-  task automatic release_core_reset(input logic [11:0] address, input logic [31:0] expected, input string name);
+  // Release rst_n just before an mclk edge that takes a read or a write
+  // A read must give the register's value, and a written value must read back.
+  task automatic release_core_reset(input logic write, input logic [11:0] address, input logic [31:0] expected,
+                                    input string name);
     logic [31:0] value;
+    string access;
+    access = write ? "write" : "read";
     @(posedge mclk);
     #1.8ns;
     rst_n = 1'b1;
-    reg_raise(1'b0, address, 32'h0);
-    note($sformatf("rst_n released with a read of %s raised", name));
-    reg_complete($sformatf("read of %s after the core reset", name), value);
+    reg_raise(write, address, write ? expected : 32'h0);
+    note($sformatf("rst_n released with a %s of %s raised", access, name));
+    reg_complete($sformatf("%s of %s after the core reset", access, name), value);
+    if (write) reg_read(address, value);
     if (value != expected)
-      fail($sformatf("%s reads 0x%08h in the first mclk cycle after the core reset, expected 0x%08h", name, value, expected));
+      fail($sformatf("%s reads 0x%08h after a %s in the first mclk cycle after the core reset, expected 0x%08h",
+                     name, value, access, expected));
   endtask
 
   task automatic run_core_reset();
@@ -851,20 +876,23 @@ module mla_tile_tb;
       fail($sformatf("write in core reset took %0d mclk cycles to acknowledge", access_ack_edges));
 
     // Release and access in the first mclk cycle after it
-    release_core_reset(ADDR_SEGMENTS, 32'd224, "SEGMENTS");
+    release_core_reset(1'b0, ADDR_SEGMENTS, 32'd224, "SEGMENTS");
     check_reset_values();
 
-    // Reset again, briefly, halfway through the second rotary tile
+    // Reset again, briefly, halfway through the second rotary tile, and write first after it
     write_settings();
     start_job();
     while (act_taken < cossin_beats + (kv_groups + 1) * k_tiles * tile_beats + tile_beats / 2) @(posedge clk);
     pull_core_reset("halfway through a tile");
-    release_core_reset(ADDR_BATCH, 32'd8, "BATCH");
+    release_core_reset(1'b1, ADDR_BATCH, 32'd5, "BATCH");
     expect_reg(ADDR_STATUS, 32'h0, "STATUS after the second core reset");
     expect_reg(ADDR_RMS_LATENCY, 32'h0, "RMS_LATENCY after the second core reset");
+    expect_reg(ADDR_SEGMENTS, 32'd224, "SEGMENTS after the second core reset");
 
     // Run the whole job
     run_job();
+    if (core_releases_checked != 3)
+      fail($sformatf("%0d of 3 core reset releases were checked with both streams offered", core_releases_checked));
   endtask
 
   // Wait for reg_ack of the raised request
@@ -899,6 +927,16 @@ module mla_tile_tb;
     repeat (4) @(negedge mclk);
     release_management_reset("during a write");
     expect_reg(ADDR_HEADS, 32'd5, "HEADS written before the management reset");
+
+    // Write in the first mclk cycle after a management reset
+    @(negedge mclk);
+    mrst_n = 1'b0;
+    note("mrst_n pulled low with no access");
+    repeat (3) @(negedge mclk);
+    mrst_n = 1'b1;
+    reg_raise(1'b1, ADDR_BATCH, 32'd3);
+    reg_complete("write of BATCH after the management reset", value);
+    expect_reg(ADDR_BATCH, 32'd3, "BATCH written in the first mclk cycle after the management reset");
 
     // Start a job and reset the management side while reg_ack is high
     write_settings();
@@ -1003,14 +1041,16 @@ module mla_tile_tb;
   // Numeric corner cases, one job each
   // The crafted cases put block sums at rounding ties, carries and
   // cancellations, values at the FP32 range limits, and an EPSILON that
-  // cancels a mean square, so that one unit in the last place shows.
+  // cancels a mean square, so that one unit in the last place shows. The
+  // sweep jobs then take the token scale through every seed table entry.
   task automatic run_numerics();
-    string names [4];
+    string names [$];
     names = '{"lower_exponent", "block_sums_a", "block_sums_b", "square_sums"};
+    for (int j = 0; j < SWEEP_JOBS; j++) names.push_back($sformatf("rsqrt_sweep_%02d", j));
     foreach (names[i]) begin
       case_name = names[i];
       if (i > 0) load_case();
-      note($sformatf("numeric case %0d of 4: %s", i + 1, case_name));
+      note($sformatf("numeric case %0d of %0d: %s", i + 1, names.size(), case_name));
       run_job();
     end
   endtask
@@ -1193,6 +1233,8 @@ module mla_tile_tb;
     mismatches = 0;
     cycle = 0;
     reset_applied = 1'b0;
+    rst_n_before = 1'b0;
+    core_releases_checked = 0;
     job_armed = 1'b0;
     job_running = 1'b0;
     last_progress = 0;

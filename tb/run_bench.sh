@@ -72,6 +72,7 @@ fi
 # Run each entry and judge its log
 passed=0
 failed=0
+total=0
 for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/+//g; s/ /,/g')
   log="$build/$name.log"
@@ -81,6 +82,7 @@ for run in "${runs[@]}"; do
   "$build/obj/Vmla_tile_tb" $run "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
   last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
     passed=$((passed + 1))
@@ -91,5 +93,5 @@ for run in "${runs[@]}"; do
     grep -m 5 -e '^FAIL' -e 'BENCH FAIL' -e '%Error' "$log" | sed 's/^/    /'
   fi
 done
-echo "$passed passed, $failed failed"
+printf '%d passed, %d failed, %.1f s of runs\n' "$passed" "$failed" "$total"
 [ $failed -eq 0 ]
