@@ -18,6 +18,8 @@ PORT_LINE = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)
 CELL_SUFFIX = "_ASAP7_75t_R"
 VT_SUFFIXES = ("_ASAP7_75t_L", "_ASAP7_75t_R", "_ASAP7_75t_SL")
 MARGIN = 64
+PHYSICAL_CELL = re.compile(r"^\s*(?:FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_(?:L|R|SL)\s+\S+\s*\(\s*\)\s*;\n",
+                           re.MULTILINE)
 
 
 class CheckFailed(Exception):
@@ -124,27 +126,35 @@ def prepare_cells(cell_dir, work):
     return written
 
 
-def rename_clashing_instances(netlists, work):
-    """Copy netlists whose instances share a name with a net, renaming those instances."""
+def copy_netlists(netlists, work, rename, strip_physical):
+    """Copy netlists, renaming instances named like a net and dropping cells without ports."""
     target = work / "netlists"
     target.mkdir(parents=True, exist_ok=True)
     copies = []
     for path in netlists:
         text = Path(path).read_text()
-        nets = set(re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s+)?(\S+)\s*;", text, re.MULTILINE))
-        clashes = 0
 
-        def rename(match):
-            nonlocal clashes
-            if match.group(2) in nets:
-                clashes += 1
-                return f"{match.group(1)}{match.group(2)}_instance{match.group(3)}"
-            return match.group(0)
+        # Drop fill, decap and tap cells, which have no pins to simulate
+        if strip_physical:
+            text, dropped = PHYSICAL_CELL.subn("", text)
+            say(f"{path}: {dropped} cells without pins left out")
 
-        text = re.sub(r"^(\s*\w+\s+)(\S+)(\s*\()", rename, text, flags=re.MULTILINE)
+        # Rename instances that share a name with a net
+        if rename:
+            nets = set(re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s+)?(\S+)\s*;", text, re.MULTILINE))
+            clashes = 0
+
+            def rename_instance(match):
+                nonlocal clashes
+                if match.group(2) in nets:
+                    clashes += 1
+                    return f"{match.group(1)}{match.group(2)}_instance{match.group(3)}"
+                return match.group(0)
+
+            text = re.sub(r"^(\s*\w+\s+)(\S+)(\s*\()", rename_instance, text, flags=re.MULTILINE)
+            say(f"{path}: {clashes} instances renamed where a net has the same name")
         copy = target / Path(path).name
         copy.write_text(text)
-        say(f"{path}: {clashes} instances renamed where a net has the same name")
         copies.append(str(copy))
     return copies
 
@@ -250,13 +260,15 @@ def judge_chain(chain, samples):
               f"(got {first_error[1]}, expected {first_error[2]})")
     if found:
         delay, polarity = found[0]
-        kind = "shorter" if delay < length else "longer" if delay > length else "of the right length"
         sense = "inverted" if polarity else "true"
+        if delay == length:
+            return f"{detail}; the pattern returns {delay} cycles later, {sense}, so only the inversion is wrong"
+        kind = "shorter" if delay < length else "longer"
         return f"{detail}; the pattern returns {delay} cycles later, {sense}, so the chain is {kind} than {length}"
     return f"{detail}; the pattern does not return at any delay"
 
 
-def main():
+def parse_arguments(argv=None):
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a gate-level netlist")
     parser.add_argument("--netlist", action="append", required=True, help="gate-level Verilog, repeatable")
     parser.add_argument("--top", required=True)
@@ -277,7 +289,20 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--work", required=True, help="work folder, outside the tracked files")
     parser.add_argument("--timeout", type=int, default=3600, help="simulation seconds")
-    args = parser.parse_args()
+    parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus")
+    parser.add_argument("--threads", type=int, default=2, help="Verilator build jobs")
+    parser.add_argument("--hier-block", action="append", default=[],
+                        help="module that Verilator builds once as its own model, repeatable")
+    parser.add_argument("--fill", action="append", type=int, choices=(0, 1),
+                        help="value of unknown state in a Verilator run, repeatable (default 0 and 1)")
+    args = parser.parse_args(argv)
+    if args.fill is None:
+        args.fill = [0, 1]
+    return args
+
+
+def main(argv=None):
+    args = parse_arguments(argv)
 
     started = time.time()
     try:
@@ -307,9 +332,6 @@ def run(args):
             raise CheckFailed(f"{path} is missing")
     if not os.path.isdir(args.cells):
         raise CheckFailed(f"cell models {args.cells} not found")
-    for tool in ("iverilog", "vvp"):
-        if shutil.which(tool) is None:
-            raise CheckFailed(f"{tool} not found")
 
     # Read the chain reports
     rng = random.Random(args.seed)
@@ -369,40 +391,108 @@ def run(args):
     # Write the bench and the cell models
     work.mkdir(parents=True, exist_ok=True)
     netlists = args.netlist
-    if args.rename_clashing_instances:
-        netlists = rename_clashing_instances(args.netlist, work)
+    if args.rename_clashing_instances or args.simulator == "verilator":
+        netlists = copy_netlists(args.netlist, work, args.rename_clashing_instances,
+                                 args.simulator == "verilator")
     cells = prepare_cells(args.cells, work)
     bench = write_bench(args.top, ports, groups, holds, args.scan_enable, args.test_mode, args.scan_in, args.scan_out)
     (work / "scan_shift_tb.v").write_text(bench)
     say(f"wrote {work / 'scan_shift_tb.v'} and {len(cells)} cell model files")
+    sources = [*map(str, cells), *args.model, *netlists, str(work / "scan_shift_tb.v")]
 
     # Compile
-    compile_log = work / "compile.log"
-    command = ["iverilog", "-g2012", "-o", str(work / "scan_shift.vvp"), "-s", "scan_shift_tb",
-               *map(str, cells), *args.model, *netlists, str(work / "scan_shift_tb.v")]
+    if args.simulator == "verilator":
+        runs = compile_verilator(args, work, sources)
+    else:
+        runs = compile_icarus(args, work, sources)
+
+    # Simulate and judge every chain in each run
+    failures = []
+    for tag, label, command in runs:
+        samples = simulate(command, groups, work / f"simulate{tag}.log", args.timeout)
+        for clock, chains in groups.items():
+            for chain in chains:
+                reason = judge_chain(chain, samples[chain["port"]])
+                name = f"chain {chain['port']} ({clock}, {chain['length']} flops, " \
+                       f"{'inverted' if chain['inverted'] else 'true'}){label}"
+                if reason:
+                    say(f"{name}: FAIL {reason}")
+                    failures.append(f"chain {chain['port']}{label}: {reason}")
+                else:
+                    say(f"{name}: pass, {len(chain['pattern'])} bits back after {chain['length']} cycles")
+    return failures
+
+
+def compile_icarus(args, work, sources):
+    """Compile the bench with Icarus, returning the one run to make."""
+    for tool in ("iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            raise CheckFailed(f"{tool} not found")
+    command = ["iverilog", "-g2012", "-o", str(work / "scan_shift.vvp"), "-s", "scan_shift_tb", *sources]
     say(f"compiling with Icarus: {len(args.netlist)} netlist files, {len(args.model)} models")
+    compile_step(command, work / "compile.log")
+    return [("", "", ["vvp", "-n", str(work / "scan_shift.vvp")])]
+
+
+def compile_verilator(args, work, sources):
+    """Compile the bench with Verilator, returning a run for each fill of unknown state."""
+    if shutil.which("verilator") is None:
+        raise CheckFailed("verilator not found")
+    build = work / "verilator"
+    options = []
+
+    # Verilate each named block once, not once for each instance
+    if args.hier_block:
+        config = work / "hier_blocks.vlt"
+        config.write_text("`verilator_config\n" + "".join(f'hier_block -module "{name}"\n' for name in args.hier_block))
+        options = ["--hierarchical", str(config)]
+
+    # Randomize unknowns at run time, so that each run can fill them its own way
+    # Verilator has two states. A run with every unknown at 0 and one with every
+    # unknown at 1 stand in for the x that Icarus would carry. The model runs on
+    # one thread, since Verilator 5.046 stops with an internal error (V3TSP) when
+    # it partitions the whole tile for two.
+    command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--threads", "1",
+               "--x-assign", "unique", "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-SPECIFYIGN", "--top-module", "scan_shift_tb", "-Mdir", str(build), *options, *sources]
+    say(f"compiling with Verilator, {args.threads} build jobs: {len(args.netlist)} netlist files, "
+        f"{len(args.model)} models")
+    compile_step(command, work / "compile.log")
+    binary = build / "Vscan_shift_tb"
+    if not binary.is_file():
+        raise CheckFailed(f"Verilator wrote no {binary}")
+    return [(f"_fill{fill}", f" with unknowns at {fill}", [str(binary), f"+verilator+rand+reset+{fill}"])
+            for fill in args.fill]
+
+
+def compile_step(command, log_path):
     started = time.time()
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                             env=dict(os.environ, TMPDIR="/tmp"))
-    compile_log.write_text(result.stdout)
+    log_path.write_text(result.stdout)
     if result.returncode != 0:
         print("\n".join(result.stdout.splitlines()[-10:]))
-        raise CheckFailed(f"compile failed, see {compile_log}")
+        raise CheckFailed(f"compile failed, see {log_path}")
     say(f"compiled in {time.time() - started:.0f} s")
 
-    # Simulate
-    sim_log = work / "simulate.log"
+
+def simulate(command, groups, log_path, timeout):
+    """Run one simulation and return each chain's scan_out samples."""
     total_cycles = sum(2 * max(chain["length"] for chain in chains) + 2 * MARGIN for chains in groups.values())
-    say(f"shifting {total_cycles} cycles over {len(groups)} clocks")
+    say(f"shifting {total_cycles} cycles over {len(groups)} clocks: {' '.join(command)}")
     started = time.time()
     samples = {chain["port"]: [] for chains in groups.values() for chain in chains}
     done = False
-    with open(sim_log, "w") as log:
-        process = subprocess.Popen(["vvp", "-n", str(work / "scan_shift.vvp")], stdout=subprocess.PIPE,
-                                   stderr=subprocess.STDOUT, text=True)
+    timed_out = threading.Event()
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
 
         # Kill a simulation that runs past its time
-        watchdog = threading.Timer(args.timeout, process.kill)
+        def kill():
+            timed_out.set()
+            process.kill()
+
+        watchdog = threading.Timer(timeout, kill)
         watchdog.start()
         try:
             for line in process.stdout:
@@ -424,27 +514,16 @@ def run(args):
                 elif fields[0] == "DONE":
                     done = True
         finally:
+            if process.poll() is None and not done:
+                process.kill()
             process.wait()
             watchdog.cancel()
-    if time.time() - started >= args.timeout:
-        raise CheckFailed(f"simulation timed out after {args.timeout} s, see {sim_log}")
+    if timed_out.is_set():
+        raise CheckFailed(f"simulation timed out after {timeout} s, see {log_path}")
     if process.returncode != 0 or not done:
-        raise CheckFailed(f"simulation ended early (exit {process.returncode}), see {sim_log}")
+        raise CheckFailed(f"simulation ended early (exit {process.returncode}), see {log_path}")
     say(f"simulated in {time.time() - started:.0f} s")
-
-    # Judge every chain
-    failures = []
-    for clock, chains in groups.items():
-        for chain in chains:
-            reason = judge_chain(chain, samples[chain["port"]])
-            name = f"chain {chain['port']} ({clock}, {chain['length']} flops, " \
-                   f"{'inverted' if chain['inverted'] else 'true'})"
-            if reason:
-                say(f"{name}: FAIL {reason}")
-                failures.append(f"chain {chain['port']}: {reason}")
-            else:
-                say(f"{name}: pass, {len(chain['pattern'])} bits back after {chain['length']} cycles")
-    return failures
+    return samples
 
 
 if __name__ == "__main__":
