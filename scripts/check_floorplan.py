@@ -409,6 +409,12 @@ def covers(outer, inner):
     return outer[0] <= inner[0] + 1e-3 and outer[1] <= inner[1] + 1e-3 and outer[2] >= inner[2] - 1e-3 and outer[3] >= inner[3] - 1e-3
 
 
+def east_chain_port(name):
+    # Scan ports of slices 2, 3, 6 and 7, whose chains are 8 to 15 and 24 to 31.
+    match = re.match(r"^scan_(in|out)\[(\d+)\]$", name)
+    return bool(match) and int(match.group(2)) < 32 and (int(match.group(2)) // 4) % 4 >= 2
+
+
 def port_edge(pin, die):
     # The die edge that a pin shape touches.
     _, x0, y0, x1, y1 = pin
@@ -743,8 +749,14 @@ def check_tile(items, facts, start, settings, variant):
         items.add("ports/clk", edge == "south" and abs(x - middle) <= targets["clock_centre_tolerance"] * width(die),
                   f"clk on the {edge} edge at x {x:.2f}, die middle {middle:.2f}")
 
+    # Scan ports of the east half's slices on the east edge
+    east = [port for port in facts["ports"] if east_chain_port(port["name"])]
+    wrong = [port["name"] for port in east if not port["pins"] or any(port_edge(pin, die) != "east" for pin in port["pins"])]
+    items.add("ports/east", len(east) == 32 and not wrong, f"{len(east) - len(wrong)} of {len(east)} scan ports of slices 2, 3, 6 and 7 on the east edge (planned 32)"
+              + (f", not: {', '.join(wrong[:5])}" if wrong else ""))
+
     # The rest on the west edge
-    rest = [port for port in facts["ports"] if re.match(TILE_WEST_PORTS, port["name"])]
+    rest = [port for port in facts["ports"] if re.match(TILE_WEST_PORTS, port["name"]) and not east_chain_port(port["name"])]
     wrong = [port["name"] for port in rest if not port["pins"] or any(port_edge(pin, die) != "west" for pin in port["pins"])]
     items.add("ports/west", bool(rest) and not wrong, f"{len(rest) - len(wrong)} of {len(rest)} register, reset, clock and test ports on the west edge"
               + (f", not: {', '.join(wrong[:5])}" if wrong else ""))

@@ -44,7 +44,11 @@ if {$slice_clock_load > 100} {
 }
 
 # Repair hold with scan_en free, so that shift paths are repaired too
-repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) -max_buffer_percent 20
+# Go on when hold repair reaches its buffer limit
+# The misses that remain are reported below and judged by sign-off.
+if {[catch {repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) -max_buffer_percent 20} message]} {
+  puts "tile cts: hold repair stopped: $message"
+}
 if {$slice_clock_load > 100} {
   reset_path -hold -to $slice_inputs
 }

@@ -46,7 +46,11 @@ set test_ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_ports
 repair_timing -setup -repair_tns $::env(TILE_REPAIR_TNS) -max_passes $::env(TILE_REPAIR_PASSES)
 unset_case_analysis $test_ports
-repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) -max_buffer_percent 20
+# Go on when hold repair reaches its buffer limit
+# The misses that remain are reported below and judged by sign-off.
+if {[catch {repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) -max_buffer_percent 20} message]} {
+  puts "tile global_route: hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion \

@@ -23,6 +23,14 @@ proc north_bus_pins {bus} {
   return $names
 }
 
+# Chains of the slices in the east half
+# Slices 2, 3, 6 and 7 take their scan ports on the east edge. From the
+# west edge their scan_in wires crossed up to 800 um and missed setup by
+# 169 ps at placement.
+proc east_chain {chain} {
+  return [expr {$chain < 32 && ($chain / 4) % 4 >= 2}]
+}
+
 # West pins from north to south
 proc west_pins {} {
   set names {mclk mrst_n reg_req reg_we}
@@ -32,7 +40,20 @@ proc west_pins {} {
   for {set bit 0} {$bit < 32} {incr bit} { lappend names "reg_rdata\[$bit\]" }
   lappend names scan_en test_mode
   for {set chain 0} {$chain < 36} {incr chain} {
-    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    if {![east_chain $chain]} {
+      lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+  }
+  return $names
+}
+
+# East pins from north to south
+proc east_pins {} {
+  set names {}
+  for {set chain 0} {$chain < 32} {incr chain} {
+    if {[east_chain $chain]} {
+      lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
   }
   return $names
 }
@@ -41,7 +62,7 @@ proc west_pins {} {
 proc spread_pins {names layer from to fixed edge} {
   set tracks [[[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]] getGridX]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  if {$edge eq "west"} {
+  if {$edge in {west east}} {
     set tracks [[[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]] getGridY]
   }
   set count [llength $names]
@@ -58,7 +79,7 @@ proc spread_pins {names layer from to fixed edge} {
     if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
       flow_fail "no port $name"
     }
-    if {$edge eq "west"} {
+    if {$edge in {west east}} {
       place_pin -pin_name $name -layer $layer -location [list $fixed $along] \
         -pin_size {0.192 0.024} -force_to_die_boundary -placed_status
     } else {
@@ -108,6 +129,11 @@ proc place_tile_pins {variant spine_bottom spine_top strip_bottom} {
   set names [west_pins]
   spread_pins $names M4 [expr {$spine_top - 1.0}] [expr {$spine_bottom + 1.0}] 0.096 west
   puts [format "tile pins: %d west pins from %.1f to %.1f um" [llength $names] $spine_top $spine_bottom]
+
+  set names [east_pins]
+  set die_width [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
+  spread_pins $names M4 [expr {$spine_top - 1.0}] [expr {$spine_bottom + 1.0}] [expr {$die_width - 0.096}] east
+  puts [format "tile pins: %d east pins from %.1f to %.1f um" [llength $names] $spine_top $spine_bottom]
 
   set strip_middle [expr {([[$block getCoreArea] yMax] / double([$block getDbUnitsPerMicron]) + $strip_bottom) / 2.0}]
   spread_pins {rst_n} M4 $strip_middle $strip_middle 0.096 west

@@ -38,9 +38,21 @@ repair_tie_fanout -separation 0.5 [join $tie_high_cell /]
 set port_registers [place_port_registers \
   [list {*}[north_bus_pins latent] {*}[north_bus_pins activation]] $::env(TILE_PORT_BLOCK_CENTRE)]
 
+# Keep the spine's logic in the spine
+set die_width [expr {[[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+block_port_strip [expr {$die_width / 3.0}]
+set port_buffers [hold_north_port_buffers]
+
 # Place globally, timing driven
+# The timing-driven passes keep none of their buffers, since they would be
+# placed for the loads' places before the port strip's logic is pulled up.
 set_routing_layers -signal $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTING_LAYER)
-global_placement -timing_driven -density $::env(TILE_PLACE_DENSITY) -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $::env(TILE_PLACE_DENSITY) -pad_left 1 -pad_right 1 \
+  -keep_resize_below_overflow 0
+foreach inst $port_buffers {
+  $inst setPlacementStatus PLACED
+}
+pull_port_strip_logic $port_registers
 
 # Stitch the top's chains and rebuild scan_en by place
 stitch_top_chains

@@ -101,3 +101,115 @@ proc place_port_registers {ports centre_um} {
   }
   return $insts
 }
+
+# Keep the spine's logic out of the port strip's east two thirds
+# Without this, global placement pulled 1,689 output packer and 628 rotary
+# cells into the strip toward the port register block, and their wires to
+# the spine ran east to west over the north row, where M7 is the only free
+# layer and runs north to south. The blockage is soft, so that repair and
+# legalization may still put buffers there.
+proc block_port_strip {from_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set north_top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set north_top [expr {max($north_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  set blockage [odb::dbBlockage_create $block [expr {round($from_um * $dbu)}] $north_top \
+    [$core xMax] [$core yMax]]
+  $blockage setSoft
+  puts [format "tile place: port strip kept from global placement east of x = %.2f um" $from_um]
+}
+
+# Fix the north ports' buffers where buffer_ports put them
+# Global placement would otherwise push them out of the blocked strip,
+# away from their pins.
+proc hold_north_port_buffers {} {
+  set held {}
+  foreach bus {weight activation latent} {
+    foreach name [north_bus_pins $bus] {
+      set net [[[ord::get_db_block] findBTerm $name] getNet]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus FIRM
+          lappend held $inst
+        }
+      }
+    }
+  }
+  puts "tile place: [llength $held] north port buffers held in place"
+  return $held
+}
+
+# Pull the port strip's own logic back into the strip
+# The blockage also kept out the strip's handshake registers and the gates
+# in front of the port registers, so that act_ready and lat_data crossed the
+# north row twice (-292 and -294 ps at placement). The strip's registers go
+# up at their x, and each gate whose loads all lie in the strip follows its
+# first load, level by level until no gate moves.
+proc pull_port_strip_logic {registers} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set north_top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set north_top [expr {max($north_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  set strip_middle [expr {($north_top + [$core yMax]) / 2}]
+
+  set in_strip {}
+  foreach inst $registers {
+    dict set in_strip $inst 1
+  }
+  set moved_registers 0
+  foreach inst [$block getInsts] {
+    if {![string match u_port_strip.* [$inst getName]] || [dict exists $in_strip $inst]} { continue }
+    if {[$inst getPlacementStatus] ne "PLACED"} { continue }
+    lassign [$inst getLocation] x y
+    $inst setLocation $x $strip_middle
+    dict set in_strip $inst 1
+    lappend registers $inst
+    incr moved_registers
+  }
+
+  set moved_gates 0
+  set frontier $registers
+  while {[llength $frontier]} {
+    set next {}
+    foreach load $frontier {
+      foreach iterm [$load getITerms] {
+        if {![$iterm isInputSignal] || [$iterm isClocked]} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+        set driver "NULL"
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "NULL" || [dict exists $in_strip $driver]} { continue }
+        set master [$driver getMaster]
+        if {[$master isBlock] || [$master isSequential] || [$driver getPlacementStatus] ne "PLACED"} { continue }
+        set all_in_strip 1
+        foreach output [$driver getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
+          foreach sink [[$output getNet] getITerms] {
+            if {[$sink isInputSignal] && ![dict exists $in_strip [$sink getInst]]} { set all_in_strip 0 }
+          }
+        }
+        if {!$all_in_strip} { continue }
+        lassign [$load getLocation] x y
+        $driver setLocation $x $y
+        dict set in_strip $driver 1
+        lappend next $driver
+        incr moved_gates
+      }
+    }
+    set frontier $next
+  }
+  puts "tile place: $moved_registers port strip registers and $moved_gates gates pulled into the strip"
+}

@@ -198,16 +198,31 @@ proc rebuild_scan_enable_tree {fanout} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm scan_en] getNet]
   set port_buffer "NULL"
+  set others {}
   foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {![$iterm isInputSignal]} continue
+    if {$port_buffer eq "NULL" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set port_buffer [$iterm getInst]
+    } else {
+      lappend others $iterm
     }
   }
-  if {$port_buffer eq "NULL" || [llength [$port_net getITerms]] != 1} {
-    flow_fail "scan_en has no single port buffer"
+  if {$port_buffer eq "NULL"} {
+    flow_fail "scan_en has no port buffer"
   }
   set root [[lindex [lsearch -all -inline -not [lmap iterm [$port_buffer getITerms] {
     expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""] 0] getNet]
+
+  # Move other loads behind the port buffer
+  # Timing-driven placement can leave loads on the port's own net when it
+  # takes its buffers back out.
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  if {[llength $others]} {
+    puts "tile scan: moved [llength $others] scan_en loads behind the port buffer [$port_buffer getName]"
+  }
 
   set sinks {}
   set buffers {}

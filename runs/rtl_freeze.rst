@@ -1,0 +1,45 @@
+==========
+RTL freeze
+==========
+
+The RTL is frozen at commit cde37c6. From there on, an RTL change needs a
+reason from a report, a review or a failing test, written in the run
+record of the change.
+
+What the freeze rests on
+========================
+
+The last changes before the freeze and their reasons are in
+``tile_rtl_timing`` (third round), ``slice_rtl_names`` and
+``slice_sram_inputs``. On the frozen RTL these were run:
+
+===========================================  ====================================
+Check                                        Result on cde37c6
+===========================================  ====================================
+``tb/run_bench.sh``                          12 of 12 runs pass, 14.9 s of runs
+MACs a cycle, GEMV1 and GEMV2, B = 8          256 and 256
+RMS loop                                     24 cycles
+``signoff run --only lock,design,bench``     pass at both levels
+tile line and branch coverage                98.8% and 98.4%
+tile mutants, all modules                    25 of 30 (26 needed)
+tile mutants, control logic                  17 of 20 (14 needed)
+===========================================  ====================================
+
+The slice's third pass builds the frozen RTL through routing and sign-off
+(``slice_third_pass``), which gives its coverage, mutants and the rtl
+check on a final netlist.
+
+What is not covered
+===================
+
+* The tile's mutant bar. Of the five survivors, three cannot show at the
+  tile's ports as the bench drives them, one (the output queue's raw flag
+  set on a pop) is equivalent because the flag is loaded again before the
+  head is valid, and one (the slice 1 write gate reset) is equivalent by
+  the reasoning in ``bench_mutants_coverage``. No proof of equivalence was
+  run.
+* The tile has not been placed with the frozen RTL and this session's
+  flow. Its runs in ``tile_strip_and_tree`` used the RTL of 64515a4.
+* The six reset synchronizer flops have no scan twin, since ASAP7 has no
+  scan flop with an asynchronous reset. The specification asks for full
+  scan, so this stays open in the floorplan and scan check.
