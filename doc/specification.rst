@@ -613,20 +613,26 @@ The tile is two rows of four slices with a horizontal spine between them.
 The north row is mirrored so that every slice faces the spine, and a port
 strip runs along the north edge.
 
-===================  ============================  =============================================
-Region               First estimate                Holds
-===================  ============================  =============================================
-slice                160 x 128 um                  6 SRAMs upright along the far edge in three
-                                                   mirrored pairs, pin sides facing a 12 um
-                                                   channel, read data toward the spine; datapath
-                                                   in a 40 um band along the spine edge
-channel              12 um at most                 routing only, no cells
-spine                40 um                         distributor and broadcast, sequencer,
-                                                   reduction, rotary unit, packer, register
-                                                   bridge, room for 2,000 ECO cells
-port strip           15 um                         port registers and handshakes
-tile                 690 x 320 um                  
-===================  ============================  =============================================
+===================  ============================  =================  =============================================
+Region               First estimate                Built              Holds
+===================  ============================  =================  =============================================
+slice                160 x 128 um                  193.5 x 153.9 um   6 SRAMs upright along the far edge in three
+                                                                      mirrored pairs, pin sides facing a 12 um
+                                                                      channel, read data toward the spine; datapath
+                                                                      in a 40 um band along the spine edge
+channel              12 um at most                 11.9 um            routing only, no cells
+spine                40 um                         70 um              distributor and broadcast, sequencer,
+                                                                      reduction, rotary unit, packer, register
+                                                                      bridge, room for 2,000 ECO cells
+port strip           15 um                         15 um              port registers and handshakes
+tile                 690 x 320 um                  812 x 395 um
+===================  ============================  =================  =============================================
+
+The spine is 70 um tall rather than 40. At 40 um its centre carried more
+east-west wires than its layers hold, and global routing detoured them
+over the slice rows, where no layer runs east to west. The taller spine
+also brings the tile's aspect ratio from 2.22:1 to 2.05:1, nearer the 2:1
+of the requirements.
 
 Utilization counts standard cells, taps and macros over the core. A slice
 starts at 54%. Its outline follows from its first synthesis. Two rows of

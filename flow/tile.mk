@@ -32,7 +32,7 @@ TILE_ABC_DELAY_PS ?= 680
 
 # Floorplan settings
 TILE_CHANNEL_WIDTH ?= 11.9
-TILE_SPINE_HEIGHT ?= 40
+TILE_SPINE_HEIGHT ?= 70
 TILE_STRIP_HEIGHT ?= 15
 TILE_TAP_DISTANCE ?= 25
 TILE_MIN_ROUTING_LAYER ?= M2
@@ -53,6 +53,8 @@ TILE_HOLD_MARGIN ?= 10
 
 # Routing settings
 TILE_ROUTE_ADJUSTMENT ?= 0.25
+TILE_PROBE_SOURCE ?= 2_place
+TILE_PROBE_ROUNDS ?= 3
 
 # Kit Liberty unzipped for this build
 TILE_LIBRARY_CACHE := $(call asap7_liberty_cache,$(TILE_BUILD))
@@ -71,11 +73,11 @@ tile_environment = TMPDIR=/tmp LIBRARY_CACHE=$(TILE_BUILD)/lib TILE_BUILD=$(TILE
   TILE_DELAY_BUFFER=$(TILE_DELAY_BUFFER) TILE_DELAY_ESTIMATE_PS=$(TILE_DELAY_ESTIMATE_PS) \
   TILE_REPAIR_TNS=$(TILE_REPAIR_TNS) TILE_REPAIR_PASSES=$(TILE_REPAIR_PASSES) \
   TILE_HOLD_MARGIN=$(TILE_HOLD_MARGIN) TILE_ROUTE_ADJUSTMENT=$(TILE_ROUTE_ADJUSTMENT) \
-  TILE_SLICE_GDS=$(TILE_SLICE_GDS)
+  TILE_SLICE_GDS=$(TILE_SLICE_GDS) TILE_PROBE_SOURCE=$(TILE_PROBE_SOURCE) TILE_PROBE_ROUNDS=$(TILE_PROBE_ROUNDS)
 tile_openroad = bash -o pipefail -c '$(tile_environment) $(OPENROAD) -no_init -no_splash \
   -threads $(TILE_THREADS) -exit $(1) 2>&1 | tee $(2)'
 
-.PHONY: tile-synth tile-floorplan tile-place tile-picture tile-rev2 tile-early tile-early-inputs \
+.PHONY: tile-synth tile-floorplan tile-place tile-picture tile-rev2 tile-early tile-early-inputs tile-route-probe \
   tile-cts tile-global-route tile-route tile-final tile-signoff
 
 # Synthesis
@@ -172,3 +174,12 @@ KLAYOUT ?= klayout
 
 tile-early: tile-early-inputs
 	$(SIGNOFF) run signoff/tile.toml --early $(TILE_BUILD)/synth.v
+
+# Global route probe
+# Routes a placed or clock-tree database globally without repair, writes the
+# congestion report and guides, and maps them by region.
+tile-route-probe: $(TILE_OUT)/$(TILE_PROBE_SOURCE).odb flow/tile/route_probe.tcl scripts/congestion_map.py
+	$(call tile_openroad,flow/tile/route_probe.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_probe_$(TILE_PROBE_SOURCE).log)
+	$(PYTHON) scripts/congestion_map.py $(TILE_OUT)/probe_$(TILE_PROBE_SOURCE)_congestion.rpt \
+	  --guides $(TILE_OUT)/probe_$(TILE_PROBE_SOURCE).guide --regions $(TILE_OUT)/probe_$(TILE_PROBE_SOURCE)_regions.txt \
+	  | tee $(TILE_OUT)/probe_$(TILE_PROBE_SOURCE)_map.txt

@@ -688,7 +688,7 @@ def check_tile(items, facts, start, settings, variant):
         items.add("slices/rows", flat and rows[0][0]["box"][3] <= rows[1][0]["box"][1],
                   f"south row at y {rows[0][0]['box'][1]:.2f}, north row at y {rows[1][0]['box'][1]:.2f}")
         spine = rows[1][0]["box"][1] - rows[0][0]["box"][3]
-        items.add("slices/spine", spine > 0, f"spine {spine:.2f} um tall between the rows (planned about 40)")
+        items.add("slices/spine", spine > 0, f"spine {spine:.2f} um tall between the rows (planned 70)")
         for row, facing in ((rows[0], "north"), (rows[1], "south")):
             for macro in row:
                 side = pin_side(macro)

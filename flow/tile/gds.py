@@ -56,6 +56,11 @@ for cell in final.each_cell():
     if cell.is_empty():
         if cell.name == "mla_slice" and slice_abstract:
             continue
+        # Keep the SRAMs empty
+        # The kit has no layout for them, as in the slice's own GDS.
+        if cell.name.startswith("fakeram_"):
+            print(f"tile gds: {cell.name} has no layout in the kit and stays empty", flush=True)
+            continue
         print(f"tile gds: ERROR cell {cell.name} has no layout", flush=True)
         errors += 1
     elif cell.name != top and cell.parent_cells() == 0:

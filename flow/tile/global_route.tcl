@@ -29,8 +29,10 @@ set_routing_layers -signal $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTIN
   -clock M5-$::env(TILE_MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment \
   $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTING_LAYER) $::env(TILE_ROUTE_ADJUSTMENT)
+set_slice_master_type CORE
 global_route -allow_congestion -congestion_report_file $out_dir/global_route_congestion.rpt \
   -verbose
+set_slice_master_type BLOCK
 
 # Report timing before repair
 estimate_parasitics -global_routing
@@ -53,8 +55,10 @@ if {[catch {repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) -max_buffe
 }
 detailed_placement
 check_placement -verbose
+set_slice_master_type CORE
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $out_dir/global_route_congestion.rpt
+set_slice_master_type BLOCK
 
 # Repair antennas
 repair_antennas -iterations 3

@@ -77,6 +77,17 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Repair setup in func mode
+# Global placement keeps none of its buffers, so the long nets from the
+# spine to the outer slices and the strip get theirs here.
+estimate_parasitics -placement
+set test_ports [get_ports {scan_en test_mode}]
+set_case_analysis 0 $test_ports
+repair_timing -setup -repair_tns $::env(TILE_REPAIR_TNS) -setup_margin 0 \
+  -max_passes $::env(TILE_REPAIR_PASSES)
+unset_case_analysis $test_ports
+detailed_placement
 check_placement -verbose
 optimize_mirroring
 foreach inst $port_registers {

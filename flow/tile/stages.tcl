@@ -67,3 +67,23 @@ proc write_tile_status {stage} {
   puts $handle "$stage WNS ${wns} ps [clock format [clock seconds] -gmt 1 -format {%Y-%m-%d %H:%M UTC}]"
   close $handle
 }
+
+# Type the slice master for global routing
+# The global router blocks every layer over a BLOCK master, whatever its
+# obstructions, so M7 over the slices would carry nothing. The master is
+# typed CORE only while the router builds its grid, and its obstructions
+# then block M1 to M6 and leave M7 free, as the detailed router sees them.
+proc set_slice_master_type {type} {
+  set found 0
+  foreach lib [[ord::get_db] getLibs] {
+    set master [$lib findMaster mla_slice]
+    if {$master ne "NULL"} {
+      $master setType $type
+      incr found
+    }
+  }
+  if {$found != 1} {
+    flow_fail "found $found mla_slice masters, expected 1"
+  }
+  puts "tile: mla_slice typed $type"
+}
