@@ -246,13 +246,16 @@ signoff: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) $(TILE_FINAL) $(TILE_GDS)
 	echo "signoff: slice scan shift"; \
 	$(MAKE) --no-print-directory check-scan-shift-slice SCAN_SLICE_NETLIST=$(SLICE_BUILD)/6_final.v \
 	  || failed=$$((failed + 1)); \
+	echo "signoff: tile scan shift"; \
+	$(MAKE) --no-print-directory check-scan-shift-tile SCAN_TILE_SLICE_NETLIST=$(SLICE_BUILD)/6_final.v \
+	  || failed=$$((failed + 1)); \
 	echo "signoff: four-state reset"; \
 	$(MAKE) --no-print-directory check-reset-x || failed=$$((failed + 1)); \
 	echo "signoff: flat timing"; \
 	$(MAKE) --no-print-directory check-flat-timing || failed=$$((failed + 1)); \
 	echo "signoff: IR shares"; \
 	$(MAKE) --no-print-directory check-ir-share || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 8 parts failed"; \
+	echo "signoff: $$failed of 9 parts failed"; \
 	[ $$failed -eq 0 ]
 
 help:

@@ -43,3 +43,21 @@ What is not covered
 * The six reset synchronizer flops have no scan twin, since ASAP7 has no
   scan flop with an asynchronous reset. The specification asks for full
   scan, so this stays open in the floorplan and scan check.
+
+Changes after freeze
+====================
+
+Each change below touches the top only. The slice's RTL is unchanged since
+cde37c6.
+
+==========================================  ==========================================  ==========================
+Change                                      Reason                                      Record
+==========================================  ==========================================  ==========================
+``wgt_ready``, ``act_ready`` and            A probe pulsed ``rst_n`` low for less than   ``tile_reset_pulse``
+``lat_valid`` gated by the core             two ``clk`` edges in mid-traffic, and the
+synchronizer's output as well as the pin,   tile took up to 2 beats on each stream
+``reg_ack`` by the management one           while the core was still in reset
+a kept copy of the latent valid flop that   ``lat_valid`` missed setup by 296.4 ps at    ``tile_spine_and_routing``
+drives only the port                        placement, its gate on a leaf of the
+                                            valid flop's buffer tree
+==========================================  ==========================================  ==========================

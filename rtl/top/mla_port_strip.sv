@@ -3,6 +3,7 @@
 module mla_port_strip (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         core_reset_n,
   input  logic         rst_pin_n,
 
   // Weight port
@@ -56,12 +57,16 @@ module mla_port_strip (
   logic [3:0]  act_credits;
   logic [3:0]  act_credits_next;
 
-  // Gate the handshakes with the raw reset pin
-  // A synchronous reset acts only at the next edges, so the pin itself
-  // closes the ports in the cycle it falls.
-  assign wgt_ready = wgt_ready_q & rst_pin_n;
-  assign act_ready = act_ready_q & rst_pin_n;
-  assign lat_valid = lat_valid_q & rst_pin_n;
+  // Gate the handshakes with the reset pin and the synchronizer
+  // A synchronous reset clears the ready flops only at the second edge after
+  // the pin falls, so the pin closes the ports in the cycle it falls, and the
+  // synchronizer's output, which asserts at once, keeps them closed after a
+  // pulse shorter than that until the domain leaves reset.
+  logic lat_valid_port_q;
+
+  assign wgt_ready = wgt_ready_q & rst_pin_n & core_reset_n;
+  assign act_ready = act_ready_q & rst_pin_n & core_reset_n;
+  assign lat_valid = lat_valid_port_q & rst_pin_n & core_reset_n;
 
   // Register the grants near the ports
   always_ff @(posedge clk) begin
@@ -165,6 +170,20 @@ module mla_port_strip (
     end
   end
 
+  // Keep a copy of the valid beside its port
+  // The valid flop also drives the packer in the spine and the data
+  // enables, and the port's gate ended up on a leaf of that tree. Keep stops
+  // synthesis from merging the copy back.
+  (* keep *) always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lat_valid_port_q <= 1'b0;
+    end else if (lat_valid_q) begin
+      lat_valid_port_q <= ~lat_ready;
+    end else begin
+      lat_valid_port_q <= lat_head_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!lat_valid_q) begin
       lat_data <= lat_head_data;
@@ -180,5 +199,20 @@ module mla_port_strip (
       lat_record_taken <= lat_transfer & lat_last_q;
     end
   end
+
+  // Hold the checks until a reset has acted
+  // The flag is cleared by the first reset and never set again, so a
+  // simulation that starts every flop at one judges no unreset state.
+  logic awaiting_reset;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      awaiting_reset <= 1'b0;
+    end
+  end
+
+  // Contract checks
+  lat_valid_copy: assert property (@(posedge clk) disable iff (!reset_n || awaiting_reset)
+    lat_valid_port_q == lat_valid_q);
 
 endmodule

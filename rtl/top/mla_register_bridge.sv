@@ -48,8 +48,10 @@ module mla_register_bridge (
   logic          ack_level;
   logic [31:0]   ack_rdata;
 
-  // Gate the acknowledge with the raw reset pin
-  assign reg_ack = ack_q & mrst_pin_n;
+  // Gate the acknowledge with the reset pin and the synchronizer
+  // The synchronizer's output asserts at once and holds the acknowledge low
+  // after a pulse too short to reach an mclk edge, until the side leaves reset.
+  assign reg_ack = ack_q & mrst_pin_n & manage_reset_n;
 
   // Synchronize the core's acknowledge
   sync_2ff u_sync_ack (

@@ -128,6 +128,7 @@ module mla_tile (
   mla_port_strip u_port_strip (
     .clk              (clk),
     .reset_n          (reset_n),
+    .core_reset_n     (core_reset_n),
     .rst_pin_n        (rst_n),
     .wgt_data         (wgt_data),
     .wgt_scale        (wgt_scale),
