@@ -391,3 +391,121 @@ What was not done
   and a full ``python3 model/gen_cases.py`` rewrites every older case
   unchanged.
 * The model's description does not list the sweep jobs yet.
+
+Survivors of the frozen RTL
+===========================
+
+This round reads the five tile survivors of the draw on the frozen RTL
+against the specification and the interface description, to find a test at
+the tile's ports for each. None of the five changes anything that a port
+shows, so no test was added and no RTL or bench file was changed.
+
+Run
+---
+
+You get the figures below from ``signoff run signoff/tile.toml --only
+mutants -j 1`` on the working tree on commit 66f5444, whose RTL is that of
+the freeze at cde37c6 and whose bench is that of f7a7cbb. The command ran
+twice, before this record was written (2648 s) and after (2507 s), with
+the same draw, verdicts and survivors as the run recorded in the pending
+row. The second run's report reads::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    note: survivors were not tried for differences that no output uses: the design is too large
+
+============  ==================  =================  ======  ==================
+Level         Run                 All modules        Bar     Control logic
+============  ==================  =================  ======  ==================
+tile          pending row         25 of 30           26      17 of 20
+tile          first run           25 of 30           26      17 of 20
+tile          second run          25 of 30           26      17 of 20
+============  ==================  =================  ======  ==================
+
+Survivors
+---------
+
+======  ======================================  ===================================================  ============
+Number  Place                                   Change                                               Verdict
+======  ======================================  ===================================================  ============
+9       ``slice_quantizer.sv:56``               ``zero`` of slice 4, row 2, loads 1 while            equivalent
+                                                ``shift_valid`` is low
+12      ``slice_sum_of_squares.sv:86``          ``ready_last`` of slice 5 read as 0                  unobservable
+13      ``mla_output_packer.sv:292``            ``head_raw`` set instead of cleared on a pop         equivalent
+21      ``sync_reset.sv:14``                    first stage of the top's core synchronizer never     unobservable
+                                                reset
+22      ``mla_slice.sv:150``                    slice 1's write gate not opened during reset         equivalent
+======  ======================================  ===================================================  ============
+
+Survivor 9 is equivalent at the slice's ports as well, whatever the spacing
+of commands. A QUANT in cycle c loads the quantizer's output flops in cycle
+c + 1, and its word is read in cycle c + 2 alone, by the store's late data
+word, the even-token hold and the QUANT result register. Every cycle that
+reads the word therefore follows a load, and the mutant changes the flag
+only after a cycle without one.
+
+Survivor 12 changes only slice 5's ``res_ss_valid``. The top takes all
+eight sums of squares in the cycle of slice 0's valid, in the result
+collection and the reduction, and leaves the other seven valid bits
+unconnected. No tile port can show it.
+
+Survivor 13 is equivalent. The pop also clears ``head_valid``. Every reader
+of ``head_raw`` (the pop, the flag that offers the head to the port and the
+rotary unit's two tests) also needs ``head_valid``, and the only way that
+``head_valid`` rises again, a load, writes ``head_raw`` from the entry.
+
+Survivor 21 leaves ``stage_first`` high after the first release, so every
+later release of ``core_reset_n`` comes one ``clk`` edge early and the whole
+core runs one cycle sooner. The core reaches no port before a job. The
+streams open only on credits that a job grants, ``lat_valid`` rises only
+for a queued record, and a job starts only with a START through the
+register bridge. The bridge follows ``rst_n`` through its own synchronizer
+on ``mclk`` and raises its request no earlier than the third ``mclk`` edge
+after the release, at least 8 ns later, while the core leaves reset
+within 2.5 ns of the release, or 1.7 ns with the mutant. Every access
+therefore meets the same core. The specification and the interface description give no
+count of ``clk`` cycles from the release of ``rst_n`` to a port's first
+ready, and no ready rises before a START in any case, so no port-level
+check can rest on the release cycle.
+
+Survivor 22 is equivalent, as argued in the rounds above.
+
+What failed or went unchecked
+-----------------------------
+
+* The bar of 26 is not met, and the pending row ``tile:mutants`` stands.
+  Sign-off does not prove survivors on a design of the tile's size, so
+  all five count against the bar although none can be caught at the ports.
+* While looking for a port that shows survivor 21, a copy of the bench
+  outside the repository pulled ``rst_n`` low for 0.33 ns between two
+  ``clk`` edges, halfway through a tile with both streams offered, and
+  applied the first-edge check to a release that no edge saw low. On the
+  frozen RTL the run failed with these lines::
+
+      FAIL [cycle 5749] weight beat taken outside a job
+      FAIL [cycle 5749] activation beat taken outside a job
+      FAIL [cycle 5750] weight beat taken outside a job
+      FAIL [cycle 5750] activation beat taken outside a job
+
+  The port strip gates the handshakes with the pin and with ready flops
+  that the registered core reset clears only at the second ``clk`` edge
+  after the pin falls. A pulse that ends before that edge reopens the
+  ports over ready flops that still hold the job's value, so beats are
+  taken while the core is in reset.
+
+  =====================  ========================  ==========================
+  Pulse length           ``clk`` edges it covers   Beats of each stream taken
+  =====================  ========================  ==========================
+  0.4 ``clk`` period     0                         2
+  1 ``clk`` period       1                         1
+  2 and 3 periods        2 and 3                   0
+  =====================  ========================  ==========================
+
+  The specification says that no port accepts a transfer while its domain
+  is in reset and gives no shortest reset pulse. The registers then read their reset
+  values and the next job matched the model. The bench holds ``rst_n`` low
+  over at least three ``clk`` edges, so it does not show this, and no check
+  was added in this round, since the bench had to pass on the frozen RTL.
+  Commit ed1e26e gates the ports with the synchronizers' outputs as well,
+  and ``tile_reset_pulse`` records the bench's new check.
+* ``tests/cases/reset_release_bad`` of the round above is not run by any
+  make target, so its failure is not seen in CI.
