@@ -73,11 +73,14 @@ that says "open" has no covering result yet.
      - With a synchronous reset behind a two-stage synchronizer, the
        ports accept three beats while ``rst_n`` is already low.
      - Synchronizers assert at once. ``wgt_ready``, ``act_ready`` and
-       ``lat_valid`` are gated by ``rst_n`` at the port, and ``reg_ack``
-       by ``mrst_n``. The clock gates open during reset.
+       ``lat_valid`` are gated by ``rst_n`` and the synchronizer's output
+       at the port, and ``reg_ack`` by ``mrst_n`` and its synchronizer's
+       output. The clock gates open during reset.
      - testbench runs ``core_reset`` and ``management_reset`` with an
-       always-on port check
-     - both reset runs pass with the port check on in every run
+       always-on port check and short reset pulses
+       (``runs/tile_reset_pulse.rst``)
+     - both reset runs pass on ed1e26e; the pulse check fails on the
+       RTL before it, which took 2 beats a stream in a 0.4-period pulse
    * - R7
      - With the port strip's M4 and M6 kept free for the ECO, M2 alone
        carries about 250 east-west wires and is 99% full.

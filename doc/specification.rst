@@ -581,9 +581,13 @@ and a registered synchronous ``rst_n`` from the top, which it registers
 again at its edge. Its state therefore follows the pin one cycle late, and
 the sequencer sends it no command until that cycle has passed.
 
-No port accepts a transfer while its domain is in reset. ``wgt_ready``,
-``act_ready`` and ``lat_valid`` are gated by ``rst_n`` at the port, and
-``reg_ack`` by ``mrst_n``, so that they fall in the cycle the pin falls.
+No port accepts a transfer while its domain is in reset, from the fall of
+its pin to the second clock edge after the pin rises, where the
+synchronizer releases. ``wgt_ready``, ``act_ready`` and ``lat_valid`` are
+gated by ``rst_n`` and by the core synchronizer's output at the port, and
+``reg_ack`` by ``mrst_n`` and the management synchronizer's output. The
+pin closes them in the cycle it falls, and the synchronizer keeps them
+closed after a pulse too short to reach the registers.
 The ``clock_gate`` wrapper opens while its domain is in reset, so that no
 gated register misses the reset.
 

@@ -257,6 +257,8 @@ module mla_tile_tb;
   // taken there and no latent beat offered.
   bit rst_n_before;
   int core_releases_checked;
+  int core_pulses_checked;
+  int manage_pulses_checked;
 
   always @(posedge clk) begin
     if (rst_n && !rst_n_before && reset_applied) begin
@@ -268,6 +270,55 @@ module mla_tile_tb;
                      act_ready, wgt_ready, lat_valid));
     end
     rst_n_before = rst_n;
+  end
+
+  // Check the ports from each reset pin's fall until its domain leaves reset
+  // The synchronizer asserts at once and releases after two edges with the
+  // pin high, so a pulse that reaches no edge still holds the domain in
+  // reset for two edges. The bench counts those edges itself.
+  bit core_settling;
+  int core_settle_edges;
+  bit manage_settling;
+  int manage_settle_edges;
+
+  always @(negedge rst_n) begin
+    if (reset_applied) begin
+      core_settling = 1'b1;
+      core_settle_edges = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_settling) begin
+      if (wgt_valid && wgt_ready) fail("weight beat taken before the core left reset");
+      if (act_valid && act_ready) fail("activation beat taken before the core left reset");
+      if (lat_valid) fail("lat_valid high at a clk edge before the core left reset");
+      core_settle_edges = rst_n ? core_settle_edges + 1 : 0;
+      if (core_settle_edges == 2) core_settling = 1'b0;
+    end
+  end
+
+  always @(posedge lat_valid) begin
+    if (core_settling) fail("lat_valid rose before the core left reset");
+  end
+
+  always @(negedge mrst_n) begin
+    if (reset_applied) begin
+      manage_settling = 1'b1;
+      manage_settle_edges = 0;
+    end
+  end
+
+  always @(posedge mclk) begin
+    if (manage_settling) begin
+      if (reg_ack) fail("reg_ack high at an mclk edge before the management side left reset");
+      manage_settle_edges = mrst_n ? manage_settle_edges + 1 : 0;
+      if (manage_settle_edges == 2) manage_settling = 1'b0;
+    end
+  end
+
+  always @(posedge reg_ack) begin
+    if (manage_settling) fail("reg_ack rose before the management side left reset");
   end
 
   // Watch the run for hangs
@@ -332,7 +383,7 @@ module mla_tile_tb;
 
   // Monitor the latent output port
   always @(posedge clk) begin
-    if (!rst_n || !reset_applied) begin
+    if (!rst_n || core_settling || !reset_applied) begin
       lat_waiting = 1'b0;
       lat_wait = 0;
     end else begin
@@ -856,6 +907,35 @@ module mla_tile_tb;
                      name, value, access, expected));
   endtask
 
+  // Pulse rst_n low 0.2 clk periods after an edge that moves all three streams
+  // A length under one period reaches no edge, and one period covers one.
+  task automatic pulse_core_reset(input real periods, input string moment);
+    int edges;
+    edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+    end while (!(act_valid && act_ready && wgt_valid && wgt_ready && lat_valid && lat_ready) &&
+               edges < STALL_LIMIT_CYCLES);
+    if (edges == STALL_LIMIT_CYCLES) fatal($sformatf("no edge moved all three streams before the pulse %s", moment));
+    #(clk_half * 0.4);
+    rst_n = 1'b0;
+    if (mismatches != 0) fail($sformatf("%0d latent beats differed from the model before the core reset", mismatches));
+    job_armed = 1'b0;
+    job_running = 1'b0;
+    act_taken = 0;
+    wgt_taken = 0;
+    lat_taken = 0;
+    #(clk_half * 2.0 * periods);
+    rst_n = 1'b1;
+    note($sformatf("rst_n pulsed low for %0.1f clk periods %s, after an edge that moved all three streams", periods, moment));
+
+    // Wait until the core has left reset, then read the registers
+    while (core_settling) @(posedge clk);
+    core_pulses_checked++;
+    check_reset_values();
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] value;
 
@@ -889,10 +969,22 @@ module mla_tile_tb;
     expect_reg(ADDR_RMS_LATENCY, 32'h0, "RMS_LATENCY after the second core reset");
     expect_reg(ADDR_SEGMENTS, 32'd224, "SEGMENTS after the second core reset");
 
+    // Pulse it while the KV latent goes out, for less than a clk period between two edges
+    write_settings();
+    start_job();
+    pulse_core_reset(0.4, "between two edges");
+
+    // Pulse it again for one period over one edge
+    write_settings();
+    start_job();
+    pulse_core_reset(1.0, "over one edge");
+
     // Run the whole job
     run_job();
-    if (core_releases_checked != 3)
-      fail($sformatf("%0d of 3 core reset releases were checked with both streams offered", core_releases_checked));
+    if (core_releases_checked != 4)
+      fail($sformatf("%0d of 4 core reset releases were checked with both streams offered", core_releases_checked));
+    if (core_pulses_checked != 2)
+      fail($sformatf("%0d of 2 short core reset pulses were checked", core_pulses_checked));
   endtask
 
   // Wait for reg_ack of the raised request
@@ -991,9 +1083,32 @@ module mla_tile_tb;
     repeat (3) @(negedge mclk);
     release_management_reset("after reg_ack fell");
 
+    // Pulse it for 0.4 mclk periods between two edges while reg_ack is high
+    // The bench drops reg_req at the falling mclk edge inside the pulse, since
+    // the interface leaves open whether a request held across the reset is
+    // answered afresh.
+    @(negedge mclk);
+    reg_raise(1'b0, ADDR_STATUS, 32'h0);
+    wait_reg_ack("read of STATUS");
+    #0.8ns;
+    mrst_n = 1'b0;
+    #1.2ns;
+    reg_req = 1'b0;
+    #0.4ns;
+    mrst_n = 1'b1;
+    note("mrst_n pulsed low for 0.4 mclk periods with reg_ack high");
+    while (manage_settling) @(posedge mclk);
+    manage_pulses_checked++;
+    @(negedge mclk);
+    reg_raise(1'b0, ADDR_ID, 32'h0);
+    reg_complete("read of ID after the management reset pulse", value);
+    if (value != ID_VALUE) fail($sformatf("ID reads 0x%08h after the management reset pulse", value));
+
     // Let the job finish
     if (act_taken == n_act) fail("the activation stream ended before the management resets were done");
     finish_job();
+    if (manage_pulses_checked != 1)
+      fail($sformatf("%0d of 1 short management reset pulses were checked", manage_pulses_checked));
   endtask
 
   // Accesses as the job ends
@@ -1235,6 +1350,12 @@ module mla_tile_tb;
     reset_applied = 1'b0;
     rst_n_before = 1'b0;
     core_releases_checked = 0;
+    core_settling = 1'b0;
+    core_settle_edges = 0;
+    manage_settling = 1'b0;
+    manage_settle_edges = 0;
+    core_pulses_checked = 0;
+    manage_pulses_checked = 0;
     job_armed = 1'b0;
     job_running = 1'b0;
     last_progress = 0;
