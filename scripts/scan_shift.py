@@ -20,6 +20,16 @@ VT_SUFFIXES = ("_ASAP7_75t_L", "_ASAP7_75t_R", "_ASAP7_75t_SL")
 MARGIN = 64
 PHYSICAL_CELL = re.compile(r"^\s*(?:FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_(?:L|R|SL)\s+\S+\s*\(\s*\)\s*;\n",
                            re.MULTILINE)
+FLOP_PRIMITIVE = re.compile(r"^(\s*)altos_dff\s*\(", re.MULTILINE)
+FLOP_MODULE = """// Flop state for Verilator
+
+module altos_dff_nba (q, v, clk, d, xcr);
+  output reg q;
+  input v, clk, d, xcr;
+
+  always @(posedge clk) q <= d;
+endmodule
+"""
 
 
 class CheckFailed(Exception):
@@ -103,7 +113,7 @@ def read_top_ports(netlists, top):
     raise CheckFailed(f"module {top} not found in {', '.join(netlists)}")
 
 
-def prepare_cells(cell_dir, work):
+def prepare_cells(cell_dir, work, verilator=False):
     """Write the kit's models once for each threshold voltage, renamed, into the work folder."""
     sources = sorted(Path(cell_dir).glob("asap7sc7p5t_*.v"))
 
@@ -115,10 +125,23 @@ def prepare_cells(cell_dir, work):
     target = work / "cells"
     target.mkdir(parents=True, exist_ok=True)
     written = []
+
+    # Give Verilator flops that update after the clock edge
+    # Verilator turns the kit's edge primitive into a blocking assignment, so a
+    # flop can take its neighbour's new value on the same edge and the chain
+    # shifts short. A nonblocking flop keeps every SI read before any QN moves.
+    if verilator:
+        path = target / "altos_dff_nba.v"
+        path.write_text(FLOP_MODULE)
+        written.append(path)
     for source in sources:
         text = source.read_text()
         if CELL_SUFFIX not in text:
             continue
+        if verilator:
+            text, flops = FLOP_PRIMITIVE.subn(lambda match: f"{match.group(1)}altos_dff_nba state (", text)
+            if flops:
+                say(f"{source.name}: {flops} flop primitives given nonblocking state for Verilator")
         for suffix in VT_SUFFIXES:
             path = target / f"{source.stem}{suffix}.v"
             path.write_text(text.replace(CELL_SUFFIX, suffix))
@@ -394,7 +417,7 @@ def run(args):
     if args.rename_clashing_instances or args.simulator == "verilator":
         netlists = copy_netlists(args.netlist, work, args.rename_clashing_instances,
                                  args.simulator == "verilator")
-    cells = prepare_cells(args.cells, work)
+    cells = prepare_cells(args.cells, work, args.simulator == "verilator")
     bench = write_bench(args.top, ports, groups, holds, args.scan_enable, args.test_mode, args.scan_in, args.scan_out)
     (work / "scan_shift_tb.v").write_text(bench)
     say(f"wrote {work / 'scan_shift_tb.v'} and {len(cells)} cell model files")
