@@ -108,6 +108,15 @@ set_max_delay $::tile_clk_period -ignore_clock_latency -from [get_ports rst_n] -
 set_max_delay [expr {$::tile_clk_period + 375.0}] -from [get_ports rst_n] -to [get_ports {wgt_ready act_ready}]
 set_max_delay [expr {$::tile_clk_period + $::tile_lat_output_delay}] -from [get_ports rst_n] -to [get_ports lat_valid]
 set_false_path -hold -from [get_ports rst_n]
+
+# Core synchronizer to the gated handshakes
+# Its output falls only with the pin, on the reset arc timed above, and
+# rises on a clk edge only as the core leaves reset, while the ready flops
+# that it gates are still clear for one more edge (assertion release_hidden
+# in the port strip). No clocked change of it reaches a port, so its clock
+# pin's paths to the three ports are cut.
+set_false_path -from [get_cells u_sync_core_reset.stage_second_reg] \
+  -to [get_ports {wgt_ready act_ready lat_valid}]
 set_max_delay $::tile_mclk_period -ignore_clock_latency -from [get_ports mrst_n] -to [get_clocks mclk]
 set_max_delay [expr {$::tile_mclk_period + 2400.0}] -from [get_ports mrst_n] -to [get_ports reg_ack]
 set_false_path -hold -from [get_ports mrst_n]

@@ -215,4 +215,11 @@ module mla_port_strip (
   lat_valid_copy: assert property (@(posedge clk) disable iff (!reset_n || awaiting_reset)
     lat_valid_port_q == lat_valid_q);
 
+  // Prove the constraints' cut from the synchronizer to the ports
+  // Its output rises on a clk edge only as the core leaves reset, and the
+  // ready flops are then still clear, since the registered reset lags it by
+  // one edge. The rise therefore never shows at a port within the cycle.
+  release_hidden: assert property (@(posedge clk) disable iff (awaiting_reset)
+    $rose(core_reset_n) |-> !wgt_ready_q && !act_ready_q && !lat_valid_port_q);
+
 endmodule
