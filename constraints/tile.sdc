@@ -101,12 +101,15 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks mclk]
 # domain, so that every input is clocked, and is bounded by one period of
 # that domain to its synchronizer. To the handshake outputs that it gates at
 # the port, the bound is one period from pin to pin: the output's own delay
-# is added back, because the reset pin has no edge for the outside to time.
+# is added back, because the reset pin has no edge for the outside to time,
+# and the tree's latency is left out, since neither pin sees it.
 set_input_delay {*}$core_edge 0.0 [get_ports rst_n]
 set_input_delay {*}$management_edge 0.0 [get_ports mrst_n]
 set_max_delay $::tile_clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
-set_max_delay [expr {$::tile_clk_period + 375.0}] -from [get_ports rst_n] -to [get_ports {wgt_ready act_ready}]
-set_max_delay [expr {$::tile_clk_period + $::tile_lat_output_delay}] -from [get_ports rst_n] -to [get_ports lat_valid]
+set_max_delay [expr {$::tile_clk_period + 375.0}] -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_ports {wgt_ready act_ready}]
+set_max_delay [expr {$::tile_clk_period + $::tile_lat_output_delay}] -ignore_clock_latency \
+  -from [get_ports rst_n] -to [get_ports lat_valid]
 set_false_path -hold -from [get_ports rst_n]
 
 # Core synchronizer to the gated handshakes
@@ -118,7 +121,8 @@ set_false_path -hold -from [get_ports rst_n]
 set_false_path -from [get_cells u_sync_core_reset.stage_second_reg] \
   -to [get_ports {wgt_ready act_ready lat_valid}]
 set_max_delay $::tile_mclk_period -ignore_clock_latency -from [get_ports mrst_n] -to [get_clocks mclk]
-set_max_delay [expr {$::tile_mclk_period + 2400.0}] -from [get_ports mrst_n] -to [get_ports reg_ack]
+set_max_delay [expr {$::tile_mclk_period + 2400.0}] -ignore_clock_latency -from [get_ports mrst_n] \
+  -to [get_ports reg_ack]
 set_false_path -hold -from [get_ports mrst_n]
 
 # On-chip variation
