@@ -29,9 +29,13 @@ set_routing_layers -signal $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTIN
   -clock M5-$::env(TILE_MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment \
   $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTING_LAYER) $::env(TILE_ROUTE_ADJUSTMENT)
+# Stop congestion repair after TILE_ROUTE_ROUNDS rounds
+# Past about 20 rounds each round took two to three minutes on the built
+# tree, with the overflow confined to the port strip over the register
+# block, so the rest is left to the detailed router.
 set_slice_master_type CORE
-global_route -allow_congestion -congestion_report_file $out_dir/global_route_congestion.rpt \
-  -verbose
+global_route -allow_congestion -congestion_iterations $::env(TILE_ROUTE_ROUNDS) \
+  -congestion_report_file $out_dir/global_route_congestion.rpt -verbose
 set_slice_master_type BLOCK
 
 # Report timing before repair

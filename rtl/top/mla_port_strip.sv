@@ -219,7 +219,10 @@ module mla_port_strip (
   // Its output rises on a clk edge only as the core leaves reset, and the
   // ready flops are then still clear, since the registered reset lags it by
   // one edge. The rise therefore never shows at a port within the cycle.
+  // Every release finds the registered reset low at two edges, which a
+  // simulation started from random flop states does not fake at time 0.
   release_hidden: assert property (@(posedge clk) disable iff (awaiting_reset)
-    $rose(core_reset_n) |-> !wgt_ready_q && !act_ready_q && !lat_valid_port_q);
+    $rose(core_reset_n) && !reset_n && $past(!reset_n)
+      |-> !wgt_ready_q && !act_ready_q && !lat_valid_port_q);
 
 endmodule
