@@ -10,43 +10,61 @@ the slow and fast corners. The sign-off row is sign-off's own timing of the
 routed slice, and its DRC count is of the markers that sign-off judges.
 SRAM figures rest on the macros' typical-only model and are estimates.
 
-=====================  ============  ==========  =============  ======  ========  ======  ===================  ============================
-Run                    Stage         WNS, ps     TNS, ps        Hold    Overflow  DRC     Area, um2            Record
-=====================  ============  ==========  =============  ======  ========  ======  ===================  ============================
-slice, first RTL       synthesis     not timed   not timed      n/a     n/a       n/a     9,915 + 7,022 SRAM   ``slice_first_synthesis``
-slice, first RTL       placement     -1,262.8    not kept       n/a     n/a       n/a     11,054 + 7,022       ``slice_scan_enable_tree``
-slice, scan tree       placement     -438.0      not kept       n/a     n/a       n/a     not kept             ``slice_scan_enable_tree``
-slice, bbb1a22         placement     -114.1      -31,914.9      +11.9   n/a       n/a     9,707 + 7,022        ``slice_abc_delay_target``
-slice, ABC at 680 ps   placement     -9.2        -31.9          +11.9   n/a       n/a     9,441 + 7,022        ``slice_abc_delay_target``
-slice, 3b74030         placement     -20.9       -82.1          n/a     n/a       n/a     9,415 + 7,022        this table
-slice, e247475         placement     -55.3       -6,481.8       n/a     n/a       n/a     9,600 + 7,022        this table
-slice, e247475         clock tree    -71.1       -8,842.7       +0.9    n/a       n/a     not kept             this table
-slice, e247475         global route  -97.7       not kept       -18.1   not kept  n/a     not kept             this table
-slice, Kogge-Stone     placement     +1.3        0              n/a     n/a       n/a     9,577 + 7,022        ``slice_prefix_adders``
-slice, a73e9eb         clock tree    -11.1 func  -118 func      +6.2    n/a       n/a     not kept             ``slice_first_pass``
-slice, a73e9eb         global route  -35.3 func  -677 func      +4.6    0         n/a     not kept             ``slice_first_pass``
-slice, a73e9eb         sign-off      -47.0       -584.5         +2.1    0         0       10,658 + 7,022       ``slice_first_pass``
-tile, first RTL        synthesis     not timed   not timed      n/a     n/a       n/a     8,873                ``tile_synth``
-tile, second RTL       synthesis     not timed   not timed      n/a     n/a       n/a     7,167                ``tile_synth``
-tile, base             placement     -673.8      -3,752,253     n/a     n/a       n/a     not kept             ``tile_placement``
-tile, base, func       placement     -640.8      -218,794       n/a     n/a       n/a     not kept             ``tile_placement``
-tile, own slice views  placement     -678.6      -169,557       n/a     n/a       n/a     not kept             ``tile_placement``
-tile, b7f098d, func    placement     -285.5      -68,767        n/a     n/a       n/a     not kept             ``tile_backend``
-tile, b7f098d          clock tree    not read    not read       -168.0  n/a       n/a     not kept             ``tile_backend``
-tile, b7f098d          global route  not read    not read       n/a     121,615   n/a     not kept             ``tile_backend``
-tile, 64515a4, func    placement     -81.6       -4,478         n/a     n/a       n/a     not kept             ``tile_rtl_timing``
-tile, views, func      placement     -190.9      -14,350        n/a     n/a       n/a     not kept             ``tile_backend``
-=====================  ============  ==========  =============  ======  ========  ======  ===================  ============================
+=====================  ============  ============  =============  ======  ========  ======  ===================  ============================
+Run                    Stage         WNS, ps       TNS, ps        Hold    Overflow  DRC     Area, um2            Record
+=====================  ============  ============  =============  ======  ========  ======  ===================  ============================
+slice, first RTL       synthesis     not timed     not timed      n/a     n/a       n/a     9,915 + 7,022 SRAM   ``slice_first_synthesis``
+slice, first RTL       placement     -1,262.8      not kept       n/a     n/a       n/a     11,054 + 7,022       ``slice_scan_enable_tree``
+slice, scan tree       placement     -438.0        not kept       n/a     n/a       n/a     not kept             ``slice_scan_enable_tree``
+slice, bbb1a22         placement     -114.1        -31,914.9      +11.9   n/a       n/a     9,707 + 7,022        ``slice_abc_delay_target``
+slice, ABC at 680 ps   placement     -9.2          -31.9          +11.9   n/a       n/a     9,441 + 7,022        ``slice_abc_delay_target``
+slice, 3b74030         placement     -20.9         -82.1          n/a     n/a       n/a     9,415 + 7,022        this table
+slice, e247475         placement     -55.3         -6,481.8       n/a     n/a       n/a     9,600 + 7,022        this table
+slice, e247475         clock tree    -71.1         -8,842.7       +0.9    n/a       n/a     not kept             this table
+slice, e247475         global route  -97.7         not kept       -18.1   not kept  n/a     not kept             this table
+slice, Kogge-Stone     placement     +1.3          0              n/a     n/a       n/a     9,577 + 7,022        ``slice_prefix_adders``
+slice, a73e9eb         clock tree    -11.1 func    -118 func      +6.2    n/a       n/a     not kept             ``slice_first_pass``
+slice, a73e9eb         global route  -35.3 func    -677 func      +4.6    0         n/a     not kept             ``slice_first_pass``
+slice, a73e9eb         sign-off      -47.0         -584.5         +2.1    0         0       10,658 + 7,022       ``slice_first_pass``
+tile, first RTL        synthesis     not timed     not timed      n/a     n/a       n/a     8,873                ``tile_synth``
+tile, second RTL       synthesis     not timed     not timed      n/a     n/a       n/a     7,167                ``tile_synth``
+tile, base             placement     -673.8        -3,752,253     n/a     n/a       n/a     not kept             ``tile_placement``
+tile, base, func       placement     -640.8        -218,794       n/a     n/a       n/a     not kept             ``tile_placement``
+tile, own slice views  placement     -678.6        -169,557       n/a     n/a       n/a     not kept             ``tile_placement``
+tile, b7f098d, func    placement     -285.5        -68,767        n/a     n/a       n/a     not kept             ``tile_backend``
+tile, b7f098d          clock tree    not read      not read       -168.0  n/a       n/a     not kept             ``tile_backend``
+tile, b7f098d          global route  not read      not read       n/a     121,615   n/a     not kept             ``tile_backend``
+tile, 64515a4, func    placement     -81.6         -4,478         n/a     n/a       n/a     not kept             ``tile_rtl_timing``
+tile, views, func      placement     -190.9        -14,350        n/a     n/a       n/a     not kept             ``tile_backend``
+slice, 5ec41c5         sign-off      -83.2 func    not kept       -0.3    0         0       not kept             ``slice_second_pass``
+slice, 66f5444         global route  -13.4 func    not kept       -17.6   0         n/a     not kept             ``slice_third_pass``
+slice, 66f5444         sign-off      -1.1 func     -1.1 func      -15.3   0         0       10,524 + 7,022       ``slice_third_pass``
+tile, strip kept       placement     -411.7 func   -14,164 func   n/a     n/a       n/a     not kept             ``tile_strip_and_tree``
+tile, no kept buffers  placement     -619.9 func   -470,801 func  n/a     n/a       n/a     not kept             ``tile_strip_and_tree``
+tile, no kept buffers  clock tree    -789.9 func   not kept       -162.8  n/a       n/a     not kept             ``tile_strip_and_tree``
+tile, no kept buffers  global route  not read      not read       n/a     226,653   n/a     not kept             ``tile_strip_and_tree``
+tile, 40 um spine      placement     -419.9 func   -4,954 func    n/a     13,931    n/a     not kept             ``tile_spine_and_routing``
+tile, 70 um spine      placement     -296.4 func   -411 func      n/a     161       n/a     not kept             ``tile_spine_and_routing``
+tile, ed1e26e          placement     -717.8 func   -1,615 func    n/a     n/a       n/a     248,888 design       this table
+tile, ed1e26e          clock tree    -477.4 func   -2,732 func    -88.7   n/a       n/a     not kept             this table
+=====================  ============  ============  =============  ======  ========  ======  ===================  ============================
 
 Hold figures of placement rows are with ideal clocks, before any hold
 repair, and say little. The tile's rows up to ``tile, own slice views``
 read the slices through views written from the slice's RTL or placement,
 and every path that crosses a slice pin there is an estimate. The row
-``tile, views, func`` reads the views of the slice's first full pass.
+``tile, views, func`` reads the views of the slice's first full pass. The
+two spine rows read views of the slice's third-pass placement, and their
+overflow is the global route probe's, with the slice typed CORE. The rows
+of ed1e26e read the third pass's final views. Their placement used the
+constraints before e1d0bb8, which time the core reset synchronizer's
+clocked paths to the three gated handshakes, and those paths give the
+placement's worst slack. The clock tree stage read e1d0bb8's constraints.
 
 Pictures
 ========
 
+``slice_third_pass.png`` is the routed slice of the third pass.
 ``slice_final.png`` is the routed slice of the first full pass, with the
 wires of M5 and M6 drawn over the cells. ``slice_place.png`` is the placed slice of run 3b74030: the six SRAMs in
 three mirrored pairs along the south edge, the datapath along the north
