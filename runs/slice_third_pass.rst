@@ -82,3 +82,12 @@ What failed or went unchecked
   weight SRAMs' address bits.
 * The whole run's bench, coverage, mutant and gate-level results came
   from a half-written bench and were replaced by the second run.
+
+The second run passed bench (15 of 15), coverage (99.4% of lines and
+98.8% of branches) and mutants (28 of 30 over all modules, 19 of 20 in
+control logic). Its gate-level runs then stopped at time 0 with seed 3 on
+the top's new assertion ``release_hidden``, which a random start of the
+synchronizer's flops set off. Commit b2c7020 arms it only on a real release,
+and ``signoff run --only gatesim`` then passed all 24 runs of the
+synthesized and final netlists, from random and all-ones flop states, so
+the ``slice:gatesim`` row goes.
