@@ -509,3 +509,19 @@ What failed or went unchecked
   and ``tile_reset_pulse`` records the bench's new check.
 * ``tests/cases/reset_release_bad`` of the round above is not run by any
   make target, so its failure is not seen in CI.
+
+Short reset pulses
+==================
+
+The bench's short reset pulses (``tile_reset_pulse``) catch survivor 21,
+the core synchronizer's first stage never reset. With the ports gated by
+the synchronizer's output, its release one edge early shows at the ports
+after a pulse. ``signoff run signoff/tile.toml --only
+lock,design,bench,mutants`` from a fresh clone of commit 3d98f5b, as CI
+runs it, reads::
+
+    all 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The tile meets the bar of 26, and its pending row goes. Survivors 9, 12,
+13 and 22 stand as reasoned above.
