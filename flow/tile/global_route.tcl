@@ -45,24 +45,29 @@ report_func_timing global_route_before_repair $out_dir/global_route_before_repai
 
 # Repair on routed wire estimates
 # Setup is repaired in func mode and hold with scan_en free, as after the tree.
-# The routes of moved and added cells are redone incrementally.
-global_route -start_incremental
-repair_design
-set test_ports [get_ports {scan_en test_mode}]
-set_case_analysis 0 $test_ports
-repair_timing -setup -repair_tns $::env(TILE_REPAIR_TNS) -max_passes $::env(TILE_REPAIR_PASSES)
-unset_case_analysis $test_ports
-# Go on when hold repair reaches its buffer limit
-# The misses that remain are reported below and judged by sign-off.
-if {[catch {repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) -max_buffer_percent 20} message]} {
-  puts "tile global_route: hold repair stopped: $message"
+# The routes of moved and added cells are redone incrementally. The repair
+# is off by default: on the tile's first full pass, repair_design had not
+# finished the first of its 80,507 nets after 30 minutes, so timing is left
+# to the stages after routing.
+if {$::env(TILE_ROUTE_REPAIR)} {
+  global_route -start_incremental
+  repair_design
+  set test_ports [get_ports {scan_en test_mode}]
+  set_case_analysis 0 $test_ports
+  repair_timing -setup -repair_tns $::env(TILE_REPAIR_TNS) -max_passes $::env(TILE_REPAIR_PASSES)
+  unset_case_analysis $test_ports
+  # Go on when hold repair reaches its buffer limit
+  # The misses that remain are reported below and judged by sign-off.
+  if {[catch {repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) -max_buffer_percent 20} message]} {
+    puts "tile global_route: hold repair stopped: $message"
+  }
+  detailed_placement
+  check_placement -verbose
+  set_slice_master_type CORE
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $out_dir/global_route_congestion.rpt
+  set_slice_master_type BLOCK
 }
-detailed_placement
-check_placement -verbose
-set_slice_master_type CORE
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $out_dir/global_route_congestion.rpt
-set_slice_master_type BLOCK
 
 # Repair antennas
 repair_antennas -iterations 3
