@@ -69,9 +69,9 @@ if {$::env(TILE_ROUTE_REPAIR)} {
   set_slice_master_type BLOCK
 }
 
-# Repair antennas
-repair_antennas -iterations 3
-check_antennas -report_file $out_dir/global_route_antenna.rpt
+# Leave antennas alone
+# The kit's LEFs carry no antenna rules, so repair finds nothing, and it
+# dropped the global routes that the reports below read (EST-0005).
 
 # Report timing and overflow
 estimate_parasitics -global_routing
