@@ -45,8 +45,9 @@ tile, no kept buffers  clock tree    -789.9 func   not kept       -162.8  n/a   
 tile, no kept buffers  global route  not read      not read       n/a     226,653   n/a     not kept             ``tile_strip_and_tree``
 tile, 40 um spine      placement     -419.9 func   -4,954 func    n/a     13,931    n/a     not kept             ``tile_spine_and_routing``
 tile, 70 um spine      placement     -296.4 func   -411 func      n/a     161       n/a     not kept             ``tile_spine_and_routing``
-tile, ed1e26e          placement     -717.8 func   -1,615 func    n/a     n/a       n/a     248,888 design       this table
-tile, ed1e26e          clock tree    -477.4 func   -2,732 func    -88.7   n/a       n/a     not kept             this table
+tile, ed1e26e          placement     -717.8 func   -1,615 func    n/a     n/a       n/a     248,888 design       ``tile_first_pass``
+tile, ed1e26e          clock tree    -477.4 func   -2,732 func    -88.7   n/a       n/a     not kept             ``tile_first_pass``
+tile, ed1e26e          global route  -600.2 func   -59,196 func   n/a     1,277     n/a     not kept             ``tile_first_pass``
 =====================  ============  ============  =============  ======  ========  ======  ===================  ============================
 
 Hold figures of placement rows are with ideal clocks, before any hold
