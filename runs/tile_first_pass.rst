@@ -60,7 +60,7 @@ Stage (func, SS; hold at FF)           Placement       Clock tree      Global ro
 =====================================  ==============  ==============  ==============
 setup WNS                              -717.8 ps       -477.4 ps       -600.2 ps
 setup TNS                              -1,615 ps       -2,732 ps       -59,196 ps
-hold WNS                               ideal clock     -88.7 ps        not repaired
+hold WNS                               ideal clock     -88.7 ps        -94.0 ps
 overflow                               161 (probe of   2,687 (probe,   1,277 (10
                                        f9de86b)        3 rounds)       rounds)
 standard cells                         60,482          not counted     not counted
