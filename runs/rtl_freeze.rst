@@ -60,4 +60,8 @@ synchronizer's output as well as the pin,   tile took up to 2 beats on each stre
 a kept copy of the latent valid flop that   ``lat_valid`` missed setup by 296.4 ps at    ``tile_spine_and_routing``
 drives only the port                        placement, its gate on a leaf of the
                                             valid flop's buffer tree
+the latent valid's copy holds on its own    synthesis had merged the copy back into     ``tile_second_placement``
+output rather than the valid flop's         the valid flop (keep does not stop
+                                            ``opt_merge``), and placed in the port
+                                            block it missed by 386.6 ps
 ==========================================  ==========================================  ==========================

@@ -73,12 +73,36 @@ in the port block, 313 um from the pin, then ``act_ready`` (-316.6 ps),
 synchronizer flops from ``rst_n`` miss by up to 224 ps, since they sit 496
 um from the pin.
 
+Detailed route
+==============
+
+The detailed route started from this global route on 12 threads. It fell
+from 28,433 violations after the first iteration to 494 after the
+eleventh, and was stopped 2 h 50 min in, since its later iterations ran
+on one or two workers (elapsed time equal to CPU time) and took up to
+11 minutes each with little gain. That suggests that the last violations
+lie in one small region, most likely the port register block, where the
+global route left its overflow. The router writes its violation report
+only at the end, so their places were not read. Nothing of the run was
+kept, and the RTL has since changed (``tile_second_placement``).
+
+=========  ===========  ============
+Iteration  Violations   Elapsed
+=========  ===========  ============
+0          28,433       35 min 37 s
+1          5,576        43 min 25 s
+2          4,344        23 min 12 s
+3          999          15 min 52 s
+4          660          6 min 10 s
+5 to 10    629 to 494   4 to 11 min
+=========  ===========  ============
+
 What failed or went unchecked
 =============================
 
 * The placement target of -42 ps is missed by far.
 * Hold repair stopped at its limit, and no repair runs after the tree.
 * Global routing leaves overflow in the port strip, and detailed routing
-  starts with it.
+  starts with it. It did not converge and was stopped at 494 violations.
 * The placement was not run again with the cut constraints, so its
   figure includes the cut paths.

@@ -38,6 +38,11 @@ repair_tie_fanout -separation 0.5 [join $tie_high_cell /]
 set port_registers [place_port_registers \
   [list {*}[north_bus_pins latent] {*}[north_bus_pins activation]] $::env(TILE_PORT_BLOCK_CENTRE)]
 
+# Place the latent valid's copy beside its pin
+# The copy drives only the port's gate. From the block, 313 um west of
+# lat_valid, it missed the port's 375 ps output budget by 387 ps.
+lappend port_registers [place_register_beside_pin u_port_strip.lat_valid_port_q_reg lat_valid]
+
 # Keep the spine's logic in the spine
 set die_width [expr {[[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 block_port_strip [expr {$die_width / 3.0}]

@@ -1,5 +1,16 @@
 # MLA tile port registers
 
+# Top edge of the northern slices
+proc slice_rows_top {} {
+  set north_top 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set north_top [expr {max($north_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  return $north_top
+}
+
 # Registers behind an input port or ahead of an output port
 proc port_register_cells {port registers} {
   set port [get_ports $port]
@@ -19,8 +30,9 @@ proc port_register_cells {port registers} {
 
 # Place the registers of some ports in a fixed block
 # Registers go in the ports' order, column by column from the west, in the
-# port strip's rows. A gap of one register between columns leaves room to
-# resize or buffer. They are fixed through global placement and legalized
+# port strip's rows. Columns stand TILE_PORT_BLOCK_PITCH register widths
+# apart, and the gap leaves room to resize or buffer and to reach the
+# registers' pins. They are fixed through global placement and legalized
 # with the rest.
 proc place_port_registers {ports centre_um} {
   set block [ord::get_db_block]
@@ -43,12 +55,7 @@ proc place_port_registers {ports centre_um} {
     flow_fail "no port registers found behind [lindex $ports 0] and the rest"
   }
 
-  set north_top 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set north_top [expr {max($north_top, [[$inst getBBox] yMax])}]
-    }
-  }
+  set north_top [slice_rows_top]
   set strip_rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -67,7 +74,7 @@ proc place_port_registers {ports centre_um} {
     set width [expr {max($width, [[$inst getMaster] getWidth])}]
   }
   set site [[[lindex $strip_rows 0 1] getSite] getWidth]
-  set pitch [expr {2 * $width}]
+  set pitch [expr {$::env(TILE_PORT_BLOCK_PITCH) * $width}]
   set columns [expr {([llength $insts] + $row_count - 1) / $row_count}]
   set block_width [expr {$columns * $pitch}]
   set centre [expr {round($centre_um * $dbu)}]
@@ -112,12 +119,7 @@ proc block_port_strip {from_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set north_top 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set north_top [expr {max($north_top, [[$inst getBBox] yMax])}]
-    }
-  }
+  set north_top [slice_rows_top]
   set blockage [odb::dbBlockage_create $block [expr {round($from_um * $dbu)}] $north_top \
     [$core xMax] [$core yMax]]
   $blockage setSoft
@@ -155,12 +157,7 @@ proc pull_port_strip_logic {registers} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
-  set north_top 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set north_top [expr {max($north_top, [[$inst getBBox] yMax])}]
-    }
-  }
+  set north_top [slice_rows_top]
   set strip_middle [expr {($north_top + [$core yMax]) / 2}]
 
   set in_strip {}
@@ -212,4 +209,35 @@ proc pull_port_strip_logic {registers} {
     set frontier $next
   }
   puts "tile place: $moved_registers port strip registers and $moved_gates gates pulled into the strip"
+}
+
+# Place one register beside its pin
+# The register goes in the port strip's top row, centred under the pin, and
+# is fixed through global placement like the block.
+proc place_register_beside_pin {name pin_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    flow_fail "no register $name"
+  }
+  set pin [[$block findBTerm $pin_name] getBBox]
+  set top_row "NULL"
+  foreach row [$block getRows] {
+    if {$top_row eq "NULL" || [[$row getBBox] yMin] > [[$top_row getBBox] yMin]} {
+      set top_row $row
+    }
+  }
+  if {[[$top_row getBBox] yMin] < [slice_rows_top]} {
+    flow_fail "no rows in the port strip"
+  }
+  set site [[$top_row getSite] getWidth]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {(([$pin xMin] + [$pin xMax]) / 2 - $width / 2) / $site * $site}]
+  $inst setPlacementStatus PLACED
+  $inst setOrient [$top_row getOrient]
+  $inst setLocation $x [[$top_row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  puts [format "tile place: %s fixed beside %s at x = %.2f um" $name $pin_name [expr {$x / double($dbu)}]]
+  return $inst
 }

@@ -20,11 +20,14 @@ proc read_tile_constraints {sdc_files report} {
 }
 
 # Worst setup slack from one group of ports or to another, in ps
+# find_timing_paths returns one path a group, so the paths are sorted by
+# slack. Unsorted, the first group's path came back, and a max delay path of
+# +63.6 ps hid lat_valid's -386.6 ps in the clk group.
 proc worst_port_slack {direction ports} {
   if {$direction eq "from"} {
-    set ends [find_timing_paths -from $ports -path_delay max -group_path_count 1]
+    set ends [find_timing_paths -from $ports -path_delay max -group_path_count 1 -sort_by_slack]
   } else {
-    set ends [find_timing_paths -to $ports -path_delay max -group_path_count 1]
+    set ends [find_timing_paths -to $ports -path_delay max -group_path_count 1 -sort_by_slack]
   }
   if {![llength $ends]} {
     return "unconstrained"

@@ -172,12 +172,13 @@ module mla_port_strip (
 
   // Keep a copy of the valid beside its port
   // The valid flop also drives the packer in the spine and the data
-  // enables, and the port's gate ended up on a leaf of that tree. Keep stops
-  // synthesis from merging the copy back.
-  (* keep *) always_ff @(posedge clk) begin
+  // enables, and the port's gate ended up on a leaf of that tree. The copy
+  // holds on its own output, so that synthesis cannot merge it with the
+  // valid flop, which keep alone did not prevent.
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       lat_valid_port_q <= 1'b0;
-    end else if (lat_valid_q) begin
+    end else if (lat_valid_port_q) begin
       lat_valid_port_q <= ~lat_ready;
     end else begin
       lat_valid_port_q <= lat_head_valid;
