@@ -167,6 +167,7 @@ SLICE_HOLD_SRAM_MARGIN_PS ?= 30
 SLICE_ROUTE_ITERATIONS ?= 64
 SLICE_FINAL_SOURCE ?= 5_2_route.odb
 SLICE_ECO_SLEW_MARGIN ?= 10
+SLICE_ECO_SETUP_MARGIN_PS ?= 5
 SLICE_GDS_ALLOW_EMPTY := fakeram_.*
 
 # Back-end stage results
@@ -212,11 +213,32 @@ $(SLICE_ROUTED): $(SLICE_GLOBAL_ROUTED) flow/slice/detail_route.tcl $(SLICE_COMM
 	$(call slice_backend,flow/slice/detail_route.tcl,$(SLICE_LOGS)/5_2_route.log)
 
 # Repair on the routed database, rerouting what the repair touched
+# The stage reads the routed slice as sign-off does, filled and with final's
+# net names, and sign-off's own parasitics of it, so that it repairs what
+# sign-off reports. Both come from a final stage run in a folder of their own.
+SLICE_ECO_SOURCE_DIR := $(SLICE_BUILD)/eco_source
+SLICE_ECO_SOURCE := $(SLICE_ECO_SOURCE_DIR)/6_final.odb
+SLICE_ECO_SIGNOFF := $(SLICE_ECO_SOURCE_DIR)/signoff
+SLICE_ECO_PARASITICS := $(SLICE_ECO_SIGNOFF)/parasitics
+
 slice-eco: $(SLICE_ECO)
 
-$(SLICE_ECO): $(SLICE_ROUTED) flow/slice/eco.tcl $(SLICE_COMMON) $(SLICE_SDC)
+$(SLICE_ECO_SOURCE): $(SLICE_ROUTED) flow/slice/final.tcl $(SLICE_COMMON)
+	@mkdir -p $(@D)
+	$(call slice_backend,flow/slice/final.tcl,$(SLICE_LOGS)/6_1_eco_source.log,\
+	  SLICE_BUILD=$(@D) SLICE_FINAL_SOURCE=../$(notdir $(SLICE_ROUTED)))
+
+# Sign-off writes one SPEF a corner, and the slow corner's stands for the set.
+$(SLICE_ECO_PARASITICS)/SS.spef: $(SLICE_ECO_SOURCE) signoff/slice.toml
+	$(SIGNOFF) run signoff/slice.toml --only parasitics -D build=$(SLICE_ECO_SOURCE_DIR) \
+	  -j $(SLICE_THREADS) --out $(SLICE_ECO_SIGNOFF) > $(SLICE_LOGS)/6_1_eco_parasitics.log 2>&1 \
+	  || { tail -n 20 $(SLICE_LOGS)/6_1_eco_parasitics.log; echo "eco: sign-off's parasitics failed"; exit 1; }
+
+$(SLICE_ECO): $(SLICE_ECO_SOURCE) $(SLICE_ECO_PARASITICS)/SS.spef flow/slice/eco.tcl $(SLICE_COMMON) $(SLICE_SDC)
 	$(call slice_backend,flow/slice/eco.tcl,$(SLICE_LOGS)/6_1_eco.log,\
-	  SLICE_ECO_SOURCE=$(SLICE_ROUTED) SLICE_ECO_OUTPUT=$@ SLICE_ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN))
+	  SLICE_ECO_SOURCE=$(SLICE_ECO_SOURCE) SLICE_ECO_PARASITICS=$(SLICE_ECO_PARASITICS) \
+	  SLICE_ECO_OUTPUT=$@ SLICE_ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
+	  SLICE_ECO_SETUP_MARGIN_PS=$(SLICE_ECO_SETUP_MARGIN_PS))
 
 # Fill and final database
 slice-final: $(SLICE_FINAL)

@@ -48,6 +48,11 @@ tile, 70 um spine      placement     -296.4 func   -411 func      n/a     161   
 tile, ed1e26e          placement     -717.8 func   -1,615 func    n/a     n/a       n/a     248,888 design       ``tile_first_pass``
 tile, ed1e26e          clock tree    -477.4 func   -2,732 func    -88.7   n/a       n/a     not kept             ``tile_first_pass``
 tile, ed1e26e          global route  -600.2 func   -59,196 func   n/a     1,277     n/a     not kept             ``tile_first_pass``
+tile, ed1e26e          detail route  not read      not read       n/a     n/a       494     not kept             ``tile_first_pass``
+tile, retimed          placement     -386.6 func   -507 func      n/a     n/a       n/a     not kept             ``tile_second_placement``
+tile, 22ccd69          placement     -180.9 func   -462 func      n/a     233       n/a     248,915 design       ``tile_second_placement``
+tile, unbuffered       placement     -209.1 func   -4,913 func    n/a     270       n/a     not kept             ``tile_second_placement``
+tile, spread block     placement     -170.2 func   -4,341 func    n/a     255       n/a     not kept             ``tile_second_placement``
 =====================  ============  ============  =============  ======  ========  ======  ===================  ============================
 
 Hold figures of placement rows are with ideal clocks, before any hold
@@ -60,7 +65,10 @@ overflow is the global route probe's, with the slice typed CORE. The rows
 of ed1e26e read the third pass's final views. Their placement used the
 constraints before e1d0bb8, which time the core reset synchronizer's
 clocked paths to the three gated handshakes, and those paths give the
-placement's worst slack. The clock tree stage read e1d0bb8's constraints.
+placement's worst slack. The clock tree stage read e1d0bb8's constraints. The detailed route of ed1e26e was stopped after 11
+iterations, and its DRC figure is the router's own count. The rows of
+22ccd69 and its trials read the constraints of 71a69fc, and their
+overflow is the global route probe's.
 
 Pictures
 ========
@@ -69,6 +77,7 @@ Pictures
 ``slice_final.png`` is the routed slice of the first full pass, with the
 wires of M5 and M6 drawn over the cells. ``slice_place.png`` is the placed slice of run 3b74030: the six SRAMs in
 three mirrored pairs along the south edge, the datapath along the north
-(spine-facing) edge with its ports. ``tile_place_base.png`` is the placed
+(spine-facing) edge with its ports. ``tile_place_second.png`` is the placed tile of 22ccd69.
+``tile_place_base.png`` is the placed
 tile's density: eight slices in two rows, the spine between them and the
 port strip along the north edge.

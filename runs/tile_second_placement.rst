@@ -12,8 +12,8 @@ The first pass's placement (``tile_first_pass``) was timed again with the
 constraints of 71a69fc, which cut the core reset synchronizer's clocked
 paths to the three gated handshakes. The tile was then synthesized and
 placed again with this record's RTL and flow in a build folder of its own,
-on 8 threads, reading the views of the slice's third pass. Two trials
-beside it were placed on 8 and 4 threads and judged by their timing and a
+on 8 threads, reading the views of the slice's third pass. Three trials
+beside it were placed on 8 or 4 threads and judged by their timing and a
 global route probe of three rounds. Timing is func mode at SS with ideal
 clocks, 5% derates and 25 ps of setup uncertainty.
 
@@ -53,17 +53,18 @@ endpoints over) and was dropped.
 Results
 =======
 
-=====================================  ==============  ==============  ==============  ==============
-Placement, func at SS                  First pass,     Flow only,      This record     Buffers
-                                       new SDC         copy moved                      removed
-=====================================  ==============  ==============  ==============  ==============
-setup WNS                              -386.6 ps       -686.5 ps       -180.9 ps       -209.1 ps
-setup TNS                              -507 ps         -45,784 ps      -462 ps         -4,913 ps
-endpoints over                         2               707             24              68
-second worst endpoint                  -120.4 ps       -324.1 ps       -34.1 ps        -204.3 ps
-``lat_valid`` slack                    -386.6 ps       -686.5 ps       +6.3 ps         not read
-global route probe overflow            161 (f9de86b)   not run         233             270
-=====================================  ==============  ==============  ==============  ==============
+==========================  ============  ============  ============  ============  ============
+Placement, func at SS       First pass,   Flow only,    This record   Buffers       Spread block
+                            new SDC       copy moved                  removed       alone
+==========================  ============  ============  ============  ============  ============
+setup WNS                   -386.6 ps     -686.5 ps     -180.9 ps     -209.1 ps     -170.2 ps
+setup TNS                   -507 ps       -45,784 ps    -462 ps       -4,913 ps     -4,341 ps
+endpoints over              2             707           24            68            39
+second worst endpoint       -120.4 ps     -324.1 ps     -34.1 ps      -204.3 ps     -148.6 ps
+``lat_valid`` slack         -386.6 ps     -686.5 ps     +6.3 ps       not read      +9.0 ps
+route probe overflow        161           not run       233           270           255
+                            (f9de86b)
+==========================  ============  ============  ============  ============  ============
 
 This record's placement has 60,525 standard cells, 14,405 flops, of which
 14,399 are scan flops, and an SLVT share of 9.1%. Every port group meets
@@ -81,8 +82,12 @@ Every congested gcell of the probe lies in the port strip at x = 400 to
 500 um, over the port register block, where 334 registers stand in 7
 columns 20 um wide. A third trial spread the columns to four register
 widths (``TILE_PORT_BLOCK_PITCH=4``, on top of the removed buffers), and
-the probe fell from 270 to 72. The default stays at two widths until a
-placement with the spread block alone has been timed.
+the probe fell from 270 to 72. A fourth, with the spread block alone,
+left 255 (233 with two widths), with 71 of it now at x = 500 to 600 um,
+and placed at -170.2 ps with 39 endpoints over, the register file's
+settings among them at -148.6 ps. The spacing of the columns is therefore
+not what decides the strip's overflow, and the default stays at two
+widths.
 
 What failed or went unchecked
 =============================
@@ -90,7 +95,7 @@ What failed or went unchecked
 * The placement target of -42 ps is missed at one endpoint, by 138.9 ps.
 * This placement has not been taken through the clock tree or routing.
   The first pass's detailed route was stopped (``tile_first_pass``).
-* The spread block was timed only on top of the removed buffers, where
-  its worst slack was -264.2 ps, so its own effect on timing is not known.
+* The overflow moves between placements by some tens of gcells, and each
+  trial was placed once, so differences of that size are not judged.
 * The port revision placement (``tile_rev2_placement``) was not run again
   with this RTL.
