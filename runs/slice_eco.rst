@@ -120,12 +120,32 @@ run through make on one thread read 14.8 GB at 30% of the first
 iteration, against 15.7 GB on three, and was stopped at 16.6 GB, so fewer
 threads do not bring the route under 16 GB.
 
+Third run, on 12 threads
+========================
+
+A third run through make, on 12 threads with the machine's memory free,
+read the same figures before and after repair and routed the repaired
+nets around the held wires. Its first iteration took 5 min 39 s and
+peaked at 24.4 GB. When this record was written it had spent 15 minutes
+in the sixth iteration, the first of the stubborn tiles, with 48
+violations left, and it had not finished.
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          811
+1          123
+2          85
+3          48
+4          48
+=========  ==========
+
 What failed or went unchecked
 =============================
 
-* The detailed route did not finish, so it is not known whether the 811
-  violations of the first iteration clear. In the second iteration they
-  had fallen to 622 at 40%.
+* The detailed route did not finish in any run. The third run stood at
+  48 violations after five iterations, so it is not known whether they
+  clear.
 * Nothing after the route ran: releasing the held nets, the check for
   lost wires, the stage's own extraction, final, GDS and the whole
   sign-off run. The stage's routed figures and how close its extraction
