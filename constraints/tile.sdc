@@ -102,9 +102,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks mclk]
 # that domain to its synchronizer. To the handshake outputs that it gates at
 # the port, the bound is one period from pin to pin: the output's own delay
 # is added back, because the reset pin has no edge for the outside to time,
-# and the tree's latency is left out, since neither pin sees it.
-set_input_delay {*}$core_edge 0.0 [get_ports rst_n]
-set_input_delay {*}$management_edge 0.0 [get_ports mrst_n]
+# and the tree's latency is left out, since neither pin sees it. The input
+# delays count from the ideal edge, not from the mean arrival: a reference
+# pin would add the tree's latency at the reset pin, which
+# -ignore_clock_latency does not take out (-518.2 ps at lat_valid after the
+# tree).
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock mclk 0.0 [get_ports mrst_n]
 set_max_delay $::tile_clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk]
 set_max_delay [expr {$::tile_clk_period + 375.0}] -ignore_clock_latency -from [get_ports rst_n] \
   -to [get_ports {wgt_ready act_ready}]

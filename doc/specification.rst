@@ -194,7 +194,7 @@ Normalization
 A stored element q of a block with raw exponent X, in a token with scale
 (m, f), becomes y = P x 2^(X + f - 157) with P = q x m, computed exactly.
 The block's new exponent is X' = k + X + f - 30, where k is the position
-of the leading one of the largest |P| in the block. X' is 0, and the block
+of the leading one of the largest ``|P|`` in the block. X' is 0, and the block
 all zero, when every P is zero or X' < 1. X' is 254 when it would exceed
 254. Each element becomes round(P / 2^s) with s = X' - X - f + 24, rounded
 half to even on the magnitude, clamped to 127 and signed. The shift s is
@@ -216,7 +216,7 @@ pair's cos c and sin n in Q1.14, the integers
 * Y(2p+1) = q(2p) x n + q(2p+1) x c
 
 stand for Y x 2^(X - 147). The rotated block's exponent is X' = k + X - 20,
-with k the leading-one position of the largest |Y|, and the same zero and
+with k the leading-one position of the largest ``|Y|``, and the same zero and
 saturation rules as above. Each element becomes round(Y / 2^s) with
 s = X' - X + 14, half to even, clamped to 127 and signed. A negative s is
 a left shift, which is exact.
@@ -395,7 +395,7 @@ c+7 for a second one).
 Command        Code  Fields                             Action and outputs
 =============  ====  =================================  ==========================================
 QUANT          1     token, block, arg[7:0] = X,        quantize the token's 4 results with X; with
-                     arg[8] = to ``res_``                arg[8] = 0 store them in block, else
+                     arg[8] = to ``res_``               arg[8] = 0 store them in block, else
                                                         present them on ``res_data[31:0]`` at c+6
 READ_DATA      2     token, block                       ``res_data[31:0]`` = the token's 4 bytes
 READ_SCALE     3     token (even), block                keepers: ``res_data[15:0]`` = the scales of
@@ -564,13 +564,13 @@ when the KV latent's last ``res_ss`` reaches the column registers.
 Clocks, resets and modes
 ========================
 
-=========  =======  ====================  ===========  ==============================
-Clock      Port     Period in ``func``    In ``shift`` Domain
-=========  =======  ====================  ===========  ==============================
-core       ``clk``  0.8333 ns (1.2 GHz)   10 ns        all but the register bridge's
-                                                       management side
-management ``mclk`` 4 ns, asynchronous    10 ns        register bridge, management side
-=========  =======  ====================  ===========  ==============================
+==========  ========  ====================  ============  ================================
+Clock       Port      Period in ``func``    In ``shift``  Domain
+==========  ========  ====================  ============  ================================
+core        ``clk``   0.8333 ns (1.2 GHz)   10 ns         all but the register bridge's
+                                                          management side
+management  ``mclk``  4 ns, asynchronous    10 ns         register bridge, management side
+==========  ========  ====================  ============  ================================
 
 ``rst_n`` resets the core and ``mrst_n`` the management side. Both are
 asynchronous and active low at the tile. Each is synchronized in its own
@@ -628,8 +628,8 @@ channel              12 um at most                 11.9 um            routing on
 spine                40 um                         70 um              distributor and broadcast, sequencer,
                                                                       reduction, rotary unit, packer, register
                                                                       bridge, room for 2,000 ECO cells
-port strip           15 um                         15 um              port registers and handshakes
-tile                 690 x 320 um                  812 x 395 um
+port strip           15 um                         25 um              port registers and handshakes
+tile                 690 x 320 um                  812 x 405 um
 ===================  ============================  =================  =============================================
 
 The spine is 70 um tall rather than 40. At 40 um its centre carried more
@@ -637,6 +637,11 @@ east-west wires than its layers hold, and global routing detoured them
 over the slice rows, where no layer runs east to west. The taller spine
 also brings the tile's aspect ratio from 2.22:1 to 2.05:1, nearer the 2:1
 of the requirements.
+
+The port strip is 25 um tall rather than 15. Every north pin's wire runs
+along the strip to the port register block, since over the north row only
+M7 is free and it runs north to south. At 15 um the strip's horizontal
+tracks overflowed over the block. The tile is then 2.00:1.
 
 Utilization counts standard cells, taps and macros over the core. A slice
 starts at 54%. Its outline follows from its first synthesis. Two rows of

@@ -14,7 +14,7 @@ TILE_LOGS := $(TILE_BUILD)/logs
 TILE_RTL_FILES := $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
 TILE_COMMON := flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl
 TILE_FLOORPLAN_SCRIPTS := flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/pdn.tcl $(TILE_COMMON)
-TILE_PLACE_SCRIPTS := flow/tile/place.tcl flow/tile/scan.tcl flow/tile/port_registers.tcl \
+TILE_PLACE_SCRIPTS := flow/tile/place.tcl flow/tile/scan.tcl flow/tile/port_registers.tcl flow/tile/fanout.tcl \
   flow/tile/pins.tcl flow/tile/timing.tcl $(TILE_COMMON)
 TILE_SDC := constraints/tile.sdc
 TILE_VARIANT_SDC := $(if $(filter rev2,$(TILE_VARIANT)),constraints/tile_rev2.sdc)
@@ -33,7 +33,10 @@ TILE_ABC_DELAY_PS ?= 680
 # Floorplan settings
 TILE_CHANNEL_WIDTH ?= 11.9
 TILE_SPINE_HEIGHT ?= 70
-TILE_STRIP_HEIGHT ?= 15
+# The strip carries every north pin's net along the edge to the port
+# register block, since the north row leaves only M7, which runs north to
+# south. At 15 um its horizontal tracks overflowed over the block.
+TILE_STRIP_HEIGHT ?= 25
 TILE_TAP_DISTANCE ?= 25
 TILE_MIN_ROUTING_LAYER ?= M2
 TILE_MAX_ROUTING_LAYER ?= M7
@@ -43,6 +46,10 @@ TILE_PLACE_DENSITY ?= 0.55
 TILE_SCAN_ENABLE_FANOUT ?= 24
 TILE_PORT_BLOCK_CENTRE ?= 495
 TILE_PORT_BLOCK_PITCH ?= 2
+# Synthesis trees of this many loads or more, spanning more than this many
+# um, are built again after global placement.
+TILE_WIDE_TREE_LOADS ?= 32
+TILE_WIDE_TREE_SPAN ?= 300
 
 # Clock tree and repair settings
 TILE_CTS_BUFFER ?= BUFx12_ASAP7_75t_L
@@ -56,6 +63,7 @@ TILE_HOLD_MARGIN ?= 10
 TILE_ROUTE_ADJUSTMENT ?= 0.25
 TILE_ROUTE_ROUNDS ?= 10
 TILE_ROUTE_OVERFLOW_LIMIT ?= 2000
+TILE_ROUTE_ITERATIONS ?= 6
 TILE_ROUTE_REPAIR ?= 0
 TILE_PROBE_SOURCE ?= 2_place
 TILE_PROBE_ROUNDS ?= 3
@@ -73,13 +81,14 @@ tile_environment = TMPDIR=/tmp LIBRARY_CACHE=$(TILE_BUILD)/lib TILE_BUILD=$(TILE
   TILE_STRIP_HEIGHT=$(TILE_STRIP_HEIGHT) TILE_TAP_DISTANCE=$(TILE_TAP_DISTANCE) \
   TILE_MIN_ROUTING_LAYER=$(TILE_MIN_ROUTING_LAYER) TILE_MAX_ROUTING_LAYER=$(TILE_MAX_ROUTING_LAYER) \
   TILE_PLACE_DENSITY=$(TILE_PLACE_DENSITY) TILE_SCAN_ENABLE_FANOUT=$(TILE_SCAN_ENABLE_FANOUT) \
-  TILE_PORT_BLOCK_CENTRE=$(TILE_PORT_BLOCK_CENTRE) TILE_PORT_BLOCK_PITCH=$(TILE_PORT_BLOCK_PITCH) TILE_CTS_BUFFER=$(TILE_CTS_BUFFER) \
+  TILE_PORT_BLOCK_CENTRE=$(TILE_PORT_BLOCK_CENTRE) TILE_PORT_BLOCK_PITCH=$(TILE_PORT_BLOCK_PITCH) \
+  TILE_WIDE_TREE_LOADS=$(TILE_WIDE_TREE_LOADS) TILE_WIDE_TREE_SPAN=$(TILE_WIDE_TREE_SPAN) TILE_CTS_BUFFER=$(TILE_CTS_BUFFER) \
   TILE_DELAY_BUFFER=$(TILE_DELAY_BUFFER) TILE_DELAY_ESTIMATE_PS=$(TILE_DELAY_ESTIMATE_PS) \
   TILE_REPAIR_TNS=$(TILE_REPAIR_TNS) TILE_REPAIR_PASSES=$(TILE_REPAIR_PASSES) \
   TILE_HOLD_MARGIN=$(TILE_HOLD_MARGIN) TILE_ROUTE_ADJUSTMENT=$(TILE_ROUTE_ADJUSTMENT) \
   TILE_SLICE_GDS=$(TILE_SLICE_GDS) TILE_PROBE_SOURCE=$(TILE_PROBE_SOURCE) TILE_PROBE_ROUNDS=$(TILE_PROBE_ROUNDS) \
   TILE_ROUTE_ROUNDS=$(TILE_ROUTE_ROUNDS) TILE_ROUTE_OVERFLOW_LIMIT=$(TILE_ROUTE_OVERFLOW_LIMIT) \
-  TILE_ROUTE_REPAIR=$(TILE_ROUTE_REPAIR)
+  TILE_ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) TILE_ROUTE_REPAIR=$(TILE_ROUTE_REPAIR)
 tile_openroad = bash -o pipefail -c '$(tile_environment) $(OPENROAD) -no_init -no_splash \
   -threads $(TILE_THREADS) -exit $(1) 2>&1 | tee $(2)'
 

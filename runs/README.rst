@@ -53,6 +53,11 @@ tile, retimed          placement     -386.6 func   -507 func      n/a     n/a   
 tile, 22ccd69          placement     -180.9 func   -462 func      n/a     233       n/a     248,915 design       ``tile_second_placement``
 tile, unbuffered       placement     -209.1 func   -4,913 func    n/a     270       n/a     not kept             ``tile_second_placement``
 tile, spread block     placement     -170.2 func   -4,341 func    n/a     255       n/a     not kept             ``tile_second_placement``
+tile, wide trees       placement     -34.1 func    -284 func      n/a     212       n/a     not kept             ``tile_third_placement``
+tile, padded strip     placement     -34.1 func    -281 func      n/a     1,353     n/a     not kept             ``tile_third_placement``
+tile, 25 um strip      placement     -125.9 func   -3,083 func    n/a     4         n/a     not kept             ``tile_third_placement``
+tile, repair order     placement     -10.9 func    -11 func       n/a     n/a       n/a     not kept             ``tile_third_placement``
+tile, third placement  placement     -71.8 func    -1,066 func    n/a     3         n/a     248,966 design       ``tile_third_placement``
 =====================  ============  ============  =============  ======  ========  ======  ===================  ============================
 
 Hold figures of placement rows are with ideal clocks, before any hold

@@ -13,6 +13,12 @@ synth = "build/tile/synth.v"
 odb = "build/tile/$variant/6_final.odb"
 gds = "build/tile/$variant/6_final.gds"
 
+# Inputs the design does not read
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte address's two low bits are ignored (interface, register port)"
+
 # Modes
 [[mode]]
 name = "func"

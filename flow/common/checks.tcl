@@ -155,3 +155,19 @@ proc check_macro_pins_on_track {} {
   }
   puts "check: $checked macro pins on track"
 }
+
+# Rename nets that share an instance's name
+# Verilog gives nets and instances one name space, so the netlist would not
+# read. Fanout trees built before the tree builder named its nets
+# separately gave each buffer and its output net one name.
+proc rename_nets_named_as_instances {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename [$net getName]_net
+      incr renamed
+    }
+  }
+  return $renamed
+}

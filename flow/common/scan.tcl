@@ -108,6 +108,67 @@ proc remove_dangling_tie {net} {
   }
 }
 
+# Walk the buffer tree below a net
+# Returns the buffers reached from the root through buffers and the input
+# pins that they and the root drive. Buffers whose names match one of keep
+# count as loads.
+proc buffer_tree {root {keep {}}} {
+  set sinks {}
+  set buffers {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_tree_buffer $inst $keep]} {
+        lappend buffers $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+# Take out the buffer tree below a net
+# Its buffers are removed and their loads move onto the root. Returns the
+# counts of buffers removed and of loads.
+proc collapse_buffer_tree {root {keep {}}} {
+  lassign [buffer_tree $root $keep] buffers sinks
+  foreach inst $buffers {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  foreach iterm $sinks {
+    $iterm connect $root
+  }
+  return [list [llength $buffers] [llength $sinks]]
+}
+
+proc is_tree_buffer {inst keep} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach pattern $keep {
+    if {[string match $pattern [$inst getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Drive a high-fanout net through a tree of buffers
 # Loads are cut into groups of at most max_fanout, each group gets a buffer, and
 # the buffers' inputs are grouped the same way until the driver has max_fanout
@@ -115,7 +176,10 @@ proc remove_dangling_tie {net} {
 # goes to its group's centre. Before placement, loads are grouped in name order,
 # which keeps the bits of a register together, and the placer moves each buffer to
 # its group. Repair resizes the buffers later.
-proc build_fanout_tree {net_name max_fanout leaf_master upper_master} {
+proc build_fanout_tree {net_name max_fanout leaf_master upper_master {prefix ""}} {
+  if {$prefix eq ""} {
+    set prefix $net_name
+  }
   set block [ord::get_db_block]
   set db [ord::get_db]
   set net [$block findNet $net_name]
@@ -171,7 +235,7 @@ proc build_fanout_tree {net_name max_fanout leaf_master upper_master} {
     set next_loads {}
     for {set start 0} {$start < $count} {incr start $group_size} {
       set group [lrange $ordered $start [expr {$start + $group_size - 1}]]
-      set name ${net_name}_tree_${level}_[expr {$start / $group_size}]
+      set name ${prefix}_tree_${level}_[expr {$start / $group_size}]
       set buffer [odb::dbInst_create $block $master $name]
       set branch [odb::dbNet_create $block ${name}_net]
       set x_sum 0

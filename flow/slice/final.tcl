@@ -12,16 +12,7 @@ read_platform_liberty $slow_corner
 read_db $build_dir/$::env(SLICE_FINAL_SOURCE)
 
 # Rename nets that share an instance's name
-# Verilog gives nets and instances one name space, so the netlist would not
-# read. Fanout trees built before the tree builder named its nets
-# separately gave each buffer and its output net one name.
-set renamed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
+set renamed [rename_nets_named_as_instances]
 puts "final: renamed $renamed nets that shared an instance's name"
 
 # Fill the rows

@@ -25,7 +25,12 @@ if {$markers > $::env(TILE_ROUTE_OVERFLOW_LIMIT)} {
 # Route on M2 to M7
 set_routing_layers -signal $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTING_LAYER) \
   -clock M5-$::env(TILE_MAX_ROUTING_LAYER)
-detailed_route -output_drc $out_dir/detail_route_drc.rpt -save_guide_updates -verbose 1
+# Stop after TILE_ROUTE_ITERATIONS iterations
+# On the first pass the iterations after the fifth ran on one or two
+# workers, up to 11 minutes each, and removed few violations, so the rest
+# are left to sign-off's DRC.
+detailed_route -output_drc $out_dir/detail_route_drc.rpt -save_guide_updates -verbose 1 \
+  -droute_end_iter $::env(TILE_ROUTE_ITERATIONS)
 
 # Count what is left
 set handle [open $out_dir/detail_route_drc.rpt]

@@ -9,10 +9,17 @@ set_thread_count $::env(TILE_THREADS)
 # Read the routed database
 read_db $out_dir/5_route.odb
 
-# Fill the rows, with decap where it fits
+# Rename nets that share an instance's name
+puts "tile final: renamed [rename_nets_named_as_instances] nets that shared an instance's name"
+
+# Fill the rows
+# The rows hold cells of three threshold voltages, and each gap takes the
+# filler of its neighbours' implant.
 set fill_masters {}
-foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_masters ${size}_ASAP7_75t_L
+foreach size {FILLER FILLERxp5} {
+  foreach threshold {R L SL} {
+    lappend fill_masters ${size}_ASAP7_75t_$threshold
+  }
 }
 filler_placement $fill_masters
 check_placement -verbose

@@ -38,11 +38,6 @@ global_route -allow_congestion -congestion_iterations $::env(TILE_ROUTE_ROUNDS) 
   -congestion_report_file $out_dir/global_route_congestion.rpt -verbose
 set_slice_master_type BLOCK
 
-# Report timing before repair
-estimate_parasitics -global_routing
-report_tile_timing global_route_before_repair $out_dir/global_route_before_repair.txt
-report_func_timing global_route_before_repair $out_dir/global_route_before_repair_func
-
 # Repair on routed wire estimates
 # Setup is repaired in func mode and hold with scan_en free, as after the tree.
 # The routes of moved and added cells are redone incrementally. The repair
@@ -50,6 +45,9 @@ report_func_timing global_route_before_repair $out_dir/global_route_before_repai
 # finished the first of its 80,507 nets after 30 minutes, so timing is left
 # to the stages after routing.
 if {$::env(TILE_ROUTE_REPAIR)} {
+  estimate_parasitics -global_routing
+  report_tile_timing global_route_before_repair $out_dir/global_route_before_repair.txt
+  report_func_timing global_route_before_repair $out_dir/global_route_before_repair_func
   global_route -start_incremental
   repair_design
   set test_ports [get_ports {scan_en test_mode}]

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 source [file join [file dirname [info script]] port_registers.tcl]
+source [file join [file dirname [info script]] fanout.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 
 set out_dir $::env(TILE_OUT)
@@ -64,6 +65,10 @@ stitch_top_chains
 rebuild_scan_enable_tree $::env(TILE_SCAN_ENABLE_FANOUT)
 write_db $out_dir/2_1_global_place.odb
 
+# Build wide synthesis trees again by place
+rebuild_wide_buffer_trees $::env(TILE_WIDE_TREE_LOADS) $::env(TILE_WIDE_TREE_SPAN) \
+  $::env(TILE_SCAN_ENABLE_FANOUT) BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
@@ -85,13 +90,20 @@ detailed_placement
 
 # Repair setup in func mode
 # Global placement keeps none of its buffers, so the long nets from the
-# spine to the outer slices and the strip get theirs here.
+# spine to the outer slices and the strip get theirs here. Buffer removal
+# is off: it took the wire buffers off the reduction's long operand nets
+# and left 610 ps of slew at their registers.
 estimate_parasitics -placement
 set test_ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $test_ports
 repair_timing -setup -repair_tns $::env(TILE_REPAIR_TNS) -setup_margin 0 \
-  -max_passes $::env(TILE_REPAIR_PASSES)
+  -max_passes $::env(TILE_REPAIR_PASSES) -skip_buffer_removal
 unset_case_analysis $test_ports
+detailed_placement
+
+# Repair the slew that setup repair left
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose
 optimize_mirroring

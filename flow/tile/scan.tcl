@@ -224,39 +224,7 @@ proc rebuild_scan_enable_tree {fanout} {
     puts "tile scan: moved [llength $others] scan_en loads behind the port buffer [$port_buffer getName]"
   }
 
-  set sinks {}
-  set buffers {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend buffers $inst
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend nets [$output getNet]
-          }
-        }
-      } else {
-        lappend sinks $iterm
-      }
-    }
-  }
-  foreach inst $buffers {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isOutputSignal] && $net ne "NULL"} {
-        odb::dbNet_destroy $net
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
-  foreach iterm $sinks {
-    $iterm connect $root
-  }
-  puts "tile scan: scan_en tree of [llength $buffers] buffers removed, [llength $sinks] loads"
+  lassign [collapse_buffer_tree $root] buffers sinks
+  puts "tile scan: scan_en tree of $buffers buffers removed, $sinks loads"
   build_fanout_tree [$root getName] $fanout BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 }
