@@ -58,6 +58,7 @@ tile, padded strip     placement     -34.1 func    -281 func      n/a     1,353 
 tile, 25 um strip      placement     -125.9 func   -3,083 func    n/a     4         n/a     not kept             ``tile_third_placement``
 tile, repair order     placement     -10.9 func    -11 func       n/a     n/a       n/a     not kept             ``tile_third_placement``
 tile, third placement  placement     -71.8 func    -1,066 func    n/a     3         n/a     248,966 design       ``tile_third_placement``
+tile, gates pulled     placement     +0.5 func     0 func         n/a     2         n/a     249,156 design       ``tile_third_placement``
 =====================  ============  ============  =============  ======  ========  ======  ===================  ============================
 
 Hold figures of placement rows are with ideal clocks, before any hold

@@ -1,6 +1,6 @@
-======================
-Tile: third placement
-======================
+=====================================
+Tile: third and fourth placements
+=====================================
 
 .. image:: tile_place_third.png
    :alt: placed tile's density, logic along the spine and the port block in the taller strip
@@ -8,8 +8,8 @@ Tile: third placement
 What was run
 ============
 
-The RTL of 22ccd69 was placed again with this record's flow in
-``build/tile``, on 6 threads, reading the views of the slice's third pass.
+The RTL of 22ccd69 was placed again twice with this record's flow, each
+in a build folder of its own on 6 threads, reading the views of the slice's third pass.
 Trials beside it started from the second placement's database after
 global placement (``tile_second_placement``) or from this record's placed
 database, ran the rest of the placement stage on 3 to 6 threads, and were
@@ -59,26 +59,41 @@ placement puts the select gates: beside the east slices' sums, so that the
 select crosses the spine from the valid at x = 351 um to x = 769 um and
 the gate's output comes back 325 um to its register at x = 444 um. About
 300 ps of each path is repeated wire on either leg. Repair cannot move a
-gate, so the fix belongs to placement or to the RTL (the select taken
-from a flop beside the gates), and is left to the next pass.
+gate, so the fix belongs to placement.
 
 ::
 
     tile place: func mode setup WNS -71.8 ps, TNS -1066.3 ps at the slow corner
     u_reduction.second_column_b[8]_reg/D (SDFHx1_ASAP7_75t_L)  780.32  852.16  -71.84 (VIOLATED)
 
+Gates in front of registers. After global placement, each gate that
+alone drives a register's D pin and lies more than 100 um from it now
+moves onto the register (``TILE_PULL_DISTANCE``), and legalization puts
+it beside it. The long wire then carries the gate's inputs, which leave
+registers with the whole cycle, instead of its output. 569 gates move,
+and the placement, run again in a build folder of its own (the fourth
+placement), meets the target with +0.5 ps and no endpoint over.
+
+::
+
+    tile place: 569 gates pulled onto the registers they drive
+    tile place: func mode setup WNS 0.5 ps, TNS 0.0 ps at the slow corner
+
+.. image:: tile_place_fourth.png
+   :alt: fourth placement's density, much as the third
+
 Results
 =======
 
-===========================  ============  ============  ============  ============  ============
-Placement, func at SS        Second        Trees,        Trees,        25 um strip,  This record
-                             placement     15 um strip   padded strip  old repair
-===========================  ============  ============  ============  ============  ============
-setup WNS                    -180.9 ps     -34.1 ps      -34.1 ps      -125.9 ps     -71.8 ps
-setup TNS                    -462 ps       -284 ps       -281 ps       -3,083 ps     -1,066 ps
-endpoints over               24            23            20            32            32
-route probe overflow         233           212           1,353         4             3
-===========================  ============  ============  ============  ============  ============
+===========================  ============  ============  ============  ============  ============  ============
+Placement, func at SS        Second        Trees,        Trees,        25 um strip,  Third         Fourth,
+                             placement     15 um strip   padded strip  old repair    placement     gates pulled
+===========================  ============  ============  ============  ============  ============  ============
+setup WNS                    -180.9 ps     -34.1 ps      -34.1 ps      -125.9 ps     -71.8 ps      +0.5 ps
+setup TNS                    -462 ps       -284 ps       -281 ps       -3,083 ps     -1,066 ps     0 ps
+endpoints over               24            23            20            32            32            0
+route probe overflow         233           212           1,353         4             3             2
+===========================  ============  ============  ============  ============  ============  ============
 
 Three trials on the 25 um strip's placed database, after its old setup
 repair, gave the repair order its evidence. A slew repair alone left
@@ -88,9 +103,11 @@ slew repair, left -10.9 ps at one endpoint. The stage cannot reproduce
 that last figure in one pass, since it starts from global placement, and
 its own result is the last column.
 
-This record's placement has 60,680 standard cells, 14,405 flops, of which
-14,399 are scan flops, an SLVT share of 9.2% and a design area of
-248,966 um2. Every port group meets its budget. The floorplan and scan
+The third placement has 60,680 standard cells and an SLVT share of 9.2%.
+The fourth has 61,828 standard cells, 14,405 flops, of which 14,399 are
+scan flops, an SLVT share of 8.5% and a design area of 249,156 um2, and
+every port group meets its budget, the closest ``latent out`` at +2.1 ps
+and ``wgt_ready`` at +3.6 ps. On both, the floorplan and scan
 check passes 45 items, and ``scan/flops`` stays open on its pending row
 (the six reset synchronizer flops).
 
@@ -107,7 +124,9 @@ What failed or went unchecked
 * The trials were each placed once. Differences of some tens of
   picoseconds between placements of one netlist are placement noise, as
   the 15 um and 25 um runs of the same flow show.
-* The reduction's operand selects still cross the spine within one
-  cycle, from the valid at x = 351 um to gates at x = 769 um and back to
-  the register at x = 444 um. This is the tile's most sensitive path.
+* The fourth placement has not been taken through the clock tree or
+  routing. Its slew report still lists seven scan_en tree buffers at up
+  to 393 ps, over the 320 ps limit, and one gate at 341 ps.
+* Pulling gates onto their registers is a heuristic over every register
+  of the top; only its effect on this placement's timing was read.
 * The port revision placement (``tile_rev2_placement``) was not run again.

@@ -154,7 +154,7 @@ def copy_netlists(netlists, work, rename, strip_physical):
     target = work / "netlists"
     target.mkdir(parents=True, exist_ok=True)
     copies = []
-    for path in netlists:
+    for index, path in enumerate(netlists):
         text = Path(path).read_text()
 
         # Drop fill, decap and tap cells, which have no pins to simulate
@@ -176,7 +176,8 @@ def copy_netlists(netlists, work, rename, strip_physical):
 
             text = re.sub(r"^(\s*\w+\s+)(\S+)(\s*\()", rename_instance, text, flags=re.MULTILINE)
             say(f"{path}: {clashes} instances renamed where a net has the same name")
-        copy = target / Path(path).name
+        # Number each copy, since two levels' netlists can share a file name
+        copy = target / f"{index}_{Path(path).name}"
         copy.write_text(text)
         copies.append(str(copy))
     return copies

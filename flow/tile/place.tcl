@@ -69,6 +69,36 @@ write_db $out_dir/2_1_global_place.odb
 rebuild_wide_buffer_trees $::env(TILE_WIDE_TREE_LOADS) $::env(TILE_WIDE_TREE_SPAN) \
   $::env(TILE_SCAN_ENABLE_FANOUT) BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
+# Pull far gates in front of registers to their registers
+# Global placement put the reduction's operand selects beside the east
+# slices' sums, so the select crossed the spine and the selected bit came
+# 325 um back to its register (-71.8 ps). A gate that drives one register's
+# D pin alone, farther than TILE_PULL_DISTANCE, moves onto the register and
+# is legalized beside it, so that the long wire carries the gate's inputs,
+# which leave registers with the whole cycle.
+set block [ord::get_db_block]
+set pull_distance [expr {$::env(TILE_PULL_DISTANCE) * [$block getDbUnitsPerMicron]}]
+set pulled 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set data [$inst findITerm D]
+  if {[$master isBlock] || ![$master isSequential] || $data eq "NULL" || [$data getNet] eq "NULL"} { continue }
+  if {[llength [[$data getNet] getITerms]] != 2} { continue }
+  set driver "NULL"
+  foreach iterm [[$data getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "NULL" || [$driver getPlacementStatus] ne "PLACED"} { continue }
+  if {[[$driver getMaster] isSequential] || [string match BUF* [[$driver getMaster] getName]]} { continue }
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > $pull_distance} {
+    $driver setLocation $x $y
+    incr pulled
+  }
+}
+puts "tile place: $pulled gates pulled onto the registers they drive"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
