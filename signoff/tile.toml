@@ -92,22 +92,24 @@ modes = ["shift"]
 reason = "test_mode, high in shift, passes each reset pin around its synchronizer so that the tester controls reset"
 
 # Register bridge
+# Registers go by their instance names, since the final netlist renames
+# their output nets.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_bridge.request_level"]
+from = ["u_register_bridge.request_level_reg"]
 reason = "request level of the four-phase handshake, brought to clk by u_sync_request"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_bridge.ack_level", "u_register_bridge.core_active"]
-reason = "acknowledge level and core-out-of-reset flag, brought to mclk by u_sync_ack and u_sync_core"
+from = ["u_register_bridge.ack_level_reg"]
+reason = "acknowledge level, brought to mclk by u_sync_ack; the core reset reaches mclk through u_sync_core_reset, under the reset entry"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_bridge.request_write", "u_register_bridge.request_address", "u_register_bridge.request_wdata"]
+from = ["u_register_bridge.request_write_reg", "u_register_bridge.request_address[*]_reg", "u_register_bridge.request_wdata[*]_reg"]
 reason = "held on mclk from before the request rises until the acknowledge returns, and read on clk only while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_bridge.ack_rdata"]
+from = ["u_register_bridge.ack_rdata[*]_reg"]
 reason = "held on clk from before the acknowledge rises until the request falls, and taken on mclk only once the synchronized acknowledge is high"
