@@ -59,7 +59,7 @@ tile, 25 um strip      placement     -125.9 func   -3,083 func    n/a     4     
 tile, repair order     placement     -10.9 func    -11 func       n/a     n/a       n/a     not kept             ``tile_third_placement``
 tile, third placement  placement     -71.8 func    -1,066 func    n/a     3         n/a     248,966 design       ``tile_third_placement``
 tile, gates pulled     placement     +0.5 func     0 func         n/a     2         n/a     249,156 design       ``tile_third_placement``
-tile, routed 22ccd69   clock tree    -467.7 func   not kept       -73.9    n/a       n/a     not kept             ``tile_first_route``
+tile, routed 22ccd69   clock tree    -467.7 func   not kept       -73.9   n/a       n/a     not kept             ``tile_first_route``
 tile, routed 22ccd69   global route  -692.7 func   not kept       -161.5  1,095     n/a     not kept             ``tile_first_route``
 tile, routed 22ccd69   detail route  not read      not read       n/a     n/a       159     not kept             ``tile_first_route``
 tile, routed 22ccd69   sign-off      -380.8 func   not kept       -120.6  n/a       18      not kept             ``tile_first_route``
