@@ -47,8 +47,10 @@ What is not covered
 Changes after freeze
 ====================
 
-Each change below touches the top only. The slice's RTL is unchanged since
-cde37c6.
+The first three changes below touch the top only. The fourth touches
+assertion guards in both levels, and synthesis ignores it, but the
+slice's netlist of the changed RTL differs by synthesis order
+(``reset_guard``).
 
 ==========================================  ==========================================  ==========================
 Change                                      Reason                                      Record
@@ -64,4 +66,8 @@ the latent valid's copy holds on its own    synthesis had merged the copy back i
 output rather than the valid flop's         the valid flop (keep does not stop
                                             ``opt_merge``), and placed in the port
                                             block it missed by 386.6 ps
+the assertion guard of twelve modules       sign-off's gate-level bench failed in       ``reset_guard``
+starts set and clears after four low        every run of the tile's first routed
+reset edges                                 pass, and the RTL failed alike from
+                                            random starts
 ==========================================  ==========================================  ==========================

@@ -213,13 +213,16 @@ module mla_weight_distributor (
   assign wt_word = column_word;
 
   // Hold the checks until a reset has acted
-  // The flag is cleared by the first reset and never set again. A simulation
-  // that starts every flop at one starts it set, so no check judges state
-  // that no reset has written.
-  logic awaiting_reset;
+  // The flag starts set by its declaration and clears once the reset has
+  // been low at four edges in a row. A slice's reset passes three registers
+  // that a simulation may start at any value, so a shorter low run can be
+  // their start and leave the logic upstream unreset.
+  logic awaiting_reset = 1'b1;
+  logic [3:0] reset_history = 4'b0000;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    reset_history <= {reset_history[2:0], !reset_n};
+    if (&reset_history) begin
       awaiting_reset <= 1'b0;
     end
   end
