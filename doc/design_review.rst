@@ -87,7 +87,10 @@ that says "open" has no covering result yet.
      - The base routes the strip on M4 and M6. The ECO rips those wires up
        and reuses the tracks. Only room for cells is reserved.
      - tile global route; rev2 placement-stage timing run
-     - open
+     - open: the first routed pass, on a 15 um strip, left 1,095 of
+       global route overflow over the port register block
+       (``runs/tile_first_route.rst``); on the 25 um strip the route
+       probe leaves 2, and no rev2 run is on the current RTL
    * - R8
      - Clock gates whose SE is held at 1 in shift pass no edge in OpenSTA,
        so the flow repairs no hold on most scan hops.
@@ -99,7 +102,9 @@ that says "open" has no covering result yet.
      - slice: sign-off's shift-mode hold is +2.1 ps at FF on the first
        full pass, and the scan shift simulation returns every bit of the
        four chains of the stitched netlist and of the first pass's final
-       netlist; tile open
+       netlist; tile: the scan shift simulation returns every bit of
+       the final netlist's chains on the first routed pass, and
+       sign-off's hold at the tile is missed on that pass
    * - R9
      - At B = 8 in GEMV2 two slices send the query operand in every
        cycle, and a row group's results need all eight ``res_`` ports at
