@@ -33,10 +33,21 @@ set_global_routing_layer_adjustment \
 # Past about 20 rounds each round took two to three minutes on the built
 # tree, with the overflow confined to the port strip over the register
 # block, so the rest is left to the detailed router.
+set congestion_report $out_dir/global_route_congestion.rpt
+file delete -force $congestion_report
 set_slice_master_type CORE
 global_route -allow_congestion -congestion_iterations $::env(TILE_ROUTE_ROUNDS) \
-  -congestion_report_file $out_dir/global_route_congestion.rpt -verbose
+  -congestion_report_file $congestion_report -verbose
 set_slice_master_type BLOCK
+
+# Write an empty congestion report when nothing overflows
+# The router writes the file only for congested gcells, and the detailed
+# route stage reads it.
+if {![file exists $congestion_report]} {
+  set handle [open $congestion_report w]
+  puts $handle "global route: no congested gcells"
+  close $handle
+}
 
 # Repair on routed wire estimates
 # Setup is repaired in func mode and hold with scan_en free, as after the tree.
@@ -63,7 +74,7 @@ if {$::env(TILE_ROUTE_REPAIR)} {
   check_placement -verbose
   set_slice_master_type CORE
   global_route -end_incremental -allow_congestion \
-    -congestion_report_file $out_dir/global_route_congestion.rpt
+    -congestion_report_file $congestion_report
   set_slice_master_type BLOCK
 }
 
