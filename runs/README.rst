@@ -63,6 +63,10 @@ tile, routed 22ccd69   clock tree    -467.7 func   not kept       -73.9   n/a   
 tile, routed 22ccd69   global route  -692.7 func   not kept       -161.5  1,095     n/a     not kept             ``tile_first_route``
 tile, routed 22ccd69   detail route  not read      not read       n/a     n/a       159     not kept             ``tile_first_route``
 tile, routed 22ccd69   sign-off      -380.8 func   not kept       -120.6  n/a       18      not kept             ``tile_first_route``
+tile, e42526a          placement     -66.2 func    -67 func       n/a     n/a       n/a     249,097 design       ``tile_second_route``
+tile, e42526a          clock tree    -274.9 func   -1,149 func    -116.4  n/a       n/a     not kept             ``tile_second_route``
+tile, e42526a          global route  -578.1 func   -35,063 func   -116.1  0         n/a     not kept             ``tile_second_route``
+tile, route repair     global route  -290.7 func   -4,818 func    -121.1  0         n/a     not kept             ``tile_second_route``
 =====================  ============  ============  =============  ======  ========  ======  ===================  ============================
 
 Hold figures of placement rows are with ideal clocks, before any hold
@@ -80,7 +84,8 @@ iterations, and its DRC figure is the router's own count. The rows of
 22ccd69 and its trials read the constraints of 71a69fc, and their
 overflow is the global route probe's. The rows ``tile, routed 22ccd69``
 are the second placement on the 15 um strip, taken to GDS, and their
-detail route figure is the router's own count after 7 iterations.
+detail route figure is the router's own count after 7 iterations. The
+rows of e42526a read slice views rebuilt on the slice RTL of 69d90cd.
 
 Pictures
 ========
@@ -89,7 +94,8 @@ Pictures
 ``slice_final.png`` is the routed slice of the first full pass, with the
 wires of M5 and M6 drawn over the cells. ``slice_place.png`` is the placed slice of run 3b74030: the six SRAMs in
 three mirrored pairs along the south edge, the datapath along the north
-(spine-facing) edge with its ports. ``tile_place_second.png`` is the placed tile of 22ccd69.
+(spine-facing) edge with its ports. ``tile_place_second.png`` is the placed tile of 22ccd69, and
+``tile_second_route_place.png`` the placed tile of e42526a.
 ``tile_place_base.png`` is the placed
 tile's density: eight slices in two rows, the spine between them and the
 port strip along the north edge.

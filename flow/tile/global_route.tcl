@@ -50,11 +50,12 @@ if {![file exists $congestion_report]} {
 }
 
 # Repair on routed wire estimates
-# Setup is repaired in func mode and hold with scan_en free, as after the tree.
-# The routes of moved and added cells are redone incrementally. The repair
-# is off by default: on the tile's first full pass, repair_design had not
-# finished the first of its 80,507 nets after 30 minutes, so timing is left
-# to the stages after routing.
+# Slew and setup are repaired in func mode, and the routes of moved and
+# added cells are redone incrementally. Long nets that global route keeps
+# on M2 and M3 are far slower than placement saw (a 2.98 ns slew at a slice
+# pin), and the repair took setup from -578.1 to -296.9 ps on the 25 um
+# strip. Hold repair here is off by default, since on that route it had
+# not finished its first pass after 25 minutes.
 if {$::env(TILE_ROUTE_REPAIR)} {
   estimate_parasitics -global_routing
   report_tile_timing global_route_before_repair $out_dir/global_route_before_repair.txt
@@ -67,7 +68,8 @@ if {$::env(TILE_ROUTE_REPAIR)} {
   unset_case_analysis $test_ports
   # Go on when hold repair reaches its buffer limit
   # The misses that remain are reported below and judged by sign-off.
-  if {[catch {repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) -max_buffer_percent 20} message]} {
+  if {$::env(TILE_ROUTE_HOLD_REPAIR) && [catch {repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) \
+      -max_buffer_percent 20} message]} {
     puts "tile global_route: hold repair stopped: $message"
   }
   detailed_placement

@@ -1,0 +1,136 @@
+=================================
+Tile: second routed pass
+=================================
+
+.. image:: tile_second_route_place.png
+   :alt: placed tile's density on the 25 um strip, logic along the spine's centre
+
+What was run
+============
+
+The top's RTL of e42526a was synthesized, placed, given its clock tree
+and routed with ``make tile-route`` in ``build/tile`` on the flow of
+c3acdba: placement and clock tree on 8 threads, global route on 6 and
+detailed route on 10. The slice's views came from a rebuild of the
+slice's third-pass flow on the slice RTL of 69d90cd (``make
+slice-views SLICE_THREADS=12``), since the assertion guards of e42526a
+change the slice's netlist by synthesis order alone (``reset_guard``).
+That rebuild reproduced the third pass's figures at global route
+exactly (-13.4 ps func, -17.6 ps hold) and routed to 0 violations. The
+views were copied to a folder of their own and named by
+``TILE_SLICE_VIEWS``.
+
+Probes read the databases of each stage: the clock arrival at every
+register of the port strip against the mean of all registers, the clock
+path of chosen registers buffer by buffer, and the hold misses before
+repair by kind. A trial of the global route with its repair on
+(``TILE_ROUTE_REPAIR=1``) ran beside the detailed route in a folder of
+its own on 4 threads. Timing is func mode at SS with 5% derates and 25 ps
+of setup uncertainty, and hold at FF, unless a row says otherwise.
+
+Cause and fix
+=============
+
+Global route. On the 25 um strip the global route leaves no overflow at
+all (1,095 on the 15 um strip of the first routed pass), in 9 min 40 s.
+The router then writes no congestion report, and the detailed route
+stage stopped on the missing file. The global route stage now writes an
+empty report in that case (c3acdba).
+
+::
+
+    Total         17691913       2440323           13.79%             0 /  0 /  0
+    tile global_route: func mode setup WNS -578.1 ps, TNS -35063.3 ps at the slow corner
+
+Setup at global route. The worst paths end on the east slices' control
+inputs, ``u_slice_3/ctl_scale_token[0]`` at -578.1 ps. Its last net runs
+from a BUFx24 wire buffer to four loads with 111 fF, and the routed wire
+adds 987 ps with a slew of 2.98 ns at the slice pin. ASAP7's M2 and M3
+have 46 and 36 ohm/um against the estimate's mix of 32, so a long net
+that global route keeps low is far slower than placement saw. With the
+repair at global route on, ``repair_design`` mends 167 slew misses with
+260 buffers in minutes, since nothing overflows now, and setup repair
+takes the stage from -578.1 to -296.9 ps, with 43 of 854 endpoints left.
+The first pass had turned the repair off because ``repair_design`` did
+not finish its first net in 30 minutes on the overflowed route. The
+trial's hold repair had not finished its first pass after 25 minutes and
+was stopped. A second trial without it ended at -290.7 ps (TNS -4,818
+against -35,063 ps) with no overflow after the incremental route, in 33
+minutes on 2 threads. The stage now repairs slew and setup by default
+(``TILE_ROUTE_REPAIR``) and leaves hold to the clock tree stage
+(``TILE_ROUTE_HOLD_REPAIR``). This pass's detailed route had started
+from the global route without repair, and its figures below are of that
+route.
+
+::
+
+    0* |  0 |    0 |   0 | 0 |  0 | +0.0% | -578.074 | -24563.2 | -33276.8 | 854 | u_slice_3/ctl_scale_token[0]
+ final | 159 | 1256 | 338 | 1 | 38 | +0.0% | -296.888 | -11107.5 |  -3786.1 |  43 | u_slice_5/scan_in[2]
+
+Clock tree and hold. The measured balancing brought 70 groups to 684.8
+to 703.9 ps at SS with 505 chain buffers. Hold repair then added 14,481
+buffers, stopped at its limit and left -116.4 ps. A probe of the tree
+before repair counts 6,173 hold misses at FF: 5,316 are scan hops
+between registers (worst -71.9 ps), 334 are port inputs (worst
+-196.5 ps), 514 are other register paths (worst -45.7 ps) and 8 are
+port inputs into slices. Most hold buffers therefore go to scan hops,
+which the chains take across clock branches that are balanced at SS and
+part at FF.
+
+Port registers. At the tree's placement estimate, the 846 registers of
+the port strip arrive from 714.2 to 918.7 ps at SS, 746.3 ps on mean,
+against 698.5 ps over all 14,315 registers, and 615 lie outside the
+limit of 41.7 ps. On the global route's parasitics they arrive from
+728.7 to 952.8 ps against a mean of 732.3 ps, and 105 lie outside. At
+FF the gap widens: the hold report clocks ``wgt_beat_data[28]`` at
+510.1 ps against a mean of 385.2 ps. The clock path shows why. The
+strip hangs off the leaves of the spine's tree, and each branch crosses
+the north slice row in one net of 155 um, since no buffer can stand over
+a slice, and then runs up to 128 um along the strip. Those wires are a
+large share of the strip's latency, and wire delay does not shrink at FF
+as the cells of the rest of the tree do.
+
+::
+
+    clkbuf_6_39__f_clk_regs   BUFx12_ASAP7_75t_L    at (376.4, 224.1), out arrival 622.3
+    wire35997                 BUFx12f_ASAP7_75t_SL  at (435.7, 224.4), net 52 x 155 um, out arrival 657.8
+    wire35996                 BUFx16f_ASAP7_75t_SL  at (488.2, 379.6), net 128 x 13 um, out arrival 759.9
+    clkbuf_leaf_92_clk_regs   BUFx12_ASAP7_75t_L    at (499.1, 379.9), out arrival 804.2
+
+The fix belongs to the tree. The strip needs branches that climb the
+north row in the channels between slices, with buffers in the channel,
+so that the strip's latency is made of cells as the spine's is, and the
+scan chains need ordering by clock branch after the tree. Neither is in
+this pass.
+
+Results
+=======
+
+==========================  ============  ============  ============  ============
+Stage, func at SS           First routed  This pass     Repair at     Slew and
+                            pass                        global route  setup repair
+==========================  ============  ============  ============  ============
+placement setup WNS         -180.9 ps     -66.2 ps      as this pass  as this pass
+hold buffers at the tree    14,098        14,481        as this pass  as this pass
+hold WNS after the tree     -73.9 ps      -116.4 ps     as this pass  as this pass
+global route overflow       1,095         0             0             0
+global route setup WNS      -692.7 ps     -578.1 ps     -296.9 ps     -290.7 ps
+global route setup TNS      not kept      -35,063 ps    not finished  -4,818 ps
+global route hold WNS       -161.5 ps     -116.1 ps     not finished  -121.1 ps
+==========================  ============  ============  ============  ============
+
+The placement has 61,656 standard cells, 14,405 flops of which 14,399
+are scan flops, an SLVT share of 8.8% and a design area of 249,097 um2.
+
+What failed or went unchecked
+=============================
+
+* The placement misses its target (-66.2 ps against -42 ps), where the
+  fourth placement of 22ccd69 met it. The netlist differs, and the
+  difference was not traced.
+* The port registers' lateness and the hold buffers on scan hops are
+  found, not fixed.
+* The detailed route was still running when this record was written.
+* The probes are not part of the repository. Their port register set is
+  every register in the strip, which is wider than sign-off's registers
+  on port paths.
