@@ -66,6 +66,7 @@ tile, routed 22ccd69   sign-off      -380.8 func   not kept       -120.6  n/a   
 tile, e42526a          placement     -66.2 func    -67 func       n/a     n/a       n/a     249,097 design       ``tile_second_route``
 tile, e42526a          clock tree    -274.9 func   -1,149 func    -116.4  n/a       n/a     not kept             ``tile_second_route``
 tile, e42526a          global route  -578.1 func   -35,063 func   -116.1  0         n/a     not kept             ``tile_second_route``
+tile, e42526a          detail route  not read      not read       n/a     n/a       1       not kept             ``tile_second_route``
 tile, route repair     global route  -290.7 func   -4,818 func    -121.1  0         n/a     not kept             ``tile_second_route``
 =====================  ============  ============  =============  ======  ========  ======  ===================  ============================
 

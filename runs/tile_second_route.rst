@@ -67,6 +67,32 @@ route.
     0* |  0 |    0 |   0 | 0 |  0 | +0.0% | -578.074 | -24563.2 | -33276.8 | 854 | u_slice_3/ctl_scale_token[0]
  final | 159 | 1256 | 338 | 1 | 38 | +0.0% | -296.888 | -11107.5 |  -3786.1 |  43 | u_slice_5/scan_in[2]
 
+Detailed route. Started from the global route without repair, on 10
+threads, the route fell from 29,874 violations after iteration 0 to 1
+after iteration 5, and iteration 6 left that one: a metal spacing fault
+on M6 on the clock net ``clknet_0_u_output_packer.g_entry[5].entry_clk``
+at (486.6, 188.9) um in the spine. The port register block, where all of
+the first pass's 159 violations lay, is clean. The route took 2 h 16 min
+43 s and peaked at 21 GB.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 1.
+    tile detailed route: 1 DRC violations left
+
+=========  ==============  ============  ==============  ============
+Iteration  First routed    Time          This pass       Time
+           pass                                          (10 threads)
+=========  ==============  ============  ==============  ============
+0          28,516          54 min 34 s   29,874          39 min 20 s
+1          4,973           1 h 5 min     4,813           45 min 15 s
+2          3,907           35 min        3,470           26 min 12 s
+3          585             21 min        108             14 min 22 s
+4          352             8 min         2               6 min 57 s
+5          231             3 min         1               2 min 16 s
+6          159             2 min 50 s    1               2 min 16 s
+=========  ==============  ============  ==============  ============
+
 Clock tree and hold. The measured balancing brought 70 groups to 684.8
 to 703.9 ps at SS with 505 chain buffers. Hold repair then added 14,481
 buffers, stopped at its limit and left -116.4 ps. A probe of the tree
@@ -117,6 +143,7 @@ global route overflow       1,095         0             0             0
 global route setup WNS      -692.7 ps     -578.1 ps     -296.9 ps     -290.7 ps
 global route setup TNS      not kept      -35,063 ps    not finished  -4,818 ps
 global route hold WNS       -161.5 ps     -116.1 ps     not finished  -121.1 ps
+router violations           159           1             not routed    not routed
 ==========================  ============  ============  ============  ============
 
 The placement has 61,656 standard cells, 14,405 flops of which 14,399
@@ -130,7 +157,7 @@ What failed or went unchecked
   difference was not traced.
 * The port registers' lateness and the hold buffers on scan hops are
   found, not fixed.
-* The detailed route was still running when this record was written.
+* One router violation remains, and no stage after routing mends it.
 * The probes are not part of the repository. Their port register set is
   every register in the strip, which is wider than sign-off's registers
   on port paths.
