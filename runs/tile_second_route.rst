@@ -146,6 +146,49 @@ global route hold WNS       -161.5 ps     -116.1 ps     not finished  -121.1 ps
 router violations           159           1             not routed    not routed
 ==========================  ============  ============  ============  ============
 
+Sign-off
+========
+
+Fill placed 2,188,200 filler cells, and the GDS merged the slices'
+layouts. ``signoff run signoff/tile.toml`` then ran on 13 threads with
+``--only`` parasitics, corners, slack, clocks, electrical, routing,
+power, ir, lvs, crossings, gatesim, structure, placement, macros, grid,
+antenna, sdc, constrained and exceptions, in about 1 h 30 min. The tile's own
+scan shift simulation passes on every chain of the final netlist (381 s).
+
+::
+
+    fail setup/func/SS: -0.2894 ns (at least 0), u_scale_fanout.column_data[108]_reg/QN to u_slice_3/ctl_scale_token[0]; 643 of 32798 endpoints miss
+    fail port_skew/func/SS/clk: 0.15863 ns (at most 0.041665), u_port_strip.lat_valid_port_q_reg/CLK at 0.7788, mean 0.6202; 207 of 605 port registers over
+
+=====================================  ========================  ========================
+Check (sign-off unless named)          First routed pass         This pass
+=====================================  ========================  ========================
+setup WNS, func, SS                    -380.8 ps (555)           -289.4 ps (643)
+setup WNS, func, TT and FF             -236.4 ps, not kept       -159.5 ps, -85.3 ps
+output setup, func, SS                 -184.9 ps (150 of 296)    -49.5 ps (46 of 296)
+hold WNS, FF                           -120.6 ps (317)           -93.7 ps (1,464)
+port register skew, SS                 254.5 ps                  158.6 ps (207 of 605)
+port register skew, TT and FF          234 ps and 224 ps         144.5 ps and 137.5 ps
+clock pin slew, TT                     102.9 ps on 33 pins       99.2 ps on 58 pins
+pins over the slew limit, SS           652 (worst 0.717 ns)      479 (worst 1.023 ns)
+pins over the slew limit, TT and FF    229 and 187               46 and 22
+static IR drop, VDD and VSS            3.447% and 3.389%         1.05% and 1.03%
+LVS                                    31 shorts                 clean
+router violations                      159                       1
+gate-level bench                       0 of 24 runs              24 of 24 runs
+crossings                              3 of 8 entries            every entry
+scan shift, final netlist (own)        every chain passes        every chain passes
+=====================================  ========================  ========================
+
+The IR drop rests on the slices' power, which comes from the SRAMs'
+typical-only model, so it is an estimate. It is fed over all the M9
+straps, as in the first pass. Structure, placement, grid, macros, power,
+parasitics, corners, sdc, constrained and exceptions pass. The pending
+rows of the gate-level bench, crossings, LVS and IR no longer fail and
+are gone. Hold now fails mostly on scan hops, as the probe foretold, and
+one port output lacks a buffer (``scan_out[35]``).
+
 The placement has 61,656 standard cells, 14,405 flops of which 14,399
 are scan flops, an SLVT share of 8.8% and a design area of 249,097 um2.
 
@@ -158,6 +201,9 @@ What failed or went unchecked
 * The port registers' lateness and the hold buffers on scan hops are
   found, not fixed.
 * One router violation remains, and no stage after routing mends it.
+* Setup, hold, port register skew, clock slew and slew still miss.
+* drc, equiv, rtl, bench, coverage and mutants were not run on this
+  pass. The drc figures in ``signoff/pending`` are the first pass's.
 * The probes are not part of the repository. Their port register set is
   every register in the strip, which is wider than sign-off's registers
   on port paths.
