@@ -184,9 +184,12 @@ scan shift, final netlist (own)        every chain passes        every chain pas
 The IR drop rests on the slices' power, which comes from the SRAMs'
 typical-only model, so it is an estimate. It is fed over all the M9
 straps, as in the first pass. Structure, placement, grid, macros, power,
-parasitics, corners, sdc, constrained and exceptions pass. The pending
-rows of the gate-level bench, crossings, LVS and IR no longer fail and
-are gone. Hold now fails mostly on scan hops, as the probe foretold, and
+parasitics, corners, sdc, constrained and exceptions pass. Sign-off's routing check passes, since it holds nets with a non-default
+rule to the LEF's spacing, and the router's one violation is a spacing
+of the clock rule. The pending rows of the gate-level bench, crossings,
+routing, LVS and IR no longer fail and are gone. The IR shares pass
+(``make check-ir-share``): the slice's third-pass rebuild gives 0.41% on
+VDD and 0.36% on VSS, and the sums are 1.46% and 1.39% against 3%. Hold now fails mostly on scan hops, as the probe foretold, and
 one port output lacks a buffer (``scan_out[35]``).
 
 The placement has 61,656 standard cells, 14,405 flops of which 14,399
@@ -200,7 +203,7 @@ What failed or went unchecked
   difference was not traced.
 * The port registers' lateness and the hold buffers on scan hops are
   found, not fixed.
-* One router violation remains, and no stage after routing mends it.
+* The router's one violation, a spacing of the clock rule, remains.
 * Setup, hold, port register skew, clock slew and slew still miss.
 * drc, equiv, rtl, bench, coverage and mutants were not run on this
   pass. The drc figures in ``signoff/pending`` are the first pass's.

@@ -38,6 +38,9 @@ def read_drops(report, supply, tolerance):
     drops = {}
     for item in items:
         name, status, text = item.get("name", ""), item.get("status"), item.get("text", "")
+        # Skip sign-off's verdict on a pending row, which holds no drop
+        if name == "pending/*":
+            continue
         if not name.startswith("drop/"):
             raise Failure(f"{report}: ir item {name!r} is not a drop")
         if status == "error":
