@@ -192,6 +192,34 @@ routing, LVS and IR no longer fail and are gone. The IR shares pass
 VDD and 0.36% on VSS, and the sums are 1.46% and 1.39% against 3%. Hold now fails mostly on scan hops, as the probe foretold, and
 one port output lacks a buffer (``scan_out[35]``).
 
+Flat timing
+===========
+
+``make check-flat-timing`` timed the tile flat on 8 threads, with the
+tile's and every slice's final netlists and each one's SPEF of sign-off
+(709,562 leaf cells, 9 SPEF reads), beside the tile's own timing of the
+slices by their views.
+
+::
+
+    flat_timing: FAIL, func/SS: 9029 unannotated and 0 partially annotated drivers, such as reg_addr[0], reg_addr[1], _54839_/Y, _54841_/Y, _54843_/Y
+    flat_timing: func/SS: 709562 leaf cells, 9 SPEF reads, 2 warnings, setup -0.5906 ns, hold -0.0894 ns
+
+==========================  ==================  ==================
+func mode                   Flat                Tile, slice views
+==========================  ==================  ==================
+setup WNS, SS               -590.6 ps           -289.4 ps
+hold WNS, SS                -89.4 ps            -89.4 ps
+setup WNS, FF               -285.2 ps           -85.3 ps
+hold WNS, FF                -93.7 ps            -93.7 ps
+==========================  ==================  ==================
+
+The check fails on its own terms as well as on slack: 9,029 drivers of
+the tile have no parasitics in the flat run, so the flat figures are
+partly estimates, and why those nets are missing from the match was not
+traced. Setup is 301 ps worse flat than through the views at SS, which
+the views' arcs do not show; the paths behind that gap were not read.
+
 The placement has 61,656 standard cells, 14,405 flops of which 14,399
 are scan flops, an SLVT share of 8.8% and a design area of 249,097 um2.
 
@@ -205,6 +233,8 @@ What failed or went unchecked
   found, not fixed.
 * The router's one violation, a spacing of the clock rule, remains.
 * Setup, hold, port register skew, clock slew and slew still miss.
+* Flat timing leaves 9,029 drivers unannotated, and its setup gap to the
+  views is not traced.
 * drc, equiv, rtl, bench, coverage and mutants were not run on this
   pass. The drc figures in ``signoff/pending`` are the first pass's.
 * The probes are not part of the repository. Their port register set is
