@@ -214,6 +214,9 @@ setup WNS, FF               -285.2 ps           -85.3 ps
 hold WNS, FF                -93.7 ps            -93.7 ps
 ==========================  ==================  ==================
 
+In shift mode flat, setup has 7,073 ps to spare at SS and 7,269 ps at FF,
+and hold misses by 52.5 ps at SS and 74.3 ps at FF.
+
 The check fails on its own terms as well as on slack: 9,029 drivers of
 the tile have no parasitics in the flat run, so the flat figures are
 partly estimates, and why those nets are missing from the match was not
