@@ -86,7 +86,7 @@ def parse_values(path):
             continue
         if len(words) == 2 and words[0] == "section":
             section = sections.setdefault(words[1], {"block_instance": [], "no_liberty": [], "spef": [],
-                                                     "reference": [], "path": []})
+                                                     "reference": [], "path": [], "driver": []})
             continue
         if section is None or not words:
             raise Failure(f"{where} does not parse: {line!r}")
@@ -108,6 +108,8 @@ def parse_values(path):
                 section["worst"] = None if words[1] == "none" else float(words[1])
             elif key == "total_negative_slack_ns" and len(words) == 2:
                 section["total"] = float(words[1])
+            elif key == "driver" and len(words) == 3:
+                section["driver"].append((words[1], None if words[2] == "unknown" else int(words[2])))
             elif key == "path" and len(words) == 4:
                 section["path"].append((float(words[1]), words[2], words[3]))
             else:
@@ -116,7 +118,7 @@ def parse_values(path):
             raise Failure(f"{where} does not parse: {line!r}") from None
     if not ended:
         raise Failure(f"{path} ends before its 'end' line")
-    for name in ("link", "parasitics", "reference", "setup", "hold"):
+    for name in ("link", "parasitics", "unannotated", "reference", "setup", "hold"):
         if name not in sections:
             raise Failure(f"{path} lacks the section {name}")
     for name in SIDES:
@@ -208,10 +210,20 @@ def run_one(args, mode, sdc, variables, corner, files, problems):
     if read != expected:
         fail(problems, f"{label}: SPEF read for {sorted(read)}, expected {sorted(expected)}")
     counts, pins = parse_annotation(folder / "annotation.rpt")
-    missing = counts["unannotated"] + counts["partially unannotated"]
-    if missing:
-        fail(problems, f"{label}: {counts['unannotated']} unannotated and {counts['partially unannotated']} "
-                       f"partially annotated drivers, such as {', '.join(pins[:5])}")
+    drivers = dict(values["unannotated"]["driver"])
+    if set(drivers) != set(pins):
+        fail(problems, f"{label}: loads were counted for {len(drivers)} of {len(pins)} unannotated drivers")
+    unknown = [name for name, loads in drivers.items() if loads is None]
+    if unknown:
+        fail(problems, f"{label}: {len(unknown)} unannotated drivers are not in the design, such as {', '.join(unknown[:5])}")
+    loaded = [name for name, loads in drivers.items() if loads]
+    dangling = [name for name, loads in drivers.items() if loads == 0]
+    if loaded or counts["partially unannotated"]:
+        fail(problems, f"{label}: {len(loaded)} unannotated drivers with loads and {counts['partially unannotated']} "
+                       f"partially annotated drivers, such as {', '.join((loaded or pins)[:5])}")
+    if dangling:
+        print(f"flat_timing: {label}: {len(dangling)} unannotated drivers have no load and are not timed, "
+              f"such as {', '.join(dangling[:3])}", flush=True)
 
     # Check the timing
     for side in SIDES:

@@ -83,6 +83,34 @@ sta::redirect_file_begin $report_dir/annotation.rpt
 report_parasitic_annotation -report_unannotated
 sta::redirect_file_end
 
+# Count each unannotated driver's loads
+# A driver whose net has no load has no wire for the extractor to write, so
+# it is counted apart and cannot hide a missing net that reaches a pin.
+puts $values "section unannotated"
+set report [open $report_dir/annotation.rpt r]
+while {[gets $report line] >= 0} {
+    if {![string match " *" $line] || [string trim $line] eq ""} continue
+    set name [string trim $line]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        set port [get_ports -quiet $name]
+        if {![llength $port]} {
+            puts $values "driver $name unknown"
+            continue
+        }
+        set net [get_nets -quiet -of_objects $port]
+    }
+    set loads 0
+    if {[llength $net]} {
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    puts $values "driver $name $loads"
+}
+close $report
+
 # Set the mode's variables
 # The clock tree is built, so the SDC's port budgets count from the mean
 # clock arrival at the registers.

@@ -10,6 +10,7 @@ module small_block (clk,
  wire d_buffered;
  wire first_qn;
  wire \u_stage.inverted[0] ;
+ wire spare_high;
 
  BUFx4_ASAP7_75t_R clkbuf_block (.A(clk),
     .Y(clk_leaf));
@@ -23,4 +24,5 @@ module small_block (clk,
  DFFHQNx1_ASAP7_75t_R \u_stage.second_reg  (.CLK(clk_leaf),
     .D(\u_stage.inverted[0] ),
     .QN(q));
+ TIEHIx1_ASAP7_75t_R spare_tie (.H(spare_high));
 endmodule
