@@ -95,15 +95,15 @@ while {[gets $report line] >= 0} {
     if {[llength $pin]} {
         set net [get_nets -quiet -of_objects $pin]
     } else {
-        set port [get_ports -quiet $name]
-        if {![llength $port]} {
+        if {![llength [get_ports -quiet $name]]} {
             puts $values "driver $name unknown"
             continue
         }
-        set net [get_nets -quiet -of_objects $port]
+        set net [get_nets -quiet $name]
     }
+    # Count nothing for an unconnected pin, whose net reads as NULL
     set loads 0
-    if {[llength $net]} {
+    if {[llength $net] && $net ne "NULL"} {
         set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
         incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
     }

@@ -465,6 +465,11 @@ def compile_verilator(args, work, sources):
     build = work / "verilator"
     options = []
 
+    # Start from an empty build folder
+    # A hierarchical build over a stale folder linked without the slice
+    # library's entry points, after the slice netlist had changed.
+    shutil.rmtree(build, ignore_errors=True)
+
     # Verilate each named block once, not once for each instance
     if args.hier_block:
         config = work / "hier_blocks.vlt"
