@@ -226,6 +226,14 @@ the views' arcs do not show; the paths behind that gap were not read.
 The placement has 61,656 standard cells, 14,405 flops of which 14,399
 are scan flops, an SLVT share of 8.8% and a design area of 249,097 um2.
 
+Correction
+==========
+
+The IR figures above are wrong. The run of chosen checks counted the
+tile's power at 40.0 mW, without the slices, and its IR drop rests on
+that, and so do the IR shares. The whole run of ``whole_signoff``, with
+each slice at 88.37 mW, reads 3.44% and 3.38% on this same layout.
+
 What failed or went unchecked
 =============================
 
