@@ -154,7 +154,11 @@ What failed or went unchecked
 * The IR shares fail, and the tile's IR figure cannot be split into the
   mesh's drop and the solver's path inside each slice.
 * The slice views' scalar input constraints hide slow input slews from
-  the tile's timing, and sign-off's slew check does not list the slice
-  input pins. Neither is mended.
+  the tile's timing. Sign-off's slew check did not list the slice input
+  pins, since the views had no slew limit. The views now take the kit's
+  ``default_max_transition`` of 320 ps (``flow/slice/views.tcl``), so
+  the tile's repair and sign-off hold the slice inputs to it. The runs
+  above read views without it, and the tile has not been run on the
+  new views.
 * DRC ran on a fifth of each level's windows, as the deck draws them.
 * No repair stage runs after routing at either level.
