@@ -36,6 +36,46 @@ foreach inst [$block getInsts] {
 }
 puts "tile cts: took [llength $slice_clocks] slice clock pins off the tree"
 
+# Give the port strip's registers a clock net of their own
+# The builder hung the strip's registers on leaves of the spine's tree,
+# whose nets crossed the north slice row unbuffered, so the strip ran up to
+# 160 ps after the mean at SS. A buffer at the centre of the strip's
+# registers roots a tree of its own, which the balancing below treats as a
+# group, so that only one light net crosses the slices.
+if {$::env(TILE_STRIP_CLOCK)} {
+  source [file join [file dirname [info script]] port_registers.tcl]
+  set strip_bottom [slice_rows_top]
+  set strip_pins {}
+  set x_sum 0
+  set y_sum 0
+  foreach iterm [[$block findNet clk] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || ![[$inst getMaster] isSequential]
+        || [string match ICG* [[$inst getMaster] getName]]} { continue }
+    lassign [$inst getLocation] x y
+    if {$y < $strip_bottom} { continue }
+    lappend strip_pins $iterm
+    incr x_sum $x
+    incr y_sum $y
+  }
+  if {![llength $strip_pins]} {
+    flow_fail "tile cts: no register of clk lies in the port strip"
+  }
+  set strip_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TILE_CTS_BUFFER)] clkbuf_strip]
+  set strip_net [odb::dbNet_create $block clk_strip]
+  $strip_net setSigType CLOCK
+  [$strip_buffer findITerm A] connect [$block findNet clk]
+  [$strip_buffer findITerm Y] connect $strip_net
+  foreach iterm $strip_pins {
+    $iterm disconnect
+    $iterm connect $strip_net
+  }
+  set count [llength $strip_pins]
+  $strip_buffer setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+  $strip_buffer setPlacementStatus PLACED
+  puts "tile cts: $count strip registers on clk_strip"
+}
+
 # Build the trees of clk and mclk
 # Clock wires are estimated on M5, where the tree is routed.
 set_wire_rc -clock -layer M5
@@ -114,6 +154,7 @@ proc clock_group {iterm} {
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} { return [$inst getName] }
     if {[$net getName] eq "clk_regs"} { return "registers" }
+    if {[$net getName] eq "clk_strip"} { return "strip" }
     set iterm [$inst findITerm A]
     if {$iterm eq "NULL"} { return "" }
   }
@@ -167,6 +208,7 @@ proc group_head {group} {
     }
     flow_fail "no driver of clk_regs"
   }
+  if {$group eq "strip"} { return [[$block findInst clkbuf_strip] findITerm A] }
   set inst [$block findInst $group]
   if {[[$inst getMaster] getName] eq "mla_slice"} { return [$inst findITerm clk] }
   return [$inst findITerm CLK]
