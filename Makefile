@@ -6,8 +6,10 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 # Flow fragments
+include flow/common/content.mk
 -include flow/slice.mk
 -include flow/tile.mk
+-include flow/tile_eco.mk
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
 -include scripts/flat_timing.mk
@@ -35,7 +37,8 @@ SLICE_FLOOR_SETTINGS = --setting utilization=$(SLICE_UTILIZATION) \
   --setting aspect=$(SLICE_ASPECT_RATIO) --setting channel=$(SLICE_CHANNEL_WIDTH) \
   --setting halo=$(SLICE_MACRO_HALO) --setting pin_edge=$(SLICE_PIN_EDGE) \
   --setting top_layer=$(SLICE_MAX_ROUTING_LAYER) --setting supply_layer=$(SLICE_POWER_PIN_LAYER)
-TILE_FLOOR_SETTINGS = --variant $(TILE_VARIANT) --setting top_layer=$(TILE_MAX_ROUTING_LAYER)
+TILE_FLOOR_SETTINGS = --variant $(TILE_VARIANT) --setting top_layer=$(TILE_MAX_ROUTING_LAYER) \
+  --setting aspect=$(TILE_ASPECT_RATIO) --setting north_pin_pitch=$(TILE_NORTH_PIN_PITCH)
 
 # Tools and settings
 PYTHON ?= python3

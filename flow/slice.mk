@@ -27,7 +27,10 @@ SLICE_ABC_DELAY_PS := 680
 
 # Floorplan
 SLICE_UTILIZATION := 54
-SLICE_ASPECT_RATIO := 1.25
+SLICE_ASPECT_RATIO := 1.5
+# The outline that the fifth pass's synthesis gave at 54% and 1.5:1, frozen
+# so that the tile keeps its floorplan. Empty derives it from synthesis.
+SLICE_DIE_SIZE := 212.544 140.4
 SLICE_CORE_MARGIN := 1.08
 SLICE_CHANNEL_WIDTH := 12
 SLICE_MACRO_HALO := 1.08
@@ -42,7 +45,8 @@ SLICE_POWER_PIN_LAYER := M6
 # Placement
 SLICE_PLACE_DENSITY := 0.60
 SLICE_GPL_TIMING_DRIVEN := 1
-SLICE_SCAN_ENABLE_FANOUT := 24
+SLICE_SCAN_ENABLE_FANOUT := 16
+SLICE_SLEW_MARGIN := 20
 SLICE_REPAIR_ITERATIONS := 300
 SLICE_MIN_ROUTING_LAYER := M2
 SLICE_MAX_ROUTING_LAYER := M6
@@ -75,11 +79,12 @@ slice_environment = TMPDIR=/tmp LIBRARY_CACHE=$(SLICE_BUILD)/lib \
   SLICE_SDC=$(SLICE_SDC) SLICE_MODEL_SDC=$(SLICE_MODEL_SDC) \
   SLICE_ABC_DELAY_PS=$(SLICE_ABC_DELAY_PS) \
   SLICE_UTILIZATION=$(SLICE_UTILIZATION) SLICE_ASPECT_RATIO=$(SLICE_ASPECT_RATIO) \
-  SLICE_CORE_MARGIN=$(SLICE_CORE_MARGIN) SLICE_CHANNEL_WIDTH=$(SLICE_CHANNEL_WIDTH) \
+  SLICE_CORE_MARGIN=$(SLICE_CORE_MARGIN) SLICE_CHANNEL_WIDTH=$(SLICE_CHANNEL_WIDTH) SLICE_DIE_SIZE="$(SLICE_DIE_SIZE)" \
   SLICE_MACRO_HALO=$(SLICE_MACRO_HALO) SLICE_PIN_KEEPOUT=$(SLICE_PIN_KEEPOUT) SLICE_COLUMN_MIN_WIDTH=$(SLICE_COLUMN_MIN_WIDTH) \
   SLICE_TAP_DISTANCE=$(SLICE_TAP_DISTANCE) SLICE_PIN_EDGE=$(SLICE_PIN_EDGE) SLICE_PIN_LAYER=$(SLICE_PIN_LAYER) \
   SLICE_PIN_ORDER="$(SLICE_PIN_ORDER)" SLICE_POWER_PIN_LAYER=$(SLICE_POWER_PIN_LAYER) \
   SLICE_PLACE_DENSITY=$(SLICE_PLACE_DENSITY) SLICE_SCAN_ENABLE_FANOUT=$(SLICE_SCAN_ENABLE_FANOUT) \
+  SLICE_SLEW_MARGIN=$(SLICE_SLEW_MARGIN) \
   SLICE_REPAIR_ITERATIONS=$(SLICE_REPAIR_ITERATIONS) \
   SLICE_MIN_ROUTING_LAYER=$(SLICE_MIN_ROUTING_LAYER) \
   SLICE_MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) SLICE_VIEWS_DIR=$(SLICE_VIEWS_DIR) \
@@ -97,8 +102,10 @@ slice_cell_report = $(PYTHON) scripts/slice_cell_report.py $(1) --top $(SLICE_TO
 # Synthesis
 slice-synth: $(SLICE_SYNTH)
 
-$(SLICE_SYNTH): $(SLICE_RTL_FILES) $(SLICE_DESIGN) flow/slice/synth.tcl flow/common/platform.tcl \
-                $(SLICE_LIBRARY_CACHE) scripts/slice_cell_report.py
+$(eval $(call settings_rule,slice_synth,flow/slice/synth.tcl flow/common/platform.tcl scripts/slice_cell_report.py))
+$(SLICE_SYNTH): $(call content,$(SLICE_RTL_FILES) $(SLICE_DESIGN) flow/slice/synth.tcl \
+  flow/common/platform.tcl $(SLICE_LIBRARY_CACHE) scripts/slice_cell_report.py) \
+  $(call settings,slice_synth)
 	@test -n "$(SLICE_RTL_FILES)" || { echo "slice: no RTL files from $(SLICE_DESIGN)"; exit 1; }
 	@mkdir -p $(SLICE_LOGS) $(SLICE_REPORTS)
 	$(slice_environment) SLICE_RTL_FILES="$(SLICE_RTL_FILES)" $(YOSYS) -c flow/slice/synth.tcl \
@@ -108,14 +115,17 @@ $(SLICE_SYNTH): $(SLICE_RTL_FILES) $(SLICE_DESIGN) flow/slice/synth.tcl flow/com
 # Floorplan, taps, ports and power grid
 slice-floorplan: $(SLICE_FLOORPLAN)
 
-$(SLICE_FLOORPLAN): $(SLICE_SYNTH) flow/slice/floorplan.tcl $(SLICE_COMMON) $(SLICE_SDC)
+$(eval $(call settings_rule,slice_floorplan,flow/slice/floorplan.tcl $(SLICE_COMMON)))
+$(SLICE_FLOORPLAN): $(call content,$(SLICE_SYNTH) flow/slice/floorplan.tcl $(SLICE_COMMON) \
+  $(SLICE_SDC)) $(call settings,slice_floorplan)
 	$(call slice_openroad,flow/slice/floorplan.tcl,$(SLICE_LOGS)/2_floorplan.log)
 
 # Scan flops and global placement
 slice-global-place: $(SLICE_GLOBAL_PLACED)
 
-$(SLICE_GLOBAL_PLACED): $(SLICE_FLOORPLAN) flow/slice/global_place.tcl flow/common/scan.tcl \
-                        $(SLICE_COMMON) $(SLICE_SDC)
+$(eval $(call settings_rule,slice_global_place,flow/slice/global_place.tcl flow/common/scan.tcl $(SLICE_COMMON)))
+$(SLICE_GLOBAL_PLACED): $(call content,$(SLICE_FLOORPLAN) flow/slice/global_place.tcl \
+  flow/common/scan.tcl $(SLICE_COMMON) $(SLICE_SDC)) $(call settings,slice_global_place)
 	$(call slice_openroad,flow/slice/global_place.tcl,$(SLICE_LOGS)/3_1_global_place.log,\
 	  SLICE_GPL_OUTPUT=$@ SLICE_GPL_TIMING_DRIVEN=$(SLICE_GPL_TIMING_DRIVEN))
 
@@ -124,8 +134,9 @@ $(SLICE_GLOBAL_PLACED): $(SLICE_FLOORPLAN) flow/slice/global_place.tcl flow/comm
 # macro or a supply pin off its net.
 slice-ci-place: $(SLICE_CI_PLACED)
 
-$(SLICE_CI_PLACED): $(SLICE_FLOORPLAN) flow/slice/global_place.tcl flow/common/scan.tcl \
-                    $(SLICE_COMMON) $(SLICE_SDC)
+$(eval $(call settings_rule,slice_ci_place,flow/slice/global_place.tcl flow/common/scan.tcl $(SLICE_COMMON)))
+$(SLICE_CI_PLACED): $(call content,$(SLICE_FLOORPLAN) flow/slice/global_place.tcl \
+  flow/common/scan.tcl $(SLICE_COMMON) $(SLICE_SDC)) $(call settings,slice_ci_place)
 	@mkdir -p $(@D)
 	$(call slice_openroad,flow/slice/global_place.tcl,$(SLICE_LOGS)/ci_global_place.log,\
 	  SLICE_GPL_OUTPUT=$@ SLICE_GPL_TIMING_DRIVEN=0)
@@ -133,9 +144,10 @@ $(SLICE_CI_PLACED): $(SLICE_FLOORPLAN) flow/slice/global_place.tcl flow/common/s
 # Repair, detailed placement and timing
 slice-detail-place: $(SLICE_DETAIL_PLACED)
 
-$(SLICE_DETAIL_PLACED): $(SLICE_GLOBAL_PLACED) flow/slice/place.tcl flow/common/scan.tcl $(SLICE_COMMON) $(SLICE_SDC) \
-                        scripts/slice_cell_report.py scripts/slice_layout_image.py \
-                        scripts/slice_timing_summary.py
+$(eval $(call settings_rule,slice_place,flow/slice/place.tcl flow/common/scan.tcl $(SLICE_COMMON) scripts/slice_cell_report.py scripts/slice_layout_image.py scripts/slice_timing_summary.py))
+$(SLICE_DETAIL_PLACED): $(call content,$(SLICE_GLOBAL_PLACED) flow/slice/place.tcl \
+  flow/common/scan.tcl $(SLICE_COMMON) $(SLICE_SDC) scripts/slice_cell_report.py \
+  scripts/slice_layout_image.py scripts/slice_timing_summary.py) $(call settings,slice_place)
 	$(call slice_openroad,flow/slice/place.tcl,$(SLICE_LOGS)/3_2_place.log)
 	$(PYTHON_EXE) scripts/slice_layout_image.py $(SLICE_BUILD)/3_2_place.def $(SLICE_BUILD)/3_2_place.png \
 	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(SLICE_LEFS)
@@ -148,12 +160,15 @@ $(SLICE_DETAIL_PLACED): $(SLICE_GLOBAL_PLACED) flow/slice/place.tcl flow/common/
 # Each corner's timing model is written in a session of its own.
 slice-views: $(SLICE_VIEWS) $(SLICE_VIEW_LIBS)
 
-$(SLICE_VIEWS): $(SLICE_VIEWS_SOURCE) flow/slice/views.tcl $(SLICE_COMMON)
+$(eval $(call settings_rule,slice_views_lef,flow/slice/views.tcl $(SLICE_COMMON)))
+$(SLICE_VIEWS): $(call content,$(SLICE_VIEWS_SOURCE) flow/slice/views.tcl $(SLICE_COMMON)) \
+  $(call settings,slice_views_lef)
 	@mkdir -p $(SLICE_VIEWS_DIR)
 	$(call slice_openroad,flow/slice/views.tcl,$(SLICE_LOGS)/views_lef.log,SLICE_VIEW=lef)
 
-$(SLICE_VIEWS_DIR)/mla_slice_%.lib: $(SLICE_VIEWS_SOURCE) flow/slice/views.tcl $(SLICE_COMMON) \
-                                    $(SLICE_SDC) $(SLICE_MODEL_SDC)
+$(eval $(call settings_rule,slice_views_lib,flow/slice/views.tcl $(SLICE_COMMON)))
+$(SLICE_VIEWS_DIR)/mla_slice_%.lib: $(call content,$(SLICE_VIEWS_SOURCE) flow/slice/views.tcl \
+  $(SLICE_COMMON) $(SLICE_SDC) $(SLICE_MODEL_SDC)) $(call settings,slice_views_lib)
 	@mkdir -p $(SLICE_VIEWS_DIR)
 	$(call slice_openroad,flow/slice/views.tcl,$(SLICE_LOGS)/views_$*.log,SLICE_VIEW=$*)
 
@@ -187,29 +202,37 @@ slice_backend = $(call slice_openroad,$(1),$(2),SLICE_HOLD_MARGIN_PS=$(SLICE_HOL
 # Scan chains by location
 slice-scan: $(SLICE_SCANNED)
 
-$(SLICE_SCANNED): $(SLICE_DETAIL_PLACED) flow/slice/scan_chains.tcl flow/common/scan.tcl $(SLICE_COMMON)
+$(eval $(call settings_rule,slice_scan,flow/slice/scan_chains.tcl flow/common/scan.tcl $(SLICE_COMMON)))
+$(SLICE_SCANNED): $(call content,$(SLICE_DETAIL_PLACED) flow/slice/scan_chains.tcl \
+  flow/common/scan.tcl $(SLICE_COMMON)) $(call settings,slice_scan)
 	$(call slice_backend,flow/slice/scan_chains.tcl,$(SLICE_LOGS)/3_3_scan.log)
 
 # Clock tree and repair
 slice-cts: $(SLICE_CTS)
 
-$(SLICE_CTS): $(SLICE_SCANNED) flow/slice/cts.tcl $(SLICE_COMMON) $(SLICE_SDC)
+$(eval $(call settings_rule,slice_cts,flow/slice/cts.tcl $(SLICE_COMMON)))
+$(SLICE_CTS): $(call content,$(SLICE_SCANNED) flow/slice/cts.tcl $(SLICE_COMMON) $(SLICE_SDC)) \
+  $(call settings,slice_cts)
 	$(call slice_backend,flow/slice/cts.tcl,$(SLICE_LOGS)/4_cts.log)
 
 # Insertion delay and skew at the port registers, one report a corner
 slice-clock-report: $(SLICE_REPORTS)/4_cts_clock_SS.txt $(SLICE_REPORTS)/4_cts_clock_FF.txt
 
-$(SLICE_REPORTS)/4_cts_clock_%.txt: $(SLICE_CTS) scripts/clock_report.py
+$(SLICE_REPORTS)/4_cts_clock_%.txt: $(call content,$(SLICE_CTS) scripts/clock_report.py)
 	$(PYTHON) scripts/clock_report.py $(SLICE_REPORTS)/4_cts_clock_arrivals_$*.rpt --output $@
 
 # Global and detailed routing
 slice-global-route: $(SLICE_GLOBAL_ROUTED)
 slice-route: $(SLICE_ROUTED)
 
-$(SLICE_GLOBAL_ROUTED): $(SLICE_CTS) flow/slice/global_route.tcl $(SLICE_COMMON) $(SLICE_SDC)
+$(eval $(call settings_rule,slice_global_route,flow/slice/global_route.tcl $(SLICE_COMMON)))
+$(SLICE_GLOBAL_ROUTED): $(call content,$(SLICE_CTS) flow/slice/global_route.tcl $(SLICE_COMMON) \
+  $(SLICE_SDC)) $(call settings,slice_global_route)
 	$(call slice_backend,flow/slice/global_route.tcl,$(SLICE_LOGS)/5_1_grt.log)
 
-$(SLICE_ROUTED): $(SLICE_GLOBAL_ROUTED) flow/slice/detail_route.tcl $(SLICE_COMMON) $(SLICE_SDC)
+$(eval $(call settings_rule,slice_route,flow/slice/detail_route.tcl $(SLICE_COMMON)))
+$(SLICE_ROUTED): $(call content,$(SLICE_GLOBAL_ROUTED) flow/slice/detail_route.tcl $(SLICE_COMMON) \
+  $(SLICE_SDC)) $(call settings,slice_route)
 	$(call slice_backend,flow/slice/detail_route.tcl,$(SLICE_LOGS)/5_2_route.log)
 
 # Repair on the routed database, rerouting what the repair touched
@@ -223,18 +246,22 @@ SLICE_ECO_PARASITICS := $(SLICE_ECO_SIGNOFF)/parasitics
 
 slice-eco: $(SLICE_ECO)
 
-$(SLICE_ECO_SOURCE): $(SLICE_ROUTED) flow/slice/final.tcl $(SLICE_COMMON)
+$(eval $(call settings_rule,slice_eco_source,flow/slice/final.tcl $(SLICE_COMMON)))
+$(SLICE_ECO_SOURCE): $(call content,$(SLICE_ROUTED) flow/slice/final.tcl $(SLICE_COMMON)) \
+  $(call settings,slice_eco_source)
 	@mkdir -p $(@D)
 	$(call slice_backend,flow/slice/final.tcl,$(SLICE_LOGS)/6_1_eco_source.log,\
 	  SLICE_BUILD=$(@D) SLICE_FINAL_SOURCE=../$(notdir $(SLICE_ROUTED)))
 
 # Sign-off writes one SPEF a corner, and the slow corner's stands for the set.
-$(SLICE_ECO_PARASITICS)/SS.spef: $(SLICE_ECO_SOURCE) signoff/slice.toml
+$(SLICE_ECO_PARASITICS)/SS.spef: $(call content,$(SLICE_ECO_SOURCE) signoff/slice.toml)
 	$(SIGNOFF) run signoff/slice.toml --only parasitics -D build=$(SLICE_ECO_SOURCE_DIR) \
 	  -j $(SLICE_THREADS) --out $(SLICE_ECO_SIGNOFF) > $(SLICE_LOGS)/6_1_eco_parasitics.log 2>&1 \
 	  || { tail -n 20 $(SLICE_LOGS)/6_1_eco_parasitics.log; echo "eco: sign-off's parasitics failed"; exit 1; }
 
-$(SLICE_ECO): $(SLICE_ECO_SOURCE) $(SLICE_ECO_PARASITICS)/SS.spef flow/slice/eco.tcl $(SLICE_COMMON) $(SLICE_SDC)
+$(eval $(call settings_rule,slice_eco,flow/slice/eco.tcl flow/common/eco.tcl $(SLICE_COMMON)))
+$(SLICE_ECO): $(call content,$(SLICE_ECO_SOURCE) $(SLICE_ECO_PARASITICS)/SS.spef flow/slice/eco.tcl flow/common/eco.tcl \
+  $(SLICE_COMMON) $(SLICE_SDC)) $(call settings,slice_eco)
 	$(call slice_backend,flow/slice/eco.tcl,$(SLICE_LOGS)/6_1_eco.log,\
 	  SLICE_ECO_SOURCE=$(SLICE_ECO_SOURCE) SLICE_ECO_PARASITICS=$(SLICE_ECO_PARASITICS) \
 	  SLICE_ECO_OUTPUT=$@ SLICE_ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
@@ -243,22 +270,24 @@ $(SLICE_ECO): $(SLICE_ECO_SOURCE) $(SLICE_ECO_PARASITICS)/SS.spef flow/slice/eco
 # Fill and final database
 slice-final: $(SLICE_FINAL)
 
-$(SLICE_FINAL): $(SLICE_BUILD)/$(SLICE_FINAL_SOURCE) flow/slice/final.tcl $(SLICE_COMMON) $(SLICE_SDC)
+$(eval $(call settings_rule,slice_final,flow/slice/final.tcl $(SLICE_COMMON)))
+$(SLICE_FINAL): $(call content,$(SLICE_BUILD)/$(SLICE_FINAL_SOURCE) flow/slice/final.tcl \
+  $(SLICE_COMMON) $(SLICE_SDC)) $(call settings,slice_final)
 	$(call slice_backend,flow/slice/final.tcl,$(SLICE_LOGS)/6_final.log)
 
 # GDS from the final DEF and the kit's cell layouts
 # The kit's SRAMs have no layout, so their cells stay empty.
 slice-gds: $(SLICE_GDS)
 
-$(SLICE_GDS): $(SLICE_FINAL) flow/common/gds.mk
+$(SLICE_GDS): $(call content,$(SLICE_FINAL) flow/common/gds.mk)
 	$(call stream_gds,$(SLICE_BUILD),$(SLICE_TOP),$(SLICE_BUILD)/6_final.def,,$(SLICE_GDS_ALLOW_EMPTY),$@)
 
 # The GDS beside the views, for the tile's merge and its sign-off
 slice-views: $(SLICE_VIEWS_DIR)/mla_slice.gds
 
-$(SLICE_VIEWS_DIR)/mla_slice.gds: $(SLICE_GDS)
+$(SLICE_VIEWS_DIR)/mla_slice.gds: $(call content,$(SLICE_GDS))
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(SLICE_GDS) $@
 
 # Whole sign-off
 slice-signoff: $(SLICE_GDS)

@@ -5,6 +5,7 @@ import argparse
 import json
 import os
 import re
+import statistics
 import subprocess
 import sys
 import tempfile
@@ -18,30 +19,46 @@ TARGETS = {
     "slice": {
         "utilization_pct": 54.0,
         "utilization_tolerance_pct": 1.0,
-        "aspect": 1.25,
-        "aspect_tolerance": 0.10,
+        "aspect": 1.5,
+        "aspect_tolerance_pct": 5.0,
         "top_routing_layer": "M6",
         "top_supply_layer": "M6",
         "macros": {"fakeram_256x128": 4, "fakeram_256x64": 2},
         "pin_channel_um": 12.0,
         "pin_channel_tolerance_um": 1.0,
         "far_edge_um": 5.0,
+        "non_scan": (),
     },
     "tile": {
-        "aspect": 2.15,
-        "aspect_tolerance": 0.25,
+        "aspect": 2.0,
+        "aspect_tolerance_pct": 5.0,
         "top_routing_layer": "M7",
         "top_supply_layer": "M9",
         "macros": {"mla_slice": 8},
         "channel_max_um": 12.0,
         "clock_centre_tolerance": 0.05,
+        "non_scan": (
+            "u_sync_core_reset.stage_first_reg",
+            "u_sync_core_reset.stage_second_reg",
+            "u_sync_manage_reset.stage_first_reg",
+            "u_sync_manage_reset.stage_second_reg",
+            "u_register_bridge.u_sync_core_reset.stage_first_reg",
+            "u_register_bridge.u_sync_core_reset.stage_second_reg",
+        ),
     },
 }
 
-# North thirds of the tile by variant
-TILE_THIRDS = {
-    "base": {"wgt_": 0, "act_": 1, "lat_": 2},
-    "rev2": {"wgt_": 0, "lat_": 1, "act_": 2},
+# Reset synchronizer stages left out of scan
+# test_mode bypasses each synchronizer, so its stages hold no state that a
+# test needs, and the kit has no scan flop with an asynchronous set or reset.
+SYNCHRONIZER_STAGE = re.compile(r"^DFFASR")
+SYNCHRONIZER_REASON = ("test_mode bypasses the synchronizer, and the kit has no scan flop "
+                       "with an asynchronous set or reset")
+
+# North buses by variant, west to east
+TILE_NORTH_ORDER = {
+    "base": ["wgt_", "act_", "lat_"],
+    "rev2": ["wgt_", "lat_", "act_"],
 }
 TILE_WEST_PORTS = r"^(mclk|rst_n|mrst_n|scan_en|test_mode|scan_in\[\d+\]|scan_out\[\d+\]|reg_\w+(\[\d+\])?)$"
 
@@ -464,6 +481,10 @@ def check_setting(items, settings, key, target, tolerance=None):
         items.add(name, abs(float(value) - target) <= tolerance, f"flow sets {value} (target {target:g} +- {tolerance:g})")
 
 
+def aspect_tolerance(targets):
+    return targets["aspect"] * targets["aspect_tolerance_pct"] / 100.0
+
+
 def check_common(items, facts, targets, settings):
     die, core = facts["die"], facts["core"]
     items.add("database", True, f"{facts['database']} read, top {facts['top']}, {facts['rows']} rows")
@@ -472,12 +493,12 @@ def check_common(items, facts, targets, settings):
     items.add("placed", facts["unplaced_count"] == 0,
               f"{facts['unplaced_count']} instances unplaced" + (f", first {', '.join(facts['unplaced'][:5])}" if facts["unplaced_count"] else ""))
 
-    # Aspect ratio, long side north
+    # Aspect ratio, width over height
     aspect = width(die) / height(die) if height(die) > 0 else 0.0
-    low = targets["aspect"] - targets["aspect_tolerance"]
-    high = targets["aspect"] + targets["aspect_tolerance"]
+    low, high = targets["aspect"] - aspect_tolerance(targets), targets["aspect"] + aspect_tolerance(targets)
     items.add("aspect", low <= aspect <= high,
-              f"die {width(die):.2f} x {height(die):.2f} um, {aspect:.3f}:1 (target {targets['aspect']:.2f}, {low:.2f} to {high:.2f})")
+              f"die {width(die):.2f} x {height(die):.2f} um, {aspect:.3f}:1 "
+              f"(target {targets['aspect']:g}:1 within {targets['aspect_tolerance_pct']:g}%, {low:.3f} to {high:.3f})")
 
     # Macro count
     found = {}
@@ -539,13 +560,29 @@ def check_keepouts(items, facts, halo_setting):
                   + (f", first at {inside[0][:2]}" if inside else ""))
 
 
-def check_scan(items, facts, expected_chains):
+def check_scan(items, facts, expected_chains, stages):
     scan = facts["scan"]
 
-    # Scan flops
-    items.add("scan/flops", scan["flops"] > 0 and scan["non_scan_count"] == 0,
-              f"{scan['scan_flops']} of {scan['flops']} flip-flops are scan flip-flops"
-              + (f", not: {', '.join(scan['non_scan'][:5])}" if scan["non_scan_count"] else ""))
+    # Scan flops, less the named synchronizer stages
+    named, others = [], []
+    for entry in scan["non_scan"]:
+        match = re.fullmatch(r"(.+) \((\S+)\)", entry)
+        name, master = match.groups() if match else (entry, "")
+        if name in stages and SYNCHRONIZER_STAGE.match(master):
+            named.append(name)
+        else:
+            others.append(entry)
+    # The facts list at most 50 non-scan flops, so count the rest as unnamed.
+    unnamed = scan["non_scan_count"] - len(named)
+    missing = [name for name in stages if name not in named]
+    text = f"{scan['scan_flops']} of {scan['flops']} flip-flops are scan flip-flops"
+    if named:
+        text += f"; {len(named)} named reset synchronizer stages are not, since {SYNCHRONIZER_REASON}: {', '.join(named)}"
+    if unnamed:
+        text += f"; {unnamed} more outside every chain: {', '.join(others[:5])}"
+    if missing:
+        text += f"; named stages not found among the non-scan DFFASR* flops: {', '.join(missing)}"
+    items.add("scan/flops", scan["flops"] > 0 and unnamed == 0 and not missing, text)
 
     # Clock gates and their scan enable
     gates = scan["clock_gates"]
@@ -611,7 +648,7 @@ def check_slice(items, facts, start, settings):
     items.add("utilization/placed", True, f"{utilization(facts):.2f}% after placement (not held to a target)")
 
     # Outline and edge settings of the flow
-    check_setting(items, settings, "aspect", targets["aspect"], targets["aspect_tolerance"])
+    check_setting(items, settings, "aspect", targets["aspect"], aspect_tolerance(targets))
     check_setting(items, settings, "channel", targets["pin_channel_um"], targets["pin_channel_tolerance_um"])
     check_setting(items, settings, "pin_edge", "north")
     check_setting(items, settings, "supply_layer", targets["top_supply_layer"])
@@ -666,7 +703,8 @@ def check_slice(items, facts, start, settings):
     items.add("ports/north", not wrong, f"{len(signals) - len(wrong)} of {len(signals)} ports on the north edge"
               + (f", not: {', '.join(wrong[:5])}" if wrong else ""))
 
-    check_scan(items, facts, expected_chains=len([p for p in facts["ports"] if re.match(r"^scan_in(\[\d+\])?$", p["name"])]))
+    check_scan(items, facts, len([p for p in facts["ports"] if re.match(r"^scan_in(\[\d+\])?$", p["name"])]),
+               targets["non_scan"])
     chains = len([p for p in facts["ports"] if re.match(r"^scan_in(\[\d+\])?$", p["name"])])
     items.add("scan/ports", chains == 4, f"{chains} scan inputs (planned 4 chains)")
 
@@ -676,6 +714,10 @@ def check_tile(items, facts, start, settings, variant):
     die = facts["die"]
     check_common(items, facts, targets, settings)
     items.add("long_side_north", width(die) > height(die), f"die {width(die):.2f} um wide, {height(die):.2f} um tall")
+
+    # Aspect setting, where the flow gives one
+    if settings_value(settings, "aspect") is not None:
+        check_setting(items, settings, "aspect", targets["aspect"], aspect_tolerance(targets))
 
     # Slices in two rows facing the spine
     slices = sorted(facts["macros"], key=lambda macro: (macro["box"][1], macro["box"][0]))
@@ -688,7 +730,10 @@ def check_tile(items, facts, start, settings, variant):
         items.add("slices/rows", flat and rows[0][0]["box"][3] <= rows[1][0]["box"][1],
                   f"south row at y {rows[0][0]['box'][1]:.2f}, north row at y {rows[1][0]['box'][1]:.2f}")
         spine = rows[1][0]["box"][1] - rows[0][0]["box"][3]
-        items.add("slices/spine", spine > 0, f"spine {spine:.2f} um tall between the rows (planned 70)")
+        strip = facts["core"][3] - rows[1][0]["box"][3]
+        items.add("slices/spine", spine > 0 and strip > 0,
+                  f"spine {spine:.2f} um between the rows and port strip {strip:.2f} um above them, "
+                  f"{spine + strip:.2f} um together (planned about 160)")
         for row, facing in ((rows[0], "north"), (rows[1], "south")):
             for macro in row:
                 side = pin_side(macro)
@@ -711,22 +756,19 @@ def check_tile(items, facts, start, settings, variant):
     inside = [cell for cell in facts["cells"] for macro in facts["macros"] if overlaps(cell[:4], macro["box"])]
     items.add("keepout/slices", not inside, f"{len(inside)} cells over a slice" + (f", first at {inside[0][:2]}" if inside else ""))
 
-    # North buses by third, bit 0 westmost and in order
-    thirds = TILE_THIRDS[variant]
-    third = width(die) / 3.0
-    names = {"0": "west", "1": "middle", "2": "east"}
-    for prefix, index in thirds.items():
+    # North buses on the north edge, bit 0 westmost and in order
+    spans = {}
+    for prefix in TILE_NORTH_ORDER[variant]:
         ports = [port for port in facts["ports"] if port["name"].startswith(prefix)]
         if not ports:
             items.add(f"ports/{prefix}*", False, "no such ports")
             continue
-        low, high = die[0] + index * third, die[0] + (index + 1) * third
-        wrong = []
-        for port in ports:
-            places = [(port_edge(pin, die), centre(pin[1:])[0]) for pin in port["pins"]]
-            if not places or any(edge != "north" or not low <= x <= high for edge, x in places):
-                wrong.append(port["name"])
-        items.add(f"ports/{prefix}*", not wrong, f"{len(ports) - len(wrong)} of {len(ports)} on the {names[str(index)]} third of the north edge"
+        wrong = [port["name"] for port in ports if not port["pins"] or any(port_edge(pin, die) != "north" for pin in port["pins"])]
+        places = sorted(centre(pin[1:])[0] for port in ports for pin in port["pins"])
+        if places:
+            spans[prefix] = (places[0], places[-1], statistics.median(b - a for a, b in zip(places, places[1:])) if len(places) > 1 else 0.0)
+        items.add(f"ports/{prefix}*", not wrong, f"{len(ports) - len(wrong)} of {len(ports)} on the north edge"
+                  + (f", from x {places[0]:.2f} to {places[-1]:.2f}" if places else "")
                   + (f", not: {', '.join(wrong[:5])}" if wrong else ""))
         buses = {}
         for port in ports:
@@ -737,6 +779,39 @@ def check_tile(items, facts, start, settings, variant):
             order = [bit for bit, _ in sorted(bits, key=lambda entry: entry[1])]
             items.add(f"ports/{bus}/order", order == sorted(order),
                       f"{len(order)} bits, bit {order[0]} westmost, {'in order' if order == sorted(order) else 'out of order'} west to east")
+
+    # Buses in the variant's order, apart from one another
+    order = TILE_NORTH_ORDER[variant]
+    if len(spans) == len(order):
+        found = sorted(order, key=lambda prefix: spans[prefix][0])
+        apart = all(spans[west][1] < spans[east][0] for west, east in zip(found, found[1:]))
+        items.add("ports/north_order", found == order and apart,
+                  f"west to east {', '.join(found)}{'' if apart else ', overlapping'} (planned {', '.join(order)} for {variant})")
+
+        # Activation and latent spans side by side
+        # They may stand apart by at most two pin pitches, so that the port
+        # register block between them reaches both the base and the revised order.
+        west, east = sorted(("act_", "lat_"), key=lambda prefix: spans[prefix][0])
+        gap = spans[east][0] - spans[west][1]
+        pitch = max(spans["act_"][2], spans["lat_"][2])
+        items.add("ports/shared_span", 0 < gap <= 2 * pitch,
+                  f"{west}* ends at x {spans[west][1]:.2f} and {east}* begins at {spans[east][0]:.2f}, "
+                  f"{gap:.2f} um apart (at most {2 * pitch:.2f}, two pin pitches)")
+
+        # Latent bus over the middle of the edge in the revision
+        if variant == "rev2":
+            middle = (die[0] + die[2]) / 2
+            items.add("ports/lat_middle", spans["lat_"][0] <= middle <= spans["lat_"][1],
+                      f"lat_* from x {spans['lat_'][0]:.2f} to {spans['lat_'][1]:.2f}, die middle {middle:.2f}")
+
+    # North pin pitch of the flow
+    if settings_value(settings, "north_pin_pitch") is None:
+        items.skip("ports/pitch", "no north_pin_pitch setting given, so the buses' pin pitch was not compared with the flow's")
+    else:
+        target = float(settings_value(settings, "north_pin_pitch"))
+        wrong = [f"{prefix}* {span[2]:.3f} um" for prefix, span in spans.items() if abs(span[2] - target) > 0.05 * target]
+        items.add("ports/pitch", not wrong, f"median pin pitch of each north bus within 5% of the flow's {target:g} um"
+                  if not wrong else f"off the flow's {target:g} um: {', '.join(wrong)}")
 
     # Clock mid south
     clock = next((port for port in facts["ports"] if port["name"] == "clk"), None)
@@ -762,7 +837,7 @@ def check_tile(items, facts, start, settings, variant):
               + (f", not: {', '.join(wrong[:5])}" if wrong else ""))
 
     chains = len([p for p in facts["ports"] if re.match(r"^scan_in(\[\d+\])?$", p["name"])])
-    check_scan(items, facts, expected_chains=chains)
+    check_scan(items, facts, chains, targets["non_scan"])
     items.add("scan/ports", chains == 36, f"{chains} scan inputs (planned 36: 32 through the slices, 4 at the top)")
 
 
@@ -779,7 +854,7 @@ def parse_settings(pairs):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed database to the floorplan and scan targets.")
     parser.add_argument("--level", choices=sorted(TARGETS))
-    parser.add_argument("--variant", choices=sorted(TILE_THIRDS), default="base")
+    parser.add_argument("--variant", choices=sorted(TILE_NORTH_ORDER), default="base")
     parser.add_argument("--odb", help="placed database")
     parser.add_argument("--floorplan", help="floorplan database, for the starting utilization")
     parser.add_argument("--facts", help="facts already read from a database, in place of --odb")
@@ -787,6 +862,7 @@ def main():
     parser.add_argument("--setting", action="append", default=[], help="a flow setting as NAME=VALUE")
     parser.add_argument("--keep", help="folder for the facts read from the databases")
     parser.add_argument("--expect-failures", help="file of the items that must fail, and no others")
+    parser.add_argument("--no-pending", action="store_true", help="judge without the open items of signoff/pending")
     parser.add_argument("--dump", help=argparse.SUPPRESS)
     parser.add_argument("--out", help=argparse.SUPPRESS)
     args = parser.parse_args()
@@ -799,8 +875,8 @@ def main():
 
     if not args.level or not (args.odb or args.facts):
         parser.error("give --level and --odb or --facts")
-    # A known bad input is judged without the open items.
-    items = Items(args.level, {} if args.expect_failures else read_pending(args.level))
+    # A test case is judged without the open items.
+    items = Items(args.level, {} if args.expect_failures or args.no_pending else read_pending(args.level))
     print(f"floorplan: {args.level} targets" + (f", variant {args.variant}" if args.level == "tile" else ""), flush=True)
 
     # Read the databases

@@ -30,3 +30,8 @@ uncertainty_ns = [0.008, 0.025]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Outline at 54% starting utilization and 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 30500

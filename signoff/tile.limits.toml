@@ -54,3 +54,16 @@ load_ff = 4
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 256
+
+[[goal]]
+figure = "bench_gemv2_macs_per_cycle"
+min = 256
+
+[[goal]]
+figure = "bench_rms_latency_cycles"
+max = 24
+
+# Outline: four 1.5:1 slices and three channels wide, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 402000

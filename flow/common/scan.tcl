@@ -268,6 +268,86 @@ proc build_fanout_tree {net_name max_fanout leaf_master upper_master {prefix ""}
   return $inserted
 }
 
+# Buffer each scan output at its pin
+# Stitching ties a scan_out port to the last flop of its chain, which then
+# drives the pin with no port buffer.
+proc buffer_scan_outputs {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || [string match BUF* [[$driver getMaster] getName]]} continue
+
+    # Move the chain onto a net of its own
+    set name [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]buffer
+    set buffer [odb::dbInst_create $block $master $name]
+    set chain_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $chain_net
+    }
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm Y] connect $net
+
+    # Put the buffer at the pin
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts "scan: buffered $added scan outputs at their pins"
+  return $added
+}
+
+# Rebuild the scan_en tree from the placed loads
+# The tree built before placement groups loads by name, so once cells are
+# placed some groups are spread over the block. Its buffers and the ones
+# repair added are removed below the port buffer, and the tree is built
+# again from where the loads now are.
+proc rebuild_scan_enable_tree {fanout} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm scan_en] getNet]
+  set port_buffer "NULL"
+  set others {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {$port_buffer eq "NULL" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set port_buffer [$iterm getInst]
+    } else {
+      lappend others $iterm
+    }
+  }
+  if {$port_buffer eq "NULL"} {
+    flow_fail "scan_en has no port buffer"
+  }
+  set root [[lindex [lsearch -all -inline -not [lmap iterm [$port_buffer getITerms] {
+    expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""] 0] getNet]
+
+  # Move other loads behind the port buffer
+  # Timing-driven placement can leave loads on the port's own net when it
+  # takes its buffers back out.
+  foreach iterm $others {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  if {[llength $others]} {
+    puts "scan: moved [llength $others] scan_en loads behind the port buffer [$port_buffer getName]"
+  }
+
+  lassign [collapse_buffer_tree $root] buffers sinks
+  puts "scan: scan_en tree of $buffers buffers removed, $sinks loads"
+  build_fanout_tree [$root getName] $fanout BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+}
+
 # Stitch scan flops into chains by location
 # Flops are ordered in serpentine rows and cut into chains of equal length.
 # SI of each flop takes the QN of the one before, so each hop inverts. The chain
@@ -329,11 +409,34 @@ proc stitch_scan_chains {in_port out_port count {avoid_last {}}} {
       error "scan: no port ${in_port}\[$index\]"
     }
     set in_net [$in_bterm getNet]
+    set pin_buffer NULL
     foreach iterm [$in_net getITerms] {
       if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set in_net [[[$iterm getInst] findITerm Y] getNet]
+        set pin_buffer [$iterm getInst]
       }
     }
+
+    # Buffer an unread scan input at its pin
+    # The RTL leaves scan_in unread, so buffer_ports passed it by.
+    if {$pin_buffer eq "NULL"} {
+      set name ${in_port}_${index}_buffer
+      set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+      set branch [odb::dbNet_create $block ${name}_net]
+      foreach iterm [$in_net getITerms] {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$pin_buffer findITerm A] connect $in_net
+      [$pin_buffer findITerm Y] connect $branch
+      set pin_box [[lindex [$in_bterm getBPins] 0] getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$pin_buffer getMaster] getWidth])}]
+      set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$pin_buffer getMaster] getHeight])}]
+      $pin_buffer setLocation $x $y
+      $pin_buffer setPlacementStatus PLACED
+      puts "scan: buffered ${in_port}\[$index\] at its pin"
+    }
+    set in_net [[$pin_buffer findITerm Y] getNet]
 
     # Chain the flops
     set previous $in_net

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. common platform.tcl]
 source [file join [file dirname [info script]] .. common checks.tcl]
+source [file join [file dirname [info script]] .. common eco.tcl]
 
 set build_dir $::env(SLICE_BUILD)
 set report_dir $build_dir/reports
@@ -71,27 +72,8 @@ proc report_corners {stage} {
 }
 report_corners before
 
-# Note each net's pins and each cell's master and place
-# Nets whose pins change or whose cells move or change lose their wires below.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-set signatures [dict create]
-set unwired [dict create]
-foreach net [$block getNets] {
-  dict set signatures [$net getName] [net_signature $net]
-  if {[$net getWire] eq "NULL"} {
-    dict set unwired [$net getName] 1
-  }
-}
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# Note the layout before the repair
+record_layout
 
 # Start the incremental global route
 global_route -start_incremental
@@ -110,179 +92,23 @@ repair_timing -hold -hold_margin $::env(SLICE_HOLD_MARGIN_PS)
 report_corners repaired
 
 # Place the new and resized cells
-# Every other cell is locked, so that only these move, and set back to placed after.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name]} {
-    continue
-  }
-  if {[lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Find the nets that the repair touched
-set touched [dict create]
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq $now} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-    dict set touched $name 1
-  }
-}
+legalize_changed_cells
 
 # Take the wires off the touched nets
-proc destroy_wires {names} {
-  set block [ord::get_db_block]
-  set destroyed 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  return $destroyed
-}
-set destroyed [destroy_wires [dict keys $touched]]
-puts "eco: $changed_cells cells new, moved or resized, [dict size $touched] nets touched, wires taken off $destroyed"
+lassign [touched_nets] changed_cells touched
+set destroyed [destroy_wires $touched]
+puts "eco: $changed_cells cells new, moved or resized, [llength $touched] nets touched, wires taken off $destroyed"
 
 # Route the touched nets globally
 # Only the nets that the repair marked are routed, on the old routes' usage.
 global_route -end_incremental -congestion_report_file $report_dir/6_1_eco_congestion.rpt
 
-# Hold the wires of the untouched nets
-# In a session that reads a routed database, detailed_route routes every net
-# again, which takes as long as the first route. Each untouched net is made
-# special for the route, with a special copy of its wires that the router
-# keeps clear of, and set back afterwards with its own wires as they were.
-# Its guides go, since the router stops on the guides of a special net
-# (DRT-0218), and nothing after this stage reads them.
-proc hold_wires {nets} {
-  set path_iterator [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  set held {}
-  foreach net $nets {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
-    }
-    set special_wire [odb::dbSWire_create $net ROUTED]
-    odb::dbWirePathItr_begin $path_iterator $wire
-    while {[odb::dbWirePathItr_getNextPath $path_iterator $path]} {
-      while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[odb::dbShape_isVia $shape]} {
-          lassign [odb::dbShape_getViaXY $shape] x y
-          set via [odb::dbShape_getTechVia $shape]
-          if {$via eq "NULL"} {
-            set via [odb::dbShape_getVia $shape]
-          }
-          odb::dbSBox_create $special_wire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $special_wire [odb::dbShape_getTechLayer $shape] \
-            [odb::dbShape_xMin $shape] [odb::dbShape_yMin $shape] \
-            [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape] NONE
-        }
-      }
-    }
-    $net setSpecial
-    $net clearGuides
-    lappend held $net
-  }
-  return $held
-}
-
-proc release_wires {nets} {
-  foreach net $nets {
-    foreach special_wire [$net getSWires] {
-      odb::dbSWire_destroy $special_wire
-    }
-    $net clearSpecial
-  }
-}
-
-set untouched {}
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]]} {
-    lappend untouched $net
-  }
-}
-set held [hold_wires $untouched]
-puts "eco: holding the wires of [llength $held] untouched nets"
-
 # Route the touched nets again
-# The router's memory follows the whole design, not the touched nets. It
-# rose to 22 GB on 3 threads here, as in the slice's first route, so give
-# the stage that much.
-# detailed_route can stop at DRT-1231 on a pin of an untouched net that a
-# new neighbour blocks. That net then loses its wires too and the route is
-# run again.
-file delete -force $report_dir/6_1_eco_drc.rpt
-set attempts 0
-while {[catch {detailed_route -output_drc $report_dir/6_1_eco_drc.rpt \
-                 -droute_end_iter $::env(SLICE_ROUTE_ITERATIONS) -verbose 1} message]} {
-  incr attempts
-  if {$attempts > 5 || ![regexp {No access point for (\S+)/(\S+) } $message -> inst_name pin_name]} {
-    flow_fail "eco: detailed route stopped: $message"
-  }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  puts "eco: no access point at $inst_name/$pin_name, routing [$net getName] again"
-  release_wires [list $net]
-  set held [lsearch -all -inline -not -exact $held $net]
-  destroy_wires [list [$net getName]]
-}
-release_wires $held
-
-# Check that every net with two pins or more has wires
-# Nets that had none before the repair are left out.
-set open_nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $unwired [$net getName]]
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    if {$open_nets < 10} {
-      puts "  [$net getName] has no wires"
-    }
-    incr open_nets
-  }
-}
-if {$open_nets} {
-  flow_fail "eco: $open_nets nets have no wires after the route"
-}
-
-# Count the router's violations
-if {![file exists $report_dir/6_1_eco_drc.rpt]} {
-  flow_fail "eco: the router wrote no report"
-}
-set handle [open $report_dir/6_1_eco_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $handle]]
-close $handle
-puts "eco: $violations routing violations"
+# The router's memory follows the whole design, not the touched nets: give
+# the stage as much as the slice's first route.
+route_touched_nets $report_dir/6_1_eco_drc.rpt $::env(SLICE_ROUTE_ITERATIONS)
+check_routed_nets
+set violations [routing_violations $report_dir/6_1_eco_drc.rpt]
 if {$violations} {
   write_db $build_dir/6_1_eco_failed.odb
   flow_fail "eco: $violations routing violations, see $report_dir/6_1_eco_drc.rpt"

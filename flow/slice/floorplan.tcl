@@ -146,6 +146,15 @@ set margin $::env(SLICE_CORE_MARGIN)
 set die_width [expr {ceil(($core_width + 2 * $margin) / 1.728) * 1.728}]
 set core_height [expr {max($core_area / ($die_width - 2 * $margin), $min_height)}]
 set die_height [expr {round(($core_height + 2 * $margin) / (2 * $row_height)) * 2 * $row_height}]
+puts [format "floorplan: synthesis gives a die of %.3f x %.3f um" $die_width $die_height]
+
+# Hold the outline where it is frozen
+# The tile is laid out on the slice's outline, so a few cells more from
+# synthesis must not move it. The snapped outline above is only reported then.
+if {$::env(SLICE_DIE_SIZE) ne ""} {
+  lassign $::env(SLICE_DIE_SIZE) die_width die_height
+  puts [format "floorplan: outline frozen at %.3f x %.3f um" $die_width $die_height]
+}
 set core_box [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site $site_name
 make_platform_tracks
@@ -181,20 +190,25 @@ check_macro_placement
 check_macro_pins_on_track
 
 # Keep cells off the SRAM pins
-# Each macro's halo is given in its master's frame, where the pins are on the west side.
-# The hard halo on the pin side leaves the pins' escapes free. The rest of each channel
-# has rows for buffers, but a soft blockage keeps global placement out of it, since logic
-# drawn into a channel can't be spread out of it again and crowds the channel's mouth.
-set halo_pin_side [to_dbu $::env(SLICE_PIN_KEEPOUT)]
-set halo_other [to_dbu $::env(SLICE_MACRO_HALO)]
+# Global placement does not read halos, so each halo is also a hard placement
+# blockage. A halo box can't be wider on one side than the other in x, so the
+# pin side's width goes on both, and the back of a macro abuts its neighbour
+# or the core edge. The rest of each channel has rows for buffers, but a soft
+# blockage keeps global placement out of it, since logic drawn into a channel
+# can't be spread out of it again and crowds the channel's mouth.
+set halo_x [to_dbu $::env(SLICE_PIN_KEEPOUT)]
+set halo_y [to_dbu $::env(SLICE_MACRO_HALO)]
 foreach inst [concat $weight_macros $latent_macros] {
-  odb::dbBox_create $inst $halo_pin_side $halo_other $halo_other $halo_other
+  odb::dbBox_create $inst $halo_x $halo_y $halo_x $halo_y
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]
 }
 foreach pair $pairs {
   set west_box [[lindex $pair 0] getBBox]
   set east_box [[lindex $pair 1] getBBox]
-  set channel [list [expr {[$west_box xMax] + $halo_pin_side}] [$west_box yMin] \
-    [expr {[$east_box xMin] - $halo_pin_side}] [expr {[$west_box yMax] + $halo_other}]]
+  set channel [list [expr {[$west_box xMax] + $halo_x}] [$west_box yMin] \
+    [expr {[$east_box xMin] - $halo_x}] [expr {[$west_box yMax] + $halo_y}]]
   create_blockage -soft -region [lmap value $channel {expr {$value / double($dbu)}}]
 }
 

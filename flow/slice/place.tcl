@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] .. common platform.tcl]
 source [file join [file dirname [info script]] .. common checks.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
 
 set build_dir $::env(SLICE_BUILD)
 set report_dir $build_dir/reports
@@ -21,9 +22,17 @@ set block [ord::get_db_block]
 buffer_ports -inputs -outputs
 puts "place: buffered the ports"
 
+# Rebuild scan_en by place
+# The tree from before placement groups flops by name, and its leaves
+# spread over the slice reached SE pins at 0.40 ns after routing.
+rebuild_scan_enable_tree $::env(SLICE_SCAN_ENABLE_FANOUT)
+global_connect
+
 # Repair slew, capacitance and fanout
+# The margin covers the estimate's error against extraction on the long
+# scan_en and control nets.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLICE_SLEW_MARGIN) -cap_margin $::env(SLICE_SLEW_MARGIN)
 detailed_placement
 
 # Repair setup

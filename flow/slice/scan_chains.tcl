@@ -43,6 +43,11 @@ foreach bterm [$block getBTerms] {
 # Stitch four chains by location
 set chains [stitch_scan_chains scan_in scan_out 4 $port_registers]
 
+# Legalize the new pin buffers
+detailed_placement
+global_connect
+check_placement
+
 # Write the chain report
 set report [open $report_dir/scan_chains.txt w]
 puts $report "# Scan chains of mla_slice, stitched by location in serpentine rows"

@@ -18,18 +18,41 @@ puts "synth: reading [llength $rtl_files] RTL files for $top"
 read_slang --top $top --ignore-assertions {*}$rtl_files
 hierarchy -check -top $top
 
+# Map register arrays to flops
+# Map them before synth's memory passes. Those drop a bit that every write
+# leaves at 0, and memory_map then numbered the word's other flops from 0,
+# one below the RTL bit that each holds.
+yosys proc
+flatten
+memory_collect
+memory_map
+
 # Elaborate and flatten
 # Multipliers are Booth encoded here. The kit's adder cells are left to ABC, since their map was slow.
 synth -top $top -flatten -booth -noabc -run :fine
 
+# Keep registers that are loaded with a constant
+# Without -keepdc, opt_dff replaces such a register by its constant, because
+# its start value is free. Sign-off's rtl check then finds no partner for one
+# loaded with 1 and cannot prove the SRAM address bits that it reaches.
+opt -fast -full -keepdc
+opt -full -keepdc
+
 # Map carry chains to Kogge-Stone prefix trees
 # The default Brent-Kung tree left the FP32 adders' near-path subtract
 # about 20 cells deep after ABC, and it bounded the slice's setup slack.
-opt -fast -full
-memory_map
-opt -full
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
-synth -top $top -flatten -booth -noabc -run fine:check
+opt -fast -keepdc
+
+# Merge copied flops
+# -keepdc also stops opt_merge from merging flops, so it runs again without it.
+opt_merge
+opt_expr -full
+opt_clean
+
+# Check hierarchy and drivers
+hierarchy -check
+check
 
 # Name flops after their registers
 # Split buses first, so that every flop is named after the bit that it drives.
