@@ -258,7 +258,9 @@ signoff: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) $(TILE_FINAL) $(TILE_GDS)
 	$(MAKE) --no-print-directory check-flat-timing || failed=$$((failed + 1)); \
 	echo "signoff: IR shares"; \
 	$(MAKE) --no-print-directory check-ir-share || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 9 parts failed"; \
+	echo "signoff: bump feed points against the floorplan"; \
+	$(MAKE) --no-print-directory check-tile-bumps || failed=$$((failed + 1)); \
+	echo "signoff: $$failed of 10 parts failed"; \
 	[ $$failed -eq 0 ]
 
 help:

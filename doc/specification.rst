@@ -601,7 +601,13 @@ Modes are ``func`` and ``shift``. Shift runs ``clk`` and ``mclk`` at
 100 MHz with ``scan_en`` and ``test_mode`` high. Scan is full, with
 ``SDFHx*`` flip-flops, whose QN output makes chains invert, and ``ICGx*``
 clock gates whose SE pin is tied to ``scan_en`` alone. Chains stay in one
-clock domain and none ends on a synchronizer's first stage. Each slice has
+clock domain and none ends on a synchronizer's first stage. The six
+stages of the tile's three reset synchronizers (``u_sync_core_reset``,
+``u_sync_manage_reset`` and the register bridge's ``u_sync_core_reset``)
+are not scan flops. They need none, because ``test_mode`` bypasses each
+synchronizer and passes its reset pin straight to the logic, and the kit
+has no scan flop with an asynchronous set or reset. Every other flop is a
+scan flop on a chain. Each slice has
 4 chains. The tile has 36: chains 0 to 31 are the slices' (slice s, chain
 c is tile chain 4s + c), and chains 32 to 35 are the top's, 32 on ``mclk``
 and the rest on ``clk``. Each slice chain leaves the tile through an AND
@@ -610,6 +616,43 @@ with ``scan_en``, so that in ``func``, where ``scan_en`` is held low, its
 ``test_mode`` free, so that shift paths behind clock gates are timed and
 repaired. Sign-off's modes hold them by case analysis.
 
+Clock tree targets
+------------------
+
+A path between two registers pays the uncertainty (25 ps for setup, 8 ps
+for hold), the skew between their branches, and the 5% derate on each
+clock path below the point where the two part. For two branches each L
+deep below that point, the derate costs 0.1 L on setup and again on hold.
+Port budgets count from the mean clock arrival at the registers, so every
+port register must lie within 5% of the period (41.7 ps) of that mean at
+every corner. The branches are balanced to within the setup uncertainty
+of each other, so that a path between branches pays at most twice the
+uncertainty before the derate. The derate on the deepest split, just
+below the trunk's root, is held to 5% of the period, which allows 417 ps
+below the root. With about 100 ps from the ``clk`` pin to the root (an
+estimate, not measured), the mean insertion delay may be 520 ps at SS. A
+slice's registers are clocked its view's insertion delay after its
+``clk`` pin, so the pin is reached that much before the mean of the top's
+registers.
+
+================================================  ==========================================
+Figure                                            Target
+================================================  ==========================================
+port register arrival, from the mean of ``clk``   within 41.7 ps, at SS and at FF
+registers
+spread of the branch means                        25 ps, at SS and at FF
+mean insertion delay of the ``clk`` registers     520 ps at SS
+slice ``clk`` pin, ahead of that mean             the view's insertion delay, within 25 ps
+``mclk`` register clock pin slew                  60 ps at TT
+================================================  ==========================================
+
+The tree is a trunk of buffers along the spine's centre line with matched
+branches to the four columns of slice ``clk`` pins, the spine's sections
+and the strip, and a tree of its own for ``mclk`` (``flow/tile/README.rst``).
+The clock tree stage measures each figure at SS and FF
+(``cts_clock_report.txt``), and ``runs/tile_clock_tree.rst`` gives the
+first results.
+
 Floorplan
 =========
 
@@ -617,47 +660,153 @@ The tile is two rows of four slices with a horizontal spine between them.
 The north row is mirrored so that every slice faces the spine, and a port
 strip runs along the north edge.
 
-===================  ============================  =================  =============================================
-Region               First estimate                Built              Holds
-===================  ============================  =================  =============================================
-slice                160 x 128 um                  193.5 x 153.9 um   6 SRAMs upright along the far edge in three
-                                                                      mirrored pairs, pin sides facing a 12 um
-                                                                      channel, read data toward the spine; datapath
-                                                                      in a 40 um band along the spine edge
-channel              12 um at most                 11.9 um            routing only, no cells
-spine                40 um                         70 um              distributor and broadcast, sequencer,
-                                                                      reduction, rotary unit, packer, register
-                                                                      bridge, room for 2,000 ECO cells
-port strip           15 um                         25 um              port registers and handshakes
-tile                 690 x 320 um                  812 x 405 um
-===================  ============================  =================  =============================================
-
-The spine is 70 um tall rather than 40. At 40 um its centre carried more
-east-west wires than its layers hold, and global routing detoured them
-over the slice rows, where no layer runs east to west. The taller spine
-also brings the tile's aspect ratio from 2.22:1 to 2.05:1, nearer the 2:1
-of the requirements.
-
-The port strip is 25 um tall rather than 15. Every north pin's wire runs
-along the strip to the port register block, since over the north row only
-M7 is free and it runs north to south. At 15 um the strip's horizontal
-tracks overflowed over the block. The tile is then 2.00:1.
+=========================  ===========================  =============================================
+Region                     Planned                      Holds
+=========================  ===========================  =============================================
+slice                      about 212 x 140 um (1.5:1,   6 SRAMs upright along the far edge in three
+                           long side on the spine)      mirrored pairs, pin sides facing a 12 um
+                                                        channel, read data toward the spine; datapath
+                                                        in a band along the spine edge and a column
+                                                        beside the macros
+channel                    12 um at most                routing only, no cells
+spine and port strip       about 160 um together        distributor and broadcast pipelines,
+                                                        sequencer, reduction, rotary unit, packer,
+                                                        register bridge, room for 2,000 ECO cells;
+                                                        port registers and handshakes in the strip
+tile                       about 888 x 444 um (2:1)
+=========================  ===========================  =============================================
 
 Utilization counts standard cells, taps and macros over the core. A slice
-starts at 54%. Its outline follows from its first synthesis. Two rows of
-four slices and a spine cannot give both a 1.5:1 slice and a 2:1 tile, so
-the slice takes about 1.25:1 and the tile about 2.15:1.
+starts at 54%, and its outline follows from its synthesis at an aspect
+ratio of 1.5:1, long side on the spine. The tile is four slices and three
+channels wide, and its height is half its width. The spine and the port
+strip therefore share the height that the two slice rows leave, about
+160 um.
+
+An earlier outline held the slice to about 1.25:1 and the tile to about
+2.15:1. It came from a wrong estimate that two rows of four slices and a
+spine could not give both a 1.5:1 slice and a 2:1 tile. A taller spine
+gives both, and the outline above corrects it.
+
+The outline is held to these targets. The two area goals stand in the
+sign-off limits from RTL freeze on, and the project's floorplan check
+(``scripts/check_floorplan.py``) measures the aspect ratios on the placed
+database.
+
+=========================  ==============================  =====================================
+Figure                     Target                          Checked by
+=========================  ==============================  =====================================
+slice aspect ratio         1.5:1 within 5%                 floorplan check, ``aspect``
+tile aspect ratio          2:1 within 5%, long side north  floorplan check, ``aspect``
+slice die area             30,500 um2 at most              sign-off goal ``die_area_um2``
+tile die area              402,000 um2 at most             sign-off goal ``die_area_um2``
+=========================  ==============================  =====================================
+
+A slice at 54% and 1.5:1 takes 29,840 um2, and the slice's limit allows
+for the snap to the track and row grid. Four of the largest such slices,
+three channels and the margins are 895 um wide, and 2:1 then gives about
+400,500 um2, hence the tile's limit. The measured sizes of the new outline
+are left to the run records of its passes.
+
+The split of the 160 um between the spine and the strip is set from the
+congestion map of the global route probe and from the timing of the
+paths that cross it. Every north pin's wire runs along the strip to the
+port register block, since over the north row only M7 is free and it runs
+north to south, so the strip is made as tall as those wires need. At
+15 um its horizontal tracks overflowed over the block
+(``runs/tile_first_route.rst``). The spine takes the rest and is never
+less than 70 um, since at 40 um its centre carried more east-west wires
+than its layers hold (``runs/tile_spine_and_routing.rst``). The top's
+logic, which in a 70 um spine was a band crowded at its centre, is placed
+as a compact block around the reduction, with the rotary unit and the
+packer to the east and the register bridge to the west.
+
+Each north bus spans what its pin count and pitch need, not a third of the
+edge, in the router's order from west to east. The ``act_`` and ``lat_``
+spans lie side by side beside the port register block, activation west of
+latent in the base, so that the frozen port flops reach both pin orders.
+The floorplan check holds the buses to this order and requires the two
+spans to stand at most two pin pitches apart.
 
 The slice routes on M1 to M6 with its supply pins on M6. The tile routes
-signals on M1 to M7. M8 and M9 carry a power mesh fed from a bump array,
-whose pitch is an integration assumption. Static IR drop is at most 3% for
-each rail, shared as 1% in a slice and 2% at the tile, with 8 mW for each
-``fakeram_256x128`` and 5 mW for each ``fakeram_256x64``. At most 28% of
-the cells at each level are SLVT. LVT is the base Vt.
+signals on M1 to M7, and M8 and M9 carry its power mesh (see the power grid
+section). At most 28% of the cells at each level are SLVT. LVT is the base
+Vt.
 
 The SRAM inputs need 50 ps of hold at every corner. Their clock comes from
 an early branch of the slice's tree, so that the write and address
 registers meet hold without delay cells.
+
+Power grid and IR drop
+======================
+
+The tile is fed from a bump array above it. Its grid carries the current
+down to the slices' M6 supply pins and to the rails of the top's cells.
+Each row of the table gives one VDD strap and one VSS strap in every pitch.
+
+=========  ===========  ============  ==========================================================
+Layer      Strap width  Pair pitch    Use
+=========  ===========  ============  ==========================================================
+M1, M2     0.018 um     0.54 um       rails along the standard cell rows
+M5         0.12 um      5.4 um        straps between the slices, vertical
+M6         0.288 um     5.4 um        straps between the slices, horizontal
+M7         0.544 um     10.8 um       straps over the whole tile, vertical, with via arrays onto
+                                      every M6 supply pin of the slices
+M8         1.8 um       6.0 um        mesh, horizontal
+M9         1.8 um       6.0 um        mesh, vertical, and the tile's supply pins under the bumps
+=========  ===========  ============  ==========================================================
+
+Bump array
+----------
+
+The bump array is an integration assumption, and the integration notes
+repeat it. The tile assumes a micro-bump array at 45 um pitch with square
+pads of 25 um, as on a silicon interposer beside the HBM stacks. Every bump
+over the tile is a supply bump, and VDD and VSS alternate along both rows
+and columns. The array's first bump lies half a pitch in from the tile's
+south-west corner, and only bumps whose whole pad lies on the tile feed it.
+At the M8 and M9 pitch of 6 um, every pad lies over at least four M9 straps
+and four M8 crossings of its own rail, wherever the array lies against the
+tile.
+
+Sign-off feeds each rail at the M8 to M9 via arrays of that rail under each
+of its pads, not at one point a bump, since M9 is thin and a pad's width
+carries current. The feed points are in ``signoff/tile_bumps.toml``,
+which ``flow/tile/bumps.tcl`` writes from the floorplan's grid. After a
+change to the grid, the outline or the bump array, ``make tile-bumps``
+writes the file again, and ``make check-tile-bumps`` compares the
+committed file with the floorplan.
+
+IR drop
+-------
+
+Static IR drop is at most 3% of the supply on each rail, at the power of
+the workload, with 8 mW for each ``fakeram_256x128`` and 5 mW for each
+``fakeram_256x64``. The drops of the slice and the tile add, so the limit is
+shared between the levels, and the tile's share is taken at the slices' M6
+supply pins, where the two levels meet.
+
+=============================================  =====  ==============================================
+Drop                                           Limit  Measured by
+=============================================  =====  ==============================================
+inside a slice, from its M6 supply pins        1%     the slice's sign-off (ir check)
+tile, at the slices' M6 supply pins            2%     ``scripts/ir_share.py``, from the tile's
+                                                      voltage map
+tile, at the top's own cells                   2%     ``scripts/ir_share.py``, from the same map
+slice and tile at the supply pins, summed      3%     ``scripts/ir_share.py``
+=============================================  =====  ==============================================
+
+The tile's sign-off cannot give its share directly. Its solver draws each
+slice's whole current at the middle of the slice's M6 pin strips, all tied
+into one node, so the drop it reports there holds the slice's current
+running along its own M6 pins to that node, which the slice's 1% already
+counts.
+The IR share script reads the tile's voltage and current maps from
+sign-off's ir check. It starts at each slice's node, walks out along every
+pin strip with the solver's own segment currents and the pin layer's sheet
+resistance, and takes the worst drop at the nodes where the tile's V6
+arrays land on the pins. The figure at the slice's node is printed and not
+judged.
 
 Port revision
 =============

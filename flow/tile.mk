@@ -32,11 +32,15 @@ TILE_ABC_DELAY_PS ?= 680
 
 # Floorplan settings
 TILE_CHANNEL_WIDTH ?= 11.9
-TILE_SPINE_HEIGHT ?= 70
+TILE_ASPECT_RATIO ?= 2.0
 # The strip carries every north pin's net along the edge to the port
 # register block, since the north row leaves only M7, which runs north to
-# south. At 15 um its horizontal tracks overflowed over the block.
-TILE_STRIP_HEIGHT ?= 25
+# south. At 15 um its horizontal tracks overflowed over the block. The
+# spine takes the rest of the height that the aspect ratio gives.
+TILE_STRIP_HEIGHT ?= 30
+TILE_SPINE_MIN_HEIGHT ?= 70
+# North pins stand five M5 tracks apart, and each bus spans what it needs.
+TILE_NORTH_PIN_PITCH ?= 0.96
 TILE_TAP_DISTANCE ?= 25
 TILE_MIN_ROUTING_LAYER ?= M2
 TILE_MAX_ROUTING_LAYER ?= M7
@@ -44,7 +48,6 @@ TILE_MAX_ROUTING_LAYER ?= M7
 # Placement settings
 TILE_PLACE_DENSITY ?= 0.55
 TILE_SCAN_ENABLE_FANOUT ?= 24
-TILE_PORT_BLOCK_CENTRE ?= 495
 TILE_PORT_BLOCK_PITCH ?= 2
 # Synthesis trees of this many loads or more, spanning more than this many
 # um, are built again after global placement.
@@ -54,6 +57,11 @@ TILE_PULL_DISTANCE ?= 100
 
 # Clock tree and repair settings
 TILE_CTS_BUFFER ?= BUFx12_ASAP7_75t_L
+TILE_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_L
+TILE_TRUNK_SEGMENT ?= 120
+# Small clusters under each tap, for the 60 ps clock pin slew
+TILE_CTS_CLUSTER_SIZE ?= 16
+TILE_CTS_CLUSTER_DIAMETER ?= 30
 TILE_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
 TILE_DELAY_ESTIMATE_PS ?= 30
 # The port strip's registers get a tree of their own (runs/tile_strip_clock.rst).
@@ -68,8 +76,20 @@ TILE_ROUTE_ROUNDS ?= 10
 TILE_ROUTE_OVERFLOW_LIMIT ?= 2000
 TILE_ROUTE_ITERATIONS ?= 6
 TILE_ROUTE_REPAIR ?= 1
+# Repair at global route aims past zero, so that the detailed route's
+# changes and the step to extraction leave the repair stage after routing
+# a few endpoints at most.
+TILE_ROUTE_SETUP_MARGIN ?= 20
+TILE_ROUTE_SLEW_MARGIN ?= 20
 TILE_ROUTE_HOLD_REPAIR ?= 0
 TILE_PROBE_SOURCE ?= 2_place
+
+# Repair settings after routing
+TILE_ECO_SLEW_MARGIN ?= 10
+TILE_ECO_SETUP_MARGIN ?= 5
+TILE_ECO_HOLD_BUFFER_PERCENT ?= 5
+TILE_ECO_VIOLATION_LIMIT ?= 10
+TILE_FINAL_SOURCE ?= 5_1_eco.odb
 TILE_PROBE_ROUNDS ?= 3
 
 # Kit Liberty unzipped for this build
@@ -81,20 +101,28 @@ tile_environment = TMPDIR=/tmp LIBRARY_CACHE=$(TILE_BUILD)/lib TILE_BUILD=$(TILE
   TILE_OUT=$(TILE_OUT) TILE_VARIANT=$(TILE_VARIANT) TILE_THREADS=$(TILE_THREADS) \
   TILE_SLICE_LEF=$(TILE_SLICE_LEF) TILE_SLICE_LIB=$(TILE_SLICE_LIB) \
   TILE_SLICE_LIBS="$(TILE_SLICE_LIBS)" TILE_SDC="$(TILE_VARIANT_SDC) $(TILE_SDC)" \
-  TILE_CHANNEL_WIDTH=$(TILE_CHANNEL_WIDTH) TILE_SPINE_HEIGHT=$(TILE_SPINE_HEIGHT) \
+  TILE_CHANNEL_WIDTH=$(TILE_CHANNEL_WIDTH) TILE_ASPECT_RATIO=$(TILE_ASPECT_RATIO) \
+  TILE_SPINE_MIN_HEIGHT=$(TILE_SPINE_MIN_HEIGHT) TILE_NORTH_PIN_PITCH=$(TILE_NORTH_PIN_PITCH) \
   TILE_STRIP_HEIGHT=$(TILE_STRIP_HEIGHT) TILE_TAP_DISTANCE=$(TILE_TAP_DISTANCE) \
   TILE_MIN_ROUTING_LAYER=$(TILE_MIN_ROUTING_LAYER) TILE_MAX_ROUTING_LAYER=$(TILE_MAX_ROUTING_LAYER) \
   TILE_PLACE_DENSITY=$(TILE_PLACE_DENSITY) TILE_SCAN_ENABLE_FANOUT=$(TILE_SCAN_ENABLE_FANOUT) \
-  TILE_PORT_BLOCK_CENTRE=$(TILE_PORT_BLOCK_CENTRE) TILE_PORT_BLOCK_PITCH=$(TILE_PORT_BLOCK_PITCH) \
+  TILE_PORT_BLOCK_PITCH=$(TILE_PORT_BLOCK_PITCH) \
   TILE_WIDE_TREE_LOADS=$(TILE_WIDE_TREE_LOADS) TILE_WIDE_TREE_SPAN=$(TILE_WIDE_TREE_SPAN) TILE_PULL_DISTANCE=$(TILE_PULL_DISTANCE) TILE_CTS_BUFFER=$(TILE_CTS_BUFFER) \
+  TILE_TRUNK_BUFFER=$(TILE_TRUNK_BUFFER) TILE_TRUNK_SEGMENT=$(TILE_TRUNK_SEGMENT) \
+  TILE_CTS_CLUSTER_SIZE=$(TILE_CTS_CLUSTER_SIZE) \
+  TILE_CTS_CLUSTER_DIAMETER=$(TILE_CTS_CLUSTER_DIAMETER) \
   TILE_DELAY_BUFFER=$(TILE_DELAY_BUFFER) TILE_DELAY_ESTIMATE_PS=$(TILE_DELAY_ESTIMATE_PS) TILE_STRIP_CLOCK=$(TILE_STRIP_CLOCK) \
   TILE_REPAIR_TNS=$(TILE_REPAIR_TNS) TILE_REPAIR_PASSES=$(TILE_REPAIR_PASSES) \
   TILE_HOLD_MARGIN=$(TILE_HOLD_MARGIN) TILE_ROUTE_ADJUSTMENT=$(TILE_ROUTE_ADJUSTMENT) \
   TILE_SLICE_GDS=$(TILE_SLICE_GDS) TILE_PROBE_SOURCE=$(TILE_PROBE_SOURCE) TILE_PROBE_ROUNDS=$(TILE_PROBE_ROUNDS) \
   TILE_ROUTE_ROUNDS=$(TILE_ROUTE_ROUNDS) TILE_ROUTE_OVERFLOW_LIMIT=$(TILE_ROUTE_OVERFLOW_LIMIT) \
   TILE_ROUTE_ITERATIONS=$(TILE_ROUTE_ITERATIONS) TILE_ROUTE_REPAIR=$(TILE_ROUTE_REPAIR) \
+  TILE_ROUTE_SETUP_MARGIN=$(TILE_ROUTE_SETUP_MARGIN) TILE_ROUTE_SLEW_MARGIN=$(TILE_ROUTE_SLEW_MARGIN) \
+  TILE_ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) TILE_ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) \
+  TILE_ECO_HOLD_BUFFER_PERCENT=$(TILE_ECO_HOLD_BUFFER_PERCENT) TILE_ECO_VIOLATION_LIMIT=$(TILE_ECO_VIOLATION_LIMIT) \
+  TILE_FINAL_SOURCE=$(TILE_FINAL_SOURCE) \
   TILE_ROUTE_HOLD_REPAIR=$(TILE_ROUTE_HOLD_REPAIR)
-tile_openroad = bash -o pipefail -c '$(tile_environment) $(OPENROAD) -no_init -no_splash \
+tile_openroad = bash -o pipefail -c '$(tile_environment) $(3) $(OPENROAD) -no_init -no_splash \
   -threads $(TILE_THREADS) -exit $(1) 2>&1 | tee $(2)'
 
 .PHONY: tile-synth tile-floorplan tile-place tile-picture tile-rev2 tile-early tile-early-inputs tile-route-probe \
@@ -103,8 +131,9 @@ tile_openroad = bash -o pipefail -c '$(tile_environment) $(OPENROAD) -no_init -n
 # Synthesis
 tile-synth: $(TILE_BUILD)/synth.v
 
-$(TILE_BUILD)/synth.v: $(TILE_RTL_FILES) flow/tile/synth.tcl flow/common/platform.tcl \
-                       $(TILE_SLICE_LIB) $(TILE_LIBRARY_CACHE) scripts/tile_cells.py
+$(eval $(call settings_rule,tile_synth,flow/tile/synth.tcl flow/common/platform.tcl scripts/tile_cells.py))
+$(TILE_BUILD)/synth.v: $(call content,$(TILE_RTL_FILES) flow/tile/synth.tcl flow/common/platform.tcl \
+  $(TILE_SLICE_LIB) $(TILE_LIBRARY_CACHE) scripts/tile_cells.py) $(call settings,tile_synth)
 	@mkdir -p $(TILE_LOGS)
 	bash -o pipefail -c '$(tile_environment) TILE_RTL_FILES="$(TILE_RTL_FILES)" \
 	  $(YOSYS) -c flow/tile/synth.tcl 2>&1 | tee $(TILE_LOGS)/synth.log'
@@ -114,15 +143,19 @@ $(TILE_BUILD)/synth.v: $(TILE_RTL_FILES) flow/tile/synth.tcl flow/common/platfor
 # Floorplan, pins and power grid
 tile-floorplan: $(TILE_OUT)/1_floorplan.odb
 
-$(TILE_OUT)/1_floorplan.odb: $(TILE_BUILD)/synth.v $(TILE_FLOORPLAN_SCRIPTS) $(TILE_SLICE_LEF)
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_floorplan,$(TILE_FLOORPLAN_SCRIPTS)))
+$(TILE_OUT)/1_floorplan.odb: $(call content,$(TILE_BUILD)/synth.v $(TILE_FLOORPLAN_SCRIPTS) \
+  $(TILE_SLICE_LEF)) $(call settings,tile_$(TILE_VARIANT)_floorplan)
 	@mkdir -p $(TILE_OUT) $(TILE_LOGS)
 	$(call tile_openroad,flow/tile/floorplan.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_floorplan.log)
 
 # Scan, placement and repair
 tile-place: $(TILE_OUT)/2_place.odb
 
-$(TILE_OUT)/2_place.odb: $(TILE_OUT)/1_floorplan.odb $(TILE_PLACE_SCRIPTS) $(TILE_SDC) \
-                         $(TILE_VARIANT_SDC) $(TILE_SLICE_LIBS) scripts/tile_cells.py
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_place,$(TILE_PLACE_SCRIPTS) scripts/tile_cells.py))
+$(TILE_OUT)/2_place.odb: $(call content,$(TILE_OUT)/1_floorplan.odb $(TILE_PLACE_SCRIPTS) \
+  $(TILE_SDC) $(TILE_VARIANT_SDC) $(TILE_SLICE_LIBS) scripts/tile_cells.py) \
+  $(call settings,tile_$(TILE_VARIANT)_place)
 	$(call tile_openroad,flow/tile/place.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_place.log)
 	$(PYTHON) scripts/tile_cells.py $(TILE_OUT)/2_place.v --title "Tile after placement" \
 	  --out $(TILE_OUT)/place_cells.rst
@@ -132,30 +165,79 @@ TILE_STAGE_SCRIPTS := flow/tile/stages.tcl flow/tile/timing.tcl $(TILE_COMMON)
 
 tile-cts: $(TILE_OUT)/3_cts.odb
 
-$(TILE_OUT)/3_1_cts.odb: $(TILE_OUT)/2_place.odb flow/tile/cts.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC)
+TILE_CTS_SCRIPTS := flow/tile/cts.tcl flow/tile/clock_trunk.tcl flow/tile/scan.tcl $(TILE_STAGE_SCRIPTS)
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_cts,$(TILE_CTS_SCRIPTS)))
+$(TILE_OUT)/3_1_cts.odb: $(call content,$(TILE_OUT)/2_place.odb $(TILE_CTS_SCRIPTS) $(TILE_SDC)) \
+  $(call settings,tile_$(TILE_VARIANT)_cts)
 	$(call tile_openroad,flow/tile/cts.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_cts.log)
 
-$(TILE_OUT)/3_cts.odb: $(TILE_OUT)/3_1_cts.odb flow/tile/cts_repair.tcl $(TILE_STAGE_SCRIPTS) \
-                       $(TILE_SDC) $(TILE_SLICE_LIBS)
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_cts_repair,flow/tile/cts_repair.tcl $(TILE_STAGE_SCRIPTS)))
+$(TILE_OUT)/3_cts.odb: $(call content,$(TILE_OUT)/3_1_cts.odb flow/tile/cts_repair.tcl \
+  $(TILE_STAGE_SCRIPTS) $(TILE_SDC) $(TILE_SLICE_LIBS) scripts/clock_report.py) \
+  $(call settings,tile_$(TILE_VARIANT)_cts_repair)
 	$(call tile_openroad,flow/tile/cts_repair.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_cts_repair.log)
+	$(PYTHON) scripts/clock_report.py --arrivals $(TILE_OUT)/cts_clock_arrivals.txt \
+	  --output $(TILE_OUT)/cts_clock_report.txt
 
 # Global route, then detailed route once it has no overflow
 tile-global-route: $(TILE_OUT)/4_global_route.odb
 tile-route: $(TILE_OUT)/5_route.odb
 
-$(TILE_OUT)/4_global_route.odb: $(TILE_OUT)/3_cts.odb flow/tile/global_route.tcl $(TILE_STAGE_SCRIPTS)
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_global_route,flow/tile/global_route.tcl $(TILE_STAGE_SCRIPTS)))
+$(TILE_OUT)/4_global_route.odb: $(call content,$(TILE_OUT)/3_cts.odb flow/tile/global_route.tcl \
+  $(TILE_STAGE_SCRIPTS)) $(call settings,tile_$(TILE_VARIANT)_global_route)
 	$(call tile_openroad,flow/tile/global_route.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_global_route.log)
 
-$(TILE_OUT)/5_route.odb: $(TILE_OUT)/4_global_route.odb flow/tile/detail_route.tcl $(TILE_STAGE_SCRIPTS)
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_detail_route,flow/tile/detail_route.tcl $(TILE_STAGE_SCRIPTS)))
+$(TILE_OUT)/5_route.odb: $(call content,$(TILE_OUT)/4_global_route.odb flow/tile/detail_route.tcl \
+  $(TILE_STAGE_SCRIPTS)) $(call settings,tile_$(TILE_VARIANT)_detail_route)
 	$(call tile_openroad,flow/tile/detail_route.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_detail_route.log)
 
+# Repair on the routed database, rerouting what the repair touched
+# The stage reads the routed tile as sign-off does, filled and with final's
+# net names, and sign-off's own parasitics of it, so that it repairs what
+# sign-off reports. Both come from a final stage run in a folder of their own,
+# beside the variant's, since sign-off takes a variant name without a slash.
+.PHONY: tile-eco
+TILE_ECO_SOURCE_DIR := $(TILE_BUILD)/$(TILE_VARIANT)-eco-source
+TILE_ECO_PARASITICS := $(TILE_ECO_SOURCE_DIR)/signoff/parasitics
+
+tile-eco: $(TILE_OUT)/5_1_eco.odb
+
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_eco_source,flow/tile/final.tcl $(TILE_STAGE_SCRIPTS)))
+$(TILE_ECO_SOURCE_DIR)/6_final.odb: $(call content,$(TILE_OUT)/5_route.odb flow/tile/final.tcl \
+  $(TILE_STAGE_SCRIPTS)) $(call settings,tile_$(TILE_VARIANT)_eco_source)
+	@mkdir -p $(@D)
+	$(call tile_openroad,flow/tile/final.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_eco_source.log,\
+	  TILE_OUT=$(@D) TILE_FINAL_SOURCE=../$(TILE_VARIANT)/5_route.odb)
+
+# Sign-off writes one SPEF a corner.
+$(TILE_ECO_PARASITICS)/SS.spef: $(call content,$(TILE_ECO_SOURCE_DIR)/6_final.odb signoff/tile.toml)
+	$(SIGNOFF) run signoff/tile.toml --only parasitics -D variant=$(TILE_VARIANT)-eco-source \
+	  -D views=$(TILE_SLICE_VIEWS) -j $(TILE_THREADS) --out $(TILE_ECO_SOURCE_DIR)/signoff \
+	  > $(TILE_LOGS)/$(TILE_VARIANT)_eco_parasitics.log 2>&1 \
+	  || { tail -n 20 $(TILE_LOGS)/$(TILE_VARIANT)_eco_parasitics.log; echo "eco: sign-off's parasitics failed"; exit 1; }
+
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_eco,flow/tile/eco.tcl flow/common/eco.tcl $(TILE_STAGE_SCRIPTS)))
+$(TILE_OUT)/5_1_eco.odb: $(call content,$(TILE_ECO_SOURCE_DIR)/6_final.odb $(TILE_ECO_PARASITICS)/SS.spef \
+  flow/tile/eco.tcl flow/common/eco.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC) $(TILE_SLICE_LIBS)) \
+  $(call settings,tile_$(TILE_VARIANT)_eco)
+	$(call tile_openroad,flow/tile/eco.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_eco.log,\
+	  TILE_ECO_SOURCE=$(TILE_ECO_SOURCE_DIR)/6_final.odb TILE_ECO_PARASITICS=$(TILE_ECO_PARASITICS))
+
 # Fill, final database and GDS
+# The final stage reads the repaired database, or the routed one where
+# TILE_FINAL_SOURCE names it.
 tile-final: $(TILE_OUT)/6_final.gds
 
-$(TILE_OUT)/6_final.odb: $(TILE_OUT)/5_route.odb flow/tile/final.tcl $(TILE_STAGE_SCRIPTS)
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_final,flow/tile/final.tcl $(TILE_STAGE_SCRIPTS)))
+$(TILE_OUT)/6_final.odb: $(call content,$(TILE_OUT)/$(TILE_FINAL_SOURCE) flow/tile/final.tcl \
+  $(TILE_STAGE_SCRIPTS)) $(call settings,tile_$(TILE_VARIANT)_final)
 	$(call tile_openroad,flow/tile/final.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_final.log)
 
-$(TILE_OUT)/6_final.gds: $(TILE_OUT)/6_final.odb flow/tile/gds.py $(wildcard $(TILE_SLICE_GDS))
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_gds,flow/tile/gds.py))
+$(TILE_OUT)/6_final.gds: $(call content,$(TILE_OUT)/6_final.odb flow/tile/gds.py \
+  $(wildcard $(TILE_SLICE_GDS))) $(call settings,tile_$(TILE_VARIANT)_gds)
 	bash -o pipefail -c '$(tile_environment) $(KLAYOUT) -zz -r flow/tile/gds.py \
 	  2>&1 | tee $(TILE_LOGS)/$(TILE_VARIANT)_gds.log'
 
@@ -167,8 +249,8 @@ tile-signoff: $(TILE_OUT)/6_final.gds
 # Layout picture
 tile-picture: $(TILE_OUT)/place.png
 
-$(TILE_OUT)/place.png: $(TILE_OUT)/2_place.odb flow/tile/picture.tcl
-	bash -o pipefail -c 'QT_QPA_PLATFORM=offscreen TILE_PICTURE_DB=$< TILE_PICTURE=$@ \
+$(TILE_OUT)/place.png: $(call content,$(TILE_OUT)/2_place.odb flow/tile/picture.tcl)
+	bash -o pipefail -c 'QT_QPA_PLATFORM=offscreen TILE_PICTURE_DB=$(TILE_OUT)/2_place.odb TILE_PICTURE=$@ \
 	  $(OPENROAD) -no_splash -gui flow/tile/picture.tcl 2>&1 | tee $(TILE_LOGS)/$(TILE_VARIANT)_picture.log'
 	test -s $@
 
@@ -179,9 +261,10 @@ tile-rev2: $(TILE_BUILD)/base/2_place.odb
 	$(MAKE) --no-print-directory $(TILE_BUILD)/rev2/2_place.odb TILE_VARIANT=rev2
 	$(MAKE) --no-print-directory $(TILE_BUILD)/rev2/base_placement.rpt
 
-$(TILE_BUILD)/rev2/base_placement.rpt: $(TILE_BUILD)/base/2_place.odb flow/tile/rev2_pins.tcl \
-                                       flow/tile/pins.tcl flow/tile/timing.tcl $(TILE_COMMON) \
-                                       $(TILE_SDC) constraints/tile_rev2.sdc
+$(eval $(call settings_rule,tile_rev2_base_placement,flow/tile/rev2_pins.tcl flow/tile/pins.tcl flow/tile/timing.tcl $(TILE_COMMON)))
+$(TILE_BUILD)/rev2/base_placement.rpt: $(call content,$(TILE_BUILD)/base/2_place.odb \
+  flow/tile/rev2_pins.tcl flow/tile/pins.tcl flow/tile/timing.tcl $(TILE_COMMON) $(TILE_SDC) \
+  constraints/tile_rev2.sdc) $(call settings,tile_rev2_base_placement)
 	@mkdir -p $(TILE_BUILD)/rev2
 	$(call tile_openroad,flow/tile/rev2_pins.tcl,$(TILE_LOGS)/rev2_base_placement.log)
 

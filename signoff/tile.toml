@@ -1,6 +1,7 @@
 # Tile sign-off
 
-include = "signoff/tile.limits.toml"
+# Limits and bump feed points
+include = ["signoff/tile.limits.toml", "signoff/tile_bumps.toml"]
 name = "tile-$variant"
 design = "design.json"
 

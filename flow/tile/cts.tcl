@@ -21,66 +21,20 @@ read_liberty [lsearch -inline $::env(TILE_SLICE_LIBS) *_SS.lib]
 # Read constraints with ideal clocks
 read_tile_constraints $::env(TILE_SDC) $out_dir/cts_check_setup.rpt
 
-# Take the slices' clock pins off the clock net
-# On the macro tree the builder balanced each slice's insertion delay with
-# chains of up to 1,800 delay buffers and put the top's registers 3.7 to
-# 11.4 ns late. The slices are hung near the root once the register tree is built.
-set block [ord::get_db_block]
-set slice_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "mla_slice"} {
-    set pin [$inst findITerm clk]
-    lappend slice_clocks $pin
-    $pin disconnect
-  }
-}
-puts "tile cts: took [llength $slice_clocks] slice clock pins off the tree"
+# Build the trunk and its branches
+source [file join [file dirname [info script]] clock_trunk.tcl]
 
-# Give the port strip's registers a clock net of their own
-# The builder hung the strip's registers on leaves of the spine's tree,
-# whose nets crossed the north slice row unbuffered, so the strip ran up to
-# 160 ps after the mean at SS. A buffer at the centre of the strip's
-# registers roots a tree of its own, which the balancing below treats as a
-# group, so that only one light net crosses the slices.
-if {$::env(TILE_STRIP_CLOCK)} {
-  source [file join [file dirname [info script]] port_registers.tcl]
-  set strip_bottom [slice_rows_top]
-  set strip_pins {}
-  set x_sum 0
-  set y_sum 0
-  foreach iterm [[$block findNet clk] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm getIoType] ne "INPUT" || ![[$inst getMaster] isSequential]
-        || [string match ICG* [[$inst getMaster] getName]]} { continue }
-    lassign [$inst getLocation] x y
-    if {$y < $strip_bottom} { continue }
-    lappend strip_pins $iterm
-    incr x_sum $x
-    incr y_sum $y
-  }
-  if {![llength $strip_pins]} {
-    flow_fail "tile cts: no register of clk lies in the port strip"
-  }
-  set strip_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TILE_CTS_BUFFER)] clkbuf_strip]
-  set strip_net [odb::dbNet_create $block clk_strip]
-  $strip_net setSigType CLOCK
-  [$strip_buffer findITerm A] connect [$block findNet clk]
-  [$strip_buffer findITerm Y] connect $strip_net
-  foreach iterm $strip_pins {
-    $iterm disconnect
-    $iterm connect $strip_net
-  }
-  set count [llength $strip_pins]
-  $strip_buffer setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
-  $strip_buffer setPlacementStatus PLACED
-  puts "tile cts: $count strip registers on clk_strip"
-}
-
-# Build the trees of clk and mclk
-# Clock wires are estimated on M5, where the tree is routed.
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf $::env(TILE_CTS_BUFFER) -buf_list $::env(TILE_CTS_BUFFER) \
-  -sink_clustering_enable
+# Build the trees below the taps
+# Clock wires are estimated on M6 along the spine and M5 across it, the
+# layers that the trunk and the builder's nets are routed on. Only the
+# listed nets get a tree, each from its own driver, and the trunk above
+# them is left as placed. The names go as one string, since the builder
+# looks each word up in the database as it stands, escapes included.
+set_wire_rc -clock -layers {M6 M5}
+clock_tree_synthesis -clk_nets [join [lmap net $tap_nets {$net getName}] " "] \
+  -root_buf $::env(TILE_CTS_BUFFER) -buf_list $::env(TILE_CTS_BUFFER) \
+  -sink_clustering_enable -sink_clustering_size $::env(TILE_CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(TILE_CTS_CLUSTER_DIAMETER) -apply_ndr none
 
 # Take out the balancing delay buffers
 # The builder puts the clock gates on a tree of their own and pads it and
@@ -107,15 +61,60 @@ foreach inst $delay_buffers {
   odb::dbNet_destroy $output
 }
 puts "tile cts: took out [llength $delay_buffers] delay buffers"
-repair_clock_nets
 
-# Balance the gated branches by measurement
-# The builder hangs the clock gates on a tree of their own, whose branches
-# ended 60 to 370 ps after the register tree, and its delay buffers did
-# not close the gap. Each gate's registers, the ungated registers and each
-# slice form a group. A chain of buffers in front of each group's head then
-# brings its mean arrival at SS up to the latest group's, in two passes so
-# that the second uses the measured delay of a chain buffer.
+# Give the builder's gate clones a branch and a tree
+# The builder clones a clock gate whose registers lie far apart and hangs
+# each clone on the gate's clock net, but builds no tree below a clone
+# that -clk_nets did not list. A clone then drove 270 registers directly
+# and ran 450 ps after the other groups. Each clone moves to the gates
+# branch of its nearest column, and its registers get a buffer tree by
+# place of TILE_CTS_CLUSTER_SIZE loads a buffer.
+source [file join [file dirname [info script]] .. common scan.tcl]
+set clones 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match clone_* [$inst getName]]} continue
+  set x [lindex [$inst getLocation] 0]
+  set nearest 0
+  for {set index 1} {$index < [llength $column_xs]} {incr index} {
+    if {abs($x - [lindex $column_xs $index] * $dbu) < abs($x - [lindex $column_xs $nearest] * $dbu)} {
+      set nearest $index
+    }
+  }
+  set branch [$block findNet clk_gates_$nearest]
+  if {$branch eq "NULL"} {
+    set branch [clock_buffer $branch_master clk_gates_$nearest [$block findNet clk_column_$nearest] \
+      [expr {[lindex $column_xs $nearest] * $dbu}] $spine_y]
+  }
+  set pin [$inst findITerm CLK]
+  $pin disconnect
+  $pin connect $branch
+  set gated [[$inst findITerm GCLK] getNet]
+  set prefix clone_tree_[incr clones]
+  build_fanout_tree [$gated getName] $::env(TILE_CTS_CLUSTER_SIZE) $::env(TILE_CTS_BUFFER) \
+    $::env(TILE_CTS_BUFFER) $prefix
+  foreach net [$block getNets] {
+    if {[string match ${prefix}_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  puts "tile cts: clone [$inst getName] on [$branch getName]"
+}
+
+# Repair long clock wires
+# A wire may cross a slice row, where no buffer can stand, so the limit is
+# the row's height and the strip's.
+set crossing [expr {($row_height + [[$block getDieArea] yMax] - $strip_bottom) / $dbu}]
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length [expr {int(ceil($crossing))}]
+
+# Balance the branches by measurement
+# Each clock gate's registers, each tap's ungated registers, each strip
+# tap and each slice (pin arrival plus the view's insertion delay) form a
+# group. A chain of delay buffers in front of a group's head brings its
+# mean arrival at SS up to the latest group's, in three passes, the later
+# ones with the measured delay of a chain buffer, since the chains also
+# lighten the nets that they are taken from. The first pass pads each
+# column's clock gates together in front of their shared buffer.
 set delay_master [[ord::get_db] findMaster $::env(TILE_DELAY_BUFFER)]
 set chain_count 0
 proc insert_delay_chain {iterm count} {
@@ -139,10 +138,11 @@ proc insert_delay_chain {iterm count} {
   $iterm connect $net
 }
 
-# Find the head of the group that a clock pin belongs to
-# Walks up through buffers and inverters to the first clock gate, else to
-# the register tree's root.
+# Find the group that a register's clock pin belongs to
+# Walks up through buffers to the first clock gate or tap net.
+set tap_names [lmap net $tap_nets {$net getName}]
 proc clock_group {iterm} {
+  global tap_names
   while {1} {
     set net [$iterm getNet]
     set driver "NULL"
@@ -151,10 +151,8 @@ proc clock_group {iterm} {
     }
     if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} { return [$inst getName] }
-    if {[$net getName] eq "clk_regs"} { return "registers" }
-    if {[$net getName] eq "clk_strip"} { return "strip" }
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    if {[lsearch -exact $tap_names [$net getName]] >= 0} { return [$net getName] }
     set iterm [$inst findITerm A]
     if {$iterm eq "NULL"} { return "" }
   }
@@ -168,13 +166,14 @@ if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]
   flow_fail "no max_clock_tree_path in the slice's SS view"
 }
 puts "tile cts: slice insertion delay $slice_internal ps at SS"
+
+# Mean arrival of each group at SS
 proc clock_groups {} {
   global block slice_internal
   set groups {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] eq "mla_slice"} {
-      set pin [$inst findITerm clk]
       set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
       dict lappend groups [$inst getName] [expr {$arrival + $slice_internal}]
       continue
@@ -185,9 +184,8 @@ proc clock_groups {} {
       if {[$iterm isClocked]} { set clock $iterm }
     }
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { continue }
-    if {[[$clock getNet] getName] eq "mclk" || [string match *mclk* [[$clock getNet] getName]]} { continue }
     set group [clock_group $clock]
-    if {$group eq ""} { continue }
+    if {$group eq "" || $group eq "mclk_bridge"} { continue }
     set arrival [get_property [get_pins [$inst getName]/[[$clock getMTerm] getName]] arrival_max_rise]
     dict lappend groups $group $arrival
   }
@@ -201,96 +199,85 @@ proc clock_groups {} {
 # Find the pin in front of which a group's chain goes
 proc group_head {group} {
   global block
-  if {$group eq "registers"} {
-    set net [$block findNet clk_regs]
+  set net [$block findNet $group]
+  if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { return [[$iterm getInst] findITerm A] }
     }
-    flow_fail "no driver of clk_regs"
+    flow_fail "tile cts: no driver of $group"
   }
-  if {$group eq "strip"} { return [[$block findInst clkbuf_strip] findITerm A] }
   set inst [$block findInst $group]
   if {[[$inst getMaster] getName] eq "mla_slice"} { return [$inst findITerm clk] }
   return [$inst findITerm CLK]
 }
 
+# Find the gates branch above a clock pin
+# Walks up through buffers, since repair_clock_nets splits a long branch.
+proc gates_branch {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {[string match clk_gates_* [$net getName]]} { return [$net getName] }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
+    set iterm [$driver findITerm A]
+  }
+}
+
 proc balance_pass {pass buffer_delay} {
+  global block
   estimate_parasitics -placement
   set means [clock_groups]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
   set earliest [tcl::mathfunc::min {*}[dict values $means]]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
   puts [format "tile cts: balance pass %d, %d groups from %.1f to %.1f ps" \
     $pass [dict size $means] $earliest $latest]
-  set added {}
+
+  set counts {}
   dict for {group mean} $means {
-    set count [expr {int(floor(($latest - $mean) / $buffer_delay))}]
+    dict set counts $group [expr {max(0, int(floor(($latest - $mean) / $buffer_delay)))}]
+  }
+
+  # Pad the gates of a column together
+  # A gate's head is its clock pin, and the gates of one column share a
+  # branch buffer, in front of which the common part goes.
+  if {$pass == 1} {
+    set families {}
+    dict for {group count} $counts {
+      set inst [$block findInst $group]
+      if {$inst eq "NULL" || ![string match ICG* [[$inst getMaster] getName]]} continue
+      dict lappend families [gates_branch [$inst findITerm CLK]] $group
+    }
+    dict for {net members} $families {
+      if {![string match clk_gates_* $net]} continue
+      set common [tcl::mathfunc::min {*}[lmap group $members {dict get $counts $group}]]
+      if {$common <= 0} continue
+      insert_delay_chain [group_head $net] $common
+      foreach group $members {
+        dict incr counts $group [expr {-$common}]
+      }
+      puts "tile cts: $common chain buffers in front of $net, [llength $members] gates"
+    }
+  }
+
+  set added {}
+  dict for {group count} $counts {
     if {$count > 0} {
       insert_delay_chain [group_head $group] $count
-      dict set added $group [list $count $mean]
     }
+    dict set added $group [list [expr {max(0, int(floor(($latest - [dict get $means $group]) / $buffer_delay)))}] [dict get $means $group]]
   }
   return [list $means $added]
 }
 
-# Take the slices' pins to the root
-# A slice's registers run its view's insertion delay after its clock pin,
-# so each pin starts at the root buffer's input on a buffer of its own.
-set root [[[$block findInst clkbuf_0_clk] findITerm A] getNet]
-set buffer_master [[ord::get_db] findMaster $::env(TILE_CTS_BUFFER)]
-foreach pin $slice_clocks {
-  set inst [$pin getInst]
-  set name "clkbuf_[$inst getName]"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block "${name}_clk"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $root
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set box [$pin getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-}
 global_connect
-repair_clock_nets
 set_propagated_clock [all_clocks]
 
-# Move late clock gates up the tree
-# A gate whose registers come later than the ungated ones and the slices
-# takes its clock from one buffer further up, at most four times. Padding
-# every other group up to such a gate instead put 280 ps of chain into
-# most groups, and a chain of cells shrinks more at FF than the wires it
-# was matched to (180 ps of skew and 10,954 hold misses at FF).
+# Balance in three passes
 estimate_parasitics -placement
 set before [clock_groups]
-for {set step 0} {$step < 4} {incr step} {
-  set means [clock_groups]
-  set reference [tcl::mathfunc::max {*}[lmap group [dict keys $means] {
-    expr {$group eq "registers" || [string match u_slice_* $group] ? [dict get $means $group] : [continue]}}]]
-  set moved 0
-  dict for {group mean} $means {
-    if {$group eq "registers" || [string match u_slice_* $group] || $mean <= $reference} { continue }
-    set head [group_head $group]
-    set driver "NULL"
-    foreach iterm [[$head getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { continue }
-    set upper [[$driver findITerm A] getNet]
-    set lower [$head getNet]
-    $head disconnect
-    $head connect $upper
-    if {[llength [$lower getITerms]] == 1} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $lower
-    }
-    incr moved
-  }
-  puts [format "tile cts: step %d, %d late clock gates moved up, reference %.1f ps" $step $moved $reference]
-  if {!$moved} { break }
-  estimate_parasitics -placement
-}
-
-# Balance in two passes
 lassign [balance_pass 1 $::env(TILE_DELAY_ESTIMATE_PS)] unused added
 estimate_parasitics -placement
 set after [clock_groups]
@@ -298,21 +285,30 @@ set gained 0.0
 set buffers 0
 dict for {group entry} $added {
   lassign $entry count mean
+  if {$count <= 0} continue
   set gained [expr {$gained + [dict get $after $group] - $mean}]
   incr buffers $count
 }
 set measured [expr {$buffers ? $gained / $buffers : $::env(TILE_DELAY_ESTIMATE_PS)}]
-puts [format "tile cts: %d chain buffers, %.1f ps each at SS" $buffers $measured]
+puts [format "tile cts: %d chain buffers, %.1f ps each at SS" $chain_count $measured]
 balance_pass 2 [expr {max($measured, 5.0)}]
+balance_pass 3 [expr {max($measured, 5.0)}]
 estimate_parasitics -placement
 set final [clock_groups]
-puts [format "tile cts: after balancing, groups from %.1f to %.1f ps" \
-  [tcl::mathfunc::min {*}[dict values $final]] [tcl::mathfunc::max {*}[dict values $final]]]
+puts [format "tile cts: after balancing, groups from %.1f to %.1f ps, %d chain buffers" \
+  [tcl::mathfunc::min {*}[dict values $final]] [tcl::mathfunc::max {*}[dict values $final]] $chain_count]
 set handle [open $out_dir/cts_groups.txt w]
 dict for {group mean} $final {
   puts $handle [format "%-60s %8.1f %8.1f" $group [dict get $before $group] $mean]
 }
 close $handle
+
+# Order the top's scan chains by clock branch
+# The chains were stitched by place before the tree existed, and hops
+# between branches that are balanced at SS only missed hold at FF.
+source [file join [file dirname [info script]] scan.tcl]
+restitch_top_chains $tap_names
+report_scan_branches $tap_names $out_dir/cts_scan_branches.txt 1
 
 # Legalize the tree buffers
 detailed_placement

@@ -6,8 +6,12 @@ source [file join [file dirname [info script]] .. common checks.tcl]
 set out_dir $::env(TILE_OUT)
 set_thread_count $::env(TILE_THREADS)
 
-# Read the routed database
-read_db $out_dir/5_route.odb
+# Read the routed or repaired database
+set source 5_route.odb
+if {[info exists ::env(TILE_FINAL_SOURCE)]} {
+  set source $::env(TILE_FINAL_SOURCE)
+}
+read_db $out_dir/$source
 
 # Rename nets that share an instance's name
 puts "tile final: renamed [rename_nets_named_as_instances] nets that shared an instance's name"

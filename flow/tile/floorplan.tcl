@@ -47,7 +47,6 @@ proc rows_of {length} {
   return [expr {int(ceil($length / $row_height - 1e-6))}]
 }
 set channel $::env(TILE_CHANNEL_WIDTH)
-set spine_rows [rows_of $::env(TILE_SPINE_HEIGHT)]
 set strip_rows [rows_of $::env(TILE_STRIP_HEIGHT)]
 set slice_rows [rows_of $slice_height]
 set margin [expr {4 * $row_height}]
@@ -55,9 +54,17 @@ set margin [expr {4 * $row_height}]
 set snap_allowance 0.1
 set core_width [expr {4 * $slice_width + 3 * $channel + $snap_allowance}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_rows [expr {2 * $slice_rows + $spine_rows + $strip_rows}]
-set core_height [expr {$core_rows * $row_height}]
+
+# Give the spine the height that the aspect ratio leaves
 set die_width [expr {$core_width + 2 * $margin}]
+set core_rows [expr {int(round(($die_width / $::env(TILE_ASPECT_RATIO) - 2 * $margin) / $row_height))}]
+set spine_rows [expr {$core_rows - 2 * $slice_rows - $strip_rows}]
+if {$spine_rows < [rows_of $::env(TILE_SPINE_MIN_HEIGHT)]} {
+  flow_fail "the spine gets $spine_rows rows at aspect $::env(TILE_ASPECT_RATIO), under $::env(TILE_SPINE_MIN_HEIGHT) um"
+}
+puts [format "tile floorplan: spine %.2f um, port strip %.2f um" \
+  [expr {$spine_rows * $row_height}] [expr {$strip_rows * $row_height}]]
+set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "tile floorplan: die %.2f x %.2f um, aspect %.2f" \
   $die_width $die_height [expr {$die_width / $die_height}]]

@@ -61,10 +61,11 @@ if {$::env(TILE_ROUTE_REPAIR)} {
   report_tile_timing global_route_before_repair $out_dir/global_route_before_repair.txt
   report_func_timing global_route_before_repair $out_dir/global_route_before_repair_func
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $::env(TILE_ROUTE_SLEW_MARGIN) -cap_margin $::env(TILE_ROUTE_SLEW_MARGIN)
   set test_ports [get_ports {scan_en test_mode}]
   set_case_analysis 0 $test_ports
-  repair_timing -setup -repair_tns $::env(TILE_REPAIR_TNS) -max_passes $::env(TILE_REPAIR_PASSES)
+  repair_timing -setup -setup_margin $::env(TILE_ROUTE_SETUP_MARGIN) \
+    -repair_tns $::env(TILE_REPAIR_TNS) -max_passes $::env(TILE_REPAIR_PASSES)
   unset_case_analysis $test_ports
   # Go on when hold repair reaches its buffer limit
   # The misses that remain are reported below and judged by sign-off.

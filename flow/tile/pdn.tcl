@@ -25,9 +25,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # Mesh on M8 and M9
+# The bumps land on M9, which is as thin as M7, so both layers are filled
+# close to the deck's limits: straps of 1.8 um, under its 2 um maximum and
+# the 1.805 um above which M8 wants two cuts a via, 1.2 um apart. Each bump
+# pad then lies over at least four straps and four M8 crossings of its rail.
 # The M8 to M9 via arrays are spread too, or their cuts break the GDS check.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

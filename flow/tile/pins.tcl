@@ -90,30 +90,60 @@ proc spread_pins {names layer from to fixed edge} {
   }
 }
 
-# Place the north buses
-# The base puts weight, activation and latent buses in the west, middle and
-# east thirds. The revision swaps the middle and east thirds.
-proc place_north_pins {variant} {
+# Lay out the north buses
+# Each bus spans its pin count at TILE_NORTH_PIN_PITCH. The activation and
+# latent buses lie side by side in one span, which the base fills with
+# activation then latent and the revision with latent then activation, so
+# the port register block at its centre reaches both orders. The span is
+# set so that the revision's latent bus is centred on the edge, and the
+# weight bus is centred on the west third. Returns bus, west end and east
+# end in um, west to east.
+proc north_bus_spans {variant} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set die_width [expr {[$die xMax] / double($dbu)}]
-  set die_height [expr {[$die yMax] / double($dbu)}]
-  set third [expr {$die_width / 3.0}]
-  set end_gap 2.0
+  set die_width [expr {[[$block getDieArea] xMax] / double([$block getDbUnitsPerMicron])}]
+  set pitch $::env(TILE_NORTH_PIN_PITCH)
+  foreach bus {weight activation latent} {
+    set length($bus) [expr {[llength [north_bus_pins $bus]] * $pitch}]
+  }
+  set shared [expr {$length(activation) + $length(latent)}]
+  set shared_west [expr {$die_width / 2.0 - $length(latent) / 2.0}]
+  set weight_west [expr {$die_width / 6.0 - $length(weight) / 2.0}]
+  if {$weight_west < 2.0 || $weight_west + $length(weight) > $shared_west} {
+    flow_fail "the weight bus does not fit west of the shared span at $pitch um"
+  }
   switch $variant {
-    base { set order {weight activation latent} }
-    rev2 { set order {weight latent activation} }
+    base { set order {activation latent} }
+    rev2 { set order {latent activation} }
     default { flow_fail "unknown variant $variant" }
   }
-  set west_end 0.0
+  set spans [list [list weight $weight_west [expr {$weight_west + $length(weight)}]]]
+  set west $shared_west
   foreach bus $order {
+    lappend spans [list $bus $west [expr {$west + $length($bus)}]]
+    set west [expr {$west + $length($bus)}]
+  }
+  return $spans
+}
+
+# Centre of the activation and latent span, where their port registers go
+proc port_block_centre {} {
+  lassign [lindex [north_bus_spans base] 1] bus west
+  lassign [lindex [north_bus_spans base] 2] bus other east
+  return [expr {($west + $east) / 2.0}]
+}
+
+# Place the north buses
+proc place_north_pins {variant} {
+  set block [ord::get_db_block]
+  set die_height [expr {[[$block getDieArea] yMax] / double([$block getDbUnitsPerMicron])}]
+  set pitch $::env(TILE_NORTH_PIN_PITCH)
+  foreach span [north_bus_spans $variant] {
+    lassign $span bus west east
     set names [north_bus_pins $bus]
-    set from [expr {$west_end + $end_gap}]
-    set to [expr {$west_end + $third - $end_gap}]
+    set from [expr {$west + $pitch / 2.0}]
+    set to [expr {$east - $pitch / 2.0}]
     spread_pins $names M5 $from $to [expr {$die_height - 0.096}] north
     puts [format "tile pins: %s bus, %d pins from %.1f to %.1f um" $bus [llength $names] $from $to]
-    set west_end [expr {$west_end + $third}]
   }
 }
 

@@ -33,11 +33,11 @@ repair_tie_fanout -separation 0.5 [join $tie_low_cell /]
 repair_tie_fanout -separation 0.5 [join $tie_high_cell /]
 
 # Place the act_ and lat_ port registers
-# They are fixed in one block, since the port revision keeps them in place,
-# latent columns west of activation ones. The block's centre lets the
-# farthest latent bit meet its output budget in either pin order.
+# They are fixed in one block at the centre of the two buses' shared span,
+# since the port revision keeps them in place, latent columns west of
+# activation ones.
 set port_registers [place_port_registers \
-  [list {*}[north_bus_pins latent] {*}[north_bus_pins activation]] $::env(TILE_PORT_BLOCK_CENTRE)]
+  [list {*}[north_bus_pins latent] {*}[north_bus_pins activation]] [port_block_centre]]
 
 # Place the latent valid's copy beside its pin
 # The copy drives only the port's gate. From the block, 313 um west of
@@ -45,8 +45,8 @@ set port_registers [place_port_registers \
 lappend port_registers [place_register_beside_pin u_port_strip.lat_valid_port_q_reg lat_valid]
 
 # Keep the spine's logic in the spine
-set die_width [expr {[[[ord::get_db_block] getDieArea] xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-block_port_strip [expr {$die_width / 3.0}]
+# The strip is kept clear east of the weight bus.
+block_port_strip [lindex [north_bus_spans base] 0 2]
 set port_buffers [hold_north_port_buffers]
 
 # Place globally, timing driven
@@ -62,6 +62,7 @@ pull_port_strip_logic $port_registers
 
 # Stitch the top's chains and rebuild scan_en by place
 stitch_top_chains
+buffer_scan_outputs
 rebuild_scan_enable_tree $::env(TILE_SCAN_ENABLE_FANOUT)
 write_db $out_dir/2_1_global_place.odb
 

@@ -109,7 +109,7 @@ proc place_port_registers {ports centre_um} {
   return $insts
 }
 
-# Keep the spine's logic out of the port strip's east two thirds
+# Keep the spine's logic out of the port strip east of a line
 # Without this, global placement pulled 1,689 output packer and 628 rotary
 # cells into the strip toward the port register block, and their wires to
 # the spine ran east to west over the north row, where M7 is the only free

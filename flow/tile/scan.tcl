@@ -4,7 +4,7 @@
 # Walks back through buffers, inverters and clock gates.
 proc clock_root {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach term [$net getBTerms] {
       if {[$term getIoType] eq "INPUT"} {
         return [$term getName]
@@ -189,42 +189,361 @@ proc stitch_top_chains {} {
   }
 }
 
-# Rebuild the scan_en tree from the placed loads
-# The tree built before placement groups loads by name, so once cells are
-# placed some groups are spread over the tile. Its buffers and the ones
-# repair added are removed below the port buffer, and the tree is built
-# again from where the loads now are.
-proc rebuild_scan_enable_tree {fanout} {
-  set block [ord::get_db_block]
-  set port_net [[$block findBTerm scan_en] getNet]
-  set port_buffer "NULL"
-  set others {}
-  foreach iterm [$port_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {$port_buffer eq "NULL" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set port_buffer [$iterm getInst]
-    } else {
-      lappend others $iterm
+# Clock branch of a flop
+# Walks up from its clock pin through buffers to the first clock gate or
+# to one of the tree's tap nets.
+proc clock_branch {iterm taps} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[lsearch -exact $taps [$net getName]] >= 0} {
+      return [$net getName]
+    }
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return [$net getName]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Scan flop whose SI a net reaches, through buffers
+proc next_scan_flop {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        return [list $inst $net]
+      }
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
     }
   }
-  if {$port_buffer eq "NULL"} {
-    flow_fail "scan_en has no port buffer"
-  }
-  set root [[lindex [lsearch -all -inline -not [lmap iterm [$port_buffer getITerms] {
-    expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""] 0] getNet]
+  return {}
+}
 
-  # Move other loads behind the port buffer
-  # Timing-driven placement can leave loads on the port's own net when it
-  # takes its buffers back out.
-  foreach iterm $others {
-    $iterm disconnect
-    $iterm connect $root
+# Load that carries a chain's last flop to its scan_out port
+# This is the input of the buffer that drives the port, or the port itself
+# when a flop drives it directly.
+proc chain_tail {chain} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        return [$driver findITerm A]
+      }
+    }
   }
-  if {[llength $others]} {
-    puts "tile scan: moved [llength $others] scan_en loads behind the port buffer [$port_buffer getName]"
+  return $port
+}
+
+# Take a buffer out once it drives nothing, and the ones above it
+proc remove_idle_buffers {insts} {
+  set removed 0
+  while {[llength $insts]} {
+    set inst [lindex $insts 0]
+    set insts [lrange $insts 1 end]
+    if {[[ord::get_db_block] findInst [$inst getName]] eq "NULL"} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} continue
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+    if {$input eq "NULL"} continue
+    foreach iterm [$input getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend insts $driver
+      }
+    }
+  }
+  return $removed
+}
+
+# Order flops branch by branch along a leg
+# Within a branch the leaves are walked in turn along the leg, and each
+# leaf's flops in columns, so that a hop changes leaf only between leaves.
+proc branch_leg {flops direction} {
+  set leaves {}
+  foreach inst $flops {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for {leaf insts} $leaves {
+    set x_sum 0
+    foreach inst $insts {
+      incr x_sum [lindex [$inst getLocation] 0]
+    }
+    set x [expr {$x_sum / [llength $insts]}]
+    lappend keyed [list [expr {$direction eq "west" ? -$x : $x}] $insts]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend ordered {*}[leg_order [lindex $entry 1] $direction]
+  }
+  return $ordered
+}
+
+# Order one chain's branches as a loop from the west edge and back
+# Branches at odd places west to east go out and the others come back, so
+# that the chain ends in its westmost branch, beside its scan_out pin.
+proc branch_loop {branches} {
+  set keyed {}
+  dict for {branch insts} $branches {
+    set x_sum 0
+    foreach inst $insts {
+      incr x_sum [lindex [$inst getLocation] 0]
+    }
+    lappend keyed [list [expr {$x_sum / [llength $insts]}] $branch]
+  }
+  set outward {}
+  set back {}
+  set index 0
+  foreach entry [lsort -integer -index 0 $keyed] {
+    if {$index % 2 == 1} {
+      lappend outward [lindex $entry 1]
+    } else {
+      set back [linsert $back 0 [lindex $entry 1]]
+    }
+    incr index
+  }
+  set ordered {}
+  foreach branch $outward {
+    lappend ordered {*}[branch_leg [dict get $branches $branch] east]
+  }
+  foreach branch $back {
+    lappend ordered {*}[branch_leg [dict get $branches $branch] west]
+  }
+  return $ordered
+}
+
+# Order the top's chains by clock branch after the tree
+# Chain 32 keeps the mclk flops and chains 33 to 35 the clk flops, with
+# the same ports. After the three westmost branches, each clk branch goes
+# whole to the chain that holds the fewest flops so far, largest first,
+# and each chain walks its branches as a loop from its scan pins on the
+# west edge and back. A hop then crosses
+# branches only where a chain moves to its next branch, or where a
+# synchronizer's second stage follows its first.
+proc restitch_top_chains {taps} {
+  set block [ord::get_db_block]
+
+  # Find each chain's ends
+  set heads {}
+  set tails {}
+  foreach chain {32 33 34 35} {
+    set first [next_scan_flop [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+    if {![llength $first]} {
+      flow_fail "tile scan: scan_in\[$chain\] reaches no scan flop"
+    }
+    dict set heads $chain [lindex $first 1]
+    dict set tails $chain [chain_tail $chain]
   }
 
-  lassign [collapse_buffer_tree $root] buffers sinks
-  puts "tile scan: scan_en tree of $buffers buffers removed, $sinks loads"
-  build_fanout_tree [$root getName] $fanout BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  # Take every scan input off its net
+  set domains [dict create clk {} mclk {}]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set root [clock_root [$inst findITerm CLK]]
+    if {![dict exists $domains $root]} {
+      flow_fail "tile scan: [$inst getName] is clocked from '$root'"
+    }
+    dict lappend domains $root $inst
+    set scan_input [$inst findITerm SI]
+    set net [$scan_input getNet]
+    $scan_input disconnect
+    if {$net eq "NULL"} continue
+    if {[lsearch -exact [dict values $heads] $net] >= 0} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+  }
+  set removed [remove_idle_buffers $buffers]
+  puts "tile scan: scan inputs taken off their nets, $removed idle scan buffers removed"
+
+  # Share the clk branches among chains 33 to 35
+  set branches {}
+  foreach inst [dict get $domains clk] {
+    dict lappend branches [clock_branch [$inst findITerm CLK] $taps] $inst
+  }
+  set sized {}
+  dict for {branch insts} $branches {
+    lappend sized [list [llength $insts] $branch]
+  }
+  set chains [dict create 33 {} 34 {} 35 {}]
+  set counts [dict create 33 0 34 0 35 0]
+
+  # Give each chain one of the three westmost spine branches first
+  # In func mode the last flop's path to its scan_out pin on the west edge
+  # is timed against the output budget, so each chain ends in the west of
+  # the spine, beside its pin. A chain that ended in the strip's west
+  # section crossed the north slice row to its pin and missed by 185.9 ps.
+  set north_row_bottom 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set north_row_bottom [expr {max($north_row_bottom, [[$inst getBBox] yMin])}]
+    }
+  }
+  set west {}
+  dict for {branch insts} $branches {
+    set x_sum 0
+    set y_sum 0
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    if {$y_sum / [llength $insts] >= $north_row_bottom} continue
+    lappend west [list [expr {$x_sum / [llength $insts]}] $branch]
+  }
+  set seeded {}
+  foreach entry [lrange [lsort -integer -index 0 $west] 0 2] chain {33 34 35} {
+    set branch [lindex $entry 1]
+    dict set chains $chain $branch [dict get $branches $branch]
+    dict incr counts $chain [llength [dict get $branches $branch]]
+    lappend seeded $branch
+  }
+  foreach entry [lsort -integer -decreasing -index 0 $sized] {
+    lassign $entry count branch
+    if {[lsearch -exact $seeded $branch] >= 0} continue
+    set chain [lindex [lsort -integer -stride 2 -index 1 $counts] 0]
+    dict set chains $chain $branch [dict get $branches $branch]
+    dict incr counts $chain $count
+  }
+  set orders [dict create 32 [branch_loop [dict create mclk [dict get $domains mclk]]]]
+  foreach chain {33 34 35} {
+    dict set orders $chain [branch_loop [dict get $chains $chain]]
+  }
+
+  # Stitch each chain from its head net to its tail
+  foreach chain {32 33 34 35} {
+    set insts [join_synchronizer_stages [dict get $orders $chain]]
+    set net [dict get $heads $chain]
+    foreach inst $insts {
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_chain_${chain}_[$inst getName]"]
+        [$inst findITerm QN] connect $net
+      }
+    }
+    # Move the tail and drop the old chain end's buffers
+    # Repair had buffered the old last flop's long net to the port, and
+    # those buffers, left in place, cost a later chain end 186 ps.
+    set tail [dict get $tails $chain]
+    set old_drivers {}
+    foreach iterm [[$tail getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend old_drivers [$iterm getInst]
+      }
+    }
+    $tail disconnect
+    $tail connect $net
+    remove_idle_buffers $old_drivers
+    puts "tile scan: chain $chain restitched with [llength $insts] flops"
+  }
+}
+
+# Count the scan hops that cross clock branches
+# Each chain is walked from its scan_in port to its scan_out port. A hop
+# crosses branches where its two flops hang below different clock gates or
+# tap nets, and leaves where their clock nets differ. With enforce set, the
+# stage fails when a chain enters one branch twice, other than by a
+# synchronizer's second stage, or a chain does not reach its port.
+proc report_scan_branches {taps path enforce} {
+  set block [ord::get_db_block]
+  set handle [open $path w]
+  puts $handle [format "%-6s %8s %9s %12s %12s %10s" chain flops branches "branch hops" "leaf hops" reentries]
+  set failures {}
+  foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {
+      expr {[string match scan_in* [$term getName]] ? [$term getName] : [continue]}}]] {
+    regexp {\[(\d+)\]} $bterm -> chain
+    set net [[$block findBTerm $bterm] getNet]
+    set previous {}
+    set flops 0
+    set branch_hops 0
+    set leaf_hops 0
+    set reentries 0
+    set seen {}
+    set steps 0
+    while {1} {
+      set next [next_scan_flop $net]
+      if {![llength $next]} break
+      set inst [lindex $next 0]
+      set clock [$inst findITerm CLK]
+      set branch [clock_branch $clock $taps]
+      set leaf [[$clock getNet] getName]
+      if {[llength $previous]} {
+        lassign $previous last_branch last_leaf
+        if {$branch ne $last_branch} {
+          incr branch_hops
+          if {[dict exists $seen $branch] && ![string match *.stage_second_reg [$inst getName]]
+              && ![string match *.stage_second_reg $last_name]} {
+            incr reentries
+          }
+        }
+        if {$leaf ne $last_leaf} {
+          incr leaf_hops
+        }
+      }
+      dict set seen $branch 1
+      set previous [list $branch $leaf]
+      set last_name [$inst getName]
+      incr flops
+      set net [[$inst findITerm QN] getNet]
+      if {[incr steps] > 100000} break
+    }
+    if {!$flops} continue
+    set reached 0
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set nets [list $net]
+    while {[llength $nets] && !$reached} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach term [$net getBTerms] {
+        if {$term eq $out} { set reached 1 }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    puts $handle [format "%-6s %8d %9d %12d %12d %10d%s" $chain $flops [dict size $seen] \
+      $branch_hops $leaf_hops $reentries [expr {$reached ? "" : "  does not reach its scan_out"}]]
+    puts "tile scan: chain $chain, $flops flops on [dict size $seen] branches, $branch_hops hops across branches, $leaf_hops across leaves, $reentries reentries"
+    if {$reentries || !$reached} {
+      lappend failures $chain
+    }
+  }
+  close $handle
+  if {$enforce && [llength $failures]} {
+    flow_fail "tile scan: chains $failures reenter a clock branch or miss their scan_out port, see $path"
+  }
 }

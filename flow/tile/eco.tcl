@@ -1,0 +1,151 @@
+# MLA tile repair on the routed database
+
+source [file join [file dirname [info script]] .. common platform.tcl]
+source [file join [file dirname [info script]] .. common checks.tcl]
+source [file join [file dirname [info script]] .. common eco.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] stages.tcl]
+
+set out_dir $::env(TILE_OUT)
+set_thread_count $::env(TILE_THREADS)
+
+# Check the inputs
+# The stage steers by sign-off's parasitics of this very database, so it
+# stops on a missing or older parasitics file.
+set source_db $::env(TILE_ECO_SOURCE)
+set parasitics_dir $::env(TILE_ECO_PARASITICS)
+set corners [list $slow_corner $fast_corner]
+if {![file exists $source_db]} {
+  flow_fail "eco: no final database $source_db"
+}
+foreach corner $corners {
+  set spef $parasitics_dir/$corner.spef
+  if {![file exists $spef]} {
+    flow_fail "eco: no sign-off parasitics $spef"
+  }
+  if {[file mtime $spef] < [file mtime $source_db]} {
+    flow_fail "eco: $spef is older than $source_db"
+  }
+}
+
+# Read the final database at the slow and fast corners
+read_db $source_db
+read_tile_corners
+set block [ord::get_db_block]
+remove_fillers
+
+# Read sign-off's parasitics
+# The placement estimate is set first, so that nets which the repair makes
+# or changes get an estimate. Every other net keeps sign-off's figures.
+set_platform_rc
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $parasitics_dir/$corner.spef
+}
+
+# Read the constraints on the built tree
+set ::clock_tree_built 1
+foreach sdc $::env(TILE_SDC) {
+  read_sdc_strict $sdc
+}
+set_propagated_clock [all_clocks]
+
+# Keep flops, clock gates and the platform's barred sizes out of repair
+set_platform_dont_use
+set_dont_use [get_lib_cells */SDFH*]
+set_dont_use [get_lib_cells */ICG*]
+set_routing_layers -signal $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTING_LAYER) \
+  -clock M5-$::env(TILE_MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment \
+  $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTING_LAYER) $::env(TILE_ROUTE_ADJUSTMENT)
+
+# Report slack and slew at each corner
+# Setup and hold are read in func, as sign-off reads them.
+set test_ports [get_ports {scan_en test_mode}]
+proc report_corners {stage} {
+  global corners out_dir test_ports
+  set_case_analysis 0 $test_ports
+  foreach corner $corners {
+    puts [format "eco: %s, %s func, setup WNS %.1f ps, hold WNS %.1f ps" $stage $corner \
+      [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+  }
+  unset_case_analysis $test_ports
+  set report $out_dir/eco_electrical_$stage.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set handle [open $report]
+  set violations [regexp -all -line {VIOLATED} [read $handle]]
+  close $handle
+  puts "eco: $stage, $violations slew and capacitance violations"
+}
+report_corners before
+record_layout
+
+# Repair slew with a margin
+repair_design -slew_margin $::env(TILE_ECO_SLEW_MARGIN) -cap_margin $::env(TILE_ECO_SLEW_MARGIN)
+
+# Repair setup in func
+set_case_analysis 0 $test_ports
+repair_timing -setup -setup_margin $::env(TILE_ECO_SETUP_MARGIN) \
+  -repair_tns $::env(TILE_REPAIR_TNS) -max_passes $::env(TILE_REPAIR_PASSES)
+unset_case_analysis $test_ports
+
+# Repair hold with the test ports free
+# The buffer limit keeps a repair that can't close from filling the spine.
+if {[catch {repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) \
+    -max_buffer_percent $::env(TILE_ECO_HOLD_BUFFER_PERCENT)} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+report_corners repaired
+
+# Place the new and resized cells
+legalize_changed_cells
+
+# Take the wires off the touched nets
+lassign [touched_nets] changed_cells touched
+set destroyed [destroy_wires $touched]
+puts "eco: $changed_cells cells new, moved or resized, [llength $touched] nets touched, wires taken off $destroyed"
+
+# Route globally again
+# The incremental global route stopped at the repair's first change on the
+# routed tile (GRT-0703, no segment reaching a pin), whether it started on
+# the database's guides or on a route built in the session. The whole tile
+# is routed globally instead, which gives the touched nets their guides.
+# The slices are typed CORE while the router builds its grid, so that M7
+# over them stays free.
+set_slice_master_type CORE
+global_route -allow_congestion -congestion_iterations $::env(TILE_ROUTE_ROUNDS) \
+  -congestion_report_file $out_dir/eco_congestion.rpt
+set_slice_master_type BLOCK
+
+# Route the touched nets again
+route_touched_nets $out_dir/eco_drc.rpt $::env(TILE_ROUTE_ITERATIONS)
+check_routed_nets
+set violations [routing_violations $out_dir/eco_drc.rpt]
+if {$violations > $::env(TILE_ECO_VIOLATION_LIMIT)} {
+  write_db $out_dir/5_1_eco_failed.odb
+  flow_fail "eco: $violations routing violations, over the limit of $::env(TILE_ECO_VIOLATION_LIMIT)"
+}
+check_antennas -report_file $out_dir/eco_antenna.rpt
+
+# Extract the new wires and report
+# The extraction rules are sign-off's, but the via resistances are the
+# kit's, so these figures come near sign-off's without equalling them.
+global_connect
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $out_dir/5_1_eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/5_1_eco.spef
+}
+report_corners routed
+set_case_analysis 0 $test_ports
+report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -digits 1 \
+  > $out_dir/eco_setup_paths.rpt
+report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -digits 1 \
+  > $out_dir/eco_hold_paths.rpt
+unset_case_analysis $test_ports
+
+# Save
+write_db $out_dir/5_1_eco.odb
+write_tile_status eco
+puts "tile eco: wrote $out_dir/5_1_eco.odb"
