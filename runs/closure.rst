@@ -1,0 +1,62 @@
+=======================
+Closure: burn-down
+=======================
+
+This record follows each class of sign-off miss from one whole pass to
+the next, with the count and worst figure of each pass and what was
+changed in between. Its first column is the whole sign-off of the RTL of
+e42526a (``whole_signoff``): the slice's fourth pass and the tile's
+second routed pass. A pass that was not judged whole shows the stage at
+which its figure was read.
+
+Slice
+=====
+
+==============  ===================================  ===================================  ==========================================
+Class           Fourth pass (whole run)              Sixth pass                           Changed
+==============  ===================================  ===================================  ==========================================
+outline         193.5 x 153.9 um, 1.26:1             212.544 x 140.400 um, 1.51:1         aspect 1.5, outline frozen (``outline``)
+rtl             1,036 registers and 12 SRAM          PASS on the synthesized netlist      register arrays mapped before the memory
+                inputs unproved                      (``slice_rtl_check``)                passes, ``-keepdc`` (``slice_rtl_check``)
+keep-outs       71 cells in SRAM halos (global       see below                            halos as hard placement blockages, pin
+                placement)                                                                side's width on both sides
+setup, SS       -9.2 ps, 1 endpoint                  -29.9 ps at the tree, -16.1 ps at    repair stage after routing
+                                                     global route (func)
+hold, FF        -0.2 ps, 1 endpoint                  +1.6 ps at the tree, +1.9 ps at      repair stage after routing
+                                                     global route
+slew            90 pins, worst 0.401 ns (SE pins)    see below                            ``scan_en`` rebuilt by place in groups of
+                                                                                          16, 20 ps slew margin
+port buffer     ``scan_in[0]`` unbuffered            all four ``scan_in`` buffered        buffer at the pin when stitched
+==============  ===================================  ===================================  ==========================================
+
+The fifth pass ran on the synthesis of 8033556 with the new outline and
+stopped at global route (setup -13.0 ps, hold -1.9 ps in func), since the
+synthesis fix changed the netlist.
+
+Tile
+====
+
+==============  ===================================  ===================================  ==========================================
+Class           Second routed pass (whole run)       Third routed pass                    Changed
+==============  ===================================  ===================================  ==========================================
+outline         812 x 405 um, 2.00:1 on 1.26:1       888.14 x 444.15 um, 2.00:1           spine from the aspect ratio, 30 um strip
+                slices                                                                    (``outline``)
+macros          LEF of 69d90cd, FAIL                 laid out on the sixth pass's LEF     new pass
+setup, SS       -288.7 ps, 665 endpoints             -49.7 ps at placement (func)         GR repair margins, repair stage after
+                                                                                          routing
+hold, FF        -93.7 ps, 1,456 endpoints            see the tree stage                   designed trunk, chains by branch
+                                                                                          (``tile_clock_tree``)
+port skew       158.6 ps, 207 registers              see the tree stage                   strip branches of the trunk
+IR              3.44% (one node a slice)             1.61% at the slices' pins (replay)   6 um M8/M9 mesh, bump sources
+                                                                                          (``tile_ir``)
+slew            479 pins, worst 1.023 ns             see below                            slice views carry 320 ps, GR slew margin
+port buffer     ``scan_out[35]`` unbuffered          buffered at placement                buffer at the pin after stitching
+==============  ===================================  ===================================  ==========================================
+
+What is still open
+==================
+
+Neither level of the new outline has been judged whole yet. The columns
+marked "see below" or "see the tree stage" are filled in when their pass
+reaches sign-off, and ``signoff/pending`` keeps the last whole figures
+until then.

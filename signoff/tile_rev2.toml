@@ -1,0 +1,128 @@
+# Tile port revision sign-off
+
+include = "signoff/tile_rev2.limits.toml"
+name = "tile-rev2"
+design = "design.json"
+
+[vars]
+build = "build/tile/rev2"
+base = "build/tile/base"
+views = "build/slice/views"
+
+# The revision needs no RTL change, so the synthesized netlist is the base's
+[files]
+synth = "build/tile/synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
+
+# Frozen against the routed base
+# The ECO moves the latent and activation pins, so pins and pin_order are
+# not kept. It rebuilds the buffer chains between those pins and their
+# registers and may resize and legalize the cells on those paths, which
+# placement would count; the ECO stage itself stops on any register, clock
+# gate, clock tree cell or slice that moves or changes size.
+[frozen]
+start = "$base/6_final.odb"
+keep = ["ports", "clock_tree", "logic", "outline"]
+reason = "port revision: only the latent and activation pins move, and only buffers and sizes change on their paths to the frozen port registers"
+
+# Inputs the design does not read
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte address's two low bits are ignored (interface, register port)"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tile_func.sdc", "constraints/tile_rev2.sdc", "constraints/tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tile_shift.sdc", "constraints/tile_rev2.sdc", "constraints/tile.sdc"]
+
+# Port budgets beyond the locked ones
+# The register port's budget is open in the specification, and the constraints
+# give the outside 60% of the management period each way. Test ports take the
+# north inputs' budget in func, and every port keeps that budget in shift.
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 2.4]
+output_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.375]
+
+# Hardened slice
+[[macro]]
+name = "mla_slice"
+lef = "$views/mla_slice.lef"
+gds = "$views/mla_slice.gds"
+lib = { slow = "$views/mla_slice_SS.lib", typical = "$views/mla_slice_TT.lib", fast = "$views/mla_slice_FF.lib" }
+
+# Memories inside the slice
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops become scan flip-flops and the top's chains are stitched during placement, so the RTL ties the top's scan outputs low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mrst_n"]
+modes = ["func"]
+reason = "outside pins, each asserted at once and released on its own clock by a sync_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "mrst_n"]
+modes = ["shift"]
+reason = "test_mode, high in shift, passes each reset pin around its synchronizer so that the tester controls reset"
+
+# Register bridge
+# Registers go by their instance names, since the final netlist renames
+# their output nets.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.request_level_reg"]
+reason = "request level of the four-phase handshake, brought to clk by u_sync_request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.ack_level_reg"]
+reason = "acknowledge level, brought to mclk by u_sync_ack; the core reset reaches mclk through u_sync_core_reset, under the reset entry"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.request_write_reg", "u_register_bridge.request_address[*]_reg", "u_register_bridge.request_wdata[*]_reg"]
+reason = "held on mclk from before the request rises until the acknowledge returns, and read on clk only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.ack_rdata[*]_reg"]
+reason = "held on clk from before the acknowledge rises until the request falls, and taken on mclk only once the synchronized acknowledge is high"
