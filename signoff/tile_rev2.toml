@@ -1,6 +1,6 @@
 # Tile port revision sign-off
 
-include = "signoff/tile_rev2.limits.toml"
+include = ["signoff/tile_rev2.limits.toml", "signoff/tile_bumps.toml"]
 name = "tile-rev2"
 design = "design.json"
 
