@@ -134,12 +134,13 @@ $(SLICE_GLOBAL_PLACED): $(call content,$(SLICE_FLOORPLAN) flow/slice/global_plac
 # macro or a supply pin off its net.
 slice-ci-place: $(SLICE_CI_PLACED)
 
-$(eval $(call settings_rule,slice_ci_place,flow/slice/global_place.tcl flow/common/scan.tcl $(SLICE_COMMON)))
-$(SLICE_CI_PLACED): $(call content,$(SLICE_FLOORPLAN) flow/slice/global_place.tcl \
+$(eval $(call settings_rule,slice_ci_place,flow/slice/global_place.tcl flow/slice/legalize.tcl flow/common/scan.tcl $(SLICE_COMMON)))
+$(SLICE_CI_PLACED): $(call content,$(SLICE_FLOORPLAN) flow/slice/global_place.tcl flow/slice/legalize.tcl \
   flow/common/scan.tcl $(SLICE_COMMON) $(SLICE_SDC)) $(call settings,slice_ci_place)
 	@mkdir -p $(@D)
 	$(call slice_openroad,flow/slice/global_place.tcl,$(SLICE_LOGS)/ci_global_place.log,\
 	  SLICE_GPL_OUTPUT=$@ SLICE_GPL_TIMING_DRIVEN=0)
+	$(call slice_openroad,flow/slice/legalize.tcl,$(SLICE_LOGS)/ci_legalize.log,SLICE_GPL_OUTPUT=$@)
 
 # Repair, detailed placement and timing
 slice-detail-place: $(SLICE_DETAIL_PLACED)

@@ -68,6 +68,17 @@ tile, e42526a          clock tree    -274.9 func   -1,149 func    -116.4  n/a   
 tile, e42526a          global route  -578.1 func   -35,063 func   -116.1  0         n/a     not kept             ``tile_second_route``
 tile, e42526a          detail route  not read      not read       n/a     n/a       1       not kept             ``tile_second_route``
 tile, route repair     global route  -290.7 func   -4,818 func    -121.1  0         n/a     not kept             ``tile_second_route``
+slice, 1.5:1 outline   placement     +0.3          0              n/a     n/a       n/a     9,640 + 7,022        ``outline``
+slice, 1.5:1 outline   clock tree    -10.4 func    not kept       +4.4    n/a       n/a     not kept             ``outline``
+slice, 1.5:1 outline   global route  -13.0 func    not kept       -1.9    0         n/a     not kept             ``outline``
+slice, sixth pass      placement     -20.4         -184.9         n/a     n/a       n/a     9,824 + 7,022        ``slice_sixth_pass``
+slice, sixth pass      clock tree    -29.9 func    not kept       +1.6    n/a       n/a     not kept             ``slice_sixth_pass``
+slice, sixth pass      global route  -16.1 func    not kept       +1.9    0         n/a     not kept             ``slice_sixth_pass``
+slice, sixth pass      sign-off      -58.5 func    -652.6 func    -5.6    0         0       10,735 + 7,022       ``slice_sixth_pass``
+tile, 2:1 outline      placement     -50.4 func    -121 func      n/a     n/a       n/a     not kept             ``outline``
+tile, third pass       placement     -49.7 func    -365 func      n/a     n/a       n/a     not kept             ``tile_third_pass``
+tile, third pass       clock tree    -305.5 func   -3,331 func    +9.7    n/a       n/a     not kept             ``tile_third_pass``
+tile, third pass       global route  -443.9 func   -35,667 func   n/a     706       n/a     not kept             ``tile_third_pass``
 =====================  ============  ============  =============  ======  ========  ======  ===================  ============================
 
 Hold figures of placement rows are with ideal clocks, before any hold
@@ -87,6 +98,12 @@ overflow is the global route probe's. The rows ``tile, routed 22ccd69``
 are the second placement on the 15 um strip, taken to GDS, and their
 detail route figure is the router's own count after 7 iterations. The
 rows of e42526a read slice views rebuilt on the slice RTL of 69d90cd.
+The slice rows of the 1.5:1 outline and the sixth pass are on the RTL of
+e42526a, the sixth with the synthesis of ``slice_rtl_check``. The tile's
+2:1 rows read slice views of the fifth pass's placement (``tile, 2:1
+outline``) and of the sixth pass's tree (``tile, third pass``); the third
+pass's global route figure is before repair, and the repair's incremental
+route stopped.
 
 Pictures
 ========
@@ -97,6 +114,8 @@ wires of M5 and M6 drawn over the cells. ``slice_place.png`` is the placed slice
 three mirrored pairs along the south edge, the datapath along the north
 (spine-facing) edge with its ports. ``tile_place_second.png`` is the placed tile of 22ccd69, and
 ``tile_second_route_place.png`` the placed tile of e42526a.
-``tile_place_base.png`` is the placed
+``slice_sixth_pass.png`` is the routed slice of the sixth pass on the
+1.5:1 outline, and ``tile_outline_place.png`` the placed tile of the
+third pass on the 2:1 outline. ``tile_place_base.png`` is the placed
 tile's density: eight slices in two rows, the spine between them and the
 port strip along the north edge.

@@ -98,9 +98,11 @@ proc destroy_wires {names} {
 }
 
 # Route the touched nets again
-# The router keeps the wires of the untouched nets and routes the rest.
-# Holding the untouched wires as special nets instead grew to 2.1 million
-# violations on the slice before it stopped at 48. detailed_route can stop
+# Holding the untouched wires as special nets grew to 2.1 million
+# violations on the slice before it stopped at 48, so every wire stays as
+# it is. On the tile's trial after a fresh global route the router's first
+# iteration ran at the pace of a whole route (20% in 18 minutes on 4
+# threads), so this takes about as long as the first route. detailed_route can stop
 # at DRT-1231 on a pin of an untouched net that a new neighbour blocks.
 # That net then loses its wires too and the route is run again.
 proc route_touched_nets {report iterations} {

@@ -75,9 +75,6 @@ report_corners before
 # Note the layout before the repair
 record_layout
 
-# Start the incremental global route
-global_route -start_incremental
-
 # Repair slew with a margin
 repair_design -slew_margin $::env(SLICE_ECO_SLEW_MARGIN)
 
@@ -99,9 +96,11 @@ lassign [touched_nets] changed_cells touched
 set destroyed [destroy_wires $touched]
 puts "eco: $changed_cells cells new, moved or resized, [llength $touched] nets touched, wires taken off $destroyed"
 
-# Route the touched nets globally
-# Only the nets that the repair marked are routed, on the old routes' usage.
-global_route -end_incremental -congestion_report_file $report_dir/6_1_eco_congestion.rpt
+# Route globally again
+# The incremental global route stopped at the repair's first change on the
+# routed slice (GRT-0703, no segment reaching a pin), as on the tile, so the
+# whole slice is routed globally, which gives the touched nets their guides.
+global_route -congestion_report_file $report_dir/6_1_eco_congestion.rpt
 
 # Route the touched nets again
 # The router's memory follows the whole design, not the touched nets: give

@@ -14,7 +14,31 @@ set_thread_count $::env(SLICE_THREADS)
 if {$view eq "lef"} {
   read_db $source_db
   write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
-  puts "views: wrote $views_dir/$top.lef from $source_db"
+
+  # Block each layer over the whole die
+  # The bloated box follows the lowest and highest shapes, which routing
+  # and fill move: the final database's reached 0.085 um where the tree
+  # stage's stopped at 1.057 um, so a tile laid out on an earlier view
+  # failed the macros check. The die box is the same at every stage.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {[$die xMin] / double($dbu)}] \
+    [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set handle [open $views_dir/$top.lef]
+  set text [read $handle]
+  close $handle
+  set start [string first "\n  OBS\n" $text]
+  set end [string first "\n  END\n" $text $start]
+  if {$start < 0 || $end < 0} {
+    flow_fail "views: no OBS section in $views_dir/$top.lef"
+  }
+  set obstructions [regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} \
+    [string range $text $start $end] $box]
+  set text [string replace $text $start $end $obstructions]
+  set handle [open $views_dir/$top.lef w]
+  puts -nonewline $handle $text
+  close $handle
+  puts "views: wrote $views_dir/$top.lef from $source_db, obstructions over the die"
   exit
 }
 
