@@ -13,19 +13,20 @@ Slice
 =====
 
 ==============  ===================================  ===================================  ==========================================
-Class           Fourth pass (whole run)              Sixth pass                           Changed
+Class           Fourth pass (whole run)              Sixth pass (whole run)               Changed
 ==============  ===================================  ===================================  ==========================================
 outline         193.5 x 153.9 um, 1.26:1             212.544 x 140.400 um, 1.51:1         aspect 1.5, outline frozen (``outline``)
-rtl             1,036 registers and 12 SRAM          PASS on the synthesized netlist      register arrays mapped before the memory
-                inputs unproved                      (``slice_rtl_check``)                passes, ``-keepdc`` (``slice_rtl_check``)
-keep-outs       71 cells in SRAM halos (global       see below                            halos as hard placement blockages, pin
-                placement)                                                                side's width on both sides
-setup, SS       -9.2 ps, 1 endpoint                  -29.9 ps at the tree, -16.1 ps at    repair stage after routing
-                                                     global route (func)
-hold, FF        -0.2 ps, 1 endpoint                  +1.6 ps at the tree, +1.9 ps at      repair stage after routing
-                                                     global route
-slew            90 pins, worst 0.401 ns (SE pins)    see below                            ``scan_en`` rebuilt by place in groups of
+rtl             1,036 registers and 12 SRAM          pass (whole run)                     register arrays mapped before the memory
+                inputs unproved                                                           passes, ``-keepdc`` (``slice_rtl_check``)
+keep-outs       71 cells in SRAM halos (global       0 in each halo                       halos as hard placement blockages, pin
+                placement)                                                                side's width on both sides, CI's placement
+                                                                                          legalized
+setup, SS       -9.2 ps, 1 endpoint                  -58.5 ps, 60 endpoints               repair stage after routing, not yet run
+                                                                                          to the end
+hold, FF        -0.2 ps, 1 endpoint                  -5.6 ps, 19 endpoints                repair stage after routing
+slew            90 pins, worst 0.401 ns (SE pins)    72 pins, worst 0.365 ns, no SE pin   ``scan_en`` rebuilt by place in groups of
                                                                                           16, 20 ps slew margin
+clock pin slew  pass                                 82.7 ps on 11 pins (TT)              open
 port buffer     ``scan_in[0]`` unbuffered            all four ``scan_in`` buffered        buffer at the pin when stitched
 ==============  ===================================  ===================================  ==========================================
 
@@ -44,19 +45,21 @@ outline         812 x 405 um, 2.00:1 on 1.26:1       888.14 x 444.15 um, 2.00:1 
 macros          LEF of 69d90cd, FAIL                 laid out on the sixth pass's LEF     new pass
 setup, SS       -288.7 ps, 665 endpoints             -49.7 ps at placement (func)         GR repair margins, repair stage after
                                                                                           routing
-hold, FF        -93.7 ps, 1,456 endpoints            see the tree stage                   designed trunk, chains by branch
+hold, FF        -93.7 ps, 1,456 endpoints            +9.7 ps at the tree                  designed trunk, chains by branch
                                                                                           (``tile_clock_tree``)
-port skew       158.6 ps, 207 registers              see the tree stage                   strip branches of the trunk
+port skew       158.6 ps, 207 registers              22.8 ps, 0 registers at the tree     strip branches of the trunk
+global route    0 overflow                           706 overflow in 255 gcells at the    slices lifted one row off the gcell
+                                                     slices' pin rows                     rows (not yet routed)
 IR              3.44% (one node a slice)             1.61% at the slices' pins (replay)   6 um M8/M9 mesh, bump sources
                                                                                           (``tile_ir``)
-slew            479 pins, worst 1.023 ns             see below                            slice views carry 320 ps, GR slew margin
+slew            479 pins, worst 1.023 ns             not read yet                         slice views carry 320 ps, GR slew margin
 port buffer     ``scan_out[35]`` unbuffered          buffered at placement                buffer at the pin after stitching
 ==============  ===================================  ===================================  ==========================================
 
 What is still open
 ==================
 
-Neither level of the new outline has been judged whole yet. The columns
-marked "see below" or "see the tree stage" are filled in when their pass
-reaches sign-off, and ``signoff/pending`` keeps the last whole figures
-until then.
+The slice's sixth pass was judged whole (``slice_sixth_pass``); the tile
+on the new outline has not reached detailed route, so ``signoff/pending``
+keeps the tile's last whole figures, from the second routed pass, until
+it does. The tile's slew row is read at sign-off only.

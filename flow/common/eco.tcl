@@ -1,5 +1,23 @@
 # Repair after routing
 
+# Check the inputs
+# The stage steers by sign-off's parasitics of this very database, so it
+# stops on a missing or older parasitics file.
+proc check_eco_inputs {source_db parasitics_dir corners} {
+  if {![file exists $source_db]} {
+    flow_fail "eco: no final database $source_db"
+  }
+  foreach corner $corners {
+    set spef $parasitics_dir/$corner.spef
+    if {![file exists $spef]} {
+      flow_fail "eco: no sign-off parasitics $spef"
+    }
+    if {[file mtime $spef] < [file mtime $source_db]} {
+      flow_fail "eco: $spef is older than $source_db"
+    }
+  }
+}
+
 # Note each net's pins and each cell's master and place
 # Nets whose pins change or whose cells move or change lose their wires later.
 proc net_signature {net} {

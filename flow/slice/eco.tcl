@@ -9,22 +9,9 @@ set report_dir $build_dir/reports
 set_thread_count $::env(SLICE_THREADS)
 
 # Check the inputs
-# The stage steers by sign-off's parasitics of this very database, so it
-# stops on a missing or older parasitics file.
 set source_db $::env(SLICE_ECO_SOURCE)
 set parasitics_dir $::env(SLICE_ECO_PARASITICS)
-if {![file exists $source_db]} {
-  flow_fail "eco: no final database $source_db"
-}
-foreach corner $all_corners {
-  set spef $parasitics_dir/$corner.spef
-  if {![file exists $spef]} {
-    flow_fail "eco: no sign-off parasitics $spef"
-  }
-  if {[file mtime $spef] < [file mtime $source_db]} {
-    flow_fail "eco: $spef is older than $source_db"
-  }
-}
+check_eco_inputs $source_db $parasitics_dir $all_corners
 
 # Read the final database at every corner
 read_platform_liberty $all_corners

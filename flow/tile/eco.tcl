@@ -10,23 +10,10 @@ set out_dir $::env(TILE_OUT)
 set_thread_count $::env(TILE_THREADS)
 
 # Check the inputs
-# The stage steers by sign-off's parasitics of this very database, so it
-# stops on a missing or older parasitics file.
 set source_db $::env(TILE_ECO_SOURCE)
 set parasitics_dir $::env(TILE_ECO_PARASITICS)
 set corners [list $slow_corner $fast_corner]
-if {![file exists $source_db]} {
-  flow_fail "eco: no final database $source_db"
-}
-foreach corner $corners {
-  set spef $parasitics_dir/$corner.spef
-  if {![file exists $spef]} {
-    flow_fail "eco: no sign-off parasitics $spef"
-  }
-  if {[file mtime $spef] < [file mtime $source_db]} {
-    flow_fail "eco: $spef is older than $source_db"
-  }
-}
+check_eco_inputs $source_db $parasitics_dir $corners
 
 # Read the final database at the slow and fast corners
 read_db $source_db

@@ -79,8 +79,38 @@ make_platform_tracks
 # Place the slices
 # The north row is mirrored about x, so that both rows put their port edge
 # on the spine. place_macro moves each slice onto the pins' tracks.
-set south_y $margin
-set spine_bottom [expr {$margin + $slice_rows * $row_height}]
+
+# Lift the slices off the router's gcell rows
+# A slice's pins lie along its port edge. Where the gcell that holds a
+# pin's centre lies wholly inside the slice, the global router gives it no
+# capacity, and the third pass left 255 such gcells overflowed. The slices
+# and the spine move up by whole rows, taken from the strip, until each
+# row's pins share a gcell with the space beyond the slice's edge.
+set gcell $::env(TILE_GCELL_SIZE)
+set pin_box [[$slice_master findMTerm clk] getBBox]
+set pin_half [expr {([$pin_box yMax] - [$pin_box yMin]) / 2.0 / $dbu}]
+set clearance 0.05
+set lift -1
+for {set rows 0} {$rows < 8} {incr rows} {
+  set south_edge [expr {$margin + ($rows + $slice_rows) * $row_height}]
+  set north_edge [expr {$margin + ($rows + $slice_rows + $spine_rows) * $row_height}]
+  set south_offset [expr {fmod($south_edge, $gcell)}]
+  set north_offset [expr {fmod($north_edge, $gcell)}]
+  if {$south_offset > $pin_half + $clearance && $north_offset < $gcell - $pin_half - $clearance} {
+    set lift $rows
+    break
+  }
+}
+if {$lift < 0} {
+  flow_fail "no lift of 7 rows or fewer puts both slice rows' pins beside their edges' gcells"
+}
+if {$lift >= $strip_rows} {
+  flow_fail "lifting the slices by $lift rows leaves no port strip"
+}
+puts [format "tile floorplan: slices lifted %d rows off the %.2f um gcell rows" $lift $gcell]
+
+set south_y [expr {$margin + $lift * $row_height}]
+set spine_bottom [expr {$south_y + $slice_rows * $row_height}]
 set spine_top [expr {$spine_bottom + $spine_rows * $row_height}]
 set north_y $spine_top
 set strip_bottom [expr {$north_y + $slice_rows * $row_height}]
