@@ -67,5 +67,7 @@ The repair stage stopped at its first setup move with GRT-0703 (no
 segment reaching a pin) in the incremental global route started on the
 routed database, as the tile's did. Both stages now route globally afresh
 after the repair; neither has been run that way to the end on the slice.
-Flat timing, the scan shift simulation and the IR shares were not run on
-this pass.
+The scan shift simulation passes on this pass's final netlist (four
+chains of 2,363 flops, each bit back after 2,363 cycles, 675 s). Flat
+timing and the IR shares were not run, since the tile has no routed pass
+on this outline.
