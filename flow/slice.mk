@@ -168,7 +168,7 @@ $(SLICE_VIEWS): $(call content,$(SLICE_VIEWS_SOURCE) flow/slice/views.tcl $(SLIC
 	$(call slice_openroad,flow/slice/views.tcl,$(SLICE_LOGS)/views_lef.log,SLICE_VIEW=lef)
 
 $(eval $(call settings_rule,slice_views_lib,flow/slice/views.tcl $(SLICE_COMMON)))
-$(SLICE_VIEWS_DIR)/mla_slice_%.lib: $(call content,$(SLICE_VIEWS_SOURCE) flow/slice/views.tcl \
+$(SLICE_VIEW_LIBS): $(SLICE_VIEWS_DIR)/mla_slice_%.lib: $(call content,$(SLICE_VIEWS_SOURCE) flow/slice/views.tcl \
   $(SLICE_COMMON) $(SLICE_SDC) $(SLICE_MODEL_SDC)) $(call settings,slice_views_lib)
 	@mkdir -p $(SLICE_VIEWS_DIR)
 	$(call slice_openroad,flow/slice/views.tcl,$(SLICE_LOGS)/views_$*.log,SLICE_VIEW=$*)
