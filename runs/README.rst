@@ -79,6 +79,7 @@ tile, 2:1 outline      placement     -50.4 func    -121 func      n/a     n/a   
 tile, third pass       placement     -49.7 func    -365 func      n/a     n/a       n/a     not kept             ``tile_third_pass``
 tile, third pass       clock tree    -305.5 func   -3,331 func    +9.7    n/a       n/a     not kept             ``tile_third_pass``
 tile, third pass       global route  -443.9 func   -35,667 func   n/a     706       n/a     not kept             ``tile_third_pass``
+tile, slices lifted    placement     -113.9 func   -4,282 func    n/a     0         n/a     not kept             ``tile_third_pass``
 =====================  ============  ============  =============  ======  ========  ======  ===================  ============================
 
 Hold figures of placement rows are with ideal clocks, before any hold
@@ -103,7 +104,8 @@ e42526a, the sixth with the synthesis of ``slice_rtl_check``. The tile's
 2:1 rows read slice views of the fifth pass's placement (``tile, 2:1
 outline``) and of the sixth pass's tree (``tile, third pass``); the third
 pass's global route figure is before repair, and the repair's incremental
-route stopped.
+route stopped. ``tile, slices lifted`` reads the sixth pass's final views,
+and its overflow is the route probe's.
 
 Pictures
 ========

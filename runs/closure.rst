@@ -43,13 +43,13 @@ Class           Second routed pass (whole run)       Third routed pass          
 outline         812 x 405 um, 2.00:1 on 1.26:1       888.14 x 444.15 um, 2.00:1           spine from the aspect ratio, 30 um strip
                 slices                                                                    (``outline``)
 macros          LEF of 69d90cd, FAIL                 laid out on the sixth pass's LEF     new pass
-setup, SS       -288.7 ps, 665 endpoints             -49.7 ps at placement (func)         GR repair margins, repair stage after
-                                                                                          routing
+setup, SS       -288.7 ps, 665 endpoints             -113.9 ps at placement (func,        GR repair margins, repair stage after
+                                                     final slice views)                   routing
 hold, FF        -93.7 ps, 1,456 endpoints            +9.7 ps at the tree                  designed trunk, chains by branch
                                                                                           (``tile_clock_tree``)
 port skew       158.6 ps, 207 registers              22.8 ps, 0 registers at the tree     strip branches of the trunk
 global route    0 overflow                           706 overflow in 255 gcells at the    slices lifted one row off the gcell
-                                                     slices' pin rows                     rows (not yet routed)
+                                                     slices' pin rows; 0 at the probe     rows
 IR              3.44% (one node a slice)             1.61% at the slices' pins (replay)   6 um M8/M9 mesh, bump sources
                                                                                           (``tile_ir``)
 slew            479 pins, worst 1.023 ns             not read yet                         slice views carry 320 ps, GR slew margin

@@ -56,10 +56,33 @@ edges fell elsewhere on the gcell grid, the overflow was 0. The next pass
 needs the slice edges off those gcell rows, or the pins' gcells left
 outside the obstruction, before it can route.
 
+Slices lifted off the gcell rows
+================================
+
+The floorplan now lifts the slices and the spine by whole rows, taken
+from the strip, until each slice row's pins share a gcell with the space
+beyond the slice's edge. On this outline one row does it: the south row's
+edge moves from 0.12 to 0.39 um above a gcell edge, and the north row's
+from 0.54 to 0.24 um. The tile was then floorplanned and placed again on
+the sixth pass's final views, and routed globally without repair by the
+route probe, on 8 threads:
+
+::
+
+    tile floorplan: slices lifted 1 rows off the 0.57 um gcell rows
+    tile place: func mode setup WNS -113.9 ps, TNS -4282.4 ps at the slow corner
+    tile place: func mode worst latent out slack 3.4 ps
+    congestion map: 0 congested gcells in build/tile/base/probe_2_place_congestion.rpt
+
+On the final views the placement's worst paths are the reduction's
+second adder column (``second_column_a`` and ``_b``, -113.9 ps), against
+-49.7 ps on the tree stage's views, whose slice outputs came earlier.
+
 What was not run
 ================
 
-Detailed route, fill, GDS and sign-off of the tile on the new outline.
+The clock tree, repair, detailed route, fill, GDS and sign-off of the
+lifted placement.
 The tile was placed and its tree built on the sixth pass's tree-stage
 views, not on its final ones. A final LEF written before the views
 change of this pass differed from the tree stage's in its obstruction

@@ -23,6 +23,13 @@ global_route -allow_congestion -congestion_iterations $::env(TILE_PROBE_ROUNDS) 
   -congestion_report_file $out_dir/probe_${source}_congestion.rpt -verbose
 set_slice_master_type BLOCK
 
+# Write an empty congestion report when nothing overflows
+# The router writes the file only for congested gcells, and the map reads it.
+set congestion_report $out_dir/probe_${source}_congestion.rpt
+if {![file exists $congestion_report]} {
+  close [open $congestion_report w]
+}
+
 # Write the guides for the congestion map
 write_guides $out_dir/probe_${source}.guide
 puts "tile route probe: wrote $out_dir/probe_${source}.guide"
