@@ -616,6 +616,16 @@ with ``scan_en``, so that in ``func``, where ``scan_en`` is held low, its
 ``test_mode`` free, so that shift paths behind clock gates are timed and
 repaired. Sign-off's modes hold them by case analysis.
 
+In ``func`` the setup check from every ``scan_in`` port is cut, and its
+hold check stays. Each scan input reaches only SI pins of scan flops,
+directly or through a slice's ``scan_in``, so with ``scan_en`` low no
+register takes it in. The slices' timing views carry the scan input arcs
+of ``shift`` in every mode, and without the cut the tile's clock tree stage
+read its worst setup on these paths (-238.1 ps into ``u_slice_5`` on the
+fourth pass). The
+floorplan and scan check proves the fan-out at both levels (item
+``scan/inputs``), and the flow cuts the same paths in its repair stages.
+
 Clock tree targets
 ------------------
 

@@ -270,6 +270,36 @@ def scan_facts(block):
                     waiting.append(output.getNet() if output else None)
         return found
 
+    def scan_input_loads(net, limit=256):
+        # Loads of a scan input other than SI pins and blocks' scan inputs,
+        # followed through buffers and inverters.
+        other, waiting, seen = [], [net], set()
+        while waiting and len(seen) < limit:
+            net = waiting.pop()
+            if net is None or net.getName() in seen:
+                continue
+            seen.add(net.getName())
+            for term in net.getBTerms():
+                if term.getIoType() == "OUTPUT":
+                    other.append(term.getName())
+            for iterm in net.getITerms():
+                if iterm.isOutputSignal():
+                    continue
+                inst, pin = iterm.getInst(), iterm.getMTerm().getName()
+                master = inst.getMaster()
+                if SCAN_FLOP.match(master.getName()) and pin == "SI":
+                    continue
+                if master.isBlock() and pin.startswith("scan_in"):
+                    continue
+                if BUFFER.match(master.getName()) or INVERTER.match(master.getName()):
+                    output = next((other for other in inst.getITerms() if other.isOutputSignal()), None)
+                    waiting.append(output.getNet() if output else None)
+                else:
+                    other.append(f"{inst.getName()}/{pin}")
+        if waiting:
+            other.append(f"more than {limit} nets behind the port")
+        return other
+
     flops, scan_flops, non_scan, flop_clocks, scan_enable_other = 0, [], [], {}, []
     gates = []
     for inst in block.getInsts():
@@ -326,6 +356,11 @@ def scan_facts(block):
         chains.append(chain)
     stitched = any(chain["length"] or chain["through"] or chain["scan_out"] for chain in chains)
 
+    # Loads of each scan input besides scan flops and blocks
+    input_other = []
+    for term in inputs:
+        input_other += [f"{term.getName()} to {load}" for load in scan_input_loads(term.getNet())]
+
     # Scan enables of the scan flops
     for inst in scan_flops:
         enable = inst.findITerm("SE")
@@ -335,6 +370,7 @@ def scan_facts(block):
 
     return {"flops": flops, "scan_flops": len(scan_flops), "non_scan": non_scan[:50], "non_scan_count": len(non_scan),
             "clock_gates": gates, "chains": chains, "stitched": stitched, "in_chains": len(in_chains),
+            "scan_inputs": len(inputs), "scan_input_other": input_other[:50], "scan_input_other_count": len(input_other),
             "scan_enable_other": scan_enable_other[:50], "scan_enable_other_count": len(scan_enable_other)}
 
 
@@ -591,6 +627,13 @@ def check_scan(items, facts, expected_chains, stages):
     items.add("scan/clock_gates", not wrong,
               f"{len(gates)} clock gates, each an ICG with SE on scan_en" if not wrong
               else f"{len(wrong)} of {len(gates)} clock gates wrong, first: {'; '.join(wrong[:3])}")
+
+    # Scan inputs, which the func mode's setup exception relies on
+    other = scan["scan_input_other_count"]
+    items.add("scan/inputs", scan["scan_inputs"] > 0 and other == 0,
+              f"{scan['scan_inputs']} scan inputs reach only SI pins and the blocks' scan inputs" if not other
+              else f"{other} loads of scan inputs are neither SI pins nor blocks' scan inputs, first: "
+              + "; ".join(scan["scan_input_other"][:3]))
 
     # Chains through hardened blocks, which the RTL connects
     chains = scan["chains"]

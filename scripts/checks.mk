@@ -34,6 +34,9 @@ check-floorplan-cases:
 	@echo "check-floorplan-cases: unnamed non-scan flop"
 	$(PYTHON) scripts/check_floorplan.py --level tile --facts $(TILE_CASE_FACTS)/unnamed_flop.json \
 	  $(TILE_CASE_SETTINGS) --expect-failures $(TILE_CASES)/unnamed_flop.txt
+	@echo "check-floorplan-cases: scan input into a data pin"
+	$(PYTHON) scripts/check_floorplan.py --level tile --facts $(TILE_CASE_FACTS)/scan_input_data.json \
+	  $(TILE_CASE_SETTINGS) --expect-failures $(TILE_CASES)/scan_input_data.txt
 	@echo "check-floorplan-cases: split north buses"
 	$(PYTHON) scripts/check_floorplan.py --level tile --facts $(TILE_CASE_FACTS)/split_buses.json \
 	  $(TILE_CASE_SETTINGS) --expect-failures $(TILE_CASES)/split_buses.txt

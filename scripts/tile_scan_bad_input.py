@@ -10,7 +10,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHECK = ROOT / "scripts" / "check_floorplan.py"
-EXPECTED = ["scan/block_chains", "scan/chains", "scan/coverage"]
+EXPECTED = ["scan/block_chains", "scan/chains", "scan/coverage", "scan/inputs"]
 
 
 # Damage a copy of the database, inside openroad
@@ -60,6 +60,15 @@ def damage(source, target):
     scan_input.disconnect()
     scan_input.connect(hop(hops[0]))
     print(f"bad input: {hops[1].getName()}/SI moved onto the scan net of {hops[0].getName()}", flush=True)
+
+    # Let scan_in[1] also reach a flop's data input
+    scan_net = block.findBTerm("scan_in[1]").getNet()
+    flop = next(inst for inst in block.getInsts()
+                if inst.getMaster().getName().startswith("SDFH") and inst not in hops)
+    data_input = flop.findITerm("D")
+    data_input.disconnect()
+    data_input.connect(scan_net)
+    print(f"bad input: {flop.getName()}/D moved onto {scan_net.getName()}", flush=True)
     odb.write_db(db, target)
 
 

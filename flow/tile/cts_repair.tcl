@@ -18,6 +18,10 @@ set ::clock_tree_built 1
 read_tile_constraints $::env(TILE_SDC) $out_dir/cts_check_setup.rpt
 set_propagated_clock [all_clocks]
 
+# Cut the scan inputs' setup paths, as the func mode does
+# Shift at 10 ns leaves them slack, so the cut holds for the whole stage.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # Estimate clock wires on the tree's layers
 # The platform estimates clock wires at 51 ohm/um, where M6 has 12 and M5
 # 19. The tree was built and balanced on M6 and M5, and global route puts
@@ -116,6 +120,11 @@ set_case_analysis 0 $test_ports
 repair_timing -setup -repair_tns $::env(TILE_REPAIR_TNS) -setup_margin 0 \
   -max_passes $::env(TILE_REPAIR_PASSES)
 unset_case_analysis $test_ports
+
+# Repair slew again
+# Setup repair takes out buffers that the first pass put in (318 on the
+# third pass), which left a 1.15 ns slew at a slice's scan input.
+repair_design
 
 # Leave the slice pins out of hold repair on ideal-clock views
 # A view written with ideal clocks puts all its registers' clock pin load

@@ -18,6 +18,10 @@ foreach sdc $::env(TILE_SDC) {
 set_platform_rc
 set_propagated_clock [all_clocks]
 
+# Cut the scan inputs' setup paths, as the func mode does
+# Shift at 10 ns leaves them slack, so the cut holds for the whole stage.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # Keep flops, clock gates and the platform's barred sizes out of repair
 set_platform_dont_use
 set_dont_use [get_lib_cells */SDFH*]

@@ -115,7 +115,8 @@ def tile(spine_rows=SPINE_ROWS, latent_pitch=PIN_PITCH, latent_gap=0.0):
     non_scan = [f"{name} (DFFASRHQNx1_ASAP7_75t_L)" for name in SYNCHRONIZER_STAGES]
     scan = {"flops": 12 + len(non_scan), "scan_flops": 12, "non_scan": non_scan, "non_scan_count": len(non_scan),
             "clock_gates": [{"name": "u_gate", "master": "ICGx2_ASAP7_75t_R", "se": "scan_en"}],
-            "chains": chains, "stitched": True, "in_chains": 12, "scan_enable_other": [], "scan_enable_other_count": 0}
+            "chains": chains, "stitched": True, "in_chains": 12, "scan_enable_other": [], "scan_enable_other_count": 0,
+            "scan_inputs": 36, "scan_input_other": [], "scan_input_other_count": 0}
 
     levels = {f"M{level}": level for level in range(1, 10)}
     return {"database": "tests/cases/tile_floorplan", "top": "mla_tile", "dbu": 1000, "die": die, "core": core,
@@ -147,6 +148,12 @@ def main():
     unnamed["scan"]["non_scan_count"] += 1
     unnamed["scan"]["flops"] += 1
     cases["unnamed_flop"] = unnamed
+
+    # Let a scan input reach a flop's data pin
+    scan_data = copy.deepcopy(cases["good"])
+    scan_data["scan"]["scan_input_other"] = ["scan_in[1] to u_sequencer.state_reg/D"]
+    scan_data["scan"]["scan_input_other_count"] = 1
+    cases["scan_input_data"] = scan_data
 
     # Spread the latent bus at a wider pitch, 30 um east of activation
     cases["split_buses"] = tile(latent_pitch=3.6, latent_gap=30.0)
