@@ -10,6 +10,7 @@ include flow/common/content.mk
 -include flow/slice.mk
 -include flow/tile.mk
 -include flow/tile_eco.mk
+-include flow/views.mk
 -include scripts/checks.mk
 -include scripts/sim_checks.mk
 -include scripts/flat_timing.mk
@@ -72,7 +73,7 @@ TEST_STEPS := \
 # Steps that run side by side in CI
 TEST_JOBS ?= 3
 
-.PHONY: test model cases bench slice-place tile-place early signoff help \
+.PHONY: test model cases bench slice-place tile-place early signoff views help \
   $(addprefix test-,$(TEST_STEPS))
 
 # Run every step, go on past failures, and count them
@@ -118,6 +119,7 @@ test-own-checks-bad-input:
 	$(MAKE) --no-print-directory check-bad-inputs
 	$(MAKE) --no-print-directory check-sim-bad-inputs
 	$(MAKE) --no-print-directory check-flat-ir-bad-inputs
+	$(MAKE) --no-print-directory check-pin-order-bad-input
 
 # Simulate both resets from unknown state
 test-reset-x:
@@ -263,6 +265,9 @@ signoff: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) $(TILE_FINAL) $(TILE_GDS)
 	echo "signoff: $$failed of 10 parts failed"; \
 	[ $$failed -eq 0 ]
 
+# Hand-off views of the slice, the base tile and the port revision
+views: views-slice views-tile views-tile-rev2
+
 help:
 	@echo "make test         CI: bench, model, unit benches, slice placement, floorplan and early checks"
 	@echo "make model        the model's unit tests"
@@ -272,3 +277,4 @@ help:
 	@echo "make tile-place   the tile through global placement, with its floorplan check"
 	@echo "make early        signoff's early runs at both levels"
 	@echo "make signoff      both levels through GDS and the whole sign-off run"
+	@echo "make views        hand-off views of every level in build/views"

@@ -3,7 +3,7 @@
 CHECKS_BUILD := build/checks
 BENCH_WORKLOAD_LOG ?= build/tb/test=workload.log
 
-.PHONY: check-rms check-bad-inputs check-floorplan-cases
+.PHONY: check-rms check-bad-inputs check-floorplan-cases check-pin-order-bad-input
 
 # Hold the RMS loop latency to 24 cycles
 check-rms:
@@ -44,3 +44,16 @@ check-floorplan-cases:
 	$(PYTHON) scripts/check_floorplan.py --level tile --variant rev2 --facts $(TILE_CASE_FACTS)/good.json \
 	  $(TILE_CASE_SETTINGS) --expect-failures $(TILE_CASES)/rev2_order.txt
 	@echo "check-floorplan-cases: every tile case judged as expected, PASS"
+
+# Show the pin order check failing on a bad DEF
+PIN_ORDER_CASE := tests/cases/pin_order_bad
+
+check-pin-order-bad-input:
+	@echo "check-pin-order-bad-input: writing the bad DEF"
+	$(PYTHON) $(PIN_ORDER_CASE)/make_def.py $(CHECKS_BUILD)/pin_order_bad/pins.def
+	@echo "check-pin-order-bad-input: judging it"
+	$(OPENROAD) -no_splash -exit -python scripts/pin_order.py --def $(CHECKS_BUILD)/pin_order_bad/pins.def \
+	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef --out $(CHECKS_BUILD)/pin_order_bad/pin_order.csv \
+	  --edges north,south,west --bit0-first north --order north=wgt_,act_ \
+	  --expect-failures $(PIN_ORDER_CASE)/expected.txt
+	@echo "check-pin-order-bad-input: every fault caught, PASS"
