@@ -162,13 +162,13 @@ $(SLICE_DETAIL_PLACED): $(call content,$(SLICE_GLOBAL_PLACED) flow/slice/place.t
 slice-views: $(SLICE_VIEWS) $(SLICE_VIEW_LIBS)
 
 $(eval $(call settings_rule,slice_views_lef,flow/slice/views.tcl $(SLICE_COMMON)))
-$(SLICE_VIEWS): $(call content,$(SLICE_VIEWS_SOURCE) flow/slice/views.tcl $(SLICE_COMMON)) \
+$(SLICE_VIEWS): $(call content,$(SLICE_VIEWS_SOURCE) flow/slice/views.tcl flow/common/views.tcl $(SLICE_COMMON)) \
   $(call settings,slice_views_lef)
 	@mkdir -p $(SLICE_VIEWS_DIR)
 	$(call slice_openroad,flow/slice/views.tcl,$(SLICE_LOGS)/views_lef.log,SLICE_VIEW=lef)
 
 $(eval $(call settings_rule,slice_views_lib,flow/slice/views.tcl $(SLICE_COMMON)))
-$(SLICE_VIEW_LIBS): $(SLICE_VIEWS_DIR)/mla_slice_%.lib: $(call content,$(SLICE_VIEWS_SOURCE) flow/slice/views.tcl \
+$(SLICE_VIEW_LIBS): $(SLICE_VIEWS_DIR)/mla_slice_%.lib: $(call content,$(SLICE_VIEWS_SOURCE) flow/slice/views.tcl flow/common/views.tcl \
   $(SLICE_COMMON) $(SLICE_SDC) $(SLICE_MODEL_SDC)) $(call settings,slice_views_lib)
 	@mkdir -p $(SLICE_VIEWS_DIR)
 	$(call slice_openroad,flow/slice/views.tcl,$(SLICE_LOGS)/views_$*.log,SLICE_VIEW=$*)
@@ -181,9 +181,12 @@ $(SLICE_VIEW_LIBS): $(SLICE_VIEWS_DIR)/mla_slice_%.lib: $(call content,$(SLICE_V
 SLICE_HOLD_MARGIN_PS ?= 10
 SLICE_HOLD_SRAM_MARGIN_PS ?= 30
 SLICE_ROUTE_ITERATIONS ?= 64
-SLICE_FINAL_SOURCE ?= 5_2_route.odb
+SLICE_FINAL_SOURCE ?= 6_1_eco.odb
 SLICE_ECO_SLEW_MARGIN ?= 10
 SLICE_ECO_SETUP_MARGIN_PS ?= 5
+SLICE_ECO_CLOCK_SLEW_PS ?= 60
+SLICE_ECO_ROUTE_ATTEMPTS ?= 6
+SLICE_ECO_ROUTE_ITERATIONS ?= 8
 SLICE_GDS_ALLOW_EMPTY := fakeram_.*
 
 # Back-end stage results
@@ -191,6 +194,7 @@ SLICE_SCANNED := $(SLICE_BUILD)/3_3_scan.odb
 SLICE_CTS := $(SLICE_BUILD)/4_cts.odb
 SLICE_GLOBAL_ROUTED := $(SLICE_BUILD)/5_1_grt.odb
 SLICE_ROUTED := $(SLICE_BUILD)/5_2_route.odb
+SLICE_ECO_REPAIRED := $(SLICE_BUILD)/6_1_eco_repaired.odb
 SLICE_ECO := $(SLICE_BUILD)/6_1_eco.odb
 SLICE_FINAL := $(SLICE_BUILD)/6_final.odb
 SLICE_GDS := $(SLICE_BUILD)/6_final.gds
@@ -261,12 +265,35 @@ $(SLICE_ECO_PARASITICS)/SS.spef: $(call content,$(SLICE_ECO_SOURCE) signoff/slic
 	  || { tail -n 20 $(SLICE_LOGS)/6_1_eco_parasitics.log; echo "eco: sign-off's parasitics failed"; exit 1; }
 
 $(eval $(call settings_rule,slice_eco,flow/slice/eco.tcl flow/common/eco.tcl $(SLICE_COMMON)))
-$(SLICE_ECO): $(call content,$(SLICE_ECO_SOURCE) $(SLICE_ECO_PARASITICS)/SS.spef flow/slice/eco.tcl flow/common/eco.tcl \
-  $(SLICE_COMMON) $(SLICE_SDC)) $(call settings,slice_eco)
+$(SLICE_ECO_REPAIRED): $(call content,$(SLICE_ECO_SOURCE) $(SLICE_ECO_PARASITICS)/SS.spef flow/slice/eco.tcl \
+  flow/common/eco.tcl $(SLICE_COMMON) $(SLICE_SDC)) $(call settings,slice_eco)
+	rm -f $(SLICE_BUILD)/6_1_eco_retry_*.odb
 	$(call slice_backend,flow/slice/eco.tcl,$(SLICE_LOGS)/6_1_eco.log,\
 	  SLICE_ECO_SOURCE=$(SLICE_ECO_SOURCE) SLICE_ECO_PARASITICS=$(SLICE_ECO_PARASITICS) \
-	  SLICE_ECO_OUTPUT=$@ SLICE_ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
-	  SLICE_ECO_SETUP_MARGIN_PS=$(SLICE_ECO_SETUP_MARGIN_PS))
+	  SLICE_ECO_REPAIRED=$@ SLICE_ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
+	  SLICE_ECO_SETUP_MARGIN_PS=$(SLICE_ECO_SETUP_MARGIN_PS) SLICE_ECO_CLOCK_SLEW_PS=$(SLICE_ECO_CLOCK_SLEW_PS))
+
+# Route what the repair touched
+# A route that stops at a pin without access, or leaves violations, writes
+# a database to start again from, and the next attempt runs in a new
+# process. A stopped make starts again from the last such database, which
+# the repair deletes when it runs.
+$(eval $(call settings_rule,slice_eco_route,flow/slice/eco_route.tcl flow/common/eco.tcl $(SLICE_COMMON)))
+$(SLICE_ECO): $(call content,$(SLICE_ECO_REPAIRED) flow/slice/eco_route.tcl flow/common/eco.tcl \
+  $(SLICE_COMMON) $(SLICE_SDC)) $(call settings,slice_eco_route)
+	@input=$(SLICE_ECO_REPAIRED); first=1; \
+	last=$$(ls $(SLICE_BUILD)/6_1_eco_retry_*.odb 2>/dev/null | sed 's/.*_retry_//; s/\.odb//' | sort -n | tail -1 || true); \
+	if [ -n "$$last" ]; then input=$(SLICE_BUILD)/6_1_eco_retry_$$last.odb; first=$$((last + 1)); fi; \
+	for attempt in $$(seq $$first $(SLICE_ECO_ROUTE_ATTEMPTS)); do \
+	  retry=$(SLICE_BUILD)/6_1_eco_retry_$$attempt.odb; \
+	  echo "eco: route attempt $$attempt from $$input"; \
+	  $(call slice_backend,flow/slice/eco_route.tcl,$(SLICE_LOGS)/6_1_eco_route_$$attempt.log,\
+	    SLICE_ECO_ROUTE_INPUT=$$input SLICE_ECO_RETRY=$$retry SLICE_ECO_ATTEMPT=$$attempt \
+	    SLICE_ECO_ROUTE_ATTEMPTS=$(SLICE_ECO_ROUTE_ATTEMPTS) SLICE_ECO_ROUTE_ITERATIONS=$(SLICE_ECO_ROUTE_ITERATIONS) \
+	    SLICE_ECO_OUTPUT=$@); \
+	  if [ ! -f $$retry ]; then exit 0; fi; \
+	  input=$$retry; \
+	done; echo "eco: the route stopped $(SLICE_ECO_ROUTE_ATTEMPTS) times"; exit 1
 
 # Fill and final database
 slice-final: $(SLICE_FINAL)

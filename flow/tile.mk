@@ -92,6 +92,7 @@ TILE_ECO_SLEW_MARGIN ?= 10
 TILE_ECO_SETUP_MARGIN ?= 5
 TILE_ECO_HOLD_BUFFER_PERCENT ?= 5
 TILE_ECO_VIOLATION_LIMIT ?= 10
+TILE_ECO_ROUTE_ATTEMPTS ?= 6
 TILE_FINAL_SOURCE ?= 5_1_eco.odb
 TILE_PROBE_ROUNDS ?= 3
 
@@ -222,11 +223,34 @@ $(TILE_ECO_PARASITICS)/SS.spef: $(call content,$(TILE_ECO_SOURCE_DIR)/6_final.od
 	  || { tail -n 20 $(TILE_LOGS)/$(TILE_VARIANT)_eco_parasitics.log; echo "eco: sign-off's parasitics failed"; exit 1; }
 
 $(eval $(call settings_rule,tile_$(TILE_VARIANT)_eco,flow/tile/eco.tcl flow/common/eco.tcl $(TILE_STAGE_SCRIPTS)))
-$(TILE_OUT)/5_1_eco.odb: $(call content,$(TILE_ECO_SOURCE_DIR)/6_final.odb $(TILE_ECO_PARASITICS)/SS.spef \
+$(TILE_OUT)/5_1_eco_repaired.odb: $(call content,$(TILE_ECO_SOURCE_DIR)/6_final.odb $(TILE_ECO_PARASITICS)/SS.spef \
   flow/tile/eco.tcl flow/common/eco.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC) $(TILE_SLICE_LIBS)) \
   $(call settings,tile_$(TILE_VARIANT)_eco)
+	rm -f $(TILE_OUT)/5_1_eco_retry_*.odb
 	$(call tile_openroad,flow/tile/eco.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_eco.log,\
 	  TILE_ECO_SOURCE=$(TILE_ECO_SOURCE_DIR)/6_final.odb TILE_ECO_PARASITICS=$(TILE_ECO_PARASITICS))
+
+# Route what the repair touched
+# A route that stops at a pin without access, or leaves violations, writes
+# a database to start again from, and the next attempt runs in a new
+# process. A stopped make starts again from the last such database, which
+# the repair deletes when it runs.
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_eco_route,flow/tile/eco_route.tcl flow/common/eco.tcl $(TILE_STAGE_SCRIPTS)))
+$(TILE_OUT)/5_1_eco.odb: $(call content,$(TILE_OUT)/5_1_eco_repaired.odb flow/tile/eco_route.tcl flow/common/eco.tcl \
+  $(TILE_STAGE_SCRIPTS) $(TILE_SDC) $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_eco_route)
+	@input=$(TILE_OUT)/5_1_eco_repaired.odb; first=1; \
+	last=$$(ls $(TILE_OUT)/5_1_eco_retry_*.odb 2>/dev/null | sed 's/.*_retry_//; s/\.odb//' | sort -n | tail -1 || true); \
+	if [ -n "$$last" ]; then input=$(TILE_OUT)/5_1_eco_retry_$$last.odb; first=$$((last + 1)); fi; \
+	for attempt in $$(seq $$first $(TILE_ECO_ROUTE_ATTEMPTS)); do \
+	  retry=$(TILE_OUT)/5_1_eco_retry_$$attempt.odb; \
+	  echo "eco: route attempt $$attempt from $$input"; \
+	  export input retry attempt; \
+	  $(call tile_openroad,flow/tile/eco_route.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_eco_route_$$attempt.log,\
+	    TILE_ECO_ROUTE_INPUT=$$input TILE_ECO_RETRY=$$retry TILE_ECO_ATTEMPT=$$attempt \
+	    TILE_ECO_ROUTE_ATTEMPTS=$(TILE_ECO_ROUTE_ATTEMPTS)) || exit 1; \
+	  if [ ! -f $$retry ]; then exit 0; fi; \
+	  input=$$retry; \
+	done; echo "eco: the route stopped $(TILE_ECO_ROUTE_ATTEMPTS) times"; exit 1
 
 # Fill, final database and GDS
 # The final stage reads the repaired database, or the routed one where

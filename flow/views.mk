@@ -74,7 +74,7 @@ $(eval $(call asap7_unzip_rule,$(VIEWS_DIR)))
 
 # OpenROAD sessions with their log, one database each
 # $(call views_openroad,LEVEL,KIND,LOG,MORE_ENVIRONMENT)
-VIEWS_COMMON := flow/views.tcl flow/common/platform.tcl flow/common/checks.tcl
+VIEWS_COMMON := flow/views.tcl flow/common/views.tcl flow/common/platform.tcl flow/common/checks.tcl
 $(eval $(call settings_rule,views,$(VIEWS_COMMON)))
 views_openroad = @mkdir -p $(VIEWS_LOGS) $(VIEWS_DIR)/$(1); start=$$(date +%s); \
   echo "views: $(basename $(3)) started, log in $(VIEWS_LOGS)/$(3)"; \

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common platform.tcl]
 source [file join [file dirname [info script]] common checks.tcl]
+source [file join [file dirname [info script]] common views.tcl]
 
 set view $::env(VIEWS_KIND)
 set top $::env(VIEWS_TOP)
@@ -119,27 +120,5 @@ set lib_file $out_dir/${top}_$view.lib
 write_timing_model -library_name ${top}_$view -cell_name $top $lib_file
 
 # Give the model the cells' slew limit
-# The model has no slew limit of its own, so the level above would neither
-# repair nor report a slow edge at one of its inputs. Its inputs meet cells
-# whose Liberty allows the kit's default_max_transition, so the model takes that.
-set limit ""
-foreach cell_lib [liberty_files $view] {
-  set handle [open $cell_lib]
-  set text [read $handle]
-  close $handle
-  if {[regexp {time_unit\s*:\s*"1ps"} $text]
-      && [regexp {default_max_transition\s*:\s*([0-9.]+)} $text -> limit]} { break }
-}
-if {$limit eq ""} {
-  flow_fail "views: no default_max_transition in the $view Liberty of the kit"
-}
-set handle [open $lib_file]
-set text [read $handle]
-close $handle
-if {![regsub {(\n\s*time_unit\s*:\s*"1ps";)} $text "\\1\n  default_max_transition : $limit;" text]} {
-  flow_fail "views: $lib_file has no time_unit of 1ps to place the slew limit after"
-}
-set handle [open $lib_file w]
-puts -nonewline $handle $text
-close $handle
+set limit [add_model_slew_limit $lib_file $view]
 report_done "wrote $lib_file from $source_db, slew limit $limit ps"

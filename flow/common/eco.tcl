@@ -2,7 +2,9 @@
 
 # Check the inputs
 # The stage steers by sign-off's parasitics of this very database, so it
-# stops on a missing or older parasitics file.
+# stops on a missing parasitics file. Make writes them again whenever the
+# database's content changes, so their date is not compared, since a
+# rebuilt database of equal content keeps the older files.
 proc check_eco_inputs {source_db parasitics_dir corners} {
   if {![file exists $source_db]} {
     flow_fail "eco: no final database $source_db"
@@ -12,10 +14,29 @@ proc check_eco_inputs {source_db parasitics_dir corners} {
     if {![file exists $spef]} {
       flow_fail "eco: no sign-off parasitics $spef"
     }
-    if {[file mtime $spef] < [file mtime $source_db]} {
-      flow_fail "eco: $spef is older than $source_db"
-    }
   }
+}
+
+# Report slack and slew at each corner
+# Setup and hold are read in func, with the test ports held at 0, as
+# sign-off reads them. An empty list of test ports leaves the case analysis
+# as the constraints set it, for a stage that reads the func mode's own SDC.
+proc report_eco_corners {stage corners test_ports report} {
+  if {[llength $test_ports]} {
+    set_case_analysis 0 $test_ports
+  }
+  foreach corner $corners {
+    puts [format "eco: %s, %s func, setup WNS %.1f ps, hold WNS %.1f ps" $stage $corner \
+      [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+  }
+  if {[llength $test_ports]} {
+    unset_case_analysis $test_ports
+  }
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set handle [open $report]
+  set violations [regexp -all -line {VIOLATED} [read $handle]]
+  close $handle
+  puts "eco: $stage, $violations slew and capacitance violations"
 }
 
 # Note each net's pins and each cell's master and place
@@ -43,6 +64,159 @@ proc record_layout {} {
   foreach inst [$block getInsts] {
     dict set eco_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
+}
+
+# Take every net's guides off
+# Returns the count of guides taken off.
+proc clear_guides {} {
+  set guides 0
+  foreach net [[ord::get_db_block] getNets] {
+    incr guides [llength [$net getGuides]]
+    $net clearGuides
+  }
+  return $guides
+}
+
+# Report the worst slack of each port group and the pins over the slew limit
+# Setup is the worst over the corners, which is the slow one's, and hold the
+# fast one's. Pins whose cell or port is named in marked are counted apart,
+# as the pins on the paths that the repair changed.
+proc port_slack {direction ports path_delay} {
+  set ends [find_timing_paths -$direction $ports -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    return "unconstrained"
+  }
+  return [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+}
+
+proc report_eco_ports {step groups marked report slew_report} {
+  set handle [open $report a]
+  set wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  set hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts "eco: $step, setup WNS $wns ps, hold WNS $hold ps"
+  puts $handle "$step all setup_wns_ps $wns hold_wns_ps $hold"
+  foreach {name direction ports} $groups {
+    set ports [get_ports $ports]
+    set setup [port_slack $direction $ports max]
+    set hold [port_slack $direction $ports min]
+    puts "eco: $step, $name setup $setup ps, hold $hold ps"
+    puts $handle "$step {$name} setup_ps $setup hold_ps $hold"
+  }
+  report_check_types -max_slew -violators > $slew_report
+  set slew_handle [open $slew_report]
+  set over 0
+  set over_marked 0
+  foreach line [split [read $slew_handle] "\n"] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    incr over
+    if {[dict exists $marked [regsub {/[^/]+$} $pin ""]]} {
+      incr over_marked
+    }
+  }
+  close $slew_handle
+  puts "eco: $step, $over_marked of $over pins over the slew limit lie on the changed paths"
+  puts $handle "$step slew_pins_changed $over_marked slew_pins_all $over"
+  close $handle
+}
+
+# Split the clock nets whose sinks read a slow clock slew
+# A leaf net of the tree that spans the die is slow for its wire, which a
+# larger driver does not mend. Its register sinks are split into two groups
+# by place, each behind a new buffer at its centre, so that both groups see
+# the same added delay. Other loads, such as the tree's dummy loads, stay.
+proc two_groups {points} {
+  set first [lindex $points 0]
+  set second $first
+  set farthest -1
+  foreach a $points {
+    foreach b $points {
+      set distance [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set first $a
+        set second $b
+      }
+    }
+  }
+  set groups [list {} {}]
+  foreach point $points {
+    set to_first [expr {abs([lindex $point 1] - [lindex $first 1]) + abs([lindex $point 2] - [lindex $first 2])}]
+    set to_second [expr {abs([lindex $point 1] - [lindex $second 1]) + abs([lindex $point 2] - [lindex $second 2])}]
+    set index [expr {$to_first <= $to_second ? 0 : 1}]
+    lset groups $index [concat [lindex $groups $index] [list $point]]
+  }
+  return $groups
+}
+
+# Put a buffer between a net and some of its loads
+# The resizer's insert_buffer stopped with a crash in the detailed placer
+# here, so the buffer is made in the database. The legalization after the
+# repair gives it a legal place.
+proc add_clock_buffer {net master_name name loads x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+}
+
+proc split_slow_clock_nets {limit_ps} {
+  set slow_nets [dict create]
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name $pin] 1
+    if {[get_property $pin slew_max] > $limit_ps} {
+      dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  set microns [[ord::get_db_block] getDbUnitsPerMicron]
+  set split 0
+  foreach name [dict keys $slow_nets] {
+    set net [get_nets $name]
+    set driver_cell ""
+    set sinks {}
+    foreach pin [get_pins -of_objects $net] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[get_property $pin direction] eq "output"} {
+        set driver_cell [[$inst getMaster] getName]
+      } elseif {[dict exists $clock_pins [get_full_name $pin]]} {
+        set box [$inst getBBox]
+        lappend sinks [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] \
+          [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
+      }
+    }
+    if {$driver_cell eq "" || [llength $sinks] < 2} {
+      puts "eco: clock net $name has [llength $sinks] register sinks, left as it is"
+      continue
+    }
+    set index 0
+    foreach group [two_groups $sinks] {
+      set x 0.0
+      set y 0.0
+      foreach sink $group {
+        set x [expr {$x + [lindex $sink 1] / [llength $group]}]
+        set y [expr {$y + [lindex $sink 2] / [llength $group]}]
+      }
+      add_clock_buffer [sta::sta_to_db_net $net] $driver_cell eco_clock_split_${split}_$index \
+        [lmap sink $group {sta::sta_to_db_pin [lindex $sink 0]}] [expr {round($x * $microns)}] \
+        [expr {round($y * $microns)}]
+      incr index
+    }
+    puts [format "eco: clock net %s split into groups of %s behind two %s" $name \
+      [join [lmap group [two_groups $sinks] {llength $group}] " and "] $driver_cell]
+    incr split
+  }
+  puts "eco: $split clock nets split"
 }
 
 # Place the new and resized cells
@@ -118,24 +292,104 @@ proc destroy_wires {names} {
 # Route the touched nets again
 # Holding the untouched wires as special nets grew to 2.1 million
 # violations on the slice before it stopped at 48, so every wire stays as
-# it is. On the tile's trial after a fresh global route the router's first
-# iteration ran at the pace of a whole route (20% in 18 minutes on 4
-# threads), so this takes about as long as the first route. detailed_route can stop
-# at DRT-1231 on a pin of an untouched net that a new neighbour blocks.
-# That net then loses its wires too and the route is run again.
-proc route_touched_nets {report iterations} {
+# it is. With guides on the touched nets alone, the router's first
+# iteration still visits the whole die but routes those nets only. A full
+# global route in front had given every net new guides, and that route ran
+# at the pace of a first route. detailed_route can stop at DRT-1231 on a
+# pin of an untouched net that the router had to rip up beside a new cell.
+# That net then loses its wires and gets a global route, the database is
+# written to retry_db, and the stage is run again from it in a new
+# process, since the router kept 21 GB of its stopped run. Returns 1 when
+# the route went through. A stage that counts the rerouted nets names a
+# file in retried_nets, to which each such net's name is added.
+proc route_touched_nets {report iterations route_globally retry_db {retried_nets ""}} {
   set block [ord::get_db_block]
-  file delete -force $report
-  set attempts 0
-  while {[catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]} {
-    incr attempts
-    if {$attempts > 5 || ![regexp {No access point for (\S+)/(\S+) } $message -> inst_name pin_name]} {
-      flow_fail "eco: detailed route stopped: $message"
-    }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "eco: no access point at $inst_name/$pin_name, routing [$net getName] again"
-    destroy_wires [list [$net getName]]
+  file delete -force $report $retry_db
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return 1
   }
+  if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
+    flow_fail "eco: detailed route stopped: $message"
+  }
+  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+  puts "eco: no access point at $inst_name/$pin_name, taking the wires off [$net getName]"
+  destroy_wires [list [$net getName]]
+  if {$retried_nets ne ""} {
+    set handle [open $retried_nets a]
+    puts $handle [$net getName]
+    close $handle
+  }
+  {*}$route_globally
+  write_db $retry_db
+  puts "eco: route again from $retry_db"
+  return 0
+}
+
+# Route the nets of the router's last violations again
+# The violations that a route leaves sit where new cells meet wires of
+# untouched nets, which have no guides and so cannot be ripped up (the
+# slice's route stalled at 362 after five iterations). Every net that the
+# report names loses its wires and gets a guide, all other guides go, and
+# the database is written to retry_db for another attempt. Returns 1 when
+# the report names a net.
+proc reroute_violating_nets {report route_globally retry_db} {
+  set block [ord::get_db_block]
+  set handle [open $report]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+  close $handle
+  set names [lmap name $names {string range $name 4 end}]
+  if {![llength $names]} {
+    return 0
+  }
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  set destroyed [destroy_wires $names]
+  puts "eco: [llength $names] nets meet the router's violations, wires taken off $destroyed"
+  {*}$route_globally
+  write_db $retry_db
+  puts "eco: route again from $retry_db"
+  return 1
+}
+
+# Extract the new wires and read them at each corner
+# The extraction rules are sign-off's, but the via resistances are the
+# kit's, so figures from them come near sign-off's without equalling them.
+proc extract_routed_parasitics {spef corners} {
+  global_connect
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Write the nets that have no wires
+# The route stage leaves them out of its check for open nets.
+proc write_unwired_nets {path} {
+  global eco_unwired
+  set handle [open $path w]
+  foreach name [dict keys $eco_unwired] {
+    puts $handle $name
+  }
+  close $handle
+}
+
+proc read_unwired_nets {path} {
+  global eco_unwired
+  if {![file exists $path]} {
+    flow_fail "eco: no list of unwired nets $path"
+  }
+  set eco_unwired [dict create]
+  set handle [open $path]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    dict set eco_unwired $name 1
+  }
+  close $handle
 }
 
 # Check that every net with two pins or more has wires

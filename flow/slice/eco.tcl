@@ -19,14 +19,29 @@ read_db $source_db
 set block [ord::get_db_block]
 remove_fillers
 
-# Read sign-off's parasitics
-# The placement estimate is set first, so that nets which the repair makes
-# or changes get an estimate. Every other net keeps sign-off's figures.
-set_platform_rc
-estimate_parasitics -placement
-foreach corner $all_corners {
-  read_spef -corner $corner $parasitics_dir/$corner.spef
+# Take the guides off
+# The guides saved with the routed database no longer reach every pin, and
+# the resizer's first move stopped at GRT-0703 with them, and at RSZ-0074
+# on a global route made in this session. Without guides the resizer
+# estimates changed nets by placement. The global route after the repair
+# routes only the nets without wires, which are then the touched ones.
+set guides 0
+foreach net [$block getNets] {
+  incr guides [llength [$net getGuides]]
+  $net clearGuides
 }
+puts "eco: took off $guides guides"
+
+# Read sign-off's parasitics
+proc read_signoff_parasitics {} {
+  global all_corners parasitics_dir
+  set_platform_rc
+  estimate_parasitics -placement
+  foreach corner $all_corners {
+    read_spef -corner $corner $parasitics_dir/$corner.spef
+  }
+}
+read_signoff_parasitics
 
 # Read the constraints
 # The SDC measures the mean clock arrival as it is read, so it comes after the parasitics.
@@ -41,26 +56,25 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M6 0.15
 
 # Report slack and slew at each corner
-# Setup and hold are read in func, as sign-off reads them.
 proc report_corners {stage} {
   global all_corners report_dir
-  set_case_analysis 0 [get_ports scan_en]
-  foreach corner $all_corners {
-    puts [format "eco: %s, %s func, setup WNS %.1f ps, hold WNS %.1f ps" $stage $corner \
-      [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
-  }
-  unset_case_analysis [get_ports scan_en]
-  set report $report_dir/6_1_eco_electrical_$stage.rpt
-  report_check_types -max_slew -max_capacitance -violators > $report
-  set handle [open $report]
-  set violations [regexp -all -line {VIOLATED} [read $handle]]
-  close $handle
-  puts "eco: $stage, $violations slew and capacitance violations"
+  report_eco_corners $stage $all_corners [get_ports scan_en] $report_dir/6_1_eco_electrical_$stage.rpt
 }
 report_corners before
 
 # Note the layout before the repair
 record_layout
+
+# Split slow clock nets
+# slew_max is the slow corner's, about a tenth above the typical slew that
+# the clock limit of 60 ps is judged at.
+split_slow_clock_nets $::env(SLICE_ECO_CLOCK_SLEW_PS)
+
+# Read the parasitics again
+# The estimator stops at EST-0104 after the split made nets outside the
+# resizer. Nets that the split moved keep the part of sign-off's figures
+# that still fits them.
+read_signoff_parasitics
 
 # Repair slew with a margin
 repair_design -slew_margin $::env(SLICE_ECO_SLEW_MARGIN)
@@ -78,47 +92,18 @@ report_corners repaired
 # Place the new and resized cells
 legalize_changed_cells
 
+# Connect the new cells to the supplies
+global_connect
+
 # Take the wires off the touched nets
 lassign [touched_nets] changed_cells touched
 set destroyed [destroy_wires $touched]
 puts "eco: $changed_cells cells new, moved or resized, [llength $touched] nets touched, wires taken off $destroyed"
 
-# Route globally again
-# The incremental global route stopped at the repair's first change on the
-# routed slice (GRT-0703, no segment reaching a pin), as on the tile, so the
-# whole slice is routed globally, which gives the touched nets their guides.
+# Route the touched nets globally
 global_route -congestion_report_file $report_dir/6_1_eco_congestion.rpt
 
-# Route the touched nets again
-# The router's memory follows the whole design, not the touched nets: give
-# the stage as much as the slice's first route.
-route_touched_nets $report_dir/6_1_eco_drc.rpt $::env(SLICE_ROUTE_ITERATIONS)
-check_routed_nets
-set violations [routing_violations $report_dir/6_1_eco_drc.rpt]
-if {$violations} {
-  write_db $build_dir/6_1_eco_failed.odb
-  flow_fail "eco: $violations routing violations, see $report_dir/6_1_eco_drc.rpt"
-}
-
-# Extract the new wires and report
-# The extraction rules are sign-off's, but the via resistances are the
-# kit's, so these figures come near sign-off's without equalling them.
-global_connect
-set rc_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/6_1_eco.spef
-foreach corner $all_corners {
-  read_spef -corner $corner $build_dir/6_1_eco.spef
-}
-report_corners routed
-set_case_analysis 0 [get_ports scan_en]
-report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -digits 1 \
-  > $report_dir/6_1_eco_setup_paths.rpt
-report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -digits 1 \
-  > $report_dir/6_1_eco_hold_paths.rpt
-unset_case_analysis [get_ports scan_en]
-
 # Save
-write_db $::env(SLICE_ECO_OUTPUT)
-puts "eco: wrote $::env(SLICE_ECO_OUTPUT)"
+write_unwired_nets $build_dir/6_1_eco_unwired.txt
+write_db $::env(SLICE_ECO_REPAIRED)
+puts "eco: wrote $::env(SLICE_ECO_REPAIRED)"

@@ -21,6 +21,18 @@ read_tile_corners
 set block [ord::get_db_block]
 remove_fillers
 
+# Take the guides off
+# With the routed database's guides, or a global route made in the
+# session, the resizer's first move stopped at GRT-0703. Without guides it
+# estimates changed nets by placement, and the global route after the
+# repair routes only the nets without wires, which are then the touched ones.
+set guides 0
+foreach net [$block getNets] {
+  incr guides [llength [$net getGuides]]
+  $net clearGuides
+}
+puts "eco: took off $guides guides"
+
 # Read sign-off's parasitics
 # The placement estimate is set first, so that nets which the repair makes
 # or changes get an estimate. Every other net keeps sign-off's figures.
@@ -37,6 +49,9 @@ foreach sdc $::env(TILE_SDC) {
 }
 set_propagated_clock [all_clocks]
 
+# Cut the scan inputs' setup paths, as the func mode does
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
 # Keep flops, clock gates and the platform's barred sizes out of repair
 set_platform_dont_use
 set_dont_use [get_lib_cells */SDFH*]
@@ -47,22 +62,10 @@ set_global_routing_layer_adjustment \
   $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTING_LAYER) $::env(TILE_ROUTE_ADJUSTMENT)
 
 # Report slack and slew at each corner
-# Setup and hold are read in func, as sign-off reads them.
 set test_ports [get_ports {scan_en test_mode}]
 proc report_corners {stage} {
   global corners out_dir test_ports
-  set_case_analysis 0 $test_ports
-  foreach corner $corners {
-    puts [format "eco: %s, %s func, setup WNS %.1f ps, hold WNS %.1f ps" $stage $corner \
-      [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
-  }
-  unset_case_analysis $test_ports
-  set report $out_dir/eco_electrical_$stage.rpt
-  report_check_types -max_slew -max_capacitance -violators > $report
-  set handle [open $report]
-  set violations [regexp -all -line {VIOLATED} [read $handle]]
-  close $handle
-  puts "eco: $stage, $violations slew and capacitance violations"
+  report_eco_corners $stage $corners $test_ports $out_dir/eco_electrical_$stage.rpt
 }
 report_corners before
 record_layout
@@ -92,11 +95,7 @@ lassign [touched_nets] changed_cells touched
 set destroyed [destroy_wires $touched]
 puts "eco: $changed_cells cells new, moved or resized, [llength $touched] nets touched, wires taken off $destroyed"
 
-# Route globally again
-# The incremental global route stopped at the repair's first change on the
-# routed tile (GRT-0703, no segment reaching a pin), whether it started on
-# the database's guides or on a route built in the session. The whole tile
-# is routed globally instead, which gives the touched nets their guides.
+# Route the touched nets globally
 # The slices are typed CORE while the router builds its grid, so that M7
 # over them stays free.
 set_slice_master_type CORE
@@ -104,35 +103,7 @@ global_route -allow_congestion -congestion_iterations $::env(TILE_ROUTE_ROUNDS) 
   -congestion_report_file $out_dir/eco_congestion.rpt
 set_slice_master_type BLOCK
 
-# Route the touched nets again
-route_touched_nets $out_dir/eco_drc.rpt $::env(TILE_ROUTE_ITERATIONS)
-check_routed_nets
-set violations [routing_violations $out_dir/eco_drc.rpt]
-if {$violations > $::env(TILE_ECO_VIOLATION_LIMIT)} {
-  write_db $out_dir/5_1_eco_failed.odb
-  flow_fail "eco: $violations routing violations, over the limit of $::env(TILE_ECO_VIOLATION_LIMIT)"
-}
-check_antennas -report_file $out_dir/eco_antenna.rpt
-
-# Extract the new wires and report
-# The extraction rules are sign-off's, but the via resistances are the
-# kit's, so these figures come near sign-off's without equalling them.
-global_connect
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $out_dir/5_1_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $out_dir/5_1_eco.spef
-}
-report_corners routed
-set_case_analysis 0 $test_ports
-report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -digits 1 \
-  > $out_dir/eco_setup_paths.rpt
-report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -digits 1 \
-  > $out_dir/eco_hold_paths.rpt
-unset_case_analysis $test_ports
-
 # Save
-write_db $out_dir/5_1_eco.odb
-write_tile_status eco
-puts "tile eco: wrote $out_dir/5_1_eco.odb"
+write_unwired_nets $out_dir/5_1_eco_unwired.txt
+write_db $out_dir/5_1_eco_repaired.odb
+puts "tile eco: wrote $out_dir/5_1_eco_repaired.odb"

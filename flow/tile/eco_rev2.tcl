@@ -2,33 +2,21 @@
 
 source [file join [file dirname [info script]] .. common platform.tcl]
 source [file join [file dirname [info script]] .. common checks.tcl]
+source [file join [file dirname [info script]] .. common eco.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] stages.tcl]
 
-set base_dir $::env(TILE_REV2_BASE)
 set out_dir $::env(TILE_OUT)
-set parasitics_dir $::env(TILE_REV2_PARASITICS)
 set report $out_dir/eco_rev2.rpt
 set_thread_count $::env(TILE_THREADS)
 file delete -force $report
 
 # Check the inputs
-# The stage steers by sign-off's parasitics of the base, so it stops on a
-# missing file or one older than the base.
-set base_db $base_dir/6_final.odb
-if {![file exists $base_db]} {
-  flow_fail "eco: no routed base $base_db"
-}
-foreach corner [list $slow_corner $fast_corner] {
-  set spef $parasitics_dir/$corner.spef
-  if {![file exists $spef]} {
-    flow_fail "eco: no sign-off parasitics $spef"
-  }
-  if {[file mtime $spef] < [file mtime $base_db]} {
-    flow_fail "eco: $spef is older than $base_db"
-  }
-}
+set base_db $::env(TILE_REV2_BASE)/6_final.odb
+set parasitics_dir $::env(TILE_REV2_PARASITICS)
+set corners [list $slow_corner $fast_corner]
+check_eco_inputs $base_db $parasitics_dir $corners
 
 # Read the routed base at the slow and fast corners
 read_db $base_db
@@ -47,18 +35,25 @@ foreach access_point $access_points {
 puts "eco: [llength $access_points] access points of the base dropped"
 unset access_points
 
+# Take the guides off
+# With the base's guides the resizer's first move stopped at GRT-0703.
+# Without them it estimates changed nets by placement, and the global
+# route after the repairs routes only the nets without wires, which are
+# then the touched ones.
+puts "eco: took off [clear_guides] guides"
+
 # Read sign-off's parasitics
 # The placement estimate is set first, so that nets which the ECO makes or
 # changes get an estimate. Every other net keeps sign-off's figures.
 set_platform_rc
 estimate_parasitics -placement
-foreach corner [list $slow_corner $fast_corner] {
+foreach corner $corners {
   read_spef -corner $corner $parasitics_dir/$corner.spef
 }
 
 # Read the revision's func constraints
 # The SDC measures the mean clock arrival as it is read, so it comes after
-# the parasitics.
+# the parasitics. It holds the test ports at 0 itself.
 set ::clock_tree_built 1
 foreach sdc $::env(TILE_REV2_SDC) {
   read_sdc_strict $sdc
@@ -75,73 +70,19 @@ set_global_routing_layer_adjustment \
   $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTING_LAYER) $::env(TILE_ROUTE_ADJUSTMENT)
 
 # Report the ports, slew and hold of a step
-# Setup is the worst over both corners, which is the slow one's, and hold
-# the fast one's. Slew counts the pins over their limit on the revised
-# ports' paths, out of all pins over it in the tile.
-proc port_hold_slack {direction ports} {
-  set ends [find_timing_paths -$direction $ports -path_delay min -group_path_count 1 -sort_by_slack]
-  if {![llength $ends]} {
-    return "unconstrained"
-  }
-  return [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]
-}
-
+# Pins over the slew limit are counted apart on the revised ports' paths.
+set revised_cells [dict create]
+set revised_ports [dict create]
 proc report_eco_step {step} {
   global out_dir report revised_cells revised_ports
-  set handle [open $report a]
-  set wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-  set hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  puts "eco: $step, tile setup WNS $wns ps, hold WNS $hold ps"
-  puts $handle "$step tile setup_wns_ps $wns hold_wns_ps $hold"
-  foreach {name direction ports} [port_groups] {
-    set ports [get_ports $ports]
-    set setup [worst_port_slack $direction $ports]
-    set hold [port_hold_slack $direction $ports]
-    puts "eco: $step, $name setup $setup ps, hold $hold ps"
-    puts $handle "$step {$name} setup_ps $setup hold_ps $hold"
-  }
-  set slew_report $out_dir/eco_slew_$step.rpt
-  report_check_types -max_slew -violators > $slew_report
-  set handle_slew [open $slew_report]
-  set over 0
-  set over_revised 0
-  foreach line [split [read $handle_slew] "\n"] {
-    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} continue
-    incr over
-    set owner [regsub {/[^/]+$} $pin ""]
-    if {[dict exists $revised_cells $owner] || [dict exists $revised_ports $pin]} {
-      incr over_revised
-    }
-  }
-  close $handle_slew
-  puts "eco: $step, $over_revised of $over pins over the slew limit lie on the revised ports' paths"
-  puts $handle "$step slew_pins_revised $over_revised slew_pins_all $over"
-  close $handle
+  report_eco_ports $step [port_groups] [dict merge $revised_cells $revised_ports] $report \
+    $out_dir/eco_slew_$step.rpt
 }
+report_eco_corners before $corners {} $out_dir/eco_electrical_before.rpt
+report_eco_step base
 
-# Note each cell's master and place and each net's pins
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set start_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set start_nets [dict create]
-set unwired [dict create]
-foreach net [$block getNets] {
-  dict set start_nets [$net getName] [net_signature $net]
-  if {[$net getWire] eq "NULL"} {
-    dict set unwired [$net getName] 1
-  }
-}
+# Note the layout and the pin places
+record_layout
 proc pin_box {term} {
   set box [[lindex [$term getBPins] 0] getBBox]
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -392,7 +333,7 @@ if {$port_buffers > [dict size $revised_ports]} {
   flow_fail "eco: buffer_ports buffered ports that did not move"
 }
 foreach inst [$block getInsts] {
-  if {![dict exists $start_cells [$inst getName]]} {
+  if {![dict exists $eco_cells [$inst getName]]} {
     dict set revised_cells [$inst getName] 1
   }
 }
@@ -416,7 +357,7 @@ report_eco_step setup
 # ECO Techniques, section The tradeoffs).
 repair_timing -hold -hold_margin $::env(TILE_REV2_HOLD_MARGIN_PS)
 foreach inst [$block getInsts] {
-  if {![dict exists $start_cells [$inst getName]]} {
+  if {![dict exists $eco_cells [$inst getName]]} {
     dict set revised_cells [$inst getName] 1
   }
 }
@@ -452,22 +393,10 @@ foreach name [dict keys $revised_ports] {
 puts "eco: $unbuffered moved ports buffered after the repairs"
 
 # Place the new and resized cells
-# Every unchanged cell is locked, so that only these move, and set back to
-# placed after.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_cells $name]} continue
-  if {[lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed_cells
+
+# Connect the new cells to the supplies
+global_connect
 
 # Count the changes
 set added 0
@@ -479,20 +408,20 @@ set present [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set present $name 1
-  if {![dict exists $start_cells $name]} {
+  if {![dict exists $eco_cells $name]} {
     incr added
     continue
   }
-  lassign [dict get $start_cells $name] master location orient
+  lassign [dict get $eco_cells $name] master location
   set resized_now [expr {$master ne [[$inst getMaster] getName]}]
-  set moved_now [expr {$location ne [$inst getLocation] || $orient ne [$inst getOrient]}]
+  set moved_now [expr {$location ne [$inst getLocation]}]
   incr resized $resized_now
   incr moved $moved_now
   if {($resized_now || $moved_now) && [dict exists $frozen_cells $name]} {
     lappend changed_frozen $name
   }
 }
-foreach name [dict keys $start_cells] {
+foreach name [dict keys $eco_cells] {
   if {![dict exists $present $name]} {
     incr removed
     if {[dict exists $frozen_cells $name]} {
@@ -502,7 +431,7 @@ foreach name [dict keys $start_cells] {
 }
 foreach name $clock_nets {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [net_signature $net] ne [dict get $start_nets $name]} {
+  if {$net eq "NULL" || [net_signature $net] ne [dict get $eco_signatures $name]} {
     lappend changed_frozen $name
   }
 }
@@ -523,202 +452,21 @@ if {$added + $moved > $::env(TILE_REV2_CELL_LIMIT)} {
 }
 puts "eco: check: frozen cells and clock nets unchanged, [expr {$added + $moved}] of $::env(TILE_REV2_CELL_LIMIT) cells added or moved"
 
-# Find the nets that the ECO touched
-# A net is touched when its pins changed or a cell on it was added, moved
-# or resized. Pins moved with their nets.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_cells $name]} {
-    lassign [dict get $start_cells $name] master location orient
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} continue
-  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_signature $net]} {
-    dict set touched $name 1
-  }
-}
+# Recheck both corners after the last buffers and legalization
+report_eco_corners repaired $corners {} $out_dir/eco_electrical_repaired.rpt
+report_eco_step legalized
+
+# Take the wires off the touched nets
+# A moved pin's net is touched even where its pins did not change.
+lassign [touched_nets] changed_cells touched
 foreach name [dict keys $revised_ports] {
-  dict set touched [[[$block findBTerm $name] getNet] getName] 1
+  lappend touched [[[$block findBTerm $name] getNet] getName]
 }
-
-# Take the wires and guides off the touched nets
-proc destroy_wires {names} {
-  set block [ord::get_db_block]
-  set destroyed 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      $net clearGuides
-      incr destroyed
-    }
-  }
-  return $destroyed
-}
-set destroyed [destroy_wires [dict keys $touched]]
-puts "eco: [dict size $touched] nets touched, wires taken off $destroyed"
-
-# Hold the wires of the untouched nets
-# In a session that reads a routed database, detailed_route routes every net
-# again. Each untouched net is made special for the route, with a special
-# copy of its wires that the router keeps clear of, and set back afterwards
-# with its own wires as they were. Its guides go, since the router stops on
-# the guides of a special net (DRT-0218). Its own wires are detached for the
-# route, because the router deleted the wires of every special net when it
-# wrote its result (77,614 nets without wires on the first full run).
-proc hold_wires {nets} {
-  global detached
-  set path_iterator [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  set held {}
-  foreach net $nets {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} continue
-    set special_wire [odb::dbSWire_create $net ROUTED]
-    odb::dbWirePathItr_begin $path_iterator $wire
-    while {[odb::dbWirePathItr_getNextPath $path_iterator $path]} {
-      while {[odb::dbWirePathItr_getNextShape $path_iterator $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        if {[odb::dbShape_isVia $shape]} {
-          lassign [odb::dbShape_getViaXY $shape] x y
-          set via [odb::dbShape_getTechVia $shape]
-          if {$via eq "NULL"} {
-            set via [odb::dbShape_getVia $shape]
-          }
-          odb::dbSBox_create $special_wire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $special_wire [odb::dbShape_getTechLayer $shape] \
-            [odb::dbShape_xMin $shape] [odb::dbShape_yMin $shape] \
-            [odb::dbShape_xMax $shape] [odb::dbShape_yMax $shape] NONE
-        }
-      }
-    }
-    $net setSpecial
-    $net clearGuides
-    $wire detach
-    dict set detached [$net getName] $wire
-    lappend held $net
-  }
-  return $held
-}
-
-proc release_wires {nets} {
-  global detached
-  foreach net $nets {
-    foreach special_wire [$net getSWires] {
-      odb::dbSWire_destroy $special_wire
-    }
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    [dict get $detached [$net getName]] attach $net
-    dict unset detached [$net getName]
-  }
-}
-
-set untouched [lmap net [$block getNets] {
-  expr {[dict exists $touched [$net getName]] ? [continue] : $net}
-}]
-set detached [dict create]
-set held [hold_wires $untouched]
-puts "eco: holding the wires of [llength $held] untouched nets"
-
-# Route the touched nets globally
-# Special nets are left out, so the router takes only the touched nets, and
-# the held wires count against its capacity. It builds its grid with the
-# slice master typed CORE, as the global route stage does. An incremental
-# route cannot serve here: its grid starts from the base's guides, and it
-# stopped at GRT-0703 on the first net whose pin had moved.
-proc route_globally {} {
-  global out_dir
-  set_slice_master_type CORE
-  global_route -allow_congestion -congestion_report_file $out_dir/eco_congestion.rpt
-  set_slice_master_type BLOCK
-}
-route_globally
-
-# Route the touched nets
-# detailed_route can stop at DRT-1231 on a pin of an untouched net that a
-# new neighbour blocks. That net then loses its wires too, and both routes
-# are run again.
-proc route_touched {} {
-  global block drc_report held touched out_dir
-  file delete -force $drc_report
-  set attempts 0
-  while {[catch {detailed_route -output_drc $drc_report \
-                   -droute_end_iter $::env(TILE_REV2_ROUTE_ITERATIONS) -verbose 1} message]} {
-    incr attempts
-    if {$attempts > 5 || ![regexp {No access point for (\S+)/(\S+) } $message -> inst_name pin_name]} {
-      flow_fail "eco: detailed route stopped: $message"
-    }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "eco: no access point at $inst_name/$pin_name, routing [$net getName] again"
-    release_wires [list $net]
-    dict unset held [$net getName]
-    destroy_wires [list [$net getName]]
-    dict set touched [$net getName] 1
-    route_globally
-  }
-  if {![file exists $drc_report]} {
-    flow_fail "eco: the router wrote no report"
-  }
-  set handle [open $drc_report]
-  set text [read $handle]
-  close $handle
-  return $text
-}
-
-# Route the touched nets once
-# A new cell's pin can lie under a held wire, which the router cannot move,
-# so a short with a held net may remain. Releasing such nets for a second
-# route stopped at DRT-0218 on the new guides of a released net, so what
-# remains is left to sign-off's DRC, as in the base's detailed route.
-set held [dict create {*}[concat {*}[lmap net $held {list [$net getName] $net}]]]
-set drc_report $out_dir/eco_route_drc.rpt
-set text [route_touched]
-set held_in_violations [dict create]
-foreach {-> name} [regexp -all -inline {net:(\S+)} $text] {
-  if {[dict exists $held $name]} {
-    dict set held_in_violations $name 1
-  }
-}
-puts "eco: [dict size $held_in_violations] held nets meet the router's violations: [dict keys $held_in_violations]"
-release_wires [dict values $held]
-
-# Check that every net with two pins or more has wires
-set open_nets 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $unwired [$net getName]]
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    if {$open_nets < 10} {
-      puts "  [$net getName] has no wires"
-    }
-    incr open_nets
-  }
-}
-if {$open_nets} {
-  flow_fail "eco: $open_nets nets have no wires after the route"
-}
-
-# Count the router's violations
-# As in the base's detailed route, what is left goes to sign-off's DRC.
-set violations [regexp -all -line {^violation type} $text]
-puts "eco: $violations routing violations left"
+set touched [lsort -unique $touched]
+set destroyed [destroy_wires $touched]
+puts "eco: $changed_cells cells new, moved or resized, [llength $touched] nets touched, wires taken off $destroyed"
 set handle [open $report a]
-puts $handle "nets_rerouted [dict size $touched]"
-puts $handle "route_violations $violations"
+puts $handle "nets_touched [llength $touched]"
 close $handle
 
 # Release the rest of the tile
@@ -731,26 +479,23 @@ foreach net $held_nets {
   }
 }
 
-# Extract the routed wires and report
-# The extraction rules are sign-off's, but the via resistances are the
-# kit's, so these figures come near sign-off's without equalling them.
-set rc_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rc_rules
-write_spef $out_dir/eco_rev2.spef
-foreach corner [list $slow_corner $fast_corner] {
-  read_spef -corner $corner $out_dir/eco_rev2.spef
-}
-report_eco_step routed
-report_checks -path_delay max -to [get_ports {lat_data[*] lat_valid act_ready}] -group_path_count 5 \
-  -fields {slew cap fanout} -digits 1 > $out_dir/eco_routed_output_paths.rpt
-report_checks -path_delay max -from [get_ports {act_data[*] act_scale[*] act_valid lat_ready}] \
-  -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out_dir/eco_routed_input_paths.rpt
-report_checks -path_delay min -from [get_ports {act_data[*] act_scale[*] act_valid lat_ready}] \
-  -group_path_count 5 -digits 1 > $out_dir/eco_routed_hold_paths.rpt
-report_checks -path_delay min -to [get_ports {lat_data[*] lat_valid act_ready}] \
-  -group_path_count 5 -digits 1 >> $out_dir/eco_routed_hold_paths.rpt
+# Route the touched nets globally
+# The router builds its grid with the slice master typed CORE, as the
+# global route stage does, so that M7 over the slices stays free.
+set_slice_master_type CORE
+global_route -allow_congestion -congestion_report_file $out_dir/eco_rev2_congestion.rpt
+set_slice_master_type BLOCK
 
-# Save the routed revision
-write_db $out_dir/5_route.odb
-puts "eco: wrote $out_dir/5_route.odb"
+# Write the lists that the route stage reads
+# The changed cells and moved ports mark the slew report after the route.
+write_unwired_nets $out_dir/eco_rev2_unwired.txt
+foreach {path names} [list $out_dir/eco_rev2_touched.txt $touched \
+    $out_dir/eco_rev2_changed.txt [dict keys [dict merge $revised_cells $revised_ports]]] {
+  set handle [open $path w]
+  puts $handle [join $names "\n"]
+  close $handle
+}
+
+# Save
+write_db $out_dir/eco_rev2_repaired.odb
+puts "eco: wrote $out_dir/eco_rev2_repaired.odb"
