@@ -129,7 +129,7 @@ tile_environment = TMPDIR=/tmp LIBRARY_CACHE=$(TILE_BUILD)/lib TILE_BUILD=$(TILE
 tile_openroad = bash -o pipefail -c '$(tile_environment) $(3) $(OPENROAD) -no_init -no_splash \
   -threads $(TILE_THREADS) -exit $(1) 2>&1 | tee $(2)'
 
-.PHONY: tile-synth tile-floorplan tile-place tile-picture tile-rev2 tile-early tile-early-inputs tile-route-probe \
+.PHONY: tile-synth tile-floorplan tile-place tile-picture tile-route-picture tile-rev2 tile-early tile-early-inputs tile-route-probe \
   tile-cts tile-global-route tile-route tile-final tile-signoff
 
 # Synthesis
@@ -279,6 +279,14 @@ tile-picture: $(TILE_OUT)/place.png
 $(TILE_OUT)/place.png: $(call content,$(TILE_OUT)/2_place.odb flow/tile/picture.tcl)
 	bash -o pipefail -c 'QT_QPA_PLATFORM=offscreen TILE_PICTURE_DB=$(TILE_OUT)/2_place.odb TILE_PICTURE=$@ \
 	  $(OPENROAD) -no_splash -gui flow/tile/picture.tcl 2>&1 | tee $(TILE_LOGS)/$(TILE_VARIANT)_picture.log'
+	test -s $@
+
+tile-route-picture: $(TILE_OUT)/route.png
+
+$(TILE_OUT)/route.png: $(call content,$(TILE_OUT)/6_final.odb flow/tile/picture.tcl)
+	bash -o pipefail -c 'QT_QPA_PLATFORM=offscreen TILE_PICTURE_DB=$(TILE_OUT)/6_final.odb TILE_PICTURE=$@ \
+	  TILE_PICTURE_KIND=route $(OPENROAD) -no_splash -gui flow/tile/picture.tcl 2>&1 \
+	  | tee $(TILE_LOGS)/$(TILE_VARIANT)_route_picture.log'
 	test -s $@
 
 # Port revision at placement
