@@ -471,27 +471,21 @@ Item                   Figure                                              Run
                        60 ps
 ``slice:record``       ``runs/signoff.csv`` waits for the first whole run  none yet
                        that passes
-``tile:slack``         setup -288.7 on 665 endpoints, output setup -49.5   *Whole sign-off of both levels,
-                       on 46 ports (``lat_valid``), hold -93.7 on 1,456    first pass*, second routed pass
-                       endpoints
-``tile:clocks``        port register skew 158.6 ps at SS (207 of 605       the same
-                       registers outside 41.7 ps), clock pin slew 99.2 ps
+``tile:slack``         setup -134.6 on 80 endpoints of the reduction's     *Tile: fourth pass, routed on the
+                       operand select, hold -42.6 on 1,041 endpoints       2:1 outline*, sign-off
+``tile:clocks``        port register skew 158.6 ps at SS (207 of 605       *Whole sign-off of both levels,
+                       registers outside 41.7 ps), clock pin slew 99.2 ps  first pass*, second routed pass
                        at TT on 58 pins of the register bridge
-``tile:electrical``    479 pins over the slew limit at SS, worst           the same
-                       1.023 ns, and ``scan_out[35]`` without a port
-                       buffer
+``tile:electrical``    44 pins over the slew limit at SS, worst 0.443 ns   *Tile: fourth pass, routed on the
+                                                                           2:1 outline*
 ``tile:ir``            ``tool:`` row, sign-off's figure at the slice       the same, and *Tile: IR drop at
                        nodes (see IR drop)                                 the supply pins*
-``tile:macros``        the slice LEF differs from the one that the         *Whole sign-off of both levels,
-                       layout used, in 12 obstruction layers               first pass*
 ``tile:levels``        the slice's whole run ends FAIL                     *Slice: sixth pass*
 ``tile:record``        as ``slice:record``                                 none yet
-slice repair stage     ``make slice-eco`` now routes globally afresh and   *Slice: sixth pass*
-                       has not run to the end
-tile, 2:1 outline      clock tree built with hold met (+9.7), then global  *Tile: third pass, to the tree*
-                       route stopped at GRT-0232. With the slices lifted
-                       one row the route probe finds no overflow, at
-                       setup -113.9 at placement, with no clock tree yet
+slice repair stage     repairs setup, hold, slew and clock slew before     *Slice: repair stage on the sixth
+                       routing, its route has not finished                 pass*
+tile, 2:1 outline      routed in the fourth pass, 0 global route           *Tile: fourth pass, routed on the
+                       overflow, judged whole, no repair after routing     2:1 outline*
 tile insertion delay   over its target (see Clocks)                        *Tile: third pass, to the tree*
 tile repair stage      on the second routed pass, setup to -98.2 and hold  README's open list, no run record
                        to +4.0 before routing, detailed route stopped

@@ -80,6 +80,10 @@ tile, third pass       placement     -49.7 func    -365 func      n/a     n/a   
 tile, third pass       clock tree    -305.5 func   -3,331 func    +9.7    n/a       n/a     not kept             ``tile_third_pass``
 tile, third pass       global route  -443.9 func   -35,667 func   n/a     706       n/a     not kept             ``tile_third_pass``
 tile, slices lifted    placement     -113.9 func   -4,282 func    n/a     0         n/a     not kept             ``tile_third_pass``
+tile, fourth pass      clock tree    -164.5 func   -6,381 func    +10.0   n/a       n/a     251,262              ``tile_fourth_pass``
+tile, fourth pass      global route  -221.8 func   -14,501 func   -59.8   0         n/a     251,339              ``tile_fourth_pass``
+tile, fourth pass      sign-off      -134.6 func   -6,210 func    -42.6   0         160     not kept             ``tile_fourth_pass``
+slice, sixth repaired  before route  +5.2 func     not kept       +10.0   n/a       n/a     not kept             ``slice_repair_stage``
 =====================  ============  ============  =============  ======  ========  ======  ===================  ============================
 
 Hold figures of placement rows are with ideal clocks, before any hold
@@ -105,7 +109,10 @@ e42526a, the sixth with the synthesis of ``slice_rtl_check``. The tile's
 outline``) and of the sixth pass's tree (``tile, third pass``); the third
 pass's global route figure is before repair, and the repair's incremental
 route stopped. ``tile, slices lifted`` reads the sixth pass's final views,
-and its overflow is the route probe's.
+and its overflow is the route probe's. The fourth pass's area is the
+design area of the top's cells, its DRC figure the router's own count, and
+its sign-off TNS the sum of the misses. ``slice, sixth repaired`` reads
+sign-off's parasitics with placement estimates on the changed nets.
 
 Pictures
 ========
@@ -120,4 +127,5 @@ three mirrored pairs along the south edge, the datapath along the north
 1.5:1 outline, and ``tile_outline_place.png`` the placed tile of the
 third pass on the 2:1 outline. ``tile_place_base.png`` is the placed
 tile's density: eight slices in two rows, the spine between them and the
-port strip along the north edge.
+port strip along the north edge. ``tile_fourth_pass.png`` is the routed
+tile of the fourth pass.

@@ -30,6 +30,12 @@ clock pin slew  pass                                 82.7 ps on 11 pins (TT)    
 port buffer     ``scan_in[0]`` unbuffered            all four ``scan_in`` buffered        buffer at the pin when stitched
 ==============  ===================================  ===================================  ==========================================
 
+The repair stage on the sixth pass (``slice_repair_stage``) read, before
+routing, setup +5.2 ps at SS, hold +10.0 ps at FF, no slew or capacitance
+miss and no clock pin over its limit (four leaf nets split). Its route has
+not yet finished, so these are not sign-off's figures and the table keeps
+the sixth pass.
+
 The fifth pass ran on the synthesis of 8033556 with the new outline and
 stopped at global route (setup -13.0 ps, hold -1.9 ps in func), since the
 synthesis fix changed the netlist.
@@ -56,10 +62,28 @@ slew            479 pins, worst 1.023 ns             not read yet               
 port buffer     ``scan_out[35]`` unbuffered          buffered at placement                buffer at the pin after stitching
 ==============  ===================================  ===================================  ==========================================
 
+The fourth pass took the third pass's lifted placement through the tree,
+global route and detailed route, and sign-off judged it whole
+(``tile_fourth_pass``).
+
+==============  ===================================  ==========================================
+Class           Fourth pass (whole run)              Changed
+==============  ===================================  ==========================================
+macros          pass                                 laid out on the sixth pass's views
+setup, SS       -134.6 ps, 80 endpoints (operand     scan inputs cut in func, second slew
+                select of the reduction)             repair after setup repair
+hold, FF        -42.6 ps, 1,041 endpoints            no repair after routing yet
+slew            44 pins, worst 0.443 ns              as above
+global route    0 overflow                           slices lifted one row
+LVS             clean                                none
+==============  ===================================  ==========================================
+
 What is still open
 ==================
 
-The slice's sixth pass was judged whole (``slice_sixth_pass``); the tile
-on the new outline has not reached detailed route, so ``signoff/pending``
-keeps the tile's last whole figures, from the second routed pass, until
-it does. The tile's slew row is read at sign-off only.
+The slice's sixth pass was judged whole (``slice_sixth_pass``), and its
+repair stage has not finished its route (``slice_repair_stage``). The
+tile's fourth pass is its first whole run on the 2:1 outline, and
+``signoff/pending`` now holds its figures. The tile's clocks, IR and DRC
+rows are taken from the fourth pass's run where it reported them, and
+from the second routed pass otherwise, as each row says.
