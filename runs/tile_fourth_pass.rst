@@ -133,6 +133,20 @@ LVS                clean                          clean
 placement, grid    pass                           pass
 =================  =============================  =============================
 
+The whole run failed ``crossings`` on the new exception: with their setup
+cut, the 32 scan inputs into the slices read as asynchronous inputs in
+func mode.
+
+::
+
+    fail unlisted/func: 32 crossings with no [[crossing]] entry: scan_in[31]
+         (asynchronous) to u_slice_7.scan_in[3] (clk)
+
+Both sign-off configurations now list them as a static crossing in func
+mode, with the fan-out proof as the reason, and ``signoff run
+signoff/tile.toml --only crossings`` on the same layout passes (the entry
+is printed as not verified, as every static entry is).
+
 Setup read 87 ps better at sign-off than at global route, where the
 repair's routed estimates gave -221.8 ps. The slew misses are on the
 select's wire buffers (``wire*``), which global route's repair sized for

@@ -104,6 +104,14 @@ from = ["rst_n", "mrst_n"]
 modes = ["shift"]
 reason = "test_mode, high in shift, passes each reset pin around its synchronizer so that the tester controls reset"
 
+# Scan inputs in func mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in func, so each scan input reaches only SI pins that no register selects (floorplan and scan check, scan/inputs); tile_func.sdc cuts their setup and keeps hold"
+
 # Register bridge
 # Registers go by their instance names, since the final netlist renames
 # their output nets.
