@@ -158,6 +158,11 @@ a slower estimate.
 What is open
 ============
 
+* The whole run's clocks, routing, DRC, IR and levels checks had not
+  reported when this record was written, so ``signoff/pending`` keeps the
+  second routed pass's clock and IR rows. Power passed, with each slice
+  at the 89.39 mW of its own run (an estimate).
+
 * Setup on the reduction's operand select. The fix at its cause is to
   place the column operand registers at the reduction's adders, so that
   the select spans a compact block, and to bring the insertion delay
