@@ -47,8 +47,8 @@ What is not covered
 Changes after freeze
 ====================
 
-The first three changes below touch the top only. The fourth touches
-assertion guards in both levels, and synthesis ignores it, but the
+The first three changes below and the fifth touch the top only. The
+fourth touches assertion guards in both levels, and synthesis ignores it, but the
 slice's netlist of the changed RTL differs by synthesis order
 (``reset_guard``).
 
@@ -70,4 +70,11 @@ the assertion guard of twelve modules       sign-off's gate-level bench failed i
 starts set and clears after four low        every run of the tile's first routed
 reset edges                                 pass, and the RTL failed alike from
                                             random starts
+the halves and columns of the spine         sign-off of the tile's fourth pass failed   ``tile_fifth_pass``
+fan-outs and the weight distributor's       ``g_column[3].data[27]`` by 54.5 ps from
+halves carry keep, which synthesis          ``half_data[283]``, 647 um west of it,
+passes to their flops                       and hold at FF by 42.6 ps from
+                                            ``half_scale``, since synthesis had merged
+                                            each pair of equal copies (256 of 512
+                                            weight half flops were left)
 ==========================================  ==========================================  ==========================

@@ -66,10 +66,6 @@ buffer_scan_outputs
 rebuild_scan_enable_tree $::env(TILE_SCAN_ENABLE_FANOUT)
 write_db $out_dir/2_1_global_place.odb
 
-# Build wide synthesis trees again by place
-rebuild_wide_buffer_trees $::env(TILE_WIDE_TREE_LOADS) $::env(TILE_WIDE_TREE_SPAN) \
-  $::env(TILE_SCAN_ENABLE_FANOUT) BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
-
 # Pull far gates in front of registers to their registers
 # Global placement put the reduction's operand selects beside the east
 # slices' sums, so the select crossed the spine and the selected bit came
@@ -99,6 +95,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "tile place: $pulled gates pulled onto the registers they drive"
+
+# Build wide synthesis trees again by place
+# This follows the pull above, since a tree built for the gates' global
+# places led the operand select 400 um out and back once its gates had
+# moved onto their registers (-134.6 ps at sign-off on the fourth pass).
+rebuild_wide_buffer_trees $::env(TILE_WIDE_TREE_LOADS) $::env(TILE_WIDE_TREE_SPAN) \
+  $::env(TILE_SCAN_ENABLE_FANOUT) BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

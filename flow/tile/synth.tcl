@@ -22,6 +22,15 @@ read_slang --top mla_tile --ignore-assertions {*}$rtl_files
 hierarchy -check -top mla_tile
 select -assert-count 8 t:mla_slice
 
+# Keep the flops of kept registers
+# Keep on a wire does not stop opt_merge from merging equal flops, so the
+# spine's register copies marked keep in the RTL pass it to their flops.
+yosys proc
+select -set kept_flops w:* a:keep %i %ci1:+\[Q\] t:*dff* %i
+select -assert-min 1 @kept_flops
+setattr -set keep 1 @kept_flops
+select -count @kept_flops
+
 # Elaborate and flatten
 synth -top mla_tile -flatten -booth -noabc -run :fine
 

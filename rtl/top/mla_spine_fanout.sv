@@ -8,14 +8,16 @@ module mla_spine_fanout #(
   input  logic                          reset_n,
   input  logic [CONTROL_WIDTH-1:0]      source_control,
   input  logic [DATA_WIDTH-1:0]         source_data,
-  output logic [3:0][CONTROL_WIDTH-1:0] column_control,
-  output logic [3:0][DATA_WIDTH-1:0]    column_data
+  (* keep *) output logic [3:0][CONTROL_WIDTH-1:0] column_control,
+  (* keep *) output logic [3:0][DATA_WIDTH-1:0]    column_data
 );
 
   // Columns 0 and 1 hang off the west half, 2 and 3 off the east half.
-  // Control bits are reset, data bits are qualified by them.
-  logic [1:0][CONTROL_WIDTH-1:0] half_control;
-  logic [1:0][DATA_WIDTH-1:0]    half_data;
+  // Control bits are reset, data bits are qualified by them. The copies
+  // are equal, so each carries keep, which synthesis gives their flops:
+  // merged, one flop drove all four columns across the spine.
+  (* keep *) logic [1:0][CONTROL_WIDTH-1:0] half_control;
+  (* keep *) logic [1:0][DATA_WIDTH-1:0]    half_data;
 
   // Register each half
   always_ff @(posedge clk) begin

@@ -103,12 +103,14 @@ module mla_weight_distributor (
   end
 
   // Register each half
-  logic [1:0]        half_valid;
-  logic [1:0][2:0]   half_slice;
-  logic [1:0][7:0]   half_word;
-  logic [1:0]        half_buffer;
-  logic [1:0][255:0] half_data;
-  logic [1:0][7:0]   half_scale;
+  // The halves are equal copies, kept apart through synthesis so that each
+  // serves its own two columns.
+  (* keep *) logic [1:0]        half_valid;
+  (* keep *) logic [1:0][2:0]   half_slice;
+  (* keep *) logic [1:0][7:0]   half_word;
+  (* keep *) logic [1:0]        half_buffer;
+  (* keep *) logic [1:0][255:0] half_data;
+  (* keep *) logic [1:0][7:0]   half_scale;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
