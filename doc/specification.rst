@@ -834,6 +834,30 @@ boundary between the middle and east thirds of the port strip, so that
 both pin orders are in reach, and leaves room for buffers there. The base
 routes its strip wires on M4 and M6, which the ECO rips up and reuses.
 
+The ECO runs in this order on the base's final database, with sign-off's
+parasitics of the base:
+
+#. Move the ``lat_`` and ``act_`` pins to the revised plan, keeping every
+   other pin where the base has it.
+#. Remove the chain of single-load buffers between each moved pin and its
+   port register or gate, so that each moved pin meets its logic directly.
+#. Hold every cell outside the paths from the moved pins to their
+   registers by dont_touch.
+#. Buffer each moved port, repair slew with a 10% margin, repair setup in
+   func by sizing and buffering, then repair hold and slew again, since
+   each faster path needs its hold and transition rechecked.
+#. Legalize the new and resized cells with every other cell locked, and
+   stop if a register, clock gate, clock tree cell or slice moved or
+   changed, or if more than 2,000 cells were added or moved.
+#. Route the touched nets alone, globally and in detail, then fill and
+   write the GDS.
+
+The stage reports the cells added, resized and moved and the nets routed
+again. On the tile's second routed pass, its repair part took the
+latent-out group from -120.9 to -108.8 ps with 1,189 cells added or moved
+(``runs/tile_rev2_eco.rst``). It has not yet run on a base that passes,
+so the revision has no sign-off result.
+
 The revision has its own sign-off configuration, with the base's limits,
 a frozen table naming what must not change, and its own port targets of
 440 ps on ``wgt_`` inputs and 450 ps on ``lat_`` outputs. Checking the

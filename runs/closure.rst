@@ -78,6 +78,21 @@ global route    0 overflow                           slices lifted one row
 LVS             clean                                none
 ==============  ===================================  ==========================================
 
+The fifth pass kept the fourth pass's floorplan and changed synthesis
+and placement (``tile_fifth_pass``). Its figures are the flow's, read
+with sign-off's own parasitics of the routed database at the start of
+the repair stage, since its whole run has not been made.
+
+==============  ===================================  ==========================================
+Class           Fifth pass (repair stage, before)    Changed
+==============  ===================================  ==========================================
+setup, SS       -11.9 ps                             register copies kept through synthesis,
+                                                     wide trees rebuilt after the gate pull
+hold            -27.3 ps at FF, -9.2 ps at TT        repair stage after routing at all corners
+slew            51 slew and capacitance misses       repair stage after routing
+router          144 Rect Only on the trunk's M5      trunk rule doubles width on M6 and M7 only
+==============  ===================================  ==========================================
+
 What is still open
 ==================
 

@@ -12,12 +12,17 @@ set_thread_count $::env(TILE_THREADS)
 # Check the inputs
 set source_db $::env(TILE_ECO_SOURCE)
 set parasitics_dir $::env(TILE_ECO_PARASITICS)
-set corners [list $slow_corner $fast_corner]
+set corners $all_corners
 check_eco_inputs $source_db $parasitics_dir $corners
 
-# Read the final database at the slow and fast corners
+# Read the final database at every corner
+# Sign-off missed hold on input ports at TT and SS as well as at FF on the
+# fourth pass, so the repair sees all three.
 read_db $source_db
-read_tile_corners
+read_platform_liberty $corners
+foreach corner $corners {
+  read_liberty -corner $corner [lsearch -inline $::env(TILE_SLICE_LIBS) *_$corner.lib]
+}
 set block [ord::get_db_block]
 remove_fillers
 
@@ -94,6 +99,24 @@ legalize_changed_cells
 lassign [touched_nets] changed_cells touched
 set destroyed [destroy_wires $touched]
 puts "eco: $changed_cells cells new, moved or resized, [llength $touched] nets touched, wires taken off $destroyed"
+
+# Take the doubled width off the trunk on M5
+# The trunk's rule doubles width and spacing on M5 to M7. On M5 each via
+# landing then left a notch that the router could not mend (144 Rect Only
+# markers on the fifth pass, which sign-off's routing check reports too),
+# so the trunk keeps its doubled width on M6 and M7 only and is routed again.
+create_ndr -name clock_trunk_upper -width {M6:M7 *2} -spacing {M5:M7 *2}
+set upper_rule [$block findNonDefaultRule clock_trunk_upper]
+set trunk_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    $net setNonDefaultRule $upper_rule
+    lappend trunk_nets [$net getName]
+  }
+}
+set destroyed [destroy_wires $trunk_nets]
+puts "eco: [llength $trunk_nets] trunk nets on the M6 and M7 rule, wires taken off $destroyed"
 
 # Route the touched nets globally
 # The slices are typed CORE while the router builds its grid, so that M7
