@@ -94,13 +94,42 @@ the memory for the tile's route (the slice's route peaks at 29 GB on 12
 threads). The route stage now stops after ``SLICE_ECO_ROUTE_ITERATIONS``
 (8), and when violations remain and attempts are left, every net that the
 router's report names loses its wires and gets a guide, all other guides
-go, and the next attempt routes those nets. That step has not run yet.
+go, and the next attempt routes those nets.
+
+Rerouting the violating nets
+============================
+
+The next session ran that step from the second attempt's database, on 12
+threads and then, beside the tile's routes, on 6. One run of the fourth
+attempt was stopped by the memory guard at 06:21 and began again. Each
+attempt rerouted the nets of the last one's violations and came back to
+about the same count:
+
+=======  ===================  ===============================  ===========
+Attempt  Nets rerouted        Violations, iterations 0 to 8     Left
+=======  ===================  ===============================  ===========
+2        ``scan_en`` net      2,691, 463, 411 ... 361          361
+3        239                  3,556, 425, 247 ... 91           91
+4        93                   2,560, 601, 467 ... 301          301
+5        164                  2,871, 322, 250 ... 83           stopped
+=======  ===================  ===============================  ===========
+
+The violations are metal spacing and shorts on M2 to M6 (attempt 3: 36
+spacing and 8 shorts on M4, 14 and 7 on M2, 12 and 5 on M3). Ripping up
+the nets that the report names does not converge, since each first
+iteration starts from 2,500 to 3,600 violations where the freshly routed
+nets meet the held wires again. The fifth attempt stood at 83 after seven
+iterations when the memory guard stopped it at 09:11, and it was not
+resumed, so that the tile's route and sign-off had the machine. A route
+that converges here needs a different method, for example one global
+route of every net with the repaired cells and a full detailed route
+from it, which the sixth pass took 2 h 15 min for.
 
 What is open
 ============
 
-* The repaired slice has not been routed clean, so final, GDS, views and
-  sign-off are not run, and ``signoff/pending`` keeps the sixth pass's
+* The repaired slice has not been routed clean after five attempts, so
+  final, GDS, views and sign-off are not run, and ``signoff/pending`` keeps the sixth pass's
   slack, electrical and clock rows.
 * The clock split leaves sign-off's parasitics on the split nets' old
   wires, so their slew after the route is not known until sign-off.
