@@ -145,3 +145,47 @@ SPEF was written. It was stopped after 25 minutes, and make then deleted
 the slow corner's SPEF as a failed target. Sign-off extracts once and
 writes the same file for each corner, so the TT file was copied back in
 its place and the stage was resumed with the SPEF marked as made.
+
+.. image:: tile_place_fifth.png
+   :alt: placed tile of the fifth pass, the spine's logic as one block between slices 1, 2, 5 and 6
+
+The placement keeps the spine's logic as one block at the centre, between
+slices 1, 2, 5 and 6, and the rest of the spine at low density. The
+picture shows cell density and does not tell the register copies apart.
+
+Route after the repair
+======================
+
+The first attempt stopped in its second iteration at a pin without
+access (``u_activation_broadcast.g_entry[5].entry[51]_reg/SI``), whose net
+lost its wires for the next attempt. The second ran six iterations and
+left 138 violations, none of them ``Rect Only``:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 4045.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 138.    (iteration 6)
+    Viol/Layer          M2     M3     V3     M6     M7
+    CutSpcTbl            0      0      1      0      0
+    Metal Spacing        0      1      0      0      0
+    Short              103      2      0     24      7
+
+Their 220 nets were taken off for a third attempt. A memory guard meant
+to stop the slice's route matched this stage's script name too and
+stopped the third attempt once, and make resumed it from the second
+attempt's database.
+
+What is open
+============
+
+* The third attempt of the route, the final stage, the GDS and the whole
+  sign-off run had not finished when this record was written, so
+  ``signoff/pending`` keeps the fourth pass's figures.
+* The one setup miss after repair, the cloned clock gate's enable at
+  -30.0 ps on placement estimates, has no move left in setup repair. On
+  the fourth pass sign-off read the same endpoint 128 ps better than
+  global route did.
+* The tree stage still builds the trunk with the rule that doubles width
+  on M5.
+* Flat timing, the IR shares and the scan shift were not run on this
+  pass.
