@@ -183,8 +183,8 @@ What is open
   ``signoff/pending`` keeps the fourth pass's figures.
 * The one setup miss after repair, the cloned clock gate's enable at
   -30.0 ps on placement estimates, has no move left in setup repair. On
-  the fourth pass sign-off read the same endpoint 128 ps better than
-  global route did.
+  the fourth pass sign-off read the same endpoint 132 ps better than
+  global route did (+101.1 against -31.2 ps).
 * The tree stage still builds the trunk with the rule that doubles width
   on M5.
 * Flat timing, the IR shares and the scan shift were not run on this
