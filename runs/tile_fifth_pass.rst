@@ -175,12 +175,63 @@ to stop the slice's route matched this stage's script name too and
 stopped the third attempt once, and make resumed it from the second
 attempt's database.
 
+The third attempt routed clean:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 1772.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: routed, SS func, setup WNS -21.2 ps, hold WNS 15.8 ps
+    eco: routed, FF func, setup WNS 122.0 ps, hold WNS -1.7 ps
+    eco: routed, 22 slew and capacitance violations
+
+Sign-off
+========
+
+``signoff run signoff/tile.toml -D variant=base -D views=build/slice/views
+-j 12`` with every check but drc, mutants, coverage, gatesim, bench,
+activity, power and ir, which were left out to fit the session. When this
+record was written it had reported these:
+
+::
+
+    PASS  size, design, equiv, structure, rtl, crossings, placement
+    FAIL  lvs          6 of 7 items passed, 2316 s
+          fail gds/wires: 11 wires, vias or pins of the database are missing
+          from the GDS: on M2 at 505.596 172.377 um, on M2 at 477.654 188.577 um ...
+
+Its timing reports for func at SS and shift at FF were written, and read
+directly:
+
+=====================  ==============================  ==============================
+Figure                 Fourth pass (whole run)         Fifth pass (sign-off's reports)
+=====================  ==============================  ==============================
+setup, SS, func        -134.6 ps, 80 endpoints         -21.2 ps, 1 endpoint
+next worst setup       not kept                        +3.9 ps (``u_rotary.rows``)
+hold, FF               -42.6 ps, 1,041 endpoints       -1.7 ps, 18 endpoints (shift)
+slew over 0.32 ns      44 pins, worst 0.443 ns         22 pins, worst 0.442 ns
+LVS                    clean                           11 shapes missing from the GDS
+=====================  ==============================  ==============================
+
+The one setup miss is the cloned clock gate's enable from slice 0's
+result valid. The missing shapes sit at flop pins in the spine, where
+the repair stage's route ended M2 wires with 3 nm segments after a via
+(``VIA23 ( 505590 * ) ( 505593 * 0 )`` in the net into
+``u_reduction.second_total[16]_reg/D``). The final DEF has 8 such
+segments and the fourth pass's none; the GDS stream loses them. This
+was read from the DEF and not traced further.
+
+.. image:: tile_fifth_pass.png
+   :alt: routed tile of the fifth pass, M7 across slices 5 and 6 toward the port strip
+
 What is open
 ============
 
-* The third attempt of the route, the final stage, the GDS and the whole
-  sign-off run had not finished when this record was written, so
-  ``signoff/pending`` keeps the fourth pass's figures.
+* The whole run had not reported slack, clocks, electrical, routing,
+  macros, grid, corners, parasitics and levels when this record was
+  written, and drc, gatesim, power and ir were not run on this pass.
+  ``signoff/pending`` takes the tile's slack, slew and LVS rows from the
+  figures above.
 * The one setup miss after repair, the cloned clock gate's enable at
   -30.0 ps on placement estimates, has no move left in setup repair. On
   the fourth pass sign-off read the same endpoint 132 ps better than
