@@ -200,15 +200,28 @@ record was written it had reported these:
           fail gds/wires: 11 wires, vias or pins of the database are missing
           from the GDS: on M2 at 505.596 172.377 um, on M2 at 477.654 188.577 um ...
 
-Its timing reports for func at SS and shift at FF were written, and read
-directly:
+Later it reported these, and the table below gives their figures:
+
+::
+
+    PASS  grid, parasitics, corners, macros
+    OPEN  slack        33 of 36 items passed, 4903 s
+          fail setup/func/SS: -0.021168 ns (at least 0), u_slice_0/res_ss_valid to
+               clone_1_u_result_collect.u_ss_gate.u_cell/ENA; 1 of 35044 endpoints miss
+          fail hold/func/FF: -0.00166 ns (at least 0), u_result_collect.data[508]_reg/QN
+               to u_rotary.cossin[508]_reg/D; 18 of 35080 endpoints miss
+    OPEN  electrical   7 of 13 items passed, 4901 s
+          fail slew/func/SS: 22 pins over; worst wire47714/A 0.4424 ns (at most 0.32)
+
+The run read the pending rows of the fourth pass, since it started
+before they were changed.
 
 =====================  ==============================  ==============================
-Figure                 Fourth pass (whole run)         Fifth pass (sign-off's reports)
+Figure                 Fourth pass (whole run)         Fifth pass (sign-off)
 =====================  ==============================  ==============================
 setup, SS, func        -134.6 ps, 80 endpoints         -21.2 ps, 1 endpoint
 next worst setup       not kept                        +3.9 ps (``u_rotary.rows``)
-hold, FF               -42.6 ps, 1,041 endpoints       -1.7 ps, 18 endpoints (shift)
+hold, FF               -42.6 ps, 1,041 endpoints       -1.7 ps, 18 endpoints
 slew over 0.32 ns      44 pins, worst 0.443 ns         22 pins, worst 0.442 ns
 LVS                    clean                           11 shapes missing from the GDS
 =====================  ==============================  ==============================
@@ -227,11 +240,11 @@ was read from the DEF and not traced further.
 What is open
 ============
 
-* The whole run had not reported slack, clocks, electrical, routing,
-  macros, grid, corners, parasitics and levels when this record was
-  written, and drc, gatesim, power and ir were not run on this pass.
-  ``signoff/pending`` takes the tile's slack, slew and LVS rows from the
-  figures above.
+* The run had not reported clocks, routing, sdc, constrained, exceptions,
+  levels and goals when this record was written, and drc, gatesim, power
+  and ir were not run on this pass. ``signoff/pending`` takes the tile's
+  slack, slew and LVS rows from the figures above, and keeps the clocks
+  row of the second routed pass.
 * The one setup miss after repair, the cloned clock gate's enable at
   -30.0 ps on placement estimates, has no move left in setup repair. On
   the fourth pass sign-off read the same endpoint 132 ps better than
