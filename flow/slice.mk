@@ -185,8 +185,8 @@ SLICE_FINAL_SOURCE ?= 6_1_eco.odb
 SLICE_ECO_SLEW_MARGIN ?= 10
 SLICE_ECO_SETUP_MARGIN_PS ?= 5
 SLICE_ECO_CLOCK_SLEW_PS ?= 60
-SLICE_ECO_ROUTE_ATTEMPTS ?= 6
-SLICE_ECO_ROUTE_ITERATIONS ?= 8
+SLICE_ECO_ROUTE_ATTEMPTS ?= 5
+SLICE_ECO_ROUTE_ITERATIONS ?= 24
 SLICE_GDS_ALLOW_EMPTY := fakeram_.*
 
 # Back-end stage results
@@ -273,13 +273,21 @@ $(SLICE_ECO_REPAIRED): $(call content,$(SLICE_ECO_SOURCE) $(SLICE_ECO_PARASITICS
 	  SLICE_ECO_REPAIRED=$@ SLICE_ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
 	  SLICE_ECO_SETUP_MARGIN_PS=$(SLICE_ECO_SETUP_MARGIN_PS) SLICE_ECO_CLOCK_SLEW_PS=$(SLICE_ECO_CLOCK_SLEW_PS))
 
+# Guides of the routed slice, for the nets that the repair left wired
+SLICE_ECO_GUIDES := $(SLICE_BUILD)/6_1_eco_guides.txt
+
+$(SLICE_ECO_GUIDES): $(call content,$(SLICE_ECO_SOURCE) flow/common/eco_guides.tcl flow/common/eco.tcl)
+	$(call slice_openroad,flow/common/eco_guides.tcl,$(SLICE_LOGS)/6_1_eco_guides.log,\
+	  ECO_GUIDES_SOURCE=$(SLICE_ECO_SOURCE) ECO_GUIDES=$@)
+
 # Route what the repair touched
 # A route that stops at a pin without access, or leaves violations, writes
 # a database to start again from, and the next attempt runs in a new
 # process. A stopped make starts again from the last such database, which
 # the repair deletes when it runs.
 $(eval $(call settings_rule,slice_eco_route,flow/slice/eco_route.tcl flow/common/eco.tcl $(SLICE_COMMON)))
-$(SLICE_ECO): $(call content,$(SLICE_ECO_REPAIRED) flow/slice/eco_route.tcl flow/common/eco.tcl \
+$(SLICE_ECO): $(call content,$(SLICE_ECO_REPAIRED) $(SLICE_ECO_GUIDES) flow/slice/eco_route.tcl flow/common/eco.tcl \
+  flow/common/wires.tcl \
   $(SLICE_COMMON) $(SLICE_SDC)) $(call settings,slice_eco_route)
 	@input=$(SLICE_ECO_REPAIRED); first=1; \
 	last=$$(ls $(SLICE_BUILD)/6_1_eco_retry_*.odb 2>/dev/null | sed 's/.*_retry_//; s/\.odb//' | sort -n | tail -1 || true); \
@@ -307,8 +315,9 @@ $(SLICE_FINAL): $(call content,$(SLICE_BUILD)/$(SLICE_FINAL_SOURCE) flow/slice/f
 # The kit's SRAMs have no layout, so their cells stay empty.
 slice-gds: $(SLICE_GDS)
 
-$(SLICE_GDS): $(call content,$(SLICE_FINAL) flow/common/gds.mk)
+$(SLICE_GDS): $(call content,$(SLICE_FINAL) flow/common/gds.mk flow/common/covered_wires.py flow/common/add_wires.py)
 	$(call stream_gds,$(SLICE_BUILD),$(SLICE_TOP),$(SLICE_BUILD)/6_final.def,,$(SLICE_GDS_ALLOW_EMPTY),$@)
+	$(call add_covered_wires,$(SLICE_FINAL),$@,$(SLICE_TOP),$(SLICE_LOGS)/gds_wires.log)
 
 # The GDS beside the views, for the tile's merge and its sign-off
 slice-views: $(SLICE_VIEWS_DIR)/mla_slice.gds

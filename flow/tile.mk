@@ -91,6 +91,9 @@ TILE_PROBE_SOURCE ?= 2_place
 TILE_ECO_SLEW_MARGIN ?= 10
 TILE_ECO_SETUP_MARGIN ?= 5
 TILE_ECO_HOLD_BUFFER_PERCENT ?= 5
+TILE_ECO_HOLD_MARGIN ?= 15
+TILE_ECO_DETOUR ?= 10
+TILE_ECO_ROW_INSET ?= 5
 TILE_ECO_VIOLATION_LIMIT ?= 10
 TILE_ECO_ROUTE_ATTEMPTS ?= 6
 TILE_FINAL_SOURCE ?= 5_1_eco.odb
@@ -124,6 +127,7 @@ tile_environment = TMPDIR=/tmp LIBRARY_CACHE=$(TILE_BUILD)/lib TILE_BUILD=$(TILE
   TILE_ROUTE_SETUP_MARGIN=$(TILE_ROUTE_SETUP_MARGIN) TILE_ROUTE_SLEW_MARGIN=$(TILE_ROUTE_SLEW_MARGIN) \
   TILE_ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) TILE_ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) \
   TILE_ECO_HOLD_BUFFER_PERCENT=$(TILE_ECO_HOLD_BUFFER_PERCENT) TILE_ECO_VIOLATION_LIMIT=$(TILE_ECO_VIOLATION_LIMIT) \
+  TILE_ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) TILE_ECO_DETOUR=$(TILE_ECO_DETOUR) TILE_ECO_ROW_INSET=$(TILE_ECO_ROW_INSET) \
   TILE_FINAL_SOURCE=$(TILE_FINAL_SOURCE) \
   TILE_ROUTE_HOLD_REPAIR=$(TILE_ROUTE_HOLD_REPAIR)
 tile_openroad = bash -o pipefail -c '$(tile_environment) $(3) $(OPENROAD) -no_init -no_splash \
@@ -230,14 +234,20 @@ $(TILE_OUT)/5_1_eco_repaired.odb: $(call content,$(TILE_ECO_SOURCE_DIR)/6_final.
 	$(call tile_openroad,flow/tile/eco.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_eco.log,\
 	  TILE_ECO_SOURCE=$(TILE_ECO_SOURCE_DIR)/6_final.odb TILE_ECO_PARASITICS=$(TILE_ECO_PARASITICS))
 
+# Guides of the routed tile, for the nets that the repair left wired
+$(TILE_OUT)/5_1_eco_guides.txt: $(call content,$(TILE_ECO_SOURCE_DIR)/6_final.odb flow/common/eco_guides.tcl \
+  flow/common/eco.tcl)
+	$(call tile_openroad,flow/common/eco_guides.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_eco_guides.log,\
+	  ECO_GUIDES_SOURCE=$(TILE_ECO_SOURCE_DIR)/6_final.odb ECO_GUIDES=$@)
+
 # Route what the repair touched
 # A route that stops at a pin without access, or leaves violations, writes
 # a database to start again from, and the next attempt runs in a new
 # process. A stopped make starts again from the last such database, which
 # the repair deletes when it runs.
 $(eval $(call settings_rule,tile_$(TILE_VARIANT)_eco_route,flow/tile/eco_route.tcl flow/common/eco.tcl $(TILE_STAGE_SCRIPTS)))
-$(TILE_OUT)/5_1_eco.odb: $(call content,$(TILE_OUT)/5_1_eco_repaired.odb flow/tile/eco_route.tcl flow/common/eco.tcl \
-  $(TILE_STAGE_SCRIPTS) $(TILE_SDC) $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_eco_route)
+$(TILE_OUT)/5_1_eco.odb: $(call content,$(TILE_OUT)/5_1_eco_repaired.odb $(TILE_OUT)/5_1_eco_guides.txt \
+  flow/tile/eco_route.tcl flow/common/eco.tcl flow/common/wires.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC) $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_eco_route)
 	@input=$(TILE_OUT)/5_1_eco_repaired.odb; first=1; \
 	last=$$(ls $(TILE_OUT)/5_1_eco_retry_*.odb 2>/dev/null | sed 's/.*_retry_//; s/\.odb//' | sort -n | tail -1 || true); \
 	if [ -n "$$last" ]; then input=$(TILE_OUT)/5_1_eco_retry_$$last.odb; first=$$((last + 1)); fi; \
@@ -263,10 +273,11 @@ $(TILE_OUT)/6_final.odb: $(call content,$(TILE_OUT)/$(TILE_FINAL_SOURCE) flow/ti
 	$(call tile_openroad,flow/tile/final.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_final.log)
 
 $(eval $(call settings_rule,tile_$(TILE_VARIANT)_gds,flow/tile/gds.py))
-$(TILE_OUT)/6_final.gds: $(call content,$(TILE_OUT)/6_final.odb flow/tile/gds.py \
-  $(wildcard $(TILE_SLICE_GDS))) $(call settings,tile_$(TILE_VARIANT)_gds)
+$(TILE_OUT)/6_final.gds: $(call content,$(TILE_OUT)/6_final.odb flow/tile/gds.py flow/common/covered_wires.py \
+  flow/common/add_wires.py $(wildcard $(TILE_SLICE_GDS))) $(call settings,tile_$(TILE_VARIANT)_gds)
 	bash -o pipefail -c '$(tile_environment) $(KLAYOUT) -zz -r flow/tile/gds.py \
 	  2>&1 | tee $(TILE_LOGS)/$(TILE_VARIANT)_gds.log'
+	$(call add_covered_wires,$(TILE_OUT)/6_final.odb,$@,mla_tile,$(TILE_LOGS)/$(TILE_VARIANT)_gds_wires.log)
 
 # Whole sign-off, one folder a variant
 tile-signoff: $(TILE_OUT)/6_final.gds

@@ -77,6 +77,59 @@ proc clear_guides {} {
   return $guides
 }
 
+# Write every net's guides
+# One line a guide, with the net, layer, via layer, box and congestion flag.
+proc write_guides {path} {
+  set handle [open $path w]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via_layer [$guide getViaLayer]
+      puts $handle [list [$net getName] [[$guide getLayer] getName] \
+        [expr {$via_layer eq "NULL" ? "-" : [$via_layer getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+      incr count
+    }
+  }
+  close $handle
+  return $count
+}
+
+# Give the wired nets without guides their routed guides back
+# The repair takes every guide off, and the router cannot rip up a net
+# that has wires but no guides. Where a new cell meets such a wire, the
+# violation then stays (the slice's route stalled at 83 to 361 over four
+# attempts). Nets that have wires kept them through the repair, so the
+# guides of the routed database still lead to their pins.
+proc restore_guides {path} {
+  if {![file exists $path]} {
+    flow_fail "eco: no guides $path"
+  }
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set wanted [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![llength [$net getGuides]]} {
+      dict set wanted [$net getName] $net
+    }
+  }
+  set restored 0
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    lassign $line name layer via_layer x_min y_min x_max y_max congested
+    if {![dict exists $wanted $name]} {
+      continue
+    }
+    set via_layer [expr {$via_layer eq "-" ? "NULL" : [$tech findLayer $via_layer]}]
+    odb::dbGuide_create [dict get $wanted $name] [$tech findLayer $layer] $via_layer \
+      [odb::Rect guide_box $x_min $y_min $x_max $y_max] $congested
+    incr restored
+  }
+  close $handle
+  puts "eco: $restored guides given back to [dict size $wanted] wired nets"
+}
+
 # Report the worst slack of each port group and the pins over the slew limit
 # Setup is the worst over the corners, which is the slow one's, and hold the
 # fast one's. Pins whose cell or port is named in marked are counted apart,
@@ -124,8 +177,12 @@ proc report_eco_ports {step groups marked report slew_report} {
 # Split the clock nets whose sinks read a slow clock slew
 # A leaf net of the tree that spans the die is slow for its wire, which a
 # larger driver does not mend. Its register sinks are split into two groups
-# by place, each behind a new buffer at its centre, so that both groups see
-# the same added delay. Other loads, such as the tree's dummy loads, stay.
+# by place. The group nearer the driver stays on it, and the other moves to
+# a copy of the driver at its centre, fed from the driver's own inputs, so
+# that no stage is added. A buffer behind the driver for each group had
+# made those registers about 60 ps later than the rest of the tree, and the
+# routed slice then missed hold by 8.7 ps on scan hops into them and setup
+# by 37 ps out of them. Other loads, such as the tree's dummy loads, stay.
 proc two_groups {points} {
   set first [lindex $points 0]
   set second $first
@@ -150,24 +207,32 @@ proc two_groups {points} {
   return $groups
 }
 
-# Put a buffer between a net and some of its loads
+# Copy a driver for some of its loads
 # The resizer's insert_buffer stopped with a crash in the detailed placer
-# here, so the buffer is made in the database. The legalization after the
+# here, so the copy is made in the database. The legalization after the
 # repair gives it a legal place.
-proc add_clock_buffer {net master_name name loads x y} {
+proc add_driver_copy {driver name loads x y} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set buffer [odb::dbInst_create $block $master $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
+  foreach iterm [$driver getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$iterm isInputSignal]} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+  }
   foreach load $loads {
     $load disconnect
     $load connect $output
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
 }
 
 proc split_slow_clock_nets {limit_ps} {
@@ -183,37 +248,47 @@ proc split_slow_clock_nets {limit_ps} {
   set split 0
   foreach name [dict keys $slow_nets] {
     set net [get_nets $name]
-    set driver_cell ""
+    set driver ""
     set sinks {}
     foreach pin [get_pins -of_objects $net] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {[get_property $pin direction] eq "output"} {
-        set driver_cell [[$inst getMaster] getName]
+        set driver $inst
       } elseif {[dict exists $clock_pins [get_full_name $pin]]} {
         set box [$inst getBBox]
         lappend sinks [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] \
           [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
       }
     }
-    if {$driver_cell eq "" || [llength $sinks] < 2} {
+    if {$driver eq "" || [llength $sinks] < 2} {
       puts "eco: clock net $name has [llength $sinks] register sinks, left as it is"
       continue
     }
-    set index 0
-    foreach group [two_groups $sinks] {
+
+    # Find each group's centre and its distance from the driver
+    set box [$driver getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
+    set groups [two_groups $sinks]
+    set centres {}
+    foreach group $groups {
       set x 0.0
       set y 0.0
       foreach sink $group {
         set x [expr {$x + [lindex $sink 1] / [llength $group]}]
         set y [expr {$y + [lindex $sink 2] / [llength $group]}]
       }
-      add_clock_buffer [sta::sta_to_db_net $net] $driver_cell eco_clock_split_${split}_$index \
-        [lmap sink $group {sta::sta_to_db_pin [lindex $sink 0]}] [expr {round($x * $microns)}] \
-        [expr {round($y * $microns)}]
-      incr index
+      lappend centres [list $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
     }
-    puts [format "eco: clock net %s split into groups of %s behind two %s" $name \
-      [join [lmap group [two_groups $sinks] {llength $group}] " and "] $driver_cell]
+
+    # Move the farther group to a copy of the driver
+    set far [expr {[lindex $centres 0 2] > [lindex $centres 1 2] ? 0 : 1}]
+    lassign [lindex $centres $far] x y
+    add_driver_copy $driver eco_clock_split_$split \
+      [lmap sink [lindex $groups $far] {sta::sta_to_db_pin [lindex $sink 0]}] \
+      [expr {round($x * $microns)}] [expr {round($y * $microns)}]
+    puts [format "eco: clock net %s split into groups of %s on %s and a copy of it" $name \
+      [join [lmap group $groups {llength $group}] " and "] [[$driver getMaster] getName]]
     incr split
   }
   puts "eco: $split clock nets split"
@@ -329,12 +404,10 @@ proc route_touched_nets {report iterations route_globally retry_db {retried_nets
 }
 
 # Route the nets of the router's last violations again
-# The violations that a route leaves sit where new cells meet wires of
-# untouched nets, which have no guides and so cannot be ripped up (the
-# slice's route stalled at 362 after five iterations). Every net that the
-# report names loses its wires and gets a guide, all other guides go, and
-# the database is written to retry_db for another attempt. Returns 1 when
-# the report names a net.
+# Every net that the report names loses its wires and guides and gets a
+# new global route. The other nets keep their guides, so that the router
+# can still rip them up. The database is written to retry_db for another
+# attempt. Returns 1 when the report names a net.
 proc reroute_violating_nets {report route_globally retry_db} {
   set block [ord::get_db_block]
   set handle [open $report]
@@ -344,8 +417,11 @@ proc reroute_violating_nets {report route_globally retry_db} {
   if {![llength $names]} {
     return 0
   }
-  foreach net [$block getNets] {
-    $net clearGuides
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net clearGuides
+    }
   }
   set destroyed [destroy_wires $names]
   puts "eco: [llength $names] nets meet the router's violations, wires taken off $destroyed"

@@ -24,3 +24,17 @@ define stream_gds
 	mv $(basename $(6)).part.gds $(6)
 	@echo "gds: wrote $(6)"
 endef
+
+# Add the wires of nets with covered ends to a streamed GDS
+# $(call add_covered_wires,ODB,GDS,TOP,LOG)
+# The GDS is written again in place, and deleted when a step fails.
+define add_covered_wires
+	$(OPENROAD) -python flow/common/covered_wires.py $(1) $(basename $(2)).covered.txt > $(4) 2>&1 \
+	  || { rm -f $(2); tail -n 20 $(4); echo "gds: listing covered wires failed, log in $(4)"; exit 1; }
+	$(KLAYOUT) -zz -rd in_gds=$(2) -rd out_gds=$(basename $(2)).wires.gds -rd top=$(3) \
+	  -rd wires=$(basename $(2)).covered.txt -rd technology=$(ASAP7_DIR)/KLayout/asap7.lyt \
+	  -r flow/common/add_wires.py >> $(4) 2>&1 \
+	  || { rm -f $(2); tail -n 20 $(4); echo "gds: adding covered wires failed, log in $(4)"; exit 1; }
+	mv $(basename $(2)).wires.gds $(2)
+	@grep '^gds:' $(4)
+endef

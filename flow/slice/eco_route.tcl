@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. common platform.tcl]
 source [file join [file dirname [info script]] .. common checks.tcl]
 source [file join [file dirname [info script]] .. common eco.tcl]
+source [file join [file dirname [info script]] .. common wires.tcl]
 
 set build_dir $::env(SLICE_BUILD)
 set report_dir $build_dir/reports
@@ -12,6 +13,7 @@ set_thread_count $::env(SLICE_THREADS)
 read_platform_liberty $all_corners
 read_db $::env(SLICE_ECO_ROUTE_INPUT)
 read_unwired_nets $build_dir/6_1_eco_unwired.txt
+restore_guides $build_dir/6_1_eco_guides.txt
 set_routing_layers -signal $::env(SLICE_MIN_ROUTING_LAYER)-$::env(SLICE_MAX_ROUTING_LAYER) \
   -clock $::env(SLICE_MIN_ROUTING_LAYER)-$::env(SLICE_MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2 0.5
@@ -42,6 +44,20 @@ if {$violations} {
   flow_fail "eco: $violations routing violations, see $report_dir/6_1_eco_drc.rpt"
 }
 
+# Route the nets with covered wire ends again
+if {$::env(SLICE_ECO_ATTEMPT) < $::env(SLICE_ECO_ROUTE_ATTEMPTS)
+    && [reroute_covered_stubs route_globally $::env(SLICE_ECO_RETRY)]} {
+  exit
+}
+puts "wires: [llength [covered_stub_nets]] nets keep a covered wire end"
+
+# Save
+# The database is written ahead of the extraction, which drops the router's
+# patches from the wires. Written after it, the repaired slice came to
+# sign-off with 8,100 corner spacing and end-of-line markers.
+write_db $::env(SLICE_ECO_OUTPUT)
+puts "eco: wrote $::env(SLICE_ECO_OUTPUT)"
+
 # Extract the new wires
 extract_routed_parasitics $build_dir/6_1_eco.spef $all_corners
 
@@ -56,7 +72,3 @@ report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -digits 
 report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -digits 1 \
   > $report_dir/6_1_eco_hold_paths.rpt
 unset_case_analysis [get_ports scan_en]
-
-# Save
-write_db $::env(SLICE_ECO_OUTPUT)
-puts "eco: wrote $::env(SLICE_ECO_OUTPUT)"

@@ -75,6 +75,101 @@ proc report_corners {stage} {
 report_corners before
 record_layout
 
+# Pull the cells on missed clock gate enables onto their paths
+# An enable from slice 0 ran to a gate at the east end through an OR that
+# placement had set 60 um off the path, beside the test tree that drives
+# its other input, and setup repair found no move for it (-21.2 ps on the
+# fifth pass). Each cell on such a path that makes a detour of over
+# TILE_ECO_DETOUR um goes to the middle of the pins before and after it.
+# The moved cells' nets keep sign-off's parasitics until the route.
+proc pin_centre {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Put a cell on the site nearest a point, in its row's orientation
+# The detailed placer moves an overlapping cell but leaves one off the
+# site grid where it is (DPL-0006). Returns 0 where no row spans the point.
+proc place_on_row {inst x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax]} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row]
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  set row [lindex $best 1]
+  lassign [$row getOrigin] origin_x origin_y
+  set site_width [[$row getSite] getWidth]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {$origin_x + round(double($x - $origin_x) / $site_width) * $site_width}] $origin_y
+  return 1
+}
+
+proc pull_enable_paths {detour_um} {
+  global test_ports
+  set block [ord::get_db_block]
+  set microns [$block getDbUnitsPerMicron]
+  set enables {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend enables [get_pins [$inst getName]/ENA]
+    }
+  }
+  # Keep each path's data part, from the launching pin to the enable
+  # A register's path starts at its clock pin, a slice's at its output. The
+  # pins are kept apart, since the paths go once the case analysis does.
+  set_case_analysis 0 $test_ports
+  set paths {}
+  foreach end [find_timing_paths -to $enables -path_delay max -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    set pins [lreverse [[$end path] pins]]
+    set start_pin [get_property $end startpoint]
+    set start [lsearch -exact $pins $start_pin]
+    if {[get_property $start_pin direction] ne "output"} {
+      incr start
+    }
+    lappend paths [lrange $pins $start end]
+  }
+  unset_case_analysis $test_ports
+  set moved 0
+  foreach pins $paths {
+    for {set index 1} {$index + 2 < [llength $pins]} {incr index 2} {
+      set input [lindex $pins $index]
+      set output [lindex $pins [expr {$index + 1}]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $input]]
+      if {$inst ne [sta::sta_to_db_inst [get_cells -of_objects $output]] || [$inst isBlock]} {
+        continue
+      }
+      lassign [pin_centre [lindex $pins [expr {$index - 1}]]] from_x from_y
+      lassign [pin_centre [lindex $pins [expr {$index + 2}]]] to_x to_y
+      lassign [pin_centre $output] x y
+      set path [expr {abs($x - $from_x) + abs($y - $from_y) + abs($to_x - $x) + abs($to_y - $y)}]
+      set direct [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+      if {$path - $direct <= $detour_um * $microns} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {![place_on_row $inst [expr {($from_x + $to_x) / 2 - [$box getDX] / 2}] \
+          [expr {($from_y + $to_y) / 2 - [$box getDY] / 2}]]} {
+        continue
+      }
+      puts [format "eco: %s moved onto its enable path, detour %.1f um" [$inst getName] \
+        [expr {double($path - $direct) / $microns}]]
+      incr moved
+    }
+  }
+  puts "eco: $moved cells on [llength $paths] missed enable paths moved"
+}
+pull_enable_paths $::env(TILE_ECO_DETOUR)
+
 # Repair slew with a margin
 repair_design -slew_margin $::env(TILE_ECO_SLEW_MARGIN) -cap_margin $::env(TILE_ECO_SLEW_MARGIN)
 
@@ -86,7 +181,9 @@ unset_case_analysis $test_ports
 
 # Repair hold with the test ports free
 # The buffer limit keeps a repair that can't close from filling the spine.
-if {[catch {repair_timing -hold -hold_margin $::env(TILE_HOLD_MARGIN) \
+# The margin is above the earlier stages', since the fifth pass's sign-off
+# read hold 11.7 ps below this stage's own figure at FF.
+if {[catch {repair_timing -hold -hold_margin $::env(TILE_ECO_HOLD_MARGIN) \
     -max_buffer_percent $::env(TILE_ECO_HOLD_BUFFER_PERCENT)} message]} {
   puts "eco: hold repair stopped: $message"
 }
@@ -99,6 +196,58 @@ legalize_changed_cells
 lassign [touched_nets] changed_cells touched
 set destroyed [destroy_wires $touched]
 puts "eco: $changed_cells cells new, moved or resized, [llength $touched] nets touched, wires taken off $destroyed"
+
+# Send the slow nets across the north slice row onto M7
+# The channels between the slices hold no cells, so a net from the port
+# strip to the spine can't be buffered on the way, and on M3 or M5 its wire
+# alone broke the slew limit (22 pins on the fifth pass, up to 0.442 ns).
+# Those nets lose their wires, and their global route finds no room on M2
+# to M6 over the row, short of the slices' pin edges, so that they cross it
+# on M7.
+set north_bottom 1e30
+set north_top -1e30
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mla_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] > ([$die yMin] + [$die yMax]) / 2} {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+    set north_top [expr {max($north_top, [$box yMax])}]
+  }
+}
+set handle [open $out_dir/eco_electrical_repaired.rpt]
+set slow_nets [dict create]
+foreach line [split [read $handle] "\n"] {
+  if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+  if {$net eq ""} {
+    continue
+  }
+  set low 1e30
+  set high -1e30
+  foreach iterm [[sta::sta_to_db_net $net] getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set low [expr {min($low, [$box yMin])}]
+    set high [expr {max($high, [$box yMax])}]
+  }
+  if {$low < $north_bottom && $high > $north_top} {
+    dict set slow_nets [get_full_name $net] 1
+  }
+}
+close $handle
+set destroyed [destroy_wires [dict keys $slow_nets]]
+set microns [$block getDbUnitsPerMicron]
+set inset [expr {$::env(TILE_ECO_ROW_INSET) * $microns}]
+set region [list [expr {double([$die xMin]) / $microns}] [expr {double($north_bottom + $inset) / $microns}] \
+  [expr {double([$die xMax]) / $microns}] [expr {double($north_top - $inset) / $microns}]]
+foreach layer {M2 M3 M4 M5 M6} {
+  set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+}
+puts "eco: [dict size $slow_nets] slow nets cross the north row, wires taken off $destroyed, M2 to M6 closed over $region um"
 
 # Take the doubled width off the trunk on M5
 # The trunk's rule doubles width and spacing on M5 to M7. On M5 each via

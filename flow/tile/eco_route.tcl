@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. common platform.tcl]
 source [file join [file dirname [info script]] .. common checks.tcl]
 source [file join [file dirname [info script]] .. common eco.tcl]
+source [file join [file dirname [info script]] .. common wires.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] stages.tcl]
 
@@ -14,6 +15,7 @@ read_db $::env(TILE_ECO_ROUTE_INPUT)
 read_tile_corners
 set corners [list $slow_corner $fast_corner]
 read_unwired_nets $out_dir/5_1_eco_unwired.txt
+restore_guides $out_dir/5_1_eco_guides.txt
 set_routing_layers -signal $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTING_LAYER) \
   -clock M5-$::env(TILE_MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment \
@@ -47,6 +49,21 @@ if {$violations > $::env(TILE_ECO_VIOLATION_LIMIT)} {
 }
 check_antennas -report_file $out_dir/eco_antenna.rpt
 
+# Route the nets with covered wire ends again
+if {$::env(TILE_ECO_ATTEMPT) < $::env(TILE_ECO_ROUTE_ATTEMPTS)
+    && [reroute_covered_stubs route_globally $::env(TILE_ECO_RETRY)]} {
+  exit
+}
+puts "wires: [llength [covered_stub_nets]] nets keep a covered wire end"
+
+# Save
+# The database is written ahead of the extraction, which drops the router's
+# patches from the wires. Written after it, the repaired slice came to
+# sign-off with 8,100 corner spacing and end-of-line markers.
+write_db $out_dir/5_1_eco.odb
+write_tile_status eco
+puts "tile eco: wrote $out_dir/5_1_eco.odb"
+
 # Extract the new wires
 extract_routed_parasitics $out_dir/5_1_eco.spef $corners
 
@@ -65,8 +82,3 @@ report_checks -path_delay max -scenes $slow_corner -group_path_count 20 -digits 
 report_checks -path_delay min -scenes $fast_corner -group_path_count 20 -digits 1 \
   > $out_dir/eco_hold_paths.rpt
 unset_case_analysis $test_ports
-
-# Save
-write_db $out_dir/5_1_eco.odb
-write_tile_status eco
-puts "tile eco: wrote $out_dir/5_1_eco.odb"
