@@ -202,7 +202,7 @@ slice_backend = $(call slice_openroad,$(1),$(2),SLICE_HOLD_MARGIN_PS=$(SLICE_HOL
   SLICE_HOLD_SRAM_MARGIN_PS=$(SLICE_HOLD_SRAM_MARGIN_PS) \
   SLICE_ROUTE_ITERATIONS=$(SLICE_ROUTE_ITERATIONS) SLICE_FINAL_SOURCE=$(SLICE_FINAL_SOURCE) $(3))
 
-.PHONY: slice-eco slice-clock-report slice-scan slice-cts slice-global-route slice-route slice-final slice-gds slice-signoff
+.PHONY: slice-eco slice-eco2 slice-clock-report slice-scan slice-cts slice-global-route slice-route slice-final slice-gds slice-signoff
 
 # Scan chains by location
 slice-scan: $(SLICE_SCANNED)
@@ -286,22 +286,67 @@ $(SLICE_ECO_GUIDES): $(call content,$(SLICE_ECO_SOURCE) flow/common/eco_guides.t
 # process. A stopped make starts again from the last such database, which
 # the repair deletes when it runs.
 $(eval $(call settings_rule,slice_eco_route,flow/slice/eco_route.tcl flow/common/eco.tcl $(SLICE_COMMON)))
-$(SLICE_ECO): $(call content,$(SLICE_ECO_REPAIRED) $(SLICE_ECO_GUIDES) flow/slice/eco_route.tcl flow/common/eco.tcl \
-  flow/common/wires.tcl \
-  $(SLICE_COMMON) $(SLICE_SDC)) $(call settings,slice_eco_route)
-	@input=$(SLICE_ECO_REPAIRED); first=1; \
-	last=$$(ls $(SLICE_BUILD)/6_1_eco_retry_*.odb 2>/dev/null | sed 's/.*_retry_//; s/\.odb//' | sort -n | tail -1 || true); \
-	if [ -n "$$last" ]; then input=$(SLICE_BUILD)/6_1_eco_retry_$$last.odb; first=$$((last + 1)); fi; \
+define slice_eco_route_loop
+	@input=$(2); first=1; \
+	last=$$(ls $(1)/6_1_eco_retry_*.odb 2>/dev/null | sed 's/.*_retry_//; s/\.odb//' | sort -n | tail -1 || true); \
+	if [ -n "$$last" ]; then input=$(1)/6_1_eco_retry_$$last.odb; first=$$((last + 1)); fi; \
 	for attempt in $$(seq $$first $(SLICE_ECO_ROUTE_ATTEMPTS)); do \
-	  retry=$(SLICE_BUILD)/6_1_eco_retry_$$attempt.odb; \
+	  retry=$(1)/6_1_eco_retry_$$attempt.odb; \
 	  echo "eco: route attempt $$attempt from $$input"; \
-	  $(call slice_backend,flow/slice/eco_route.tcl,$(SLICE_LOGS)/6_1_eco_route_$$attempt.log,\
-	    SLICE_ECO_ROUTE_INPUT=$$input SLICE_ECO_RETRY=$$retry SLICE_ECO_ATTEMPT=$$attempt \
+	  $(call slice_backend,flow/slice/eco_route.tcl,$(SLICE_LOGS)/$(3)_route_$$attempt.log,\
+	    SLICE_BUILD=$(1) SLICE_ECO_ROUTE_INPUT=$$input SLICE_ECO_RETRY=$$retry SLICE_ECO_ATTEMPT=$$attempt \
 	    SLICE_ECO_ROUTE_ATTEMPTS=$(SLICE_ECO_ROUTE_ATTEMPTS) SLICE_ECO_ROUTE_ITERATIONS=$(SLICE_ECO_ROUTE_ITERATIONS) \
-	    SLICE_ECO_OUTPUT=$@); \
+	    SLICE_ECO_OUTPUT=$(4)); \
 	  if [ ! -f $$retry ]; then exit 0; fi; \
 	  input=$$retry; \
 	done; echo "eco: the route stopped $(SLICE_ECO_ROUTE_ATTEMPTS) times"; exit 1
+endef
+
+$(SLICE_ECO): $(call content,$(SLICE_ECO_REPAIRED) $(SLICE_ECO_GUIDES) flow/slice/eco_route.tcl flow/common/eco.tcl \
+  flow/common/wires.tcl \
+  $(SLICE_COMMON) $(SLICE_SDC)) $(call settings,slice_eco_route)
+	$(call slice_eco_route_loop,$(SLICE_BUILD),$(SLICE_ECO_REPAIRED),6_1_eco,$@)
+
+# Second round of the repair
+# The first round repairs on placement estimates of the nets it changes,
+# and the routed slice read 34 ps of setup and 5 ps of hold below what the
+# repair had read. The second round repairs the first round's routed
+# database on sign-off's parasitics of it, in a folder of its own.
+SLICE_ECO2_DIR := $(SLICE_BUILD)/eco2
+SLICE_ECO2_SOURCE := $(SLICE_ECO2_DIR)/source/6_final.odb
+SLICE_ECO2_SIGNOFF := $(SLICE_ECO2_DIR)/source/signoff
+SLICE_ECO2_REPAIRED := $(SLICE_ECO2_DIR)/6_1_eco_repaired.odb
+SLICE_ECO2 := $(SLICE_ECO2_DIR)/6_1_eco.odb
+
+slice-eco2: $(SLICE_ECO2)
+
+$(SLICE_ECO2_SOURCE): $(call content,$(SLICE_ECO) flow/slice/final.tcl $(SLICE_COMMON)) \
+  $(call settings,slice_eco_source)
+	@mkdir -p $(@D) $(SLICE_ECO2_DIR)/reports
+	$(call slice_backend,flow/slice/final.tcl,$(SLICE_LOGS)/6_2_eco_source.log,\
+	  SLICE_BUILD=$(@D) SLICE_FINAL_SOURCE=../../$(notdir $(SLICE_ECO)))
+
+$(SLICE_ECO2_SIGNOFF)/parasitics/SS.spef: $(call content,$(SLICE_ECO2_SOURCE) signoff/slice.toml)
+	$(SIGNOFF) run signoff/slice.toml --only parasitics -D build=$(SLICE_ECO2_DIR)/source \
+	  -j $(SLICE_THREADS) --out $(SLICE_ECO2_SIGNOFF) > $(SLICE_LOGS)/6_2_eco_parasitics.log 2>&1 \
+	  || { tail -n 20 $(SLICE_LOGS)/6_2_eco_parasitics.log; echo "eco: sign-off's parasitics failed"; exit 1; }
+
+$(SLICE_ECO2_REPAIRED): $(call content,$(SLICE_ECO2_SOURCE) $(SLICE_ECO2_SIGNOFF)/parasitics/SS.spef \
+  flow/slice/eco.tcl flow/common/eco.tcl $(SLICE_COMMON) $(SLICE_SDC)) $(call settings,slice_eco)
+	rm -f $(SLICE_ECO2_DIR)/6_1_eco_retry_*.odb
+	$(call slice_backend,flow/slice/eco.tcl,$(SLICE_LOGS)/6_2_eco.log,\
+	  SLICE_BUILD=$(SLICE_ECO2_DIR) SLICE_ECO_SOURCE=$(SLICE_ECO2_SOURCE) \
+	  SLICE_ECO_PARASITICS=$(SLICE_ECO2_SIGNOFF)/parasitics \
+	  SLICE_ECO_REPAIRED=$@ SLICE_ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
+	  SLICE_ECO_SETUP_MARGIN_PS=$(SLICE_ECO_SETUP_MARGIN_PS) SLICE_ECO_CLOCK_SLEW_PS=$(SLICE_ECO_CLOCK_SLEW_PS))
+
+$(SLICE_ECO2_DIR)/6_1_eco_guides.txt: $(call content,$(SLICE_ECO2_SOURCE) flow/common/eco_guides.tcl flow/common/eco.tcl)
+	$(call slice_openroad,flow/common/eco_guides.tcl,$(SLICE_LOGS)/6_2_eco_guides.log,\
+	  ECO_GUIDES_SOURCE=$(SLICE_ECO2_SOURCE) ECO_GUIDES=$@)
+
+$(SLICE_ECO2): $(call content,$(SLICE_ECO2_REPAIRED) $(SLICE_ECO2_DIR)/6_1_eco_guides.txt flow/slice/eco_route.tcl \
+  flow/common/eco.tcl flow/common/wires.tcl $(SLICE_COMMON) $(SLICE_SDC)) $(call settings,slice_eco_route)
+	$(call slice_eco_route_loop,$(SLICE_ECO2_DIR),$(SLICE_ECO2_REPAIRED),6_2_eco,$@)
 
 # Fill and final database
 slice-final: $(SLICE_FINAL)

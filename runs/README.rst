@@ -84,6 +84,7 @@ tile, fourth pass      clock tree    -164.5 func   -6,381 func    +10.0   n/a   
 tile, fourth pass      global route  -221.8 func   -14,501 func   -59.8   0         n/a     251,339              ``tile_fourth_pass``
 tile, fourth pass      sign-off      -134.6 func   -6,210 func    -42.6   0         160     not kept             ``tile_fourth_pass``
 slice, sixth repaired  before route  +5.2 func     not kept       +10.0   n/a       n/a     not kept             ``slice_repair_stage``
+slice, sixth repaired  sign-off      -34.2 func    -247.2 func    -17.6   n/a       0       not kept             ``slice_repair_stage``
 =====================  ============  ============  =============  ======  ========  ======  ===================  ============================
 
 Hold figures of placement rows are with ideal clocks, before any hold
@@ -124,7 +125,7 @@ three mirrored pairs along the south edge, the datapath along the north
 (spine-facing) edge with its ports. ``tile_place_second.png`` is the placed tile of 22ccd69, and
 ``tile_second_route_place.png`` the placed tile of e42526a.
 ``slice_sixth_pass.png`` is the routed slice of the sixth pass on the
-1.5:1 outline, and ``tile_outline_place.png`` the placed tile of the
+1.5:1 outline, ``slice_repaired.png`` the same slice after its repair stage, and ``tile_outline_place.png`` the placed tile of the
 third pass on the 2:1 outline. ``tile_place_base.png`` is the placed
 tile's density: eight slices in two rows, the spine between them and the
 port strip along the north edge. ``tile_fourth_pass.png`` is the routed

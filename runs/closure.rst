@@ -36,6 +36,21 @@ miss and no clock pin over its limit (four leaf nets split). Its route has
 not yet finished, so these are not sign-off's figures and the table keeps
 the sixth pass.
 
+The repair stage then ran on the sixth pass twice, and the second
+repaired route was judged whole (``slice_repair_stage``):
+
+==============  ===================================  ==========================================
+Class           Sixth pass, repaired (whole run)     Changed
+==============  ===================================  ==========================================
+setup, SS       -34.2 ps, 16 endpoints               repair on sign-off's parasitics, routed
+                                                     guides given back to the route
+hold, FF        -17.6 ps, 2 endpoints                as above
+slew            pass                                 repair stage
+clock pin slew  pass                                 slow leaf nets split by a driver copy
+LVS             pass                                 covered wire ends added to the GDS
+routing, DRC    pass                                 database written before extraction
+==============  ===================================  ==========================================
+
 The fifth pass ran on the synthesis of 8033556 with the new outline and
 stopped at global route (setup -13.0 ps, hold -1.9 ps in func), since the
 synthesis fix changed the netlist.
@@ -96,8 +111,8 @@ router          144 Rect Only on the trunk's M5      trunk rule doubles width on
 What is still open
 ==================
 
-The slice's sixth pass was judged whole (``slice_sixth_pass``), and its
-repair stage has not finished its route (``slice_repair_stage``). The
+The slice's repaired sixth pass misses only slack, and the repair's second
+round stops with a crash in the resizer (``slice_repair_stage``). The
 tile's fourth pass is its first whole run on the 2:1 outline, and
 ``signoff/pending`` now holds its figures. The tile's clocks, IR and DRC
 rows are taken from the fourth pass's run where it reported them, and
