@@ -297,7 +297,13 @@ Three probes with the move sequence limited to unbuffering, to sizing and
 Vt swaps, and to buffering, cloning and splitting each stopped the same
 way, the sizing one in ``grt::GlobalRouter::addDirtyNet`` from
 ``dbInst::swapMaster``. The first round, on the database before its
-route, did not. The cause inside the tool was not found. The round's rules
+route, did not. Inside an incremental global route, as the global route
+stage repairs, a probe ran 30 iterations of setup repair, all of them
+resizing, and came to -8.1 ps; the stage itself, run that way, stopped
+at its first buffering move with ``RSZ-0074`` (a global route that reached
+1 of the net's 2 pins, since the incremental route leaves out nets that
+have wires). The cause inside the tool was not found, and that change was
+taken out again. The round's rules
 stay in ``flow/slice.mk`` (``make slice-eco2``), and the final stage reads
 the first round's route.
 
@@ -333,7 +339,7 @@ What is open
   which the second round would repair on sign-off's parasitics once the
   resizer's crash is worked round.
 * Four nets keep wire ends that rerouting does not remove. The GDS step
-  adds their shapes, and LVS passes.
-* The attempts that rerouted covered ends cost 20 to 25 minutes each and
-  did not converge, so that step can go once the GDS step has served a
-  few runs.
+  adds their shapes, and LVS passes. The route stage now only counts such
+  nets, since each attempt that rerouted them took 20 to 25 minutes. That
+  change makes the stage's inputs differ from those of this run, so make
+  routes the repaired slice again.

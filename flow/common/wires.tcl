@@ -89,30 +89,3 @@ proc covered_stub_nets {} {
   }
   return $names
 }
-
-# Route the nets with covered wire ends again
-# The router ends some wires in a segment of 3 to 9 nm without extension
-# beside a pin, inside the previous segment's extension. The GDS stream
-# drops that shape, and sign-off's comparison of the GDS with the database
-# misses it (11 on the tile's fifth pass, 3 on the slice's repair stage).
-# Wires written again without those ends left sign-off with partial
-# parasitics on 6 of the slice's nets, so the nets are routed again
-# instead: each loses its wires and guides and gets a new global route, and
-# the database is written to retry_db for another attempt. Returns the
-# count of such nets.
-proc reroute_covered_stubs {route_globally retry_db} {
-  set names [covered_stub_nets]
-  if {![llength $names]} {
-    return 0
-  }
-  set block [ord::get_db_block]
-  foreach name $names {
-    [$block findNet $name] clearGuides
-  }
-  set destroyed [destroy_wires $names]
-  puts "wires: [llength $names] nets end in a covered segment, wires taken off $destroyed"
-  {*}$route_globally
-  write_db $retry_db
-  puts "wires: route again from $retry_db"
-  return [llength $names]
-}

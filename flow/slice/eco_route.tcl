@@ -44,12 +44,10 @@ if {$violations} {
   flow_fail "eco: $violations routing violations, see $report_dir/6_1_eco_drc.rpt"
 }
 
-# Route the nets with covered wire ends again
-if {$::env(SLICE_ECO_ATTEMPT) < $::env(SLICE_ECO_ROUTE_ATTEMPTS)
-    && [reroute_covered_stubs route_globally $::env(SLICE_ECO_RETRY)]} {
-  exit
-}
-puts "wires: [llength [covered_stub_nets]] nets keep a covered wire end"
+# Count the nets with covered wire ends
+# Rerouting them brought the same nets back on the slice, so the GDS step
+# adds their shapes instead.
+puts "wires: [llength [covered_stub_nets]] nets end in a covered segment"
 
 # Save
 # The database is written ahead of the extraction, which drops the router's

@@ -49,12 +49,10 @@ if {$violations > $::env(TILE_ECO_VIOLATION_LIMIT)} {
 }
 check_antennas -report_file $out_dir/eco_antenna.rpt
 
-# Route the nets with covered wire ends again
-if {$::env(TILE_ECO_ATTEMPT) < $::env(TILE_ECO_ROUTE_ATTEMPTS)
-    && [reroute_covered_stubs route_globally $::env(TILE_ECO_RETRY)]} {
-  exit
-}
-puts "wires: [llength [covered_stub_nets]] nets keep a covered wire end"
+# Count the nets with covered wire ends
+# Rerouting them brought the same nets back on the slice, so the GDS step
+# adds their shapes instead.
+puts "wires: [llength [covered_stub_nets]] nets end in a covered segment"
 
 # Save
 # The database is written ahead of the extraction, which drops the router's

@@ -1,0 +1,98 @@
+==========================================
+Tile: repair stage on the fifth pass again
+==========================================
+
+What was run
+============
+
+``make tile-eco`` and ``make tile-final`` on the fifth pass's routed
+database (``tile_fifth_pass``), with the same sign-off parasitics of it,
+after the changes below. The repair read the slice views of the slice's
+first repaired route, and the final stage and sign-off those of its
+second (``slice_repair_stage``).
+
+Causes
+======
+
+The fifth pass's sign-off, and the probes run on its final database, left
+five causes.
+
+* The enable of ``clone_1_u_result_collect.u_ss_gate`` missed setup by
+  21.2 ps. It comes from slice 0's result valid at x = 156 um and runs to
+  the cloned gate at x = 806 um through an OR at (440, 242) um, whose
+  other input is the test tree. The path from the OR's input to its
+  output makes a detour of 109 um up towards the port strip and back.
+* 22 pins broke the slew limit, worst 0.442 ns at ``wire47714/A``. Every
+  one is the input of a buffer at one end of a channel between two north
+  slices, driven from the other end, 145 um away. The channels hold no
+  cells, so the repair cannot buffer those wires, and on M3 or M5 the
+  wire alone breaks the limit.
+* Hold missed by 1.7 ps at FF on 18 endpoints
+  (``u_result_collect.data[508]`` into ``u_rotary.cossin[508]``), which
+  the repair stage had read at its margin of 10 ps.
+* LVS lost 11 M2 shapes: wire ends of 3 nm without extension after a
+  pin's point, which the GDS stream drops.
+* The route stage extracted its parasitics before it wrote the database,
+  and the extraction drops the router's patches from the wires. The
+  slice's repaired route showed what that costs at sign-off (about 8,100
+  spacing and end-of-line markers in its routing check, 21,052 via
+  enclosure markers in its DRC). The tile's fifth pass had the same order,
+  and its routing check and DRC had not been reported.
+
+Fixes
+=====
+
+* Before its repair, the stage moves each cell on a clock gate enable
+  path that misses setup, and that makes a detour of over 10 um
+  (``TILE_ECO_DETOUR``), to the middle of the pins before and after it.
+* After the repair, each net whose pin still breaks the slew limit, and
+  whose pins lie above and below the north slice row, loses its wires.
+  The global route then has no room on M2 to M6 over that row, 5 um short
+  of the slices' pin edges (``TILE_ECO_ROW_INSET``), so that those nets
+  cross it on M7.
+* The repair stage's hold margin is 15 ps (``TILE_ECO_HOLD_MARGIN``),
+  above the 10 ps of the tree and global route stages.
+* The route stage finds the nets whose wires end in such a covered
+  segment and routes them again as another attempt.
+* The route stage writes its database before it extracts.
+* The route stage gives each wired net its routed guides back, as the
+  slice's does (``slice_repair_stage``).
+
+Repair
+======
+
+The first run stopped at ``DPL-0033``: the enable's OR had been set off
+the site grid, and the detailed placer leaves such a cell where it is. The
+move now snaps the cell to the nearest site of its row. The second run:
+
+::
+
+    eco: before, SS func, setup WNS -11.9 ps, hold WNS -5.1 ps
+    eco: before, FF func, setup WNS 130.2 ps, hold WNS -27.3 ps
+    eco: _80036_ moved onto its enable path, detour 109.4 um
+    eco: repaired, SS func, setup WNS 4.0 ps, hold WNS 31.8 ps
+    eco: repaired, FF func, setup WNS 130.2 ps, hold WNS 15.0 ps
+    eco: repaired, 17 slew and capacitance violations
+    eco: 1852 cells new, moved or resized, 3607 nets touched, wires taken off 1757
+    eco: 17 slow nets cross the north row, wires taken off 17, M2 to M6 closed over 0.0 277.7 888.138 408.1 um
+
+The cloned gate's enable, which setup repair had found no move for, now
+reads +4.0 ps on placement estimates of the moved OR's nets. Hold repair
+put in 438 buffers for the higher margin, against 298 before, so twice as
+many cells and nets changed.
+
+Route
+=====
+
+=======  ==============================  ==================================
+Attempt  Nets routed                     Result
+=======  ==============================  ==================================
+1        touched nets                    ``DRT-1231`` on a flop's SI pin
+2        that net                        0 violations, 14 covered ends
+3        the 14 nets                     0 violations, 6 covered ends
+4        the 6 nets                      see below
+=======  ==============================  ==================================
+
+Each wired net got its routed guides back (570,788 guides on 71,069
+nets). The fourth attempt is the last that reroutes covered ends, since
+the stage now only counts them and the GDS step adds their shapes.
