@@ -108,6 +108,18 @@ slew            51 slew and capacitance misses       repair stage after routing
 router          144 Rect Only on the trunk's M5      trunk rule doubles width on M6 and M7 only
 ==============  ===================================  ==========================================
 
+The fifth pass's repair stage then ran again with its causes fixed
+(``tile_fifth_repair``), judged by a sign-off run of some checks only:
+
+==============  ===================================  ==========================================
+Class           Fifth pass, repaired (partial run)   Changed
+==============  ===================================  ==========================================
+setup, SS       +11.5 ps                             enable's OR pulled onto its path
+hold, FF        +5.5 ps                              repair hold margin 15 ps
+slew            16 pins, worst 0.426 ns              not mended, crossings stay on M3
+LVS             pass                                 covered wire ends added to the GDS
+==============  ===================================  ==========================================
+
 What is still open
 ==================
 

@@ -96,3 +96,70 @@ Attempt  Nets routed                     Result
 Each wired net got its routed guides back (570,788 guides on 71,069
 nets). The fourth attempt is the last that reroutes covered ends, since
 the stage now only counts them and the GDS step adds their shapes.
+
+The fourth attempt routed the six nets clean:
+
+::
+
+    eco: 0 routing violations
+    wires: 5 nets end in a covered segment
+    eco: routed, SS func, setup WNS 11.5 ps, hold WNS 29.6 ps
+    eco: routed, FF func, setup WNS 120.2 ps, hold WNS 5.9 ps
+    eco: routed, 16 slew and capacitance violations
+
+These are the stage's own extraction, not sign-off's. Setup and hold are
+met at every corner it reads. The slew misses are not mended: 16 buffer
+inputs at the spine ends of the channels still read 0.331 to 0.425 ns.
+``net47417``, one of them, runs 142 um on M3 at x = 215.5 um after its
+reroute. The global route is run with ``-allow_congestion``, under which
+it routed through the closed region instead of going up to M7, so the
+closed layers did not bind. Those nets need their layers set for the
+router in another way.
+
+Final and GDS followed (295 shapes of 17 nets with covered ends added to
+the GDS). The repair read the slice views of the slice's first repaired
+route, and the final, GDS and sign-off the views of its second.
+
+Sign-off
+========
+
+``signoff run signoff/tile.toml -D variant=base -D views=build/slice/views
+--only lvs,slack,electrical,clocks,parasitics,macros -j 14``, so not a
+whole run:
+
+::
+
+    FAIL  lvs          7 of 8 items passed, 1827 s
+          fail pending/*: nothing fails under the pending row tile:lvs: remove the row
+    PASS  parasitics   3 of 3 items passed, 2872 s
+    OPEN  electrical   7 of 13 items passed, 2872 s
+          fail slew/func/SS: 16 pins over; worst wire47685/A 0.4255 ns (at most 0.32)
+    FAIL  slack        36 of 37 items passed, 2873 s
+          fail pending/*: nothing fails under the pending row tile:slack: remove the row
+    PASS  macros       7 of 7 items passed, 2888 s
+
+Setup and hold pass in both modes at every corner; the two failures are
+the pending rows of checks that now pass, and those rows were taken out.
+
+=============================  ========================  ========================
+Figure (sign-off)              Fifth pass                Fifth pass, repaired again
+=============================  ========================  ========================
+setup, SS func                 -21.2 ps, 1 endpoint      +11.5 ps
+hold, FF                       -1.7 ps, 18 endpoints     +5.5 ps
+hold, TT and SS                +10.3 and +15.8 ps        +20.5 and +29.6 ps
+slew pins over 0.32 ns, SS     22, worst 0.442 ns        16, worst 0.426 ns
+LVS                            11 M2 shapes missing      pass
+=============================  ========================  ========================
+
+.. image:: tile_fifth_repair.png
+   :alt: routed tile after the second repair, M7 crossings over the north slices
+
+What failed or was not checked
+==============================
+
+* The slew misses above, whose cause is written under Route.
+* The clocks check had not reported when this record was written, and
+  routing, drc, power, ir, gatesim, bench and the rest were not run on
+  this database, so the routing check and DRC of a route written before
+  extraction are not yet known at this level.
+* The repair read older slice views than sign-off did.
