@@ -137,6 +137,9 @@ whole run:
     FAIL  slack        36 of 37 items passed, 2873 s
           fail pending/*: nothing fails under the pending row tile:slack: remove the row
     PASS  macros       7 of 7 items passed, 2888 s
+    OPEN  clocks       14 of 16 items passed, 3781 s
+          fail slew/func/TT: 129.98 ps (at most 60), u_weight_distributor.g_column[3].buffer_reg/CLK;
+               17 of 15547 pins over
 
 Setup and hold pass in both modes at every corner; the two failures are
 the pending rows of checks that now pass, and those rows were taken out.
@@ -158,8 +161,10 @@ What failed or was not checked
 ==============================
 
 * The slew misses above, whose cause is written under Route.
-* The clocks check had not reported when this record was written, and
-  routing, drc, power, ir, gatesim, bench and the rest were not run on
+* Clock pin slew misses 60 ps at TT on 17 pins of the weight
+  distributor's column 3, up to 130.0 ps; port register skew passes at
+  every corner. The cause was not read.
+* Routing, drc, power, ir, gatesim, bench and the rest were not run on
   this database, so the routing check and DRC of a route written before
   extraction are not yet known at this level.
 * The repair read older slice views than sign-off did.
