@@ -120,6 +120,8 @@ test-own-checks-bad-input:
 	$(MAKE) --no-print-directory check-sim-bad-inputs
 	$(MAKE) --no-print-directory check-flat-ir-bad-inputs
 	$(MAKE) --no-print-directory check-pin-order-bad-input
+	$(MAKE) --no-print-directory check-final-scan-bad-input
+	$(MAKE) --no-print-directory check-slvt-bad-input
 
 # Simulate both resets from unknown state
 test-reset-x:
@@ -181,6 +183,64 @@ test-floorplan-bad-input:
 	  --setting halo=1.08 --setting pin_edge=north --setting supply_layer=M6 \
 	  --expect-failures tests/cases/bad_floorplan/expected.txt
 
+# Show the scan items failing on an unstitched final database
+# A placement before stitching passes with its chains skipped, but the same
+# facts judged as the final database must fail every item of the chains.
+FINAL_SCAN_CASE := tests/cases/unstitched_scan
+FINAL_SCAN_FACTS := $(CHECKS_BUILD)/unstitched_scan
+FINAL_SCAN_SLICE_SETTINGS := --setting utilization=54 --setting aspect=1.5 --setting channel=12 \
+  --setting halo=1.08 --setting pin_edge=north --setting top_layer=M6 --setting supply_layer=M6
+FINAL_SCAN_TILE_SETTINGS := --setting top_layer=M7 --setting north_pin_pitch=0.96 --setting aspect=2.0
+
+.PHONY: check-final-scan-bad-input check-slvt-bad-input
+
+check-final-scan-bad-input:
+	@echo "check-final-scan-bad-input: writing the cases"
+	$(PYTHON) $(FINAL_SCAN_CASE)/make_facts.py $(FINAL_SCAN_FACTS)
+	@echo "check-final-scan-bad-input: stitched slice as the final database"
+	$(PYTHON) scripts/check_floorplan.py --level slice --final --no-pending --facts $(FINAL_SCAN_FACTS)/slice_good.json \
+	  --start-facts $(FINAL_SCAN_FACTS)/slice_good.json $(FINAL_SCAN_SLICE_SETTINGS)
+	@echo "check-final-scan-bad-input: unstitched slice as a placement"
+	$(PYTHON) scripts/check_floorplan.py --level slice --no-pending --facts $(FINAL_SCAN_FACTS)/slice_unstitched.json \
+	  --start-facts $(FINAL_SCAN_FACTS)/slice_unstitched.json $(FINAL_SCAN_SLICE_SETTINGS)
+	@echo "check-final-scan-bad-input: unstitched slice as the final database"
+	$(PYTHON) scripts/check_floorplan.py --level slice --final --facts $(FINAL_SCAN_FACTS)/slice_unstitched.json \
+	  --start-facts $(FINAL_SCAN_FACTS)/slice_unstitched.json $(FINAL_SCAN_SLICE_SETTINGS) \
+	  --expect-failures $(FINAL_SCAN_CASE)/slice_unstitched.txt
+	@echo "check-final-scan-bad-input: stitched tile as the final database"
+	$(PYTHON) scripts/check_floorplan.py --level tile --final --no-pending --facts $(FINAL_SCAN_FACTS)/tile_good.json \
+	  $(FINAL_SCAN_TILE_SETTINGS)
+	@echo "check-final-scan-bad-input: unstitched tile as the final database"
+	$(PYTHON) scripts/check_floorplan.py --level tile --final --facts $(FINAL_SCAN_FACTS)/tile_unstitched.json \
+	  $(FINAL_SCAN_TILE_SETTINGS) --expect-failures $(FINAL_SCAN_CASE)/tile_unstitched.txt
+	@echo "check-final-scan-bad-input: every case judged as expected, PASS"
+
+# Show the SLVT cap failing on a netlist of each level over it
+# Each netlist holds 3 SLVT cells of 10 and SLVT fill, so it must fail at
+# 28% and pass at 30%, which it does only with the fill left out.
+SLVT_CASE := tests/cases/slvt_over
+SLVT_BUILD := $(CHECKS_BUILD)/slvt_over
+
+check-slvt-bad-input:
+	@mkdir -p $(SLVT_BUILD)
+	@echo "check-slvt-bad-input: slice netlist against 28%"
+	@if $(call slice_cell_report,$(SLVT_CASE)/slice_final.v,$(SLVT_BUILD)/slice_cells.txt) --max-slvt-pct 28 \
+	  > $(SLVT_BUILD)/slice.log 2>&1; then cat $(SLVT_BUILD)/slice.log; echo "check-slvt-bad-input: the slice passed, FAIL"; exit 1; fi
+	@grep "SLVT share 30.0% is above 28" $(SLVT_BUILD)/slice.log \
+	  || { cat $(SLVT_BUILD)/slice.log; echo "check-slvt-bad-input: the slice failed for another reason, FAIL"; exit 1; }
+	@echo "check-slvt-bad-input: slice netlist against 30%"
+	$(call slice_cell_report,$(SLVT_CASE)/slice_final.v,$(SLVT_BUILD)/slice_cells.txt) --max-slvt-pct 30
+	@echo "check-slvt-bad-input: tile netlist against 28%"
+	@if $(PYTHON) scripts/tile_cells.py $(SLVT_CASE)/tile_final.v --title "Tile final netlist" --max-slvt-pct 28 \
+	  --out $(SLVT_BUILD)/tile_cells.rst > $(SLVT_BUILD)/tile.log 2>&1; then \
+	  cat $(SLVT_BUILD)/tile.log; echo "check-slvt-bad-input: the tile passed, FAIL"; exit 1; fi
+	@grep "SLVT share 30.0% is above 28" $(SLVT_BUILD)/tile.log \
+	  || { cat $(SLVT_BUILD)/tile.log; echo "check-slvt-bad-input: the tile failed for another reason, FAIL"; exit 1; }
+	@echo "check-slvt-bad-input: tile netlist against 30%"
+	$(PYTHON) scripts/tile_cells.py $(SLVT_CASE)/tile_final.v --title "Tile final netlist" --max-slvt-pct 30 \
+	  --out $(SLVT_BUILD)/tile_cells.rst
+	@echo "check-slvt-bad-input: both netlists judged as expected, PASS"
+
 # Read each level's constraints before routing
 test-early-slice:
 	$(SIGNOFF) run signoff/slice.toml --early $(SLICE_PLACED)
@@ -236,14 +296,21 @@ early:
 # Full sign-off of both levels, slice first
 # This rebuilds through GDS and takes hours, so CI does not run it. Every part
 # runs even when an earlier one fails, and the exit status counts them all.
+# The own checks read the final databases and netlists that sign-off judges.
 signoff: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) $(TILE_FINAL) $(TILE_GDS)
 	@failed=0; \
-	echo "signoff: slice floorplan and scan targets"; \
-	$(PYTHON) scripts/check_floorplan.py --level slice --odb $(SLICE_PLACED) \
+	echo "signoff: slice floorplan and scan targets on $(SLICE_FINAL)"; \
+	$(PYTHON) scripts/check_floorplan.py --level slice --final --odb $(SLICE_FINAL) \
 	  --floorplan $(SLICE_FLOORPLAN) $(SLICE_FLOOR_SETTINGS) || failed=$$((failed + 1)); \
-	echo "signoff: tile floorplan and scan targets"; \
-	$(PYTHON) scripts/check_floorplan.py --level tile --odb $(TILE_PLACED) \
+	echo "signoff: tile floorplan and scan targets on $(TILE_FINAL)"; \
+	$(PYTHON) scripts/check_floorplan.py --level tile --final --odb $(TILE_FINAL) \
 	  --floorplan $(TILE_FLOORPLAN) $(TILE_FLOOR_SETTINGS) || failed=$$((failed + 1)); \
+	echo "signoff: slice SLVT share of $(SLICE_FINAL:.odb=.v)"; \
+	$(call slice_cell_report,$(SLICE_FINAL:.odb=.v),$(SLICE_BUILD)/reports/6_final_cells.txt) \
+	  --max-slvt-pct $(SLICE_MAX_SLVT_PCT) || failed=$$((failed + 1)); \
+	echo "signoff: tile SLVT share of $(TILE_FINAL:.odb=.v)"; \
+	$(PYTHON) scripts/tile_cells.py $(TILE_FINAL:.odb=.v) --title "Tile final netlist" \
+	  --max-slvt-pct $(TILE_MAX_SLVT_PCT) --out $(TILE_OUT)/final_cells.rst || failed=$$((failed + 1)); \
 	echo "signoff: slice"; \
 	$(SIGNOFF) run signoff/slice.toml $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	echo "signoff: tile"; \
@@ -262,7 +329,7 @@ signoff: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) $(TILE_FINAL) $(TILE_GDS)
 	$(MAKE) --no-print-directory check-ir-share || failed=$$((failed + 1)); \
 	echo "signoff: bump feed points against the floorplan"; \
 	$(MAKE) --no-print-directory check-tile-bumps || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 10 parts failed"; \
+	echo "signoff: $$failed of 12 parts failed"; \
 	[ $$failed -eq 0 ]
 
 # Hand-off views of the slice, the base tile and the port revision

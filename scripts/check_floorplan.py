@@ -27,6 +27,7 @@ TARGETS = {
         "pin_channel_um": 12.0,
         "pin_channel_tolerance_um": 1.0,
         "far_edge_um": 5.0,
+        "block_chains": 0,
         "non_scan": (),
     },
     "tile": {
@@ -37,6 +38,7 @@ TARGETS = {
         "macros": {"mla_slice": 8},
         "channel_max_um": 12.0,
         "clock_centre_tolerance": 0.05,
+        "block_chains": 32,
         "non_scan": (
             "u_sync_core_reset.stage_first_reg",
             "u_sync_core_reset.stage_second_reg",
@@ -400,9 +402,10 @@ def matches(pattern, name):
 
 
 class Items:
-    def __init__(self, level, pending):
+    def __init__(self, level, pending, final=False):
         self.level = level
         self.pending = pending
+        self.final = final
         self.results = []
 
     def add(self, name, passed, text):
@@ -414,6 +417,10 @@ class Items:
         print(f"{status:<5} {name}: {text}" + (f" [open: {reason}]" if status == "OPEN" else ""), flush=True)
 
     def skip(self, name, text):
+        # Fail the item on the final database, which must measure every one.
+        if self.final:
+            self.add(name, False, f"{text}, so the item is not measured on the final database")
+            return
         self.results.append((name, "SKIP", text))
         print(f"SKIP  {name}: {text}", flush=True)
 
@@ -596,7 +603,7 @@ def check_keepouts(items, facts, halo_setting):
                   + (f", first at {inside[0][:2]}" if inside else ""))
 
 
-def check_scan(items, facts, expected_chains, stages):
+def check_scan(items, facts, expected_chains, stages, expected_block_chains=0):
     scan = facts["scan"]
 
     # Scan flops, less the named synchronizer stages
@@ -640,6 +647,8 @@ def check_scan(items, facts, expected_chains, stages):
     def broken(chain):
         return chain["stop"] or chain["scan_out"] != chain["scan_in"].replace("scan_in", "scan_out")
     passing = [chain for chain in chains if chain["through"]]
+    if expected_block_chains and not passing:
+        items.skip("scan/block_chains", f"no chain runs through a block in this database (planned {expected_block_chains})")
     if passing:
         wrong = [f"{chain['scan_in']} to {chain['scan_out'] or chain['stop']}" for chain in passing if broken(chain)]
         items.add("scan/block_chains", not wrong, f"{len(passing) - len(wrong)} of {len(passing)} chains run through the blocks to their own scan output"
@@ -648,7 +657,11 @@ def check_scan(items, facts, expected_chains, stages):
     # Own chains, once stitched
     own = [chain for chain in chains if not chain["through"]]
     if not any(chain["length"] for chain in own):
-        items.skip("scan/chains", f"{len(own)} chains of this level's own flip-flops are not stitched in this database")
+        # The final database fails each item that the chains would have measured.
+        reason = f"{len(own)} chains of this level's own flip-flops are not stitched in this database"
+        unmeasured = ("scan/chains", "scan/domains", "scan/coverage", "scan/enable") if items.final else ("scan/chains",)
+        for name in unmeasured:
+            items.skip(name, reason)
         return
     wrong = [f"{chain['scan_in']}: {chain['stop'] or 'ends at ' + str(chain['scan_out'])}" for chain in own if broken(chain)]
     items.add("scan/chains", len(chains) == expected_chains and not wrong,
@@ -747,7 +760,7 @@ def check_slice(items, facts, start, settings):
               + (f", not: {', '.join(wrong[:5])}" if wrong else ""))
 
     check_scan(items, facts, len([p for p in facts["ports"] if re.match(r"^scan_in(\[\d+\])?$", p["name"])]),
-               targets["non_scan"])
+               targets["non_scan"], targets["block_chains"])
     chains = len([p for p in facts["ports"] if re.match(r"^scan_in(\[\d+\])?$", p["name"])])
     items.add("scan/ports", chains == 4, f"{chains} scan inputs (planned 4 chains)")
 
@@ -880,7 +893,7 @@ def check_tile(items, facts, start, settings, variant):
               + (f", not: {', '.join(wrong[:5])}" if wrong else ""))
 
     chains = len([p for p in facts["ports"] if re.match(r"^scan_in(\[\d+\])?$", p["name"])])
-    check_scan(items, facts, chains, targets["non_scan"])
+    check_scan(items, facts, chains, targets["non_scan"], targets["block_chains"])
     items.add("scan/ports", chains == 36, f"{chains} scan inputs (planned 36: 32 through the slices, 4 at the top)")
 
 
@@ -906,6 +919,8 @@ def main():
     parser.add_argument("--keep", help="folder for the facts read from the databases")
     parser.add_argument("--expect-failures", help="file of the items that must fail, and no others")
     parser.add_argument("--no-pending", action="store_true", help="judge without the open items of signoff/pending")
+    parser.add_argument("--final", action="store_true",
+                        help="judge the final database that is signed off, on which an item that can't be measured fails")
     parser.add_argument("--dump", help=argparse.SUPPRESS)
     parser.add_argument("--out", help=argparse.SUPPRESS)
     args = parser.parse_args()
@@ -919,8 +934,9 @@ def main():
     if not args.level or not (args.odb or args.facts):
         parser.error("give --level and --odb or --facts")
     # A test case is judged without the open items.
-    items = Items(args.level, {} if args.expect_failures or args.no_pending else read_pending(args.level))
-    print(f"floorplan: {args.level} targets" + (f", variant {args.variant}" if args.level == "tile" else ""), flush=True)
+    items = Items(args.level, {} if args.expect_failures or args.no_pending else read_pending(args.level), args.final)
+    print(f"floorplan: {args.level} targets" + (f", variant {args.variant}" if args.level == "tile" else "")
+          + (", final database" if args.final else ""), flush=True)
 
     # Read the databases
     try:
