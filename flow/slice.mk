@@ -181,7 +181,7 @@ $(SLICE_VIEW_LIBS): $(SLICE_VIEWS_DIR)/mla_slice_%.lib: $(call content,$(SLICE_V
 SLICE_HOLD_MARGIN_PS ?= 10
 SLICE_HOLD_SRAM_MARGIN_PS ?= 30
 SLICE_ROUTE_ITERATIONS ?= 64
-SLICE_FINAL_SOURCE ?= 6_1_eco.odb
+SLICE_FINAL_SOURCE ?= 6_2_swap.odb
 SLICE_ECO_SLEW_MARGIN ?= 10
 SLICE_ECO_SETUP_MARGIN_PS ?= 5
 SLICE_ECO_CLOCK_SLEW_PS ?= 60
@@ -202,7 +202,7 @@ slice_backend = $(call slice_openroad,$(1),$(2),SLICE_HOLD_MARGIN_PS=$(SLICE_HOL
   SLICE_HOLD_SRAM_MARGIN_PS=$(SLICE_HOLD_SRAM_MARGIN_PS) \
   SLICE_ROUTE_ITERATIONS=$(SLICE_ROUTE_ITERATIONS) SLICE_FINAL_SOURCE=$(SLICE_FINAL_SOURCE) $(3))
 
-.PHONY: slice-eco slice-eco2 slice-clock-report slice-scan slice-cts slice-global-route slice-route slice-final slice-gds slice-signoff
+.PHONY: slice-eco slice-eco2 slice-swap slice-clock-report slice-scan slice-cts slice-global-route slice-route slice-final slice-gds slice-signoff
 
 # Scan chains by location
 slice-scan: $(SLICE_SCANNED)
@@ -347,6 +347,26 @@ $(SLICE_ECO2_DIR)/6_1_eco_guides.txt: $(call content,$(SLICE_ECO2_SOURCE) flow/c
 $(SLICE_ECO2): $(call content,$(SLICE_ECO2_REPAIRED) $(SLICE_ECO2_DIR)/6_1_eco_guides.txt flow/slice/eco_route.tcl \
   flow/common/eco.tcl flow/common/wires.tcl $(SLICE_COMMON) $(SLICE_SDC)) $(call settings,slice_eco_route)
 	$(call slice_eco_route_loop,$(SLICE_ECO2_DIR),$(SLICE_ECO2_REPAIRED),6_2_eco,$@)
+
+# Threshold voltage swap on sign-off's parasitics of the repaired slice
+# The second round's source and parasitics serve it. A swap keeps every
+# wire, so the stage needs no route, and the final stage fills nothing new.
+SLICE_SWAP := $(SLICE_BUILD)/6_2_swap.odb
+SLICE_SWAP_SETUP_MARGIN_PS ?= 5
+SLICE_SWAP_HOLD_MARGIN_PS ?= 5
+SLICE_SWAP_ROUNDS ?= 8
+
+slice-swap: $(SLICE_SWAP)
+
+$(eval $(call settings_rule,slice_swap,flow/slice/vt_swap.tcl flow/common/vt_swap.tcl $(SLICE_COMMON)))
+$(SLICE_SWAP): $(call content,$(SLICE_ECO2_SOURCE) $(SLICE_ECO2_SIGNOFF)/parasitics/SS.spef \
+  flow/slice/vt_swap.tcl flow/common/vt_swap.tcl flow/common/eco.tcl $(SLICE_COMMON) $(SLICE_SDC)) \
+  $(call settings,slice_swap)
+	$(call slice_backend,flow/slice/vt_swap.tcl,$(SLICE_LOGS)/6_2_swap.log,\
+	  SLICE_SWAP_SOURCE=$(SLICE_ECO2_SOURCE) SLICE_SWAP_PARASITICS=$(SLICE_ECO2_SIGNOFF)/parasitics \
+	  SLICE_SWAP_OUTPUT=$@ SLICE_SWAP_SETUP_MARGIN_PS=$(SLICE_SWAP_SETUP_MARGIN_PS) \
+	  SLICE_SWAP_HOLD_MARGIN_PS=$(SLICE_SWAP_HOLD_MARGIN_PS) SLICE_SWAP_ROUNDS=$(SLICE_SWAP_ROUNDS) \
+	  SLICE_MAX_SLVT_PCT=$(SLICE_MAX_SLVT_PCT))
 
 # Fill and final database
 slice-final: $(SLICE_FINAL)

@@ -96,7 +96,7 @@ TILE_ECO_DETOUR ?= 10
 TILE_ECO_ROW_INSET ?= 5
 TILE_ECO_VIOLATION_LIMIT ?= 10
 TILE_ECO_ROUTE_ATTEMPTS ?= 6
-TILE_FINAL_SOURCE ?= 5_1_eco.odb
+TILE_FINAL_SOURCE ?= 5_2_swap.odb
 TILE_PROBE_ROUNDS ?= 3
 
 # Kit Liberty unzipped for this build
@@ -262,9 +262,42 @@ $(TILE_OUT)/5_1_eco.odb: $(call content,$(TILE_OUT)/5_1_eco_repaired.odb $(TILE_
 	  input=$$retry; \
 	done; echo "eco: the route stopped $(TILE_ECO_ROUTE_ATTEMPTS) times"; exit 1
 
+# Threshold voltage swap on sign-off's parasitics of the repaired tile
+# A swap keeps every wire, so the stage needs no route.
+.PHONY: tile-swap
+TILE_SWAP_SOURCE_DIR := $(TILE_BUILD)/$(TILE_VARIANT)-swap-source
+TILE_SWAP_PARASITICS := $(TILE_SWAP_SOURCE_DIR)/signoff/parasitics
+TILE_SWAP_SETUP_MARGIN_PS ?= 5
+TILE_SWAP_HOLD_MARGIN_PS ?= 5
+TILE_SWAP_ROUNDS ?= 8
+TILE_MAX_SLVT_PCT ?= 28
+
+tile-swap: $(TILE_OUT)/5_2_swap.odb
+
+$(TILE_SWAP_SOURCE_DIR)/6_final.odb: $(call content,$(TILE_OUT)/5_1_eco.odb flow/tile/final.tcl \
+  $(TILE_STAGE_SCRIPTS)) $(call settings,tile_$(TILE_VARIANT)_eco_source)
+	@mkdir -p $(@D)
+	$(call tile_openroad,flow/tile/final.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_swap_source.log,\
+	  TILE_OUT=$(@D) TILE_FINAL_SOURCE=../$(TILE_VARIANT)/5_1_eco.odb)
+
+$(TILE_SWAP_PARASITICS)/SS.spef: $(call content,$(TILE_SWAP_SOURCE_DIR)/6_final.odb signoff/tile.toml)
+	$(SIGNOFF) run signoff/tile.toml --only parasitics -D variant=$(TILE_VARIANT)-swap-source \
+	  -D views=$(TILE_SLICE_VIEWS) -j $(TILE_THREADS) --out $(TILE_SWAP_SOURCE_DIR)/signoff \
+	  > $(TILE_LOGS)/$(TILE_VARIANT)_swap_parasitics.log 2>&1 \
+	  || { tail -n 20 $(TILE_LOGS)/$(TILE_VARIANT)_swap_parasitics.log; echo "vt swap: sign-off's parasitics failed"; exit 1; }
+
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_swap,flow/tile/vt_swap.tcl flow/common/vt_swap.tcl $(TILE_STAGE_SCRIPTS)))
+$(TILE_OUT)/5_2_swap.odb: $(call content,$(TILE_SWAP_SOURCE_DIR)/6_final.odb $(TILE_SWAP_PARASITICS)/SS.spef \
+  flow/tile/vt_swap.tcl flow/common/vt_swap.tcl flow/common/eco.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC) \
+  $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_swap)
+	$(call tile_openroad,flow/tile/vt_swap.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_swap.log,\
+	  TILE_SWAP_SOURCE=$(TILE_SWAP_SOURCE_DIR)/6_final.odb TILE_SWAP_PARASITICS=$(TILE_SWAP_PARASITICS) \
+	  TILE_SWAP_SETUP_MARGIN_PS=$(TILE_SWAP_SETUP_MARGIN_PS) TILE_SWAP_HOLD_MARGIN_PS=$(TILE_SWAP_HOLD_MARGIN_PS) \
+	  TILE_SWAP_ROUNDS=$(TILE_SWAP_ROUNDS) TILE_MAX_SLVT_PCT=$(TILE_MAX_SLVT_PCT))
+
 # Fill, final database and GDS
-# The final stage reads the repaired database, or the routed one where
-# TILE_FINAL_SOURCE names it.
+# The final stage reads the swapped database, or the routed or repaired one
+# where TILE_FINAL_SOURCE names it.
 tile-final: $(TILE_OUT)/6_final.gds
 
 $(eval $(call settings_rule,tile_$(TILE_VARIANT)_final,flow/tile/final.tcl $(TILE_STAGE_SCRIPTS)))

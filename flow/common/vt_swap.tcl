@@ -1,0 +1,215 @@
+# Threshold voltage swap after routing
+
+# The kit's three flavors of a cell share one footprint and one set of pin
+# shapes and differ only in the implant layers, so a swap keeps every wire
+# and via. The stage mends the last setup and hold misses on a routed
+# database without routing again.
+package require json
+
+# Flavors, fastest first
+set swap_flavors {SL L R}
+
+# Name of a cell's master in another flavor, or empty
+proc flavor_of {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base flavor]} {
+    return $flavor
+  }
+  return ""
+}
+
+proc flavor_master {master flavor} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> base]} {
+    return ""
+  }
+  set name $base$flavor
+  set cells [get_lib_cells -quiet */$name]
+  if {[llength $cells] == 0} {
+    return ""
+  }
+  foreach cell $cells {
+    if {[get_property $cell dont_use]} {
+      return ""
+    }
+  }
+  return $name
+}
+
+# Data cells of each path that misses, worst first
+# Each path is a list of slack in ps and the instances that it passes,
+# from the startpoint's register to the last gate before the endpoint.
+proc missing_paths {delay scene limit_ps count} {
+  sta::redirect_string_begin
+  report_checks -path_delay $delay -scenes $scene -group_path_count $count \
+    -endpoint_path_count 1 -slack_max $limit_ps -format json
+  set text [sta::redirect_string_end]
+  if {[string trim $text] eq ""} {
+    return {}
+  }
+  set report [json::json2dict $text]
+  if {![dict exists $report checks]} {
+    flow_fail "vt swap: report_checks gave no checks section"
+  }
+  set paths {}
+  foreach check [dict get $report checks] {
+    if {![dict exists $check source_path] || ![dict exists $check slack]} {
+      flow_fail "vt swap: a path without its source path or slack"
+    }
+    set instances {}
+    set endpoint [dict get $check endpoint]
+    foreach point [dict get $check source_path] {
+      set name [dict get $point instance]
+      if {$name eq "" || [string match "$name/*" $endpoint]} {
+        continue
+      }
+      if {[lsearch -exact $instances $name] < 0} {
+        lappend instances $name
+      }
+    }
+    lappend paths [list [expr {[dict get $check slack] * 1e12}] $instances]
+  }
+  return $paths
+}
+
+# Master of an instance named as the timer names it
+# Report names carry brackets that a pattern would read, so the lookup is exact.
+proc master_of {name} {
+  set inst [sta::find_instance $name]
+  if {$inst eq "NULL" || $inst eq ""} {
+    flow_fail "vt swap: no instance $name"
+  }
+  return [get_property $inst ref_name]
+}
+
+# Swap one cell and log it
+proc swap_cell {name master} {
+  global swap_log
+  set inst [sta::find_instance $name]
+  set old [get_property $inst ref_name]
+  replace_cell $inst $master
+  lappend swap_log [list $name $old $master]
+}
+
+# Worst slack of one kind over a list of scenes
+# The kit's Liberty counts time in ps, which the reports then use.
+proc worst_of {delay scenes} {
+  set worst 1e9
+  foreach scene $scenes {
+    set slack [sta::worst_slack -$delay -scene $scene]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Speed up each cell of the setup misses
+# A cell moves to the fastest flavor in one step. The round ends when no
+# path misses or no cell on the missing paths can be made faster.
+proc swap_for_setup {scene margin_ps rounds} {
+  global swap_flavors
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [missing_paths max $scene $margin_ps 1000]
+    if {[llength $paths] == 0} {
+      puts "vt swap: setup round $round, no path below $margin_ps ps"
+      return
+    }
+    set swapped 0
+    foreach path $paths {
+      foreach name [lindex $path 1] {
+        set master [master_of $name]
+        if {[flavor_of $master] in {"" SL}} {
+          continue
+        }
+        set faster [flavor_master $master SL]
+        if {$faster ne ""} {
+          swap_cell $name $faster
+          incr swapped
+        }
+      }
+    }
+    puts [format "vt swap: setup round %d, %d paths below %.1f ps, worst %.1f ps, %d cells made faster" \
+      $round [llength $paths] $margin_ps [lindex [lindex $paths 0] 0] $swapped]
+    if {$swapped == 0} {
+      return
+    }
+  }
+}
+
+# Slow down cells of the hold misses
+# A cell moves one flavor slower at a time, and a move that takes the
+# slow corner's setup slack of the design below the margin is undone.
+proc swap_for_hold {scenes setup_scene margin_ps setup_margin_ps rounds} {
+  global swap_flavors
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths {}
+    foreach scene $scenes {
+      lappend paths {*}[missing_paths min $scene $margin_ps 1000]
+    }
+    if {[llength $paths] == 0} {
+      puts "vt swap: hold round $round, no path below $margin_ps ps"
+      return
+    }
+    set setup_floor [expr {min($setup_margin_ps, [worst_of max $setup_scene])}]
+    set swapped 0
+    set undone 0
+    foreach path $paths {
+      foreach name [lindex $path 1] {
+        set master [master_of $name]
+        set flavor [flavor_of $master]
+        set index [lsearch -exact $swap_flavors $flavor]
+        if {$index < 0 || $index == [llength $swap_flavors] - 1} {
+          continue
+        }
+        set slower [flavor_master $master [lindex $swap_flavors [expr {$index + 1}]]]
+        if {$slower eq ""} {
+          continue
+        }
+        swap_cell $name $slower
+        if {[worst_of max $setup_scene] < $setup_floor} {
+          swap_cell $name $master
+          incr undone
+        } else {
+          incr swapped
+        }
+      }
+    }
+    puts [format "vt swap: hold round %d, %d paths below %.1f ps, %d cells made slower, %d moves undone" \
+      $round [llength $paths] $margin_ps $swapped $undone]
+    if {$swapped == 0} {
+      return
+    }
+  }
+}
+
+# Share of SLVT cells among standard cells
+proc slvt_share {} {
+  set total 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    set flavor [flavor_of [$master getName]]
+    if {$flavor eq ""} {
+      continue
+    }
+    incr total
+    if {$flavor eq "SL"} {
+      incr slvt
+    }
+  }
+  return [expr {$total ? 100.0 * $slvt / $total : 0.0}]
+}
+
+# Write the swaps, one line a cell
+proc write_swap_log {path} {
+  global swap_log
+  set handle [open $path w]
+  puts $handle "# instance old_master new_master, in the order made"
+  foreach entry $swap_log {
+    puts $handle [join $entry " "]
+  }
+  close $handle
+}
+set swap_log {}
