@@ -102,6 +102,49 @@ proc worst_of {delay scenes} {
   return $worst
 }
 
+# Speed up the drivers of slew misses
+# A faster flavor drives harder, and a net's slew falls with its driver's.
+proc swap_for_slew {rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        lappend pins $name
+      }
+    }
+    if {[llength $pins] == 0} {
+      puts "vt swap: slew round $round, no pin over its limit"
+      return
+    }
+    set swapped 0
+    foreach name [lsort -unique $pins] {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [get_cells -of_objects $driver]
+        set master [get_property $inst ref_name]
+        if {[flavor_of $master] in {"" SL}} {
+          continue
+        }
+        set faster [flavor_master $master SL]
+        if {$faster ne ""} {
+          swap_cell [get_full_name $inst] $faster
+          incr swapped
+        }
+      }
+    }
+    puts "vt swap: slew round $round, [llength $pins] pins over their limit, $swapped drivers made faster"
+    if {$swapped == 0} {
+      return
+    }
+  }
+}
+
 # Speed up each cell of the setup misses
 # A cell moves to the fastest flavor in one step. The round ends when no
 # path misses or no cell on the missing paths can be made faster.

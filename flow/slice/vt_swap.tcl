@@ -31,6 +31,9 @@ set_propagated_clock [all_clocks]
 set_platform_dont_use
 report_eco_corners before $all_corners [get_ports scan_en] $report_dir/6_2_swap_electrical_before.rpt
 
+# Speed up the drivers of slew misses
+swap_for_slew 2
+
 # Speed up the setup misses in func
 set_case_analysis 0 [get_ports scan_en]
 swap_for_setup $slow_corner $::env(SLICE_SWAP_SETUP_MARGIN_PS) $::env(SLICE_SWAP_ROUNDS)

@@ -41,6 +41,9 @@ set_false_path -setup -from [get_ports {scan_in[*]}]
 set test_ports [get_ports {scan_en test_mode}]
 report_eco_corners before $all_corners $test_ports $out_dir/swap_electrical_before.rpt
 
+# Speed up the drivers of slew misses
+swap_for_slew 2
+
 # Speed up the setup misses in func
 set_case_analysis 0 $test_ports
 swap_for_setup $slow_corner $::env(TILE_SWAP_SETUP_MARGIN_PS) $::env(TILE_SWAP_ROUNDS)
