@@ -170,6 +170,21 @@ proc pull_enable_paths {detour_um} {
 }
 pull_enable_paths $::env(TILE_ECO_DETOUR)
 
+# Split slow clock nets
+# The fifth pass kept 17 clock pins of the weight distributor's column 3
+# at 130 ps, against the limit of 60 ps at TT, on one leaf net.
+split_slow_clock_nets $::env(TILE_ECO_CLOCK_SLEW_PS)
+
+# Read the parasitics again
+# The estimator stops at EST-0104 after the split made nets outside the
+# resizer. Nets that the split moved keep the part of sign-off's figures
+# that still fits them.
+set_platform_rc
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $parasitics_dir/$corner.spef
+}
+
 # Repair slew with a margin
 repair_design -slew_margin $::env(TILE_ECO_SLEW_MARGIN) -cap_margin $::env(TILE_ECO_SLEW_MARGIN)
 
