@@ -230,11 +230,13 @@ management     ``mrst_n``  mclk    ``u_sync_manage_reset``                   ``r
 =============  ==========  ======  ========================================  ==================================
 
 Both resets are asynchronous and active low at the tile, and you may
-assert and release them at any time. Each synchronizer asserts its reset at
-once and releases it on the second clock edge after the pin rises. The
-logic uses the synchronized reset synchronously, because the kit's scan
-flip-flops have no asynchronous reset. The slices take ``rst_n`` from the
-top as a registered synchronous reset, one cycle behind the top.
+assert and release them at any time. You may also pulse a reset while its
+clock is stopped, and it takes effect at that clock's first edges. Each
+synchronizer asserts its reset at once and releases it on the second clock
+edge after the pin rises. The logic uses the synchronized reset
+synchronously, because the kit's scan flip-flops have no asynchronous
+reset. The slices take ``rst_n`` from the top as a registered synchronous
+reset, one cycle behind the top.
 
 No port accepts a transfer while its domain is in reset, from the fall of
 the reset pin to the second clock edge after it rises. The pin closes the
@@ -245,9 +247,11 @@ own clock, pin to pin.
 A core reset alone ends any job and returns every core register to its
 reset value, while the management side keeps running. While the core is
 in reset, the register port acknowledges each access within 8 ``mclk``
-cycles, reads return 0 and writes are dropped. A management reset alone
-abandons the access in flight and leaves the job running. The interface
-description's section When requests meet gives the other cases.
+cycles, counted from the rise of ``reg_req``, or from the fall of
+``rst_n`` for an access already in flight. Reads then return 0 and writes
+are dropped. A management reset alone abandons the access in flight and
+leaves the job running. The interface description's section When requests
+meet gives the other cases.
 
 In ``shift``, ``test_mode`` is high and bypasses each synchronizer, so the
 tester controls reset straight from the pins. The six synchronizer stages

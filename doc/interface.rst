@@ -49,7 +49,8 @@ any cycle, and a source may drop valid in any cycle, so a stream can pause
 anywhere, mid-tile included.
 
 The ``reg_`` ports are on ``mclk`` and use a four-phase handshake. You
-raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` steady.
+raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` steady,
+and hold them steady while ``reg_req`` is high.
 The tile raises ``reg_ack`` when the access is done, with ``reg_rdata``
 valid for a read. You then drop ``reg_req``, and the tile drops
 ``reg_ack``. The next request may be raised once ``reg_ack`` is low.
@@ -87,7 +88,7 @@ Address  Name             Access  Reset         Content
 0x000    ID               R       0x4D4C4131    block identity
 0x004    CONTROL          W       0             bit 0 START: begin a job
 0x008    STATUS           R       0             bit 0 BUSY, bit 1 DONE, bit 2 ERROR (ERROR is not 0)
-0x00C    ERROR            R/W1C   0             bits 3:0 code of the first error; any write clears it
+0x00C    ERROR            R/WC    0             bits 3:0 code of the first error; a write of any value clears it
 0x010    BATCH            R/W     8             B, 1 to 12
 0x014    SEGMENTS         R/W     224           segments of a GEMV1 tile, 4 to 224, a multiple of 4
 0x018    K_TILES          R/W     4             GEMV1 tiles of a row group, 1 to 4
@@ -99,20 +100,24 @@ Address  Name             Access  Reset         Content
 0x030    INV_N_KV         R/W     0x3B000000    FP32, 1/N of the KV latent
 0x034    INV_N_Q          R/W     0x3A2AAAAB    FP32, 1/N of the query latent
 0x040    CYCLES           R       0             cycles from START to DONE, counting while BUSY
-0x044    GEMV1_BEATS      R       0             GEMV1 activation beats taken
+0x044    GEMV1_BEATS      R       0             GEMV1 activation beats issued to the slices
 0x048    GEMV2_BEATS      R       0             GEMV2 beats broadcast
 0x04C    GEMV2_CYCLES     R       0             cycles from the first GEMV2 beat to the last, inclusive
 0x050    RMS_LATENCY      R       0             bits 7:0 KV loop, bits 15:8 query loop, in cycles
 0x054    RECORDS          R       0             records taken at ``lat_``
 =======  ===============  ======  ============  =======================================================
 
-START clears DONE, the counters and RMS_LATENCY. Each beat of
-GEMV1_BEATS and GEMV2_BEATS is 256 MACs. Scale-fetch beats at B = 1 are
-not counted.
+START clears DONE, the counters and RMS_LATENCY. A START refused with
+BAD_SETTING changes nothing but ERROR. Each beat of GEMV1_BEATS and
+GEMV2_BEATS is 256 MACs. Scale-fetch beats at B = 1 are not counted.
+During a job GEMV1_BEATS is at most 8 beats behind the activation port, and
+RECORDS counts a record once its scale beat has been taken.
 
-CONTROL reads as 0. A write to a read-only register is ignored and is no
-error. A setting keeps all 32 bits written, reads back as written, and is
-checked against its range only at START.
+CONTROL reads as 0. A write to CONTROL with bit 0 low does nothing and sets
+no error, during a job too, and bits 31:1 are ignored. A write to a
+read-only register is ignored and is no error. A setting keeps all 32 bits
+written, reads back as written, and is checked against its range only at
+START.
 
 Error codes
 -----------
@@ -141,13 +146,18 @@ ERROR written as an error occurs            the write clears first, the new erro
 ``lat_ready`` held low                      the tile holds its beat; the job pauses once its buffers
                                             are full, and no data is lost
 a stream pausing mid-tile                   the job waits; results do not change
-an access while the core is in reset        acknowledged within 8 ``mclk`` cycles; reads give 0,
-                                            writes are dropped
+an access while the core is in reset        acknowledged within 8 ``mclk`` cycles of the rise of
+                                            ``reg_req``, or of the fall of ``rst_n`` for an access
+                                            already in flight; reads give 0, writes are dropped
 a core reset during a job                   the job ends; all core registers take their reset values
 a management reset during an access         the access is abandoned; a write that reached the core
                                             takes effect; the job goes on
 an access in the first cycle after a reset  served normally, with the register's real value
 ==========================================  ==========================================================
+
+For a core reset, the first cycle after the reset at the register port is
+the ``mclk`` cycle that follows the second ``mclk`` edge after ``rst_n``
+rises, where the bridge's own synchronizer releases.
 
 Slice ports
 ===========

@@ -80,18 +80,19 @@ Each weight tile is 8 x S beats, where S is the tile's segment count. Beat
 8w + s carries word w (0 to S-1) for slice s. Byte 8r + e of the data is
 the INT8 weight of the slice's row r (0 to 3) for element e of segment w.
 ``wgt_scale`` is the E8M0 scale of row (w mod 4) of block (w div 4) of
-that slice. Tiles follow each other with no gap, in job order: for each
-GEMV1 row group, its k-tiles, and then for each head, its GEMV2 row
-groups.
+that slice. In a GEMV2 tile, segment w multiplies elements 8w to 8w + 7 of
+the normalized query latent. Tiles follow each other with no gap, in job
+order: for each GEMV1 row group, its k-tiles, and then for each head, its
+GEMV2 row groups.
 
 Activation stream
 -----------------
 
 A job's activation stream begins with 16 cos/sin beats for each token,
 token outer. Beat b of token t carries rotary pairs 2b and 2b+1 as four
-16-bit fields: cos and sin of pair 2b in bytes 0 to 3, cos and sin of pair
-2b+1 in bytes 4 to 7, each in Q1.14 two's complement. Their ``act_scale``
-is ignored.
+16-bit fields, each in Q1.14 two's complement. The cos of pair 2b is in
+bits 15:0 and its sin in bits 31:16, and those of pair 2b+1 are in bits
+47:32 and 63:48. The ``act_scale`` of a cos/sin beat is ignored.
 
 The GEMV1 beats follow. For each row group and each k-tile, segment 0 to
 S-1 and within a segment token 0 to B-1, a beat carries the 8 INT8
@@ -118,8 +119,9 @@ Formats
 
 An MX INT8 block is 32 two's complement INT8 elements and an E8M0 scale
 byte X. Element q stands for q x 2^(X - 127 - 6). Inputs may use every
-code, -128 and X = 255 included. Outputs use -127 to 127, and X = 0 only
-for a block that is all zero.
+code, -128 and X = 255 included. Scale code 255, NaN in the MX formats, is
+not supported as NaN. The tile reads it as 2^128 and gives finite results.
+Outputs use -127 to 127, and X = 0 only for a block that is all zero.
 
 FP32 arithmetic follows IEEE 754 binary32 with four exceptions, which
 keep the hardware small and make every result a finite number:
@@ -305,15 +307,15 @@ Each handshake pin reaches one flop or a very few, so that the port
 budgets hold with the strip's wires. The ``wgt_`` and ``act_`` ports take
 a beat into a register whenever valid and ready are both high. Their
 credit counters, which the sequencer fills, count the registered beats a
-cycle later. The ready flag therefore reserves one credit for a beat that
-may be taken in the current cycle. With valid held high the port takes a
-beat every cycle while credits last. When valid is low at the last
-credit, ready falls for one cycle.
+cycle later. The next ready flag therefore takes off the beat taken in
+the current cycle, if any, as well as the registered one. With valid held
+high the port takes a beat every cycle while credits last, and at the
+last credit ready stays high until a beat is taken.
 
 The next ready flag compares the credits, with the grant added and the
-beat not yet taken off, with 0, 1 and 2. The registered beat and the
-ready flag, which sit at the pins across the strip, select among the
-three results last.
+beats not yet taken off, with 0, 1 and 2. The registered beat and this
+cycle's transfer (valid and ready), which come from the pins across the
+strip, select among the three results last.
 
 The ``lat_`` port has one output register, which drives ``lat_data``
 directly. Its data flops take the queue head in every cycle that
@@ -322,7 +324,9 @@ enable is the valid flop alone. ``lat_data`` is steady only while
 ``lat_valid`` is high. ``lat_ready`` reaches only ``lat_valid`` and the
 record flag. After a transfer the register is empty for one cycle, so the
 port offers at most one beat every two cycles. A record of B + 1 beats
-then takes 2B + 2 cycles, far below the row group's compute time.
+then takes at least 2B + 2 cycles, far below the row group's compute time.
+KV and rotary records can take longer, since they leave at the pace of the
+KV read-back and of the rotary unit.
 
 The output packer's queue holds 13 beats, one record at B = 12. A
 one-hot read select, one flop for each entry, picks the entry to read, and
@@ -571,6 +575,9 @@ core        ``clk``   0.8333 ns (1.2 GHz)   10 ns         all but the register b
                                                           management side
 management  ``mclk``  4 ns, asynchronous    10 ns         register bridge, management side
 ==========  ========  ====================  ============  ================================
+
+Either clock may run slower than its rated frequency, in any ratio to the
+other.
 
 ``rst_n`` resets the core and ``mrst_n`` the management side. Both are
 asynchronous and active low at the tile. Each is synchronized in its own
