@@ -84,7 +84,7 @@ reason = "flip-flops become scan flip-flops and the top's chains are stitched du
 scheme = "reset"
 from = ["rst_n", "mrst_n"]
 modes = ["func"]
-reason = "outside pins, each asserted at once and released on its own clock by a sync_reset"
+reason = "outside pins, each asserted at once and released on its own clock by a sync_reset; the register bridge's own sync_reset of rst_n on mclk reaches the bridge's state machine only through the two stages of u_sync_core_running, which take its fall as well as its rise on mclk"
 
 [[crossing]]
 scheme = "other"
@@ -106,12 +106,13 @@ reason = "scan_en is 0 in func, so each scan input reaches only SI pins that no 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_bridge.request_level_reg"]
-reason = "request level of the four-phase handshake, brought to clk by u_sync_request"
+gated_by = ["u_sync_manage_reset.stage_second_reg"]
+reason = "request level of the four-phase handshake, brought to clk by u_sync_request; the synchronized management reset clears it at the synchronizer's input from the fall of mrst_n, before request_level itself is cleared at an mclk edge"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_bridge.ack_level_reg"]
-reason = "acknowledge level, brought to mclk by u_sync_ack; the core reset reaches mclk through u_sync_core_reset, under the reset entry"
+reason = "acknowledge level, brought to mclk by u_sync_ack; the core reset's assertion and release reach the bridge's mclk state machine through u_sync_core_reset and then u_sync_core_running, under the reset entry, and the core reset does not clear the acknowledge, which falls only after the request"
 
 [[crossing]]
 scheme = "qualified"

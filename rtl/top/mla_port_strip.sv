@@ -85,15 +85,21 @@ module mla_port_strip (
   end
 
   // Register the input beats
-  // Each valid pin reaches one flop. The credit counters take the beats a
-  // cycle later from these flops.
+  // Each valid pin reaches this flop and its port's ready flop. The credit
+  // counters take the beats a cycle later from these flops.
+  logic wgt_transfer;
+  logic act_transfer;
+
+  assign wgt_transfer = wgt_valid & wgt_ready_q;
+  assign act_transfer = act_valid & act_ready_q;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       wgt_beat_valid <= 1'b0;
       act_beat_valid <= 1'b0;
     end else begin
-      wgt_beat_valid <= wgt_valid & wgt_ready_q;
-      act_beat_valid <= act_valid & act_ready_q;
+      wgt_beat_valid <= wgt_transfer;
+      act_beat_valid <= act_transfer;
     end
   end
 
@@ -105,21 +111,21 @@ module mla_port_strip (
   end
 
   // Count credits from the registered beats
-  // The counter still holds a beat taken in this cycle, so the ready flag
-  // reserves a credit for it whenever ready is high. With valid held high
-  // this equals the exact count; with valid low at the last credit, ready
-  // drops for one cycle, which the protocol allows.
+  // The counter still counts a beat taken in this cycle as a credit, so the
+  // ready flag takes that beat off itself. At the last credit ready
+  // therefore stays high until a beat is taken.
   assign wgt_credits_next = wgt_credits + (wgt_grant_q ? {1'b0, wgt_grant_beats_q} : 12'd0)
                           - {11'd0, wgt_beat_valid};
   assign act_credits_next = act_credits + (act_grant_q ? act_grant_beats_q : 4'd0)
                           - {3'd0, act_beat_valid};
 
-  // Compare the credits before the beat is taken off
-  // The next ready flag is credits + grant - beat > ready. The comparisons
-  // of credits + grant with 0, 1 and 2 come first, and the beat and ready
-  // flops, which sit at the pins across the strip, select among them last.
-  // The comparisons are kept, so that synthesis does not fold the late
-  // flops back into the compare.
+  // Compare the credits before the beats are taken off
+  // The next ready flag is high while credits + grant exceed the registered
+  // beat plus this cycle's transfer. The comparisons of credits + grant with
+  // 0, 1 and 2 come first, and the beat flop and the transfer, which come
+  // from the pins across the strip, select among them last. The comparisons
+  // are kept, so that synthesis does not fold the late flops and pins back
+  // into the compare.
   logic [12:0] wgt_credits_granted;
   logic [4:0]  act_credits_granted;
   (* keep *) logic [2:0] wgt_above;
@@ -141,9 +147,9 @@ module mla_port_strip (
       act_ready_q <= 1'b0;
     end else begin
       wgt_credits <= wgt_credits_next;
-      wgt_ready_q <= wgt_above[{1'b0, wgt_ready_q} + {1'b0, wgt_beat_valid}];
+      wgt_ready_q <= wgt_above[{1'b0, wgt_transfer} + {1'b0, wgt_beat_valid}];
       act_credits <= act_credits_next;
-      act_ready_q <= act_above[{1'b0, act_ready_q} + {1'b0, act_beat_valid}];
+      act_ready_q <= act_above[{1'b0, act_transfer} + {1'b0, act_beat_valid}];
     end
   end
 

@@ -737,7 +737,7 @@ module mla_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    rdb_block <= 6'd16 + {1'b0, segment[6:2]};
+    rdb_block <= 6'd16 + segment[7:2];
     rdb_token <= token;
     rdb_part <= segment[1:0];
   end
