@@ -25,6 +25,7 @@
       "+test=registers",
       "+test=pauses +case=b1 +seed=2",
       "+test=pauses +case=b12 +seed=3",
+      "+test=b1 +case=q_groups_33_b1",
       "+test=two_jobs"
     ]
   },

@@ -28,6 +28,16 @@ CASES = {
     "square_sums": dict(BATCH=4, SEGMENTS=4, K_TILES=1, KV_GROUPS=1, Q_GROUPS=1, OUT_GROUPS=1, HEADS=1),
 }
 
+# Cases seeded after the sweep
+# Their seeds follow the sweep's, so that every earlier case keeps its seed.
+# smallest_job is the smallest job that the settings allow, and the
+# q_groups_33 cases take GEMV2 through query blocks 32 and up.
+MORE_CASES = {
+    "smallest_job": dict(BATCH=1, SEGMENTS=4, K_TILES=1, KV_GROUPS=1, Q_GROUPS=1, OUT_GROUPS=1, HEADS=1),
+    "q_groups_33_b1": dict(BATCH=1, SEGMENTS=4, K_TILES=1, KV_GROUPS=1, Q_GROUPS=33, OUT_GROUPS=2, HEADS=1),
+    "q_groups_33_b4": dict(BATCH=4, SEGMENTS=4, K_TILES=1, KV_GROUPS=1, Q_GROUPS=33, OUT_GROUPS=2, HEADS=1),
+}
+
 # Crafted cases
 # Each token owns one segment of every block, whose activations are seven
 # elements of 127 and one of 1, so that a row's weights in that segment set
@@ -715,6 +725,28 @@ def write_case(folder, settings, job, activation, weight, latent):
                                       lengths["gemv1_beats"], lengths["gemv2_beats"], lengths["records"]], 8)
 
 
+def check_late_query_blocks(name, settings, activation, weight, latent):
+    """Stop unless every GEMV2 record changes when the weights of query blocks 32 and up are zero."""
+    gemv1_tiles = (settings["KV_GROUPS"] + model.ROTARY_GROUPS + settings["Q_GROUPS"]) * settings["K_TILES"]
+    gemv2_beats = model.SLICES * model.SEGMENTS_PER_BLOCK * settings["Q_GROUPS"]
+    first_late = model.SLICES * model.SEGMENTS_PER_BLOCK * 32
+    cleared = list(weight)
+    for tile in range(settings["HEADS"] * settings["OUT_GROUPS"]):
+        start = model.SLICES * settings["SEGMENTS"] * gemv1_tiles + tile * gemv2_beats
+        for index in range(start + first_late, start + gemv2_beats):
+            cleared[index] = (cleared[index][0], 0)
+
+    # Compare record by record
+    changed = model.Job(settings, activation, cleared).run()
+    record_beats = settings["BATCH"] + 1
+    first_record = settings["KV_GROUPS"] + model.ROTARY_GROUPS
+    for record in range(first_record, first_record + settings["HEADS"] * settings["OUT_GROUPS"]):
+        beats = slice(record * record_beats, (record + 1) * record_beats)
+        if latent[beats] == changed[beats]:
+            sys.exit(f"{name}: GEMV2 record {record} does not depend on query blocks 32 and up")
+    print(f"{name}: every GEMV2 record depends on query blocks 32 and up")
+
+
 def generate(name, sizes, root, seed):
     rng = random.Random(seed)
     settings = full_settings(sizes)
@@ -732,6 +764,8 @@ def generate(name, sizes, root, seed):
     print(f"{name}: running the model")
     job = model.Job(settings, activation, weight)
     latent = job.run()
+    if settings["Q_GROUPS"] > 32:
+        check_late_query_blocks(name, settings, activation, weight, latent)
     write_case(root / "tests" / "cases" / name, settings, job, activation, weight, latent)
     lengths = job.lengths
     statistics = job.statistics
@@ -742,12 +776,15 @@ def generate(name, sizes, root, seed):
 
 def main():
     root = Path(__file__).resolve().parent.parent
-    names = sys.argv[1:] or list(CASES) + ["rsqrt_sweep"]
+    names = sys.argv[1:] or list(CASES) + ["rsqrt_sweep"] + list(MORE_CASES)
     for index, name in enumerate(CASES):
         if name in names:
             generate(name, CASES[name], root, seed=1000 + index)
     if "rsqrt_sweep" in names:
         rsqrt_sweep(root, seed=1000 + len(CASES))
+    for index, name in enumerate(MORE_CASES):
+        if name in names:
+            generate(name, MORE_CASES[name], root, seed=1001 + len(CASES) + index)
 
 
 if __name__ == "__main__":

@@ -50,7 +50,8 @@ Changes after freeze
 The first three changes below and the fifth to the ninth touch the top
 only. The fourth touches assertion guards in both levels, and synthesis ignores it, but the
 slice's netlist of the changed RTL differs by synthesis order
-(``reset_guard``). The last four have their reasons in this table.
+(``reset_guard``). Each of the last four names the smoke or bench run
+that fails on the RTL before it and passes after it.
 
 ==========================================  ==========================================  ==========================
 Change                                      Reason                                      Record
@@ -77,20 +78,20 @@ passes to their flops                       and hold at FF by 42.6 ps from
                                             ``half_scale``, since synthesis had merged
                                             each pair of equal copies (256 of 512
                                             weight half flops were left)
-``wgt_ready`` and ``act_ready`` take the    with valid low at the last credit, ready     this table
+``wgt_ready`` and ``act_ready`` take the    with valid low at the last credit, ready     smoke ``alternate_*``
 valid pin into the next ready flag, so      fell and rose in turn, so a source whose
 that they keep a credit back only for a     valid alternated against it never had its
 beat that is taken                          last beat taken and the job hung (159 of
                                             160 weight beats, 31 of 32 activation
                                             beats)
-the GEMV2 read-back block takes all six     bit 7 of the segment was dropped, so        this table
+the GEMV2 read-back block takes all six     bit 7 of the segment was dropped, so        bench ``q_groups_33_b1``
 bits of the segment's block number          query blocks 32 to 47 read blocks 0 to 15
                                             and every GEMV2 record was wrong above
                                             Q_GROUPS 32, the reset value of 48
                                             included. No other segment, block or
                                             address of the top, slice or common RTL
                                             is narrowed this way.
-the register bridge's state machine takes   the synchronizer's output fell              this table
+the register bridge's state machine takes   the synchronizer's output fell              smoke ``core_reset_wait``
 the core reset from its ``mclk``            asynchronously to ``mclk`` and fed the
 synchronizer through two more stages        next state of ``manage_state``,
 (``u_sync_core_running``). A request that   ``request_level``, ``ack_q`` and
@@ -102,7 +103,7 @@ the acknowledge taken first                 that an access in the first cycle af
                                             short reset is still served with the
                                             register's value (testbench run
                                             ``core_reset``).
-the request reaches its synchronizer        after a joint reset whose ``mclk`` edges    this table
+the request reaches its synchronizer        after a joint reset whose ``mclk`` edges    smoke ``power_up_*``
 through the synchronized management         came late, or with ``mclk`` stopped, the
 reset, that synchronizer has no reset,      core served the request level left from
 and the core reset no longer clears the     before the reset (ERROR 3 and STATUS 0x4

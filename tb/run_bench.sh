@@ -15,6 +15,7 @@ runs=(
   "+test=pauses +seed=1"
   "+test=pauses +case=b1 +seed=2"
   "+test=pauses +case=b12 +seed=3"
+  "+test=b1 +case=q_groups_33_b1"
   "+test=core_reset"
   "+test=management_reset"
   "+test=registers"
