@@ -251,7 +251,9 @@ SLICE_ECO_PARASITICS := $(SLICE_ECO_SIGNOFF)/parasitics
 
 slice-eco: $(SLICE_ECO)
 
-$(eval $(call settings_rule,slice_eco_source,flow/slice/final.tcl $(SLICE_COMMON)))
+# The source's own final stage takes its input and folder from the rule, so
+# the final stage's source is left out of its settings.
+$(eval $(call settings_rule,slice_eco_source,flow/slice/final.tcl $(SLICE_COMMON),SLICE_FINAL_SOURCE SLICE_BUILD))
 $(SLICE_ECO_SOURCE): $(call content,$(SLICE_ROUTED) flow/slice/final.tcl $(SLICE_COMMON)) \
   $(call settings,slice_eco_source)
 	@mkdir -p $(@D)

@@ -213,7 +213,9 @@ TILE_ECO_PARASITICS := $(TILE_ECO_SOURCE_DIR)/signoff/parasitics
 
 tile-eco: $(TILE_OUT)/5_1_eco.odb
 
-$(eval $(call settings_rule,tile_$(TILE_VARIANT)_eco_source,flow/tile/final.tcl $(TILE_STAGE_SCRIPTS)))
+# The source's own final stage takes its input and folder from the rule, so
+# the final stage's source is left out of its settings.
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_eco_source,flow/tile/final.tcl $(TILE_STAGE_SCRIPTS),TILE_FINAL_SOURCE TILE_OUT))
 $(TILE_ECO_SOURCE_DIR)/6_final.odb: $(call content,$(TILE_OUT)/5_route.odb flow/tile/final.tcl \
   $(TILE_STAGE_SCRIPTS)) $(call settings,tile_$(TILE_VARIANT)_eco_source)
 	@mkdir -p $(@D)

@@ -21,14 +21,15 @@ $(STAMPS)/%.sha: % FORCE_CONTENT
 # taken from make's variables of the same names. Thread counts are left out,
 # so that a stage run on more cores does not start the flow again.
 # $(call settings,STAGE,SCRIPTS) names the stamp and
-# $(eval $(call settings_rule,STAGE,SCRIPTS)) makes it.
+# $(eval $(call settings_rule,STAGE,SCRIPTS,NAMES)) makes it, leaving out
+# NAMES, which the stage's rule sets itself.
 settings = $(STAMPS)/$(1).settings
-settings_names = $(filter-out %_THREADS,$(sort $(patsubst env(%),%,$(shell grep -oh 'env([A-Za-z_0-9]*)' $(1)))))
+settings_names = $(filter-out %_THREADS $(2),$(sort $(patsubst env(%),%,$(shell grep -oh 'env([A-Za-z_0-9]*)' $(1)))))
 
 define settings_rule
 $(STAMPS)/$(1).settings: FORCE_CONTENT
 	@mkdir -p $$(@D)
-	@printf '%s\n' $(foreach name,$(call settings_names,$(2)),'$(name)=$$($(name))') > $$@.new
+	@printf '%s\n' $(foreach name,$(call settings_names,$(2),$(3)),'$(name)=$$($(name))') > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef
 

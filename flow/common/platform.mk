@@ -14,7 +14,11 @@ ASAP7_ZIPPED_STEMS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,\
 asap7_liberty_cache = $(addprefix $(1)/lib/,$(addsuffix .lib,$(ASAP7_ZIPPED_STEMS)))
 
 # Unzip rule for one build folder: $(eval $(call asap7_unzip_rule,FOLDER))
+# The copies are kept as secondary files. Make took them for intermediate
+# ones and deleted them as it ended, so that a later make's stages after
+# synthesis found no Liberty.
 define asap7_unzip_rule
+.SECONDARY: $(call asap7_liberty_cache,$(1))
 $(1)/lib/%.lib: $(ASAP7_LIB_DIR)/%.lib.gz
 	@mkdir -p $$(@D)
 	gunzip -c $$< > $$@.part
