@@ -35,8 +35,9 @@ proc flavor_master {master flavor} {
 }
 
 # Data cells of each path that misses, worst first
-# Each path is a list of slack in ps and the instances that it passes,
-# from the startpoint's register to the last gate before the endpoint.
+# Each path is a list of slack in ps, the instances that it passes, from
+# the startpoint's register to the last gate before the endpoint, and the
+# cells that drive the endpoint's and the startpoint's clock pins.
 proc missing_paths {delay scene limit_ps count} {
   sta::redirect_string_begin
   report_checks -path_delay $delay -scenes $scene -group_path_count $count \
@@ -65,7 +66,25 @@ proc missing_paths {delay scene limit_ps count} {
         lappend instances $name
       }
     }
-    lappend paths [list [expr {[dict get $check slack] * 1e12}] $instances]
+    set clock_driver ""
+    if {[dict exists $check target_clock_path]} {
+      foreach point [dict get $check target_clock_path] {
+        set name [dict get $point instance]
+        if {$name ne "" && ![string match "$name/*" $endpoint]} {
+          set clock_driver $name
+        }
+      }
+    }
+    set launch_driver ""
+    if {[dict exists $check source_clock_path]} {
+      foreach point [dict get $check source_clock_path] {
+        set name [dict get $point instance]
+        if {$name ne "" && [lsearch -exact $instances $name] < 0} {
+          set launch_driver $name
+        }
+      }
+    }
+    lappend paths [list [expr {[dict get $check slack] * 1e12}] $instances $clock_driver $launch_driver]
   }
   return $paths
 }
@@ -217,6 +236,60 @@ proc swap_for_hold {scenes setup_scene margin_ps setup_margin_ps rounds} {
       }
     }
     puts [format "vt swap: hold round %d, %d paths below %.1f ps, %d cells made slower, %d moves undone" \
+      $round [llength $paths] $margin_ps $swapped $undone]
+    if {$swapped == 0} {
+      return
+    }
+  }
+}
+
+# Move the clock drivers of the hold misses that remain
+# Where the data cells are already the slowest flavor, an earlier capture
+# clock or a later launch clock mends hold. A move stays only if the worst
+# hold slack rises and setup keeps its floor, since each driver also
+# clocks other registers.
+proc swap_clock_for_hold {scenes setup_scene margin_ps setup_margin_ps rounds} {
+  global swap_flavors
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths {}
+    foreach scene $scenes {
+      lappend paths {*}[missing_paths min $scene $margin_ps 1000]
+    }
+    if {[llength $paths] == 0} {
+      puts "vt swap: clock round $round, no path below $margin_ps ps"
+      return
+    }
+    set setup_floor [expr {min($setup_margin_ps, [worst_of max $setup_scene])}]
+    set swapped 0
+    set undone 0
+    set moves {}
+    foreach path $paths {
+      lappend moves [list [lindex $path 2] -1] [list [lindex $path 3] 1]
+    }
+    foreach move [lsort -unique $moves] {
+      lassign $move name step
+      if {$name eq ""} {
+        continue
+      }
+      set master [master_of $name]
+      set index [expr {[lsearch -exact $swap_flavors [flavor_of $master]] + $step}]
+      if {[flavor_of $master] eq "" || $index < 0 || $index >= [llength $swap_flavors]} {
+        continue
+      }
+      set other [flavor_master $master [lindex $swap_flavors $index]]
+      if {$other eq ""} {
+        continue
+      }
+      set hold_before [worst_of min $scenes]
+      swap_cell $name $other
+      if {[worst_of min $scenes] <= $hold_before || [worst_of max $setup_scene] < $setup_floor} {
+        swap_cell $name $master
+        incr undone
+      } else {
+        incr swapped
+      }
+    }
+    puts [format "vt swap: clock round %d, %d paths below %.1f ps, %d clock drivers moved, %d moves undone" \
       $round [llength $paths] $margin_ps $swapped $undone]
     if {$swapped == 0} {
       return

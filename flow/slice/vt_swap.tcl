@@ -39,10 +39,16 @@ set_case_analysis 0 [get_ports scan_en]
 swap_for_setup $slow_corner $::env(SLICE_SWAP_SETUP_MARGIN_PS) $::env(SLICE_SWAP_ROUNDS)
 unset_case_analysis [get_ports scan_en]
 
-# Slow down the hold misses with scan_en free
-# The setup guard then reads shift paths too, which only makes it stricter.
+# Slow down the hold misses in func
+# The scan hops' hold is timed in func too, so that the setup guard reads
+# func setup as sign-off does. A guard with scan_en free let the swaps take
+# func setup to -5.8 ps while it read +1.2 ps.
+set_case_analysis 0 [get_ports scan_en]
 swap_for_hold $all_corners $slow_corner $::env(SLICE_SWAP_HOLD_MARGIN_PS) \
   $::env(SLICE_SWAP_SETUP_MARGIN_PS) $::env(SLICE_SWAP_ROUNDS)
+swap_clock_for_hold $all_corners $slow_corner $::env(SLICE_SWAP_HOLD_MARGIN_PS) \
+  $::env(SLICE_SWAP_SETUP_MARGIN_PS) $::env(SLICE_SWAP_ROUNDS)
+unset_case_analysis [get_ports scan_en]
 report_eco_corners swapped $all_corners [get_ports scan_en] $report_dir/6_2_swap_electrical_swapped.rpt
 
 # Hold the SLVT share to its limit

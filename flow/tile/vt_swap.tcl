@@ -49,9 +49,14 @@ set_case_analysis 0 $test_ports
 swap_for_setup $slow_corner $::env(TILE_SWAP_SETUP_MARGIN_PS) $::env(TILE_SWAP_ROUNDS)
 unset_case_analysis $test_ports
 
-# Slow down the hold misses with the test ports free
+# Slow down the hold misses in func
+# The setup guard then reads func setup, as sign-off does.
+set_case_analysis 0 $test_ports
 swap_for_hold $all_corners $slow_corner $::env(TILE_SWAP_HOLD_MARGIN_PS) \
   $::env(TILE_SWAP_SETUP_MARGIN_PS) $::env(TILE_SWAP_ROUNDS)
+swap_clock_for_hold $all_corners $slow_corner $::env(TILE_SWAP_HOLD_MARGIN_PS) \
+  $::env(TILE_SWAP_SETUP_MARGIN_PS) $::env(TILE_SWAP_ROUNDS)
+unset_case_analysis $test_ports
 report_eco_corners swapped $all_corners $test_ports $out_dir/swap_electrical_swapped.rpt
 
 # Hold the SLVT share to its limit
