@@ -211,13 +211,13 @@ proc two_groups {points} {
 # The resizer's insert_buffer stopped with a crash in the detailed placer
 # here, so the copy is made in the database. The legalization after the
 # repair gives it a legal place.
-proc add_driver_copy {driver name loads x y} {
+proc add_driver_copy {driver name loads x y {type CLOCK}} {
   set block [ord::get_db_block]
   set copy [odb::dbInst_create $block [$driver getMaster] $name]
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
   set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
+  $output setSigType $type
   foreach iterm [$driver getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$iterm isInputSignal]} {

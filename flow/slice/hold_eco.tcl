@@ -1,4 +1,4 @@
-# Slice hold buffers after the swap
+# Slice hold buffers and slew splits after the swap
 
 source [file join [file dirname [info script]] .. common platform.tcl]
 source [file join [file dirname [info script]] .. common checks.tcl]
@@ -71,6 +71,62 @@ foreach name $endpoints {
   incr added
 }
 unset_case_analysis [get_ports scan_en]
+
+# Split the nets near the slew limit
+# Sign-off read 0.3217 ns at FF on 15 loads of one net after the swap had
+# given it the largest buffer of the fastest flavor, where this session
+# read it under 0.32 ns. Each net with a pin within the margin of the
+# limit moves its farther half of loads to a copy of its driver.
+set_max_transition $::env(SLICE_HOLD_SLEW_PS) [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slow_nets {}
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    lappend slow_nets [get_full_name [get_nets -of_objects [sta::find_pin $name]]]
+  }
+}
+set split 0
+foreach name [lsort -unique $slow_nets] {
+  set driver ""
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {[get_property $pin direction] eq "output"} {
+      set driver $inst
+    } else {
+      lappend loads [list $pin $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    puts "hold: net $name has [llength $loads] loads, left as it is"
+    continue
+  }
+  set far [lindex [two_groups $loads] 1]
+  set x 0.0
+  set y 0.0
+  foreach load $far {
+    set x [expr {$x + [lindex $load 1] / [llength $far]}]
+    set y [expr {$y + [lindex $load 2] / [llength $far]}]
+  }
+  add_driver_copy $driver slew_eco_split_$split [lmap load $far {sta::sta_to_db_pin [lindex $load 0]}] \
+    [expr {round($x)}] [expr {round($y)}] SIGNAL
+  puts "hold: net $name split, [llength $far] of [llength $loads] loads to slew_eco_split_$split"
+  incr split
+}
+
+# Read the parasitics again
+# Nets that the split made get the placement estimate.
+set_platform_rc
+estimate_parasitics -placement
+foreach corner $all_corners {
+  read_spef -corner $corner $parasitics_dir/$corner.spef
+}
+set_max_transition 320 [current_design]
 report_eco_corners buffered $all_corners [get_ports scan_en] $report_dir/6_3_hold_electrical_buffered.rpt
 
 # Place the new cells
