@@ -23,9 +23,8 @@
       "+test=core_reset",
       "+test=management_reset",
       "+test=registers",
-      "+test=pauses +case=b1 +seed=2",
+      "+test=pauses +case=q_groups_33_b1 +seed=2",
       "+test=pauses +case=b12 +seed=3",
-      "+test=b1 +case=q_groups_33_b1",
       "+test=two_jobs"
     ]
   },
