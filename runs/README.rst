@@ -85,6 +85,14 @@ tile, fourth pass      global route  -221.8 func   -14,501 func   -59.8   0     
 tile, fourth pass      sign-off      -134.6 func   -6,210 func    -42.6   0         160     not kept             ``tile_fourth_pass``
 slice, sixth repaired  before route  +5.2 func     not kept       +10.0   n/a       n/a     not kept             ``slice_repair_stage``
 slice, sixth repaired  sign-off      -34.2 func    -247.2 func    -17.6   n/a       0       not kept             ``slice_repair_stage``
+slice, rebuilt         repair, own   +5.0 func     not kept       +10.0   n/a       n/a     not kept             ``slice_swap_stage``
+slice, rebuilt         before swap   -25.4 func    not kept       -17.7   n/a       n/a     not kept             ``slice_swap_stage``
+slice, swapped         sign-off      +1.2 func     0              -6.2    n/a       DRC_S   not kept             ``slice_swap_stage``
+tile, sixth pass       placement     -118.6 func   -162 func      n/a     n/a       n/a     not kept             ``tile_sixth_pass``
+tile, sixth pass       clock tree    -187.6 func   -525 func      +9.8    n/a       n/a     not kept             ``tile_sixth_pass``
+tile, sixth pass       global route  -163.3 func   -664 func      -53.0   0         n/a     not kept             ``tile_sixth_pass``
+tile, sixth pass       detail route  not read      not read       n/a     n/a       129     not kept             ``tile_sixth_pass``
+tile, sixth repaired   before route  +5.8 func     not kept       +15.0   n/a       n/a     not kept             ``tile_sixth_pass``
 =====================  ============  ============  =============  ======  ========  ======  ===================  ============================
 
 Hold figures of placement rows are with ideal clocks, before any hold
@@ -129,4 +137,6 @@ three mirrored pairs along the south edge, the datapath along the north
 third pass on the 2:1 outline. ``tile_place_base.png`` is the placed
 tile's density: eight slices in two rows, the spine between them and the
 port strip along the north edge. ``tile_fourth_pass.png`` is the routed
-tile of the fourth pass.
+tile of the fourth pass. ``slice_swapped.png`` is the routed slice after
+the threshold voltage swap, and ``tile_place_sixth.png`` the placed
+tile's density on the sixth pass.

@@ -51,6 +51,22 @@ LVS             pass                                 covered wire ends added to 
 routing, DRC    pass                                 database written before extraction
 ==============  ===================================  ==========================================
 
+The slice was then built again, and a threshold voltage swap on
+sign-off's parasitics of the repaired route followed the repair stage
+(``slice_swap_stage``). Its whole run:
+
+==============  ===================================  ==========================================
+Class           Rebuilt and swapped (whole run)      Changed
+==============  ===================================  ==========================================
+setup, SS       +1.2 ps, met                         250 cells swapped, none rerouted
+hold, FF        -6.2 ps, 1 endpoint                  swap, with clock drivers moved; the hold
+                                                     stage's buffer did not route clean
+slew            15 pins at 0.3217 ns at FF           new on this route; the swap's faster
+                                                     driver left them 1.7 ps over, and the
+                                                     hold stage's split did not route clean
+LVS             pass                                 fill taken out and placed again
+==============  ===================================  ==========================================
+
 The fifth pass ran on the synthesis of 8033556 with the new outline and
 stopped at global route (setup -13.0 ps, hold -1.9 ps in func), since the
 synthesis fix changed the netlist.
