@@ -84,7 +84,51 @@ The hold stage, on the same parasitics with the new nets estimated:
     eco: buffered, FF func, setup WNS 242.5 ps, hold WNS 5.0 ps
     hold: 3 cells new, moved or resized, 7 nets touched, wires taken off 4
 
-RESULTS_TABLE
+The whole sign-off run of the swapped slice (final and GDS of 13bf4b2,
+before the hold stage), against the repaired sixth pass of
+``slice_repair_stage``:
+
+==================  ===================================  ===================================
+Check               Repaired sixth pass (whole run)      Swapped (whole run)
+==================  ===================================  ===================================
+setup, SS, func     -34.2 ps, 16 endpoints               +1.2 ps, met
+hold, FF            -17.6 ps, 2 endpoints                -6.2 ps, 1 endpoint
+hold, TT            -4.8 ps, 1 endpoint                  met
+slew, 0.32 ns       pass                                 15 pins at 0.3217 ns at FF
+clocks              pass                                 pass
+LVS                 pass                                 pass
+SLVT share          10.1% (placement)                    14.9% of 80,901 cells (final netlist)
+==================  ===================================  ===================================
+
+The floorplan and scan check on the final database, as ``make signoff``
+runs it, passed 53 items with none skipped: 4 chains of 2,363 flops, and
+9,452 of 9,452 scan flops on a chain.
+
+The sign-off run ends FAIL on electrical (the slew pins) and OPEN on
+slack (the hold miss):
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 501 s
+            fail slew/func/FF: 15 pins over; worst _073522_/A1 0.3217 ns (at most 0.32)
+    OPEN  slack        34 of 36 items passed, 505 s
+            fail hold/func/FF: -0.00618 ns (at least 0), u_mac_array.g_block_sum_bank[2].bank[36]_reg/QN
+              to u_weight_buffer.g_pack[1].group[15]_reg/SI; 1 of 19660 endpoints miss
+
+DRC_LINE
+
+The hold stage's route stopped where it could not go on:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 254.
+    [INFO DRT-0199]   Number of violations = 213.
+    Viol/Layer          M1     M2     M3
+    Metal Spacing       61    151      1
+    [INFO DRT-0199]   Number of violations = 213.
+
+The markers were not located before the run was stopped, so their cause
+is not known.
 
 What failed or was not checked
 ==============================
