@@ -197,16 +197,22 @@ proc swap_for_setup {scene margin_ps rounds} {
   }
 }
 
+# Hold paths below the margin at any of the scenes
+proc hold_paths {scenes margin_ps} {
+  set paths {}
+  foreach scene $scenes {
+    lappend paths {*}[missing_paths min $scene $margin_ps 1000]
+  }
+  return $paths
+}
+
 # Slow down cells of the hold misses
 # A cell moves one flavor slower at a time, and a move that takes the
 # slow corner's setup slack of the design below the margin is undone.
 proc swap_for_hold {scenes setup_scene margin_ps setup_margin_ps rounds} {
   global swap_flavors
   for {set round 1} {$round <= $rounds} {incr round} {
-    set paths {}
-    foreach scene $scenes {
-      lappend paths {*}[missing_paths min $scene $margin_ps 1000]
-    }
+    set paths [hold_paths $scenes $margin_ps]
     if {[llength $paths] == 0} {
       puts "vt swap: hold round $round, no path below $margin_ps ps"
       return
@@ -251,10 +257,7 @@ proc swap_for_hold {scenes setup_scene margin_ps setup_margin_ps rounds} {
 proc swap_clock_for_hold {scenes setup_scene margin_ps setup_margin_ps rounds} {
   global swap_flavors
   for {set round 1} {$round <= $rounds} {incr round} {
-    set paths {}
-    foreach scene $scenes {
-      lappend paths {*}[missing_paths min $scene $margin_ps 1000]
-    }
+    set paths [hold_paths $scenes $margin_ps]
     if {[llength $paths] == 0} {
       puts "vt swap: clock round $round, no path below $margin_ps ps"
       return
