@@ -115,7 +115,12 @@ slack (the hold miss):
             fail hold/func/FF: -0.00618 ns (at least 0), u_mac_array.g_block_sum_bank[2].bank[36]_reg/QN
               to u_weight_buffer.g_pack[1].group[15]_reg/SI; 1 of 19660 endpoints miss
 
-DRC_LINE
+Its other 26 checks pass: DRC with no judged marker (27,180 markers in 13
+rules that stock blocks break too, on 66 of 330 windows), routing, power,
+IR 0.61% (an estimate on the SRAMs' typical-only model), gatesim 24 of 24,
+mutants 28 of 30 and 19 of 20 in control logic, clocks (clock pin slew
+54.9 ps, port register skew 33.3 ps), LVS, equivalence, bench and
+coverage. The run was not recorded, since it does not pass.
 
 The hold stage's route stopped where it could not go on:
 

@@ -9,13 +9,26 @@ The sixth pass lays out the RTL of d730d9d, which mends the input port
 hang, the GEMV2 read-back of query blocks 32 to 47 and the two register
 bridge reset faults (``rtl_freeze``). It ran from an empty ``build/``
 with the flow of d730d9d through detailed routing, and the repair stage
-of e5f4f30, which also splits slow clock leaf nets as the slice's repair
-does. The slice's routed views were not ready when the tile started, so
+of c38ca12, which also splits slow clock leaf nets as the slice's repair
+does (e5f4f30). The slice's routed views were not ready when the tile started, so
 synthesis, placement, the tree and routing read views written from the
 slice's clock tree stage with placement parasitics
 (``build/slice/views_cts``). The repair stage read views of the repaired,
-routed slice (``build/slice/views_eco``), and the final stage, the GDS
-and sign-off read the views of the slice's final database.
+routed slice (``build/slice/views_eco``). Both were written by the
+slice's view rules with other sources:
+
+::
+
+    make SLICE_VIEWS_SOURCE=build/slice/4_cts.odb SLICE_VIEWS_DIR=build/slice/views_cts \
+      SLICE_VIEWS_PARASITICS=placement build/slice/views_cts/mla_slice.lef \
+      build/slice/views_cts/mla_slice_{SS,TT,FF}.lib
+    make SLICE_VIEWS_SOURCE=build/slice/6_1_eco.odb SLICE_VIEWS_DIR=build/slice/views_eco \
+      build/slice/views_eco/mla_slice.lef build/slice/views_eco/mla_slice_{SS,TT,FF}.lib
+    make build/tile/base/5_route.odb TILE_SLICE_VIEWS=build/slice/views_cts
+    make build/tile/base/5_1_eco.odb TILE_SLICE_VIEWS=build/slice/views_eco -o build/tile/base/5_route.odb
+
+The last command also named every earlier stage's database with ``-o``,
+so that make kept them while the views changed.
 
 .. image:: tile_place_sixth.png
    :alt: placed tile of the sixth pass, cell density, busiest in the spine's middle below the port strip
@@ -81,13 +94,15 @@ split took five leaf nets of the weight distributor's columns, among
 them the column 3 leaf that held 17 pins at 130.0 ps on the fifth pass.
 
 The route of the touched nets went 6,732 and 676 violations in its first
-attempt, and a second attempt, from the nets of the last violations, was
-running at this commit.
+two iterations. The attempt then ended with violations left, and a
+second attempt from the nets of the last violations read 9,644 after its
+first iteration. It was stopped there, about 80 minutes into the route,
+to give the slice's whole sign-off run the machine.
 
 What failed or was not checked
 ==============================
 
-* The repair stage's route had not finished at this commit, so the
+* The repair stage's route was stopped before it finished, so the
   repaired tile has no final database, GDS or sign-off. Its figures above
   are the repair stage's own, on sign-off's parasitics for the nets it did
   not touch and placement estimates for the rest.
