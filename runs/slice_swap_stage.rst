@@ -133,7 +133,9 @@ The hold stage's route stopped where it could not go on:
     [INFO DRT-0199]   Number of violations = 213.
 
 The markers were not located before the run was stopped, so their cause
-is not known.
+is not known. A second try of the same route, alone on 14 threads, read
+254 again after its first iteration (13 minutes) and was stopped in its
+second.
 
 What failed or was not checked
 ==============================
