@@ -181,7 +181,7 @@ $(SLICE_VIEW_LIBS): $(SLICE_VIEWS_DIR)/mla_slice_%.lib: $(call content,$(SLICE_V
 SLICE_HOLD_MARGIN_PS ?= 10
 SLICE_HOLD_SRAM_MARGIN_PS ?= 30
 SLICE_ROUTE_ITERATIONS ?= 64
-SLICE_FINAL_SOURCE ?= hold/6_3_hold.odb
+SLICE_FINAL_SOURCE ?= 6_2_swap.odb
 SLICE_ECO_SLEW_MARGIN ?= 10
 SLICE_ECO_SETUP_MARGIN_PS ?= 5
 SLICE_ECO_CLOCK_SLEW_PS ?= 60
@@ -202,7 +202,7 @@ slice_backend = $(call slice_openroad,$(1),$(2),SLICE_HOLD_MARGIN_PS=$(SLICE_HOL
   SLICE_HOLD_SRAM_MARGIN_PS=$(SLICE_HOLD_SRAM_MARGIN_PS) \
   SLICE_ROUTE_ITERATIONS=$(SLICE_ROUTE_ITERATIONS) SLICE_FINAL_SOURCE=$(SLICE_FINAL_SOURCE) $(3))
 
-.PHONY: slice-eco slice-eco2 slice-swap slice-hold slice-clock-report slice-scan slice-cts slice-global-route slice-route slice-final slice-gds slice-signoff
+.PHONY: slice-eco slice-eco2 slice-swap slice-clock-report slice-scan slice-cts slice-global-route slice-route slice-final slice-gds slice-signoff
 
 # Scan chains by location
 slice-scan: $(SLICE_SCANNED)
@@ -369,39 +369,6 @@ $(SLICE_SWAP): $(call content,$(SLICE_ECO2_SOURCE) $(SLICE_ECO2_SIGNOFF)/parasit
 	  SLICE_SWAP_OUTPUT=$@ SLICE_SWAP_SETUP_MARGIN_PS=$(SLICE_SWAP_SETUP_MARGIN_PS) \
 	  SLICE_SWAP_HOLD_MARGIN_PS=$(SLICE_SWAP_HOLD_MARGIN_PS) SLICE_SWAP_ROUNDS=$(SLICE_SWAP_ROUNDS) \
 	  SLICE_MAX_SLVT_PCT=$(SLICE_MAX_SLVT_PCT))
-
-# Hold buffers after the swap
-# Scan hops whose cells are all of the slowest flavor get a delay buffer in
-# front of their endpoint, and the stage routes the touched nets in a
-# folder of its own with the repair stage's route.
-SLICE_HOLD_DIR := $(SLICE_BUILD)/hold
-SLICE_HOLD_REPAIRED := $(SLICE_HOLD_DIR)/6_3_hold_repaired.odb
-SLICE_HOLD := $(SLICE_HOLD_DIR)/6_3_hold.odb
-SLICE_HOLD_ECO_MARGIN_PS ?= 5
-SLICE_HOLD_BUFFER ?= BUFx2_ASAP7_75t_R
-SLICE_HOLD_SLEW_PS ?= 300
-
-slice-hold: $(SLICE_HOLD)
-
-$(eval $(call settings_rule,slice_hold,flow/slice/hold_eco.tcl flow/common/eco.tcl $(SLICE_COMMON)))
-$(SLICE_HOLD_REPAIRED): $(call content,$(SLICE_SWAP) $(SLICE_ECO2_SIGNOFF)/parasitics/SS.spef \
-  flow/slice/hold_eco.tcl flow/common/eco.tcl $(SLICE_COMMON) $(SLICE_SDC)) $(call settings,slice_hold)
-	@mkdir -p $(SLICE_HOLD_DIR)
-	rm -f $(SLICE_HOLD_DIR)/6_1_eco_retry_*.odb
-	$(call slice_backend,flow/slice/hold_eco.tcl,$(SLICE_LOGS)/6_3_hold.log,\
-	  SLICE_BUILD=$(SLICE_HOLD_DIR) SLICE_HOLD_SOURCE=$(SLICE_SWAP) \
-	  SLICE_HOLD_PARASITICS=$(SLICE_ECO2_SIGNOFF)/parasitics SLICE_HOLD_REPAIRED=$@ \
-	  SLICE_HOLD_ECO_MARGIN_PS=$(SLICE_HOLD_ECO_MARGIN_PS) SLICE_HOLD_BUFFER=$(SLICE_HOLD_BUFFER) \
-	  SLICE_HOLD_SLEW_PS=$(SLICE_HOLD_SLEW_PS))
-
-$(SLICE_HOLD_DIR)/6_1_eco_guides.txt: $(call content,$(SLICE_SWAP) flow/common/eco_guides.tcl flow/common/eco.tcl)
-	@mkdir -p $(SLICE_HOLD_DIR)
-	$(call slice_openroad,flow/common/eco_guides.tcl,$(SLICE_LOGS)/6_3_hold_guides.log,\
-	  ECO_GUIDES_SOURCE=$(SLICE_SWAP) ECO_GUIDES=$@)
-
-$(SLICE_HOLD): $(call content,$(SLICE_HOLD_REPAIRED) $(SLICE_HOLD_DIR)/6_1_eco_guides.txt flow/slice/eco_route.tcl \
-  flow/common/eco.tcl flow/common/wires.tcl $(SLICE_COMMON) $(SLICE_SDC)) $(call settings,slice_eco_route)
-	$(call slice_eco_route_loop,$(SLICE_HOLD_DIR),$(SLICE_HOLD_REPAIRED),6_3_hold,$@)
 
 # Fill and final database
 slice-final: $(SLICE_FINAL)

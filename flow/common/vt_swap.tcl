@@ -34,10 +34,17 @@ proc flavor_master {master flavor} {
   return $name
 }
 
+# Whether a pin name belongs to an instance
+# Names carry brackets, which string match would read as a pattern.
+proc pin_of {name pin} {
+  expr {[string first "$name/" $pin] == 0}
+}
+
 # Data cells of each path that misses, worst first
 # Each path is a list of slack in ps, the instances that it passes, from
-# the startpoint's register to the last gate before the endpoint, and the
-# cells that drive the endpoint's and the startpoint's clock pins.
+# the startpoint's register to the last gate before the endpoint, the
+# cells of the capture and of the launch clock path, from the root, and
+# the endpoint's own cell.
 proc missing_paths {delay scene limit_ps count} {
   sta::redirect_string_begin
   report_checks -path_delay $delay -scenes $scene -group_path_count $count \
@@ -59,32 +66,38 @@ proc missing_paths {delay scene limit_ps count} {
     set endpoint [dict get $check endpoint]
     foreach point [dict get $check source_path] {
       set name [dict get $point instance]
-      if {$name eq "" || [string match "$name/*" $endpoint]} {
+      if {$name eq "" || [pin_of $name $endpoint]} {
         continue
       }
       if {[lsearch -exact $instances $name] < 0} {
         lappend instances $name
       }
     }
-    set clock_driver ""
+    set capture_clock {}
     if {[dict exists $check target_clock_path]} {
       foreach point [dict get $check target_clock_path] {
         set name [dict get $point instance]
-        if {$name ne "" && ![string match "$name/*" $endpoint]} {
-          set clock_driver $name
+        if {$name ne "" && ![pin_of $name $endpoint] && [lsearch -exact $capture_clock $name] < 0} {
+          lappend capture_clock $name
         }
       }
     }
-    set launch_driver ""
+    set launch_clock {}
     if {[dict exists $check source_clock_path]} {
       foreach point [dict get $check source_clock_path] {
         set name [dict get $point instance]
-        if {$name ne "" && [lsearch -exact $instances $name] < 0} {
-          set launch_driver $name
+        if {$name ne "" && [lsearch -exact $instances $name] < 0 && [lsearch -exact $launch_clock $name] < 0} {
+          lappend launch_clock $name
         }
       }
     }
-    lappend paths [list [expr {[dict get $check slack] * 1e12}] $instances $clock_driver $launch_driver]
+    set capture ""
+    set slash [string last / $endpoint]
+    if {$slash > 0 && [sta::find_instance [string range $endpoint 0 [expr {$slash - 1}]]] ni {NULL ""}} {
+      set capture [string range $endpoint 0 [expr {$slash - 1}]]
+    }
+    lappend paths [list [expr {[dict get $check slack] * 1e12}] $instances $capture_clock $launch_clock \
+      $capture]
   }
   return $paths
 }
@@ -121,28 +134,34 @@ proc worst_of {delay scenes} {
   return $worst
 }
 
+# Pins over their slew limit at any scene
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 # Speed up the drivers of slew misses
 # A faster flavor drives harder, and a net's slew falls with its driver's.
 proc swap_for_slew {rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text "\n"] {
-      if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-        lappend pins $name
-      }
-    }
+    set pins [slew_violators]
     if {[llength $pins] == 0} {
       puts "vt swap: slew round $round, no pin over its limit"
       return
     }
     set swapped 0
-    foreach name [lsort -unique $pins] {
+    foreach name $pins {
       set pin [sta::find_pin $name]
-      if {$pin eq "NULL" || $pin eq ""} {
-        continue
+      if {$pin in {NULL ""}} {
+        flow_fail "vt swap: no pin $name"
       }
       foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
         set inst [get_cells -of_objects $driver]
@@ -165,8 +184,9 @@ proc swap_for_slew {rounds} {
 }
 
 # Speed up each cell of the setup misses
-# A cell moves to the fastest flavor in one step. The round ends when no
-# path misses or no cell on the missing paths can be made faster.
+# A cell moves to the fastest flavor in one step, the capture register
+# too, whose setup time then falls. The round ends when no path misses or
+# no cell on the missing paths can be made faster.
 proc swap_for_setup {scene margin_ps rounds} {
   global swap_flavors
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -177,7 +197,10 @@ proc swap_for_setup {scene margin_ps rounds} {
     }
     set swapped 0
     foreach path $paths {
-      foreach name [lindex $path 1] {
+      foreach name [lsort -unique [concat [lindex $path 1] [lindex $path 4]]] {
+        if {$name eq ""} {
+          continue
+        }
         set master [master_of $name]
         if {[flavor_of $master] in {"" SL}} {
           continue
@@ -249,11 +272,12 @@ proc swap_for_hold {scenes setup_scene margin_ps setup_margin_ps rounds} {
   }
 }
 
-# Move the clock drivers of the hold misses that remain
+# Move the clock cells of the hold misses that remain
 # Where the data cells are already the slowest flavor, an earlier capture
-# clock or a later launch clock mends hold. A move stays only if the worst
-# hold slack rises and setup keeps its floor, since each driver also
-# clocks other registers.
+# clock or a later launch clock mends hold. Each cell that only one side's
+# clock path passes is tried, nearest the register first. A move stays
+# only if the worst hold slack rises and setup keeps its floor, since each
+# cell also clocks other registers.
 proc swap_clock_for_hold {scenes setup_scene margin_ps setup_margin_ps rounds} {
   global swap_flavors
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -265,15 +289,22 @@ proc swap_clock_for_hold {scenes setup_scene margin_ps setup_margin_ps rounds} {
     set setup_floor [expr {min($setup_margin_ps, [worst_of max $setup_scene])}]
     set swapped 0
     set undone 0
-    set moves {}
+    set moves [dict create]
     foreach path $paths {
-      lappend moves [list [lindex $path 2] -1] [list [lindex $path 3] 1]
-    }
-    foreach move [lsort -unique $moves] {
-      lassign $move name step
-      if {$name eq ""} {
-        continue
+      lassign $path slack instances capture_clock launch_clock
+      foreach name [lreverse $capture_clock] {
+        if {[lsearch -exact $launch_clock $name] < 0} {
+          dict set moves [list $name -1] 1
+        }
       }
+      foreach name [lreverse $launch_clock] {
+        if {[lsearch -exact $capture_clock $name] < 0} {
+          dict set moves [list $name 1] 1
+        }
+      }
+    }
+    foreach move [dict keys $moves] {
+      lassign $move name step
       set master [master_of $name]
       set index [expr {[lsearch -exact $swap_flavors [flavor_of $master]] + $step}]
       if {[flavor_of $master] eq "" || $index < 0 || $index >= [llength $swap_flavors]} {
@@ -292,8 +323,61 @@ proc swap_clock_for_hold {scenes setup_scene margin_ps setup_margin_ps rounds} {
         incr swapped
       }
     }
-    puts [format "vt swap: clock round %d, %d paths below %.1f ps, %d clock drivers moved, %d moves undone" \
+    puts [format "vt swap: clock round %d, %d paths below %.1f ps, %d clock cells moved, %d moves undone" \
       $round [llength $paths] $margin_ps $swapped $undone]
+    if {$swapped == 0} {
+      return
+    }
+  }
+}
+
+# Slow down the loads of slew misses
+# A net whose driver is already of the fastest flavor can still miss the
+# limit where the setup swaps gave its loads faster flavors, whose inputs
+# are larger. Each load moves one flavor slower, and a move that takes the
+# slow corner's setup slack below the floor is undone.
+proc swap_loads_for_slew {setup_scene setup_margin_ps rounds} {
+  global swap_flavors
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set pins [slew_violators]
+    if {[llength $pins] == 0} {
+      puts "vt swap: load round $round, no pin over its limit"
+      return
+    }
+    set nets {}
+    foreach name $pins {
+      set pin [sta::find_pin $name]
+      if {$pin in {NULL ""}} {
+        flow_fail "vt swap: no pin $name"
+      }
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+    set setup_floor [expr {min($setup_margin_ps, [worst_of max $setup_scene])}]
+    set swapped 0
+    set undone 0
+    foreach net [lsort -unique $nets] {
+      foreach load [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
+        set name [get_full_name [get_cells -of_objects $load]]
+        set master [master_of $name]
+        set index [lsearch -exact $swap_flavors [flavor_of $master]]
+        if {$index < 0 || $index == [llength $swap_flavors] - 1} {
+          continue
+        }
+        set slower [flavor_master $master [lindex $swap_flavors [expr {$index + 1}]]]
+        if {$slower eq ""} {
+          continue
+        }
+        swap_cell $name $slower
+        if {[worst_of max $setup_scene] < $setup_floor} {
+          swap_cell $name $master
+          incr undone
+        } else {
+          incr swapped
+        }
+      }
+    }
+    puts [format "vt swap: load round %d, %d pins on %d nets over their limit, %d loads made slower, %d moves undone" \
+      $round [llength $pins] [llength [lsort -unique $nets]] $swapped $undone]
     if {$swapped == 0} {
       return
     }

@@ -49,6 +49,11 @@ swap_for_hold $all_corners $slow_corner $::env(SLICE_SWAP_HOLD_MARGIN_PS) \
 swap_clock_for_hold $all_corners $slow_corner $::env(SLICE_SWAP_HOLD_MARGIN_PS) \
   $::env(SLICE_SWAP_SETUP_MARGIN_PS) $::env(SLICE_SWAP_ROUNDS)
 unset_case_analysis [get_ports scan_en]
+
+# Slow down the loads of slew misses
+set_case_analysis 0 [get_ports scan_en]
+swap_loads_for_slew $slow_corner $::env(SLICE_SWAP_SETUP_MARGIN_PS) $::env(SLICE_SWAP_ROUNDS)
+unset_case_analysis [get_ports scan_en]
 report_eco_corners swapped $all_corners [get_ports scan_en] $report_dir/6_2_swap_electrical_swapped.rpt
 
 # Hold the SLVT share to its limit

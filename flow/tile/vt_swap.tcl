@@ -57,6 +57,11 @@ swap_for_hold $all_corners $slow_corner $::env(TILE_SWAP_HOLD_MARGIN_PS) \
 swap_clock_for_hold $all_corners $slow_corner $::env(TILE_SWAP_HOLD_MARGIN_PS) \
   $::env(TILE_SWAP_SETUP_MARGIN_PS) $::env(TILE_SWAP_ROUNDS)
 unset_case_analysis $test_ports
+
+# Slow down the loads of slew misses
+set_case_analysis 0 $test_ports
+swap_loads_for_slew $slow_corner $::env(TILE_SWAP_SETUP_MARGIN_PS) $::env(TILE_SWAP_ROUNDS)
+unset_case_analysis $test_ports
 report_eco_corners swapped $all_corners $test_ports $out_dir/swap_electrical_swapped.rpt
 
 # Hold the SLVT share to its limit
