@@ -87,7 +87,8 @@ slice, sixth repaired  before route  +5.2 func     not kept       +10.0   n/a   
 slice, sixth repaired  sign-off      -34.2 func    -247.2 func    -17.6   n/a       0       not kept             ``slice_repair_stage``
 slice, rebuilt         repair, own   +5.0 func     not kept       +10.0   n/a       n/a     not kept             ``slice_swap_stage``
 slice, rebuilt         before swap   -25.4 func    not kept       -17.7   n/a       n/a     not kept             ``slice_swap_stage``
-slice, swapped         sign-off      +1.2 func     0              -6.2    n/a       DRC_S   not kept             ``slice_swap_stage``
+slice, swapped         sign-off      +1.2 func     0              -6.2    n/a       0       not kept             ``slice_swap_stage``
+slice, swap mended     sign-off      +2.6 func     0              +6.0    n/a       0       10,766 + 7,022       ``slice_swap_stage``
 tile, sixth pass       placement     -118.6 func   -162 func      n/a     n/a       n/a     not kept             ``tile_sixth_pass``
 tile, sixth pass       clock tree    -187.6 func   -525 func      +9.8    n/a       n/a     not kept             ``tile_sixth_pass``
 tile, sixth pass       global route  -163.3 func   -664 func      -53.0   0         n/a     not kept             ``tile_sixth_pass``

@@ -67,6 +67,19 @@ slew            15 pins at 0.3217 ns at FF           new on this route; the swap
 LVS             pass                                 fill taken out and placed again
 ==============  ===================================  ==========================================
 
+The swap stage then compared names literally, moved every clock cell of
+the last hold miss and slowed the loads of the slow net, and the whole
+run passed (``slice_swap_stage``):
+
+==============  ===================================  ==========================================
+Class           Swap mended (whole run)              Changed
+==============  ===================================  ==========================================
+setup, SS       +2.6 ps, met                         320 cells swapped, none rerouted
+hold, FF        +6.0 ps, met                         capture and launch clock cells moved
+slew            worst 0.3179 ns at FF, met           36 loads of the slow net made slower
+verdict         SIGNOFF PASS                         pending rows removed, run recorded
+==============  ===================================  ==========================================
+
 The fifth pass ran on the synthesis of 8033556 with the new outline and
 stopped at global route (setup -13.0 ps, hold -1.9 ps in func), since the
 synthesis fix changed the netlist.

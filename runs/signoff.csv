@@ -1,0 +1,17 @@
+name,figure,value
+slice,bench_cycles,6631
+slice,bench_gemv2_macs_per_cycle,256
+slice,bench_macs_per_cycle,256
+slice,bench_rms_latency_cycles,24
+slice,cell_area_um2,10765.9
+slice,core_area_um2,29083.5
+slice,die_area_um2,29841.2
+slice,excepted_endpoints,0
+slice,exceptions,2
+slice,hold_slack_ns,0.006046
+slice,period_ns,0.8333
+slice,power_mw,89.4318
+slice,setup_slack_ns,0.002618
+slice,synth_cells,65960
+slice,timed_endpoints,39638
+slice,wire_length_um,569383
