@@ -97,6 +97,7 @@ TILE_ECO_ROW_INSET ?= 5
 TILE_ECO_CLOCK_SLEW_PS ?= 60
 TILE_ECO_VIOLATION_LIMIT ?= 10
 TILE_ECO_ROUTE_ATTEMPTS ?= 6
+TILE_ECO_REROUTE_ALL ?= 1
 TILE_FINAL_SOURCE ?= 5_2_swap.odb
 TILE_PROBE_ROUNDS ?= 3
 
@@ -129,6 +130,7 @@ tile_environment = TMPDIR=/tmp LIBRARY_CACHE=$(TILE_BUILD)/lib TILE_BUILD=$(TILE
   TILE_ECO_SLEW_MARGIN=$(TILE_ECO_SLEW_MARGIN) TILE_ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) \
   TILE_ECO_HOLD_BUFFER_PERCENT=$(TILE_ECO_HOLD_BUFFER_PERCENT) TILE_ECO_VIOLATION_LIMIT=$(TILE_ECO_VIOLATION_LIMIT) \
   TILE_ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) TILE_ECO_DETOUR=$(TILE_ECO_DETOUR) TILE_ECO_ROW_INSET=$(TILE_ECO_ROW_INSET) TILE_ECO_CLOCK_SLEW_PS=$(TILE_ECO_CLOCK_SLEW_PS) \
+  TILE_ECO_REROUTE_ALL=$(TILE_ECO_REROUTE_ALL) \
   TILE_FINAL_SOURCE=$(TILE_FINAL_SOURCE) \
   TILE_ROUTE_HOLD_REPAIR=$(TILE_ROUTE_HOLD_REPAIR)
 tile_openroad = bash -o pipefail -c '$(tile_environment) $(3) $(OPENROAD) -no_init -no_splash \
@@ -243,8 +245,10 @@ $(TILE_OUT)/5_1_eco_guides.txt: $(call content,$(TILE_ECO_SOURCE_DIR)/6_final.od
 	$(call tile_openroad,flow/common/eco_guides.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_eco_guides.log,\
 	  ECO_GUIDES_SOURCE=$(TILE_ECO_SOURCE_DIR)/6_final.odb ECO_GUIDES=$@)
 
-# Route what the repair touched
-# A route that stops at a pin without access, or leaves violations, writes
+# Route the repaired tile
+# The first attempt routes every net again on its guides, unless
+# TILE_ECO_REROUTE_ALL is 0, when it routes the touched nets alone. A route
+# that stops at a pin without access, or leaves violations, writes
 # a database to start again from, and the next attempt runs in a new
 # process. A stopped make starts again from the last such database, which
 # the repair deletes when it runs.

@@ -16,6 +16,22 @@ read_tile_corners
 set corners [list $slow_corner $fast_corner]
 read_unwired_nets $out_dir/5_1_eco_unwired.txt
 restore_guides $out_dir/5_1_eco_guides.txt
+
+# Take every wire off on the first attempt
+# After a repair that touched 5,586 nets, the router's passes over the kept
+# wires took 20 minutes an iteration on the whole tile and stopped at a pin
+# without access with 586 violations left. A full route on the kept guides
+# takes about 10 minutes an iteration.
+if {$::env(TILE_ECO_REROUTE_ALL) && $::env(TILE_ECO_ATTEMPT) == 1} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: wires taken off all $destroyed wired nets"
+}
 set_routing_layers -signal $::env(TILE_MIN_ROUTING_LAYER)-$::env(TILE_MAX_ROUTING_LAYER) \
   -clock M5-$::env(TILE_MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment \
