@@ -188,7 +188,6 @@ proc swap_for_slew {rounds} {
 # too, whose setup time then falls. The round ends when no path misses or
 # no cell on the missing paths can be made faster.
 proc swap_for_setup {scene margin_ps rounds} {
-  global swap_flavors
   for {set round 1} {$round <= $rounds} {incr round} {
     set paths [missing_paths max $scene $margin_ps 1000]
     if {[llength $paths] == 0} {
@@ -220,6 +219,29 @@ proc swap_for_setup {scene margin_ps rounds} {
   }
 }
 
+# Move one cell a flavor slower under the setup guard
+# Returns 1 when the move stays, 0 when the slow corner's setup slack fell
+# below the floor and the move was undone, and -1 when the cell has no
+# slower flavor.
+proc swap_slower {name setup_scene setup_floor} {
+  global swap_flavors
+  set master [master_of $name]
+  set index [lsearch -exact $swap_flavors [flavor_of $master]]
+  if {$index < 0 || $index == [llength $swap_flavors] - 1} {
+    return -1
+  }
+  set slower [flavor_master $master [lindex $swap_flavors [expr {$index + 1}]]]
+  if {$slower eq ""} {
+    return -1
+  }
+  swap_cell $name $slower
+  if {[worst_of max $setup_scene] < $setup_floor} {
+    swap_cell $name $master
+    return 0
+  }
+  return 1
+}
+
 # Hold paths below the margin at any of the scenes
 proc hold_paths {scenes margin_ps} {
   set paths {}
@@ -233,7 +255,6 @@ proc hold_paths {scenes margin_ps} {
 # A cell moves one flavor slower at a time, and a move that takes the
 # slow corner's setup slack of the design below the margin is undone.
 proc swap_for_hold {scenes setup_scene margin_ps setup_margin_ps rounds} {
-  global swap_flavors
   for {set round 1} {$round <= $rounds} {incr round} {
     set paths [hold_paths $scenes $margin_ps]
     if {[llength $paths] == 0} {
@@ -245,22 +266,9 @@ proc swap_for_hold {scenes setup_scene margin_ps setup_margin_ps rounds} {
     set undone 0
     foreach path $paths {
       foreach name [lindex $path 1] {
-        set master [master_of $name]
-        set flavor [flavor_of $master]
-        set index [lsearch -exact $swap_flavors $flavor]
-        if {$index < 0 || $index == [llength $swap_flavors] - 1} {
-          continue
-        }
-        set slower [flavor_master $master [lindex $swap_flavors [expr {$index + 1}]]]
-        if {$slower eq ""} {
-          continue
-        }
-        swap_cell $name $slower
-        if {[worst_of max $setup_scene] < $setup_floor} {
-          swap_cell $name $master
-          incr undone
-        } else {
-          incr swapped
+        switch [swap_slower $name $setup_scene $setup_floor] {
+          1 {incr swapped}
+          0 {incr undone}
         }
       }
     }
@@ -337,7 +345,6 @@ proc swap_clock_for_hold {scenes setup_scene margin_ps setup_margin_ps rounds} {
 # are larger. Each load moves one flavor slower, and a move that takes the
 # slow corner's setup slack below the floor is undone.
 proc swap_loads_for_slew {setup_scene setup_margin_ps rounds} {
-  global swap_flavors
   for {set round 1} {$round <= $rounds} {incr round} {
     set pins [slew_violators]
     if {[llength $pins] == 0} {
@@ -357,22 +364,9 @@ proc swap_loads_for_slew {setup_scene setup_margin_ps rounds} {
     set undone 0
     foreach net [lsort -unique $nets] {
       foreach load [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
-        set name [get_full_name [get_cells -of_objects $load]]
-        set master [master_of $name]
-        set index [lsearch -exact $swap_flavors [flavor_of $master]]
-        if {$index < 0 || $index == [llength $swap_flavors] - 1} {
-          continue
-        }
-        set slower [flavor_master $master [lindex $swap_flavors [expr {$index + 1}]]]
-        if {$slower eq ""} {
-          continue
-        }
-        swap_cell $name $slower
-        if {[worst_of max $setup_scene] < $setup_floor} {
-          swap_cell $name $master
-          incr undone
-        } else {
-          incr swapped
+        switch [swap_slower [get_full_name [get_cells -of_objects $load]] $setup_scene $setup_floor] {
+          1 {incr swapped}
+          0 {incr undone}
         }
       }
     }
