@@ -53,7 +53,15 @@ proc missing_paths {delay scene limit_ps count} {
   if {[string trim $text] eq ""} {
     return {}
   }
-  set report [json::json2dict $text]
+
+  # Skip the timer's warnings ahead of the report
+  # With two clocks of no common period, the first report of a session
+  # opens with STA-1010.
+  set start [string first "\{" $text]
+  if {$start < 0} {
+    flow_fail "vt swap: report_checks gave no report: [string range $text 0 200]"
+  }
+  set report [json::json2dict [string range $text $start end]]
   if {![dict exists $report checks]} {
     flow_fail "vt swap: report_checks gave no checks section"
   }
