@@ -319,7 +319,8 @@ signoff: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) $(TILE_FINAL) $(TILE_GDS)
 	$(MAKE) --no-print-directory check-scan-shift-slice SCAN_SLICE_NETLIST=$(SLICE_BUILD)/6_final.v \
 	  || failed=$$((failed + 1)); \
 	echo "signoff: tile scan shift"; \
-	$(MAKE) --no-print-directory check-scan-shift-tile SCAN_TILE_SLICE_NETLIST=$(SLICE_BUILD)/6_final.v \
+	$(MAKE) --no-print-directory check-scan-shift-tile SCAN_TILE_NETLIST=$(TILE_FINAL:.odb=.v) \
+	  SCAN_TILE_PLACE_LOG=$(TILE_BUILD)/logs/$(TILE_VARIANT)_cts.log SCAN_TILE_SLICE_NETLIST=$(SLICE_BUILD)/6_final.v \
 	  || failed=$$((failed + 1)); \
 	echo "signoff: four-state reset"; \
 	$(MAKE) --no-print-directory check-reset-x || failed=$$((failed + 1)); \

@@ -18,7 +18,8 @@ TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][\w$]*)|(\d*'[bBdDhH][0-9a-fA-FxXzZ_]+)|\
 KEYWORDS = ("input", "output", "inout", "wire")
 SLICE_CHAINS = 4
 TOP_CLOCKS = {32: "mclk", 33: "clk", 34: "clk", 35: "clk"}
-LOG_LINE = re.compile(r"^tile scan: chain (\d+) has (\d+) flops\s*$")
+# The placement stitches the top chains and the tree stage stitches them again.
+LOG_LINE = re.compile(r"^tile scan: chain (\d+) (?:has|restitched with) (\d+) flops\s*$")
 MAX_HOPS = 16
 
 
@@ -309,7 +310,7 @@ def check_coverage(module, chains, unscanned, label):
 
 
 def read_place_log(path):
-    """Chain lengths from the tile placement log."""
+    """Chain lengths from the tile placement or tree log, the last line of a chain counting."""
     if not os.path.isfile(path):
         raise CheckFailed(f"placement log {path} is missing")
     lengths = {}
@@ -340,7 +341,7 @@ def main():
     parser.add_argument("--tile", required=True, help="stitched tile netlist")
     parser.add_argument("--slice", required=True, help="slice netlist")
     parser.add_argument("--slice-chains", required=True, help="the slice flow's chain report")
-    parser.add_argument("--place-log", required=True, help="tile placement log with the chain lengths")
+    parser.add_argument("--place-log", required=True, help="tile placement or tree log with the chain lengths")
     parser.add_argument("--unscanned", action="append", default=[], help="glob of flops allowed without scan")
     parser.add_argument("--trace-only", action="store_true", help="trace and compare, do not simulate")
     parser.add_argument("--work", required=True)

@@ -110,6 +110,12 @@ gated_by = ["u_sync_manage_reset.stage_second_reg"]
 reason = "request level of the four-phase handshake, brought to clk by u_sync_request; the synchronized management reset clears it at the synchronizer's input from the fall of mrst_n, before request_level itself is cleared at an mclk edge"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_sync_manage_reset.stage_second_reg"]
+modes = ["func"]
+reason = "the synchronized management reset closes the request at u_sync_request's input (request_level & manage_reset_n); its fall, at once with mrst_n and so asynchronous to clk, can only take the synchronizer's input low, and u_sync_request's two stages resolve it; it rises on mclk only after request_level has been cleared at an mclk edge in reset, so its release passes no edge to clk"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_register_bridge.ack_level_reg"]
 reason = "acknowledge level, brought to mclk by u_sync_ack; the core reset's assertion and release reach the bridge's mclk state machine through u_sync_core_reset and then u_sync_core_running, under the reset entry, and the core reset does not clear the acknowledge, which falls only after the request"
