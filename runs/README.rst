@@ -94,6 +94,8 @@ tile, sixth pass       clock tree    -187.6 func   -525 func      +9.8    n/a   
 tile, sixth pass       global route  -163.3 func   -664 func      -53.0   0         n/a     not kept             ``tile_sixth_pass``
 tile, sixth pass       detail route  not read      not read       n/a     n/a       129     not kept             ``tile_sixth_pass``
 tile, sixth repaired   before route  +5.8 func     not kept       +15.0   n/a       n/a     not kept             ``tile_sixth_pass``
+tile, sixth rerouted   repair route  -27.2 func    not kept       -25.7   n/a       0       not kept             ``tile_sixth_pass``
+tile, sixth swapped    sign-off      +8.2 func     0              +5.4    n/a       n/a     not kept             ``tile_sixth_pass``
 =====================  ============  ============  =============  ======  ========  ======  ===================  ============================
 
 Hold figures of placement rows are with ideal clocks, before any hold
@@ -122,7 +124,10 @@ route stopped. ``tile, slices lifted`` reads the sixth pass's final views,
 and its overflow is the route probe's. The fourth pass's area is the
 design area of the top's cells, its DRC figure the router's own count, and
 its sign-off TNS the sum of the misses. ``slice, sixth repaired`` reads
-sign-off's parasitics with placement estimates on the changed nets.
+sign-off's parasitics with placement estimates on the changed nets. ``tile, sixth rerouted`` is the
+repair route's own extraction against the repaired slice's views, and
+``tile, sixth swapped`` the timing of a sign-off run that was killed
+before its end.
 
 Pictures
 ========
@@ -140,4 +145,5 @@ tile's density: eight slices in two rows, the spine between them and the
 port strip along the north edge. ``tile_fourth_pass.png`` is the routed
 tile of the fourth pass. ``slice_swapped.png`` is the routed slice after
 the threshold voltage swap, and ``tile_place_sixth.png`` the placed
-tile's density on the sixth pass.
+tile's density on the sixth pass, and ``tile_sixth_routed.png`` the routed
+tile of the sixth pass after its swap.

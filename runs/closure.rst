@@ -149,12 +149,23 @@ slew            16 pins, worst 0.426 ns              not mended, crossings stay 
 LVS             pass                                 covered wire ends added to the GDS
 ==============  ===================================  ==========================================
 
+The sixth pass, on the mended RTL, was routed again whole after its
+repair and swapped on sign-off's parasitics (``tile_sixth_pass``), and
+its whole run was killed after its power check:
+
+==============  ===================================  ==========================================
+Class           Sixth pass, swapped (killed run)     Changed
+==============  ===================================  ==========================================
+setup, SS       +8.2 ps                              swap, 42 cells faster
+hold, FF        +5.4 ps                              swap, with capture and launch clock cells
+slew            6 pins, worst 0.406 ns               not mended, wire repeaters on long nets
+router          0                                    every net routed again after the repair
+crossings       pass                                 reset entry for the management reset
+==============  ===================================  ==========================================
+
 What is still open
 ==================
 
-The slice's repaired sixth pass misses only slack, and the repair's second
-round stops with a crash in the resizer (``slice_repair_stage``). The
-tile's fourth pass is its first whole run on the 2:1 outline, and
-``signoff/pending`` now holds its figures. The tile's clocks, IR and DRC
-rows are taken from the fourth pass's run where it reported them, and
-from the second routed pass otherwise, as each row says.
+The slice is signed off. The tile's sixth pass misses the slew limit on
+6 pins, and its DRC, LVS, routing, IR and clock checks have not judged it,
+since its whole run was killed; ``signoff/pending`` holds its rows.

@@ -33,6 +33,9 @@ so that make kept them while the views changed.
 .. image:: tile_place_sixth.png
    :alt: placed tile of the sixth pass, cell density, busiest in the spine's middle below the port strip
 
+.. image:: tile_sixth_routed.png
+   :alt: routed tile of the sixth pass, eight slices in two rows, the spine's wires between them and the port strip along the north edge
+
 Results up to routing
 =====================
 
@@ -93,25 +96,138 @@ read; the hold repair put in 535 buffers for 2,170 endpoints. The clock
 split took five leaf nets of the weight distributor's columns, among
 them the column 3 leaf that held 17 pins at 130.0 ps on the fifth pass.
 
-The route of the touched nets went 6,732 and 676 violations in its first
-two iterations. The attempt then ended with violations left, and a
-second attempt from the nets of the last violations read 9,644 after its
-first iteration. It was stopped there, about 80 minutes into the route,
-to give the slice's whole sign-off run the machine.
+Route after the repair
+======================
+
+The first route of the touched nets went 6,732 and 676 violations in its
+first two iterations, at 20 minutes an iteration on 6 threads, since the
+router visits the whole tile in each. Its third iteration stopped at a
+pin without access (``u_weight_distributor.g_column[3].data[81]_reg/SE``)
+with 586 left. A second attempt from the nets of the last violations
+read 9,644 after its first iteration and was stopped, about 80 minutes
+into the route, to give the slice's whole sign-off run the machine.
+
+A full route of the same tile took 67 minutes, about 10 an iteration
+after the first, so the stage's first attempt now takes every wire off
+and routes all nets on the kept guides (``TILE_ECO_REROUTE_ALL``, a6fa355).
+On 8 threads it went from 22,996 to 10 violations in six iterations
+(63 minutes, peak 15.0 GB), with none of the ``Rect Only`` markers of the
+trunk left. The 5 nets of the last 10 were taken off, and the second
+attempt routed them clean in 40 minutes:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 22996.   (attempt 1, iteration 0)
+    [INFO DRT-0199]   Number of violations = 10.      (attempt 1, iteration 5)
+    eco: 5 nets meet the router's violations, wires taken off 4
+    [INFO DRT-0199]   Number of violations = 0.       (attempt 2, iteration 3)
+    eco: routed, SS func, setup WNS -27.2 ps, hold WNS 8.0 ps
+    eco: routed, FF func, setup WNS 166.6 ps, hold WNS -25.7 ps
+    eco: routed, 6 slew and capacitance violations
+
+These figures are the stage's own extraction against the repaired
+slice's views. Every clock net was routed again too, and the worst hold
+path now ends in the weight distributor's column 0, whose capture clock
+reads 498.3 ps at FF against 369.3 ps at the launching half register:
+the column's last leaf alone takes 65.9 ps.
+
+Swap, final and GDS
+===================
+
+The swap stage (``make tile-swap``) read sign-off's parasitics of the
+routed tile with the signed-off slice's views. Its first run stopped at
+its own check of the timer's JSON report, which on the tile, with two
+clocks of no common period, opens with a warning (c4cf178 skips it). The
+parasitics run before it ended FAIL only on the pending row for
+parasitics, which it no longer needed; make then deleted its SS file.
+That file was put back as a copy of the FF file, which is the same
+extraction (sign-off's run writes one SPEF for all three corners, and its
+TT and FF files are equal byte for byte), and the row was removed.
+
+::
+
+    eco: before, SS func, setup WNS -27.3 ps, hold WNS 8.0 ps
+    eco: before, FF func, setup WNS 165.9 ps, hold WNS -25.7 ps
+    eco: before, 6 slew and capacitance violations
+    vt swap: setup round 1, 8 paths below 5.0 ps, worst -27.3 ps, 42 cells made faster
+    vt swap: hold round 1, 143 paths below 5.0 ps, 113 cells made slower, 0 moves undone
+    vt swap: clock round 1, 105 paths below 5.0 ps, 11 clock cells moved, 93 moves undone
+    vt swap: clock round 2, 2 paths below 5.0 ps, 3 clock cells moved, 19 moves undone
+    vt swap: load round 1, 6 pins on 6 nets over their limit, 6 loads made slower, 0 moves undone
+    eco: swapped, SS func, setup WNS 8.2 ps, hold WNS 7.1 ps
+    eco: swapped, FF func, setup WNS 166.1 ps, hold WNS 5.4 ps
+    eco: swapped, 6 slew and capacitance violations
+    vt swap: 405 cells swapped, SLVT share 8.1%
+
+The six slew misses are the inputs of wire repeaters on long nets, worst
+``wire47724/A`` at 0.406 ns. Their drivers were already of the fastest
+flavor, so the swap cannot mend them. The final stage filled the swapped
+database, and the GDS took 848 covered wire shapes of 32 nets.
+
+Sign-off
+========
+
+The whole run (``signoff run signoff/tile.toml --record``, 12 jobs) was
+killed by the kernel's out-of-memory guard 72 minutes in, after its power
+check, when a CI rehearsal started beside it; one of sign-off's own
+processes held 36 GB. The checks that it finished, and the runs of the
+rest with ``--only`` that followed, read:
+
+=============================  ===================================  ===================================
+Check                          Fifth pass, repaired                 Sixth pass, swapped
+=============================  ===================================  ===================================
+setup, SS, func (clk)          +11.5 ps (partial run)               +8.2 ps
+hold, FF                       +5.5 ps (partial run)                +5.4 ps
+slew, 0.32 ns                  16 pins, worst 0.426 ns              6 pins, worst 0.406 ns at SS
+crossings                      pass                                 pass, with the new reset entry
+bench, coverage, mutants       pass (RTL of e42526a)                pass (RTL of d730d9d)
+gatesim, equiv, rtl            pass                                 pass
+placement, grid, macros        pass                                 pass
+parasitics, corners, power     pass                                 pass
+DRC, LVS, routing              LVS pass, DRC of an older pass       not judged
+clocks, IR                     not all judged                       not judged
+SLVT share                     not taken                            8.1% of 77,031 cells (final netlist)
+=============================  ===================================  ===================================
+
+The whole run failed crossings on one path that its entries did not
+list: the synchronized management reset, which the mended bridge ANDs
+into ``u_sync_request``'s input, reaches that synchronizer's first stage
+on ``clk``. A reset entry in ``signoff/tile.toml`` now gives its reason,
+and a crossings run of its own on the same netlist passed 10 of 10
+items. Line and branch coverage of the mended RTL are 98.8% and 98.5%,
+and the mutants 26 of 30 and 17 of 20 in control logic.
+
+The project's own checks on the final database and netlist: the
+floorplan and scan check passed 51 items with none skipped (15,547 of
+15,547 scan enables on ``scan_en``), the bump feed points match the
+floorplan, and the scan shift of the final netlist passed on all 36
+chains. That shift ran first with the placement's chain lengths and
+failed on chains 33 to 35, since the tree stage stitches the top chains
+again (6,198, 4,632 and 4,628 flops); ``make signoff`` now gives it the
+tree stage's log.
 
 What failed or was not checked
 ==============================
 
-* The repair stage's route was stopped before it finished, so the
-  repaired tile has no final database, GDS or sign-off. Its figures above
-  are the repair stage's own, on sign-off's parasitics for the nets it did
-  not touch and placement estimates for the rest.
+* Slew is over the limit on 6 pins, the inputs of wire repeaters on long
+  nets. A repeater or a new route of those nets would mend them; the
+  swap cannot.
+* No whole run of the tile finished, so sign-off has given the tile no
+  verdict. Its checks ran in four runs: the killed whole run, the
+  crossings run, and two runs of the rest.
+* DRC, LVS, routing, IR, clocks, sdc, constrained, exceptions and levels
+  have not judged this pass. A run of drc and lvs alone was stopped when
+  its own process passed 17 GB beside a run of the clock checks, and that
+  run's six timing sessions took about 9 minutes each and had not
+  finished when this record was written.
+* Flat timing and the IR shares read a finished whole run of the tile,
+  and were not run.
 * The tile was placed, its tree built and routed against views of the
-  slice's tree stage. The closing notes of the kit say a top balanced to
-  such views missed hold on the final ones, and the hold repair above
-  shows the same.
-* The threshold voltage swap stage (``make tile-swap``) has not run on
-  the tile.
-* The SLVT share of the routed netlist, before the repair, is 8.4% of
-  73,600 standard cells (``scripts/tile_cells.py --max-slvt-pct 28`` on
-  the repair stage's source netlist), not on a final netlist.
+  slice's tree stage, repaired against those of the slice's repair stage,
+  and swapped and signed off against the signed-off slice's views.
+* The route after the repair routed every net again, clock nets too, so
+  the repair's hold buffers were placed for a clock that the new route
+  changed. The swap then mended the hold misses of column 0.
+* The SS parasitics file of the swap's source is a copy of the FF file,
+  which sign-off's run wrote from the same extraction, since make had
+  deleted it after that run's exit status.
