@@ -161,11 +161,13 @@ hold, FF        +5.4 ps                              swap, with capture and laun
 slew            6 pins, worst 0.406 ns               not mended, wire repeaters on long nets
 router          0                                    every net routed again after the repair
 crossings       pass                                 reset entry for the management reset
+clocks          skew 56.0 ps, pin slew 66.9 ps       every clock net routed again after the repair
 ==============  ===================================  ==========================================
 
 What is still open
 ==================
 
 The slice is signed off. The tile's sixth pass misses the slew limit on
-6 pins, and its DRC, LVS, routing, IR and clock checks have not judged it,
-since its whole run was killed; ``signoff/pending`` holds its rows.
+6 pins, the port register skew and the clock pin slew, and its DRC, LVS,
+routing and IR checks have not judged it, since its whole run was killed;
+``signoff/pending`` holds its rows.

@@ -185,7 +185,10 @@ gatesim, equiv, rtl            pass                                 pass
 placement, grid, macros        pass                                 pass
 parasitics, corners, power     pass                                 pass
 DRC, LVS, routing              LVS pass, DRC of an older pass       not judged
-clocks, IR                     not all judged                       not judged
+port register skew, SS         within 41.7 ps (partial run)         56.0 ps, 600 of 602 over
+clock pin slew, TT             130.0 ps, 17 pins                    66.9 ps, 14 pins
+sdc, constrained, exceptions   pass                                 pass
+IR                             not all judged                       not judged
 SLVT share                     not taken                            8.1% of 77,031 cells (final netlist)
 =============================  ===================================  ===================================
 
@@ -215,11 +218,15 @@ What failed or was not checked
 * No whole run of the tile finished, so sign-off has given the tile no
   verdict. Its checks ran in four runs: the killed whole run, the
   crossings run, and two runs of the rest.
-* DRC, LVS, routing, IR, clocks, sdc, constrained, exceptions and levels
-  have not judged this pass. A run of drc and lvs alone was stopped when
-  its own process passed 17 GB beside a run of the clock checks, and that
-  run's six timing sessions took about 9 minutes each and had not
-  finished when this record was written.
+* The clock checks, in a run of their own (54 minutes), miss the port
+  register skew (56.0 ps at SS against 41.7 ps; ``lat_data[157]`` at
+  0.6062 ns against a mean of 0.6622 ns) and the clock pin slew (66.9 ps
+  at TT on 14 pins of the weight distributor's column 1). The route after
+  the repair routed every clock net again, which the repair's clock
+  figures did not foresee; neither miss was worked on.
+* DRC, LVS, routing, IR and levels have not judged this pass. A run of
+  drc and lvs alone was stopped when its own process passed 17 GB beside
+  the run of the clock checks, to keep both from the memory guard.
 * Flat timing and the IR shares read a finished whole run of the tile,
   and were not run.
 * The tile was placed, its tree built and routed against views of the
