@@ -249,9 +249,11 @@ reset value, while the management side keeps running. While the core is
 in reset, the register port acknowledges each access within 8 ``mclk``
 cycles, counted from the rise of ``reg_req``, or from the fall of
 ``rst_n`` for an access already in flight. Reads then return 0 and writes
-are dropped. A management reset alone abandons the access in flight and
-leaves the job running. The interface description's section When requests
-meet gives the other cases.
+are dropped, except that a short core reset can leave an access in
+flight to be served when it ends. A management reset alone abandons the
+access in flight and leaves the job running. The interface description's
+section When requests meet gives the bound of a short reset and the other
+cases.
 
 In ``shift``, ``test_mode`` is high and bypasses each synchronizer, so the
 tester controls reset straight from the pins. The six synchronizer stages
