@@ -147,8 +147,14 @@ ERROR written as an error occurs            the write clears first, the new erro
                                             are full, and no data is lost
 a stream pausing mid-tile                   the job waits; results do not change
 an access while the core is in reset        acknowledged within 8 ``mclk`` cycles of the rise of
-                                            ``reg_req``, or of the fall of ``rst_n`` for an access
-                                            already in flight; reads give 0, writes are dropped
+                                            ``reg_req``; reads give 0, writes are dropped
+an access in flight when ``rst_n`` falls    acknowledged within 8 ``mclk`` cycles of the fall. If
+                                            ``rst_n`` rises before the fifth ``mclk`` edge after its
+                                            fall, which is a core reset shorter than about five
+                                            ``mclk`` cycles, the core may serve the access once the
+                                            reset ends: a write then takes effect and a read gives 0
+                                            or the register's value. Otherwise reads give 0 and
+                                            writes are dropped
 a core reset during a job                   the job ends; all core registers take their reset values
 a management reset during an access         the access is abandoned; a write that reached the core
                                             takes effect; the job goes on
@@ -165,56 +171,56 @@ Slice ports
 All slice ports are on the spine-facing edge. Their timing is in the
 specification's slice interface section.
 
-====================  =====  ====  ==============================================
-Port                  Dir    Bits  Meaning
-====================  =====  ====  ==============================================
-``clk``               in     1     core clock
-``rst_n``             in     1     synchronous reset, active low, registered
-``scan_en``           in     1     scan shift enable
-``scan_in``           in     4     scan chain inputs
-``scan_out``          out    4     scan chain outputs
-``ctl_slice_id``      in     3     instance number, tied by the top
-``ctl_batch``         in     4     B
-``ctl_inv_n``         in     32    FP32 1/N of the latent being summed
-``wt_valid``          in     1     weight beat for this slice
-``wt_buffer``         in     1     buffer written
-``wt_word``           in     8     word address, 0 to 223
-``wt_data``           in     256   weight word
-``wt_scale``          in     8     scale byte of the word
-``ab_valid``          in     1     activation beat
-``ab_kind``           in     2     GEMV, COSSIN or SCALE
-``ab_data``           in     64    elements or cos/sin
-``ab_scale``          in     8     activation block scale
-``ab_token``          in     4     token
-``ab_segment``        in     8     segment, or cos/sin beat number
-``ab_buffer``         in     1     compute buffer
-``ab_first``          in     1     first k-tile of the row group
-``ab_row_end``        in     1     last segment of the row group
-``ab_sumsq``          in     1     row group adds to the sum of squares
-``ab_sumsq_first``    in     1     first row group of the latent
-``ab_sumsq_last``     in     1     last row group of the latent
-``ctl_valid``         in     1     command
-``ctl_op``            in     3     command code
-``ctl_token``         in     4     token
-``ctl_block``         in     6     latent block
-``ctl_arg``           in     28    command argument
-``ctl_scale_valid``   in     1     token scale
-``ctl_scale_token``   in     4     token of the scale
-``ctl_scale_m``       in     24    scale magnitude m
-``ctl_rdb_valid``     in     1     GEMV2 read-back request
-``ctl_rdb_block``     in     6     latent block
-``ctl_rdb_token``     in     4     token
-``ctl_rdb_part``      in     2     segment within the block
-``res_exp_valid``     out    1     row group end, one token
-``res_exp``           out    8     largest biased exponent of the token's results
-``res_ss_valid``      out    1     sum of squares, one token
-``res_ss``            out    32    FP32 sum of squares
-``res_norm_valid``    out    1     normalization maximum, one token
-``res_norm``          out    5     leading-one position plus one, 0 for all zero
-``res_data_valid``    out    1     command output
-``res_data``          out    64    command output
-``res_rdb_valid``     out    1     read-back data from this slice
-``res_rdb_data``      out    32    read-back elements
-``res_rdb_scale_valid`` out  1     read-back scale from this slice
-``res_rdb_scale``     out    8     read-back scale
-====================  =====  ====  ==============================================
+========================  =====  ====  ==============================================
+Port                      Dir    Bits  Meaning
+========================  =====  ====  ==============================================
+``clk``                   in     1     core clock
+``rst_n``                 in     1     synchronous reset, active low, registered
+``scan_en``               in     1     scan shift enable
+``scan_in``               in     4     scan chain inputs
+``scan_out``              out    4     scan chain outputs
+``ctl_slice_id``          in     3     instance number, tied by the top
+``ctl_batch``             in     4     B
+``ctl_inv_n``             in     32    FP32 1/N of the latent being summed
+``wt_valid``              in     1     weight beat for this slice
+``wt_buffer``             in     1     buffer written
+``wt_word``               in     8     word address, 0 to 223
+``wt_data``               in     256   weight word
+``wt_scale``              in     8     scale byte of the word
+``ab_valid``              in     1     activation beat
+``ab_kind``               in     2     GEMV, COSSIN or SCALE
+``ab_data``               in     64    elements or cos/sin
+``ab_scale``              in     8     activation block scale
+``ab_token``              in     4     token
+``ab_segment``            in     8     segment, or cos/sin beat number
+``ab_buffer``             in     1     compute buffer
+``ab_first``              in     1     first k-tile of the row group
+``ab_row_end``            in     1     last segment of the row group
+``ab_sumsq``              in     1     row group adds to the sum of squares
+``ab_sumsq_first``        in     1     first row group of the latent
+``ab_sumsq_last``         in     1     last row group of the latent
+``ctl_valid``             in     1     command
+``ctl_op``                in     3     command code
+``ctl_token``             in     4     token
+``ctl_block``             in     6     latent block
+``ctl_arg``               in     28    command argument
+``ctl_scale_valid``       in     1     token scale
+``ctl_scale_token``       in     4     token of the scale
+``ctl_scale_m``           in     24    scale magnitude m
+``ctl_rdb_valid``         in     1     GEMV2 read-back request
+``ctl_rdb_block``         in     6     latent block
+``ctl_rdb_token``         in     4     token
+``ctl_rdb_part``          in     2     segment within the block
+``res_exp_valid``         out    1     row group end, one token
+``res_exp``               out    8     largest biased exponent of the token's results
+``res_ss_valid``          out    1     sum of squares, one token
+``res_ss``                out    32    FP32 sum of squares
+``res_norm_valid``        out    1     normalization maximum, one token
+``res_norm``              out    5     leading-one position plus one, 0 for all zero
+``res_data_valid``        out    1     command output
+``res_data``              out    64    command output
+``res_rdb_valid``         out    1     read-back data from this slice
+``res_rdb_data``          out    32    read-back elements
+``res_rdb_scale_valid``   out    1     read-back scale from this slice
+``res_rdb_scale``         out    8     read-back scale
+========================  =====  ====  ==============================================
