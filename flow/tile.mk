@@ -98,7 +98,7 @@ TILE_ECO_CLOCK_SLEW_PS ?= 60
 TILE_ECO_VIOLATION_LIMIT ?= 10
 TILE_ECO_ROUTE_ATTEMPTS ?= 6
 TILE_ECO_REROUTE_ALL ?= 1
-TILE_FINAL_SOURCE ?= 5_2_swap.odb
+TILE_FINAL_SOURCE ?= 5_3_mend.odb
 TILE_PROBE_ROUNDS ?= 3
 
 # Kit Liberty unzipped for this build
@@ -302,9 +302,56 @@ $(TILE_OUT)/5_2_swap.odb: $(call content,$(TILE_SWAP_SOURCE_DIR)/6_final.odb $(T
 	  TILE_SWAP_SETUP_MARGIN_PS=$(TILE_SWAP_SETUP_MARGIN_PS) TILE_SWAP_HOLD_MARGIN_PS=$(TILE_SWAP_HOLD_MARGIN_PS) \
 	  TILE_SWAP_ROUNDS=$(TILE_SWAP_ROUNDS) TILE_MAX_SLVT_PCT=$(TILE_MAX_SLVT_PCT))
 
+# Clock and slew mends on the swapped tile
+# The port strip's branches of the tree move a flavor at a time toward the
+# mean clock arrival, the clock leaf nets with a slow slew are split, and the
+# nets of slew misses are routed again on the upper layers. Only the nets
+# that the split touched and those nets lose their wires, so the route
+# stage routes them alone, with attempts as after the repair.
+.PHONY: tile-mend
+TILE_MEND_PORT_SKEW_PS ?= 25
+TILE_MEND_SETUP_MARGIN_PS ?= 5
+TILE_MEND_HOLD_MARGIN_PS ?= 5
+TILE_MEND_HOLD_FLOOR_PS ?= 1
+# Sign-off holds clock pins to 60 ps at TT
+TILE_MEND_CLOCK_SLEW_PS ?= 55
+
+tile-mend: $(TILE_OUT)/5_3_mend.odb
+
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_mend,flow/tile/mend.tcl flow/common/vt_swap.tcl flow/common/eco.tcl \
+  $(TILE_STAGE_SCRIPTS),TILE_MEND_SOURCE TILE_MEND_PARASITICS))
+$(TILE_OUT)/5_3_mend_edited.odb: $(call content,$(TILE_OUT)/5_2_swap.odb $(TILE_SWAP_PARASITICS)/SS.spef \
+  flow/tile/mend.tcl flow/common/vt_swap.tcl flow/common/eco.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC) \
+  $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_mend)
+	rm -f $(TILE_OUT)/5_3_mend_retry_*.odb
+	$(call tile_openroad,flow/tile/mend.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_mend.log,\
+	  TILE_MEND_SOURCE=$(TILE_OUT)/5_2_swap.odb TILE_MEND_PARASITICS=$(TILE_SWAP_PARASITICS) \
+	  TILE_MEND_PORT_SKEW_PS=$(TILE_MEND_PORT_SKEW_PS) TILE_MEND_SETUP_MARGIN_PS=$(TILE_MEND_SETUP_MARGIN_PS) \
+	  TILE_MEND_HOLD_MARGIN_PS=$(TILE_MEND_HOLD_MARGIN_PS) TILE_MEND_HOLD_FLOOR_PS=$(TILE_MEND_HOLD_FLOOR_PS) \
+	  TILE_MEND_CLOCK_SLEW_PS=$(TILE_MEND_CLOCK_SLEW_PS) TILE_SWAP_ROUNDS=$(TILE_SWAP_ROUNDS))
+
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_mend_route,flow/tile/mend_route.tcl flow/common/eco.tcl \
+  $(TILE_STAGE_SCRIPTS),TILE_MEND_ROUTE_INPUT TILE_MEND_RETRY TILE_MEND_ATTEMPT))
+$(TILE_OUT)/5_3_mend.odb: $(call content,$(TILE_OUT)/5_3_mend_edited.odb flow/tile/mend_route.tcl \
+  flow/common/eco.tcl flow/common/wires.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC) $(TILE_SLICE_LIBS)) \
+  $(call settings,tile_$(TILE_VARIANT)_mend_route)
+	@input=$(TILE_OUT)/5_3_mend_edited.odb; first=1; \
+	last=$$(ls $(TILE_OUT)/5_3_mend_retry_*.odb 2>/dev/null | sed 's/.*_retry_//; s/\.odb//' | sort -n | tail -1 || true); \
+	if [ -n "$$last" ]; then input=$(TILE_OUT)/5_3_mend_retry_$$last.odb; first=$$((last + 1)); fi; \
+	for attempt in $$(seq $$first $(TILE_ECO_ROUTE_ATTEMPTS)); do \
+	  retry=$(TILE_OUT)/5_3_mend_retry_$$attempt.odb; \
+	  echo "mend: route attempt $$attempt from $$input"; \
+	  export input retry attempt; \
+	  $(call tile_openroad,flow/tile/mend_route.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_mend_route_$$attempt.log,\
+	    TILE_MEND_ROUTE_INPUT=$$input TILE_MEND_RETRY=$$retry TILE_MEND_ATTEMPT=$$attempt \
+	    TILE_ECO_ROUTE_ATTEMPTS=$(TILE_ECO_ROUTE_ATTEMPTS)) || exit 1; \
+	  if [ ! -f $$retry ]; then exit 0; fi; \
+	  input=$$retry; \
+	done; echo "mend: the route stopped $(TILE_ECO_ROUTE_ATTEMPTS) times"; exit 1
+
 # Fill, final database and GDS
-# The final stage reads the swapped database, or the routed or repaired one
-# where TILE_FINAL_SOURCE names it.
+# The final stage reads the mended database, or an earlier one where
+# TILE_FINAL_SOURCE names it.
 tile-final: $(TILE_OUT)/6_final.gds
 
 $(eval $(call settings_rule,tile_$(TILE_VARIANT)_final,flow/tile/final.tcl $(TILE_STAGE_SCRIPTS)))

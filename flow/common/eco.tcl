@@ -235,17 +235,42 @@ proc add_driver_copy {driver name loads x y {type CLOCK}} {
   }
 }
 
-proc split_slow_clock_nets {limit_ps} {
+# First split copy's number from index up that no cell or net holds
+# A database split before already holds the first numbers.
+proc free_split_index {index} {
+  set block [ord::get_db_block]
+  while {[$block findInst eco_clock_split_$index] ne "NULL" || [$block findNet eco_clock_split_$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
+# Slew at a pin, the worst of every scene or of the one named
+proc pin_slew {pin scene} {
+  if {$scene eq ""} {
+    return [get_property $pin slew_max]
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set scenes [list [sta::find_scene $scene]]
+  return [expr {max([$vertex slew_scenes_string rise $scenes max 0 3],
+                    [$vertex slew_scenes_string fall $scenes max 0 3])}]
+}
+
+# With a scene, the slew is read there alone. With lone set, a net with one
+# register sink among the tree's buffers gives that register a copy of the
+# driver beside it; without, such a net is left as it is.
+proc split_slow_clock_nets {limit_ps {scene ""} {lone 0}} {
   set slow_nets [dict create]
   set clock_pins [dict create]
   foreach pin [all_registers -clock_pins] {
     dict set clock_pins [get_full_name $pin] 1
-    if {[get_property $pin slew_max] > $limit_ps} {
+    if {[pin_slew $pin $scene] > $limit_ps} {
       dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
     }
   }
   set microns [[ord::get_db_block] getDbUnitsPerMicron]
   set split 0
+  set index 0
   foreach name [dict keys $slow_nets] {
     set net [get_nets $name]
     set driver ""
@@ -259,6 +284,16 @@ proc split_slow_clock_nets {limit_ps} {
         lappend sinks [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] \
           [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
       }
+    }
+    if {$driver ne "" && [llength $sinks] == 1 && $lone} {
+      set index [free_split_index $index]
+      lassign [lindex $sinks 0] pin x y
+      add_driver_copy $driver eco_clock_split_$index [list [sta::sta_to_db_pin $pin]] \
+        [expr {round($x * $microns)}] [expr {round($y * $microns)}]
+      puts "eco: clock net $name gives its one register sink a copy of [[$driver getMaster] getName]"
+      incr split
+      incr index
+      continue
     }
     if {$driver eq "" || [llength $sinks] < 2} {
       puts "eco: clock net $name has [llength $sinks] register sinks, left as it is"
@@ -284,12 +319,14 @@ proc split_slow_clock_nets {limit_ps} {
     # Move the farther group to a copy of the driver
     set far [expr {[lindex $centres 0 2] > [lindex $centres 1 2] ? 0 : 1}]
     lassign [lindex $centres $far] x y
-    add_driver_copy $driver eco_clock_split_$split \
+    set index [free_split_index $index]
+    add_driver_copy $driver eco_clock_split_$index \
       [lmap sink [lindex $groups $far] {sta::sta_to_db_pin [lindex $sink 0]}] \
       [expr {round($x * $microns)}] [expr {round($y * $microns)}]
     puts [format "eco: clock net %s split into groups of %s on %s and a copy of it" $name \
       [join [lmap group $groups {llength $group}] " and "] [[$driver getMaster] getName]]
     incr split
+    incr index
   }
   puts "eco: $split clock nets split"
 }
