@@ -98,7 +98,7 @@ TILE_ECO_CLOCK_SLEW_PS ?= 60
 TILE_ECO_VIOLATION_LIMIT ?= 10
 TILE_ECO_ROUTE_ATTEMPTS ?= 6
 TILE_ECO_REROUTE_ALL ?= 1
-TILE_FINAL_SOURCE ?= 5_3_mend.odb
+TILE_FINAL_SOURCE ?= 5_3_mend_held.odb
 TILE_PROBE_ROUNDS ?= 3
 
 # Kit Liberty unzipped for this build
@@ -316,7 +316,7 @@ TILE_MEND_HOLD_FLOOR_PS ?= 1
 # Sign-off holds clock pins to 60 ps at TT
 TILE_MEND_CLOCK_SLEW_PS ?= 55
 
-tile-mend: $(TILE_OUT)/5_3_mend.odb
+tile-mend: $(TILE_OUT)/5_3_mend_held.odb
 
 $(eval $(call settings_rule,tile_$(TILE_VARIANT)_mend,flow/tile/mend.tcl flow/common/vt_swap.tcl flow/common/eco.tcl \
   $(TILE_STAGE_SCRIPTS),TILE_MEND_SOURCE TILE_MEND_PARASITICS))
@@ -348,6 +348,14 @@ $(TILE_OUT)/5_3_mend.odb: $(call content,$(TILE_OUT)/5_3_mend_edited.odb flow/ti
 	  if [ ! -f $$retry ]; then exit 0; fi; \
 	  input=$$retry; \
 	done; echo "mend: the route stopped $(TILE_ECO_ROUTE_ATTEMPTS) times"; exit 1
+
+# Hold swaps on the route stage's own extraction, which keep every wire
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_mend_hold,flow/tile/mend_hold.tcl flow/common/vt_swap.tcl flow/common/eco.tcl))
+$(TILE_OUT)/5_3_mend_held.odb: $(call content,$(TILE_OUT)/5_3_mend.odb flow/tile/mend_hold.tcl flow/common/vt_swap.tcl \
+  flow/common/eco.tcl $(TILE_SDC) $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_mend_hold)
+	$(call tile_openroad,flow/tile/mend_hold.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_mend_hold.log,\
+	  TILE_MEND_SETUP_MARGIN_PS=$(TILE_MEND_SETUP_MARGIN_PS) TILE_MEND_HOLD_MARGIN_PS=$(TILE_MEND_HOLD_MARGIN_PS) \
+	  TILE_SWAP_ROUNDS=$(TILE_SWAP_ROUNDS))
 
 # Fill, final database and GDS
 # The final stage reads the mended database, or an earlier one where

@@ -256,10 +256,11 @@ proc pin_slew {pin scene} {
                     [$vertex slew_scenes_string fall $scenes max 0 3])}]
 }
 
-# With a scene, the slew is read there alone. With lone set, a net with one
-# register sink among the tree's buffers gives that register a copy of the
-# driver beside it; without, such a net is left as it is.
-proc split_slow_clock_nets {limit_ps {scene ""} {lone 0}} {
+# With a scene, the slew is read there alone. Kinds names what is split:
+# groups, two groups of register sinks as above, and lone, a net with one
+# register sink among the tree's buffers, which gives that register a copy
+# of the driver beside it. Nets of a kind not named are left as they are.
+proc split_slow_clock_nets {limit_ps {scene ""} {kinds groups}} {
   set slow_nets [dict create]
   set clock_pins [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -285,7 +286,7 @@ proc split_slow_clock_nets {limit_ps {scene ""} {lone 0}} {
           [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
       }
     }
-    if {$driver ne "" && [llength $sinks] == 1 && $lone} {
+    if {$driver ne "" && [llength $sinks] == 1 && "lone" in $kinds} {
       set index [free_split_index $index]
       lassign [lindex $sinks 0] pin x y
       add_driver_copy $driver eco_clock_split_$index [list [sta::sta_to_db_pin $pin]] \
@@ -295,7 +296,7 @@ proc split_slow_clock_nets {limit_ps {scene ""} {lone 0}} {
       incr index
       continue
     }
-    if {$driver eq "" || [llength $sinks] < 2} {
+    if {$driver eq "" || [llength $sinks] < 2 || "groups" ni $kinds} {
       puts "eco: clock net $name has [llength $sinks] register sinks, left as it is"
       continue
     }

@@ -260,10 +260,13 @@ report_eco_corners swapped $all_corners $test_ports $out_dir/mend_electrical_swa
 record_layout
 write_unwired_nets $out_dir/5_3_mend_unwired.txt
 
-# Split the clock nets whose sinks read a slow clock slew
+# Give a lone register on a slow clock net its own copy of the driver
 # Sign-off reads clock pin slew at TT, which the limit here keeps a margin
-# under. New nets read the placement estimate until they are routed.
-split_slow_clock_nets $::env(TILE_MEND_CLOCK_SLEW_PS) $typical_corner 1
+# under. The slow leaf nets of the weight distributor's columns are left:
+# split as in the repair, each copy stood up to 120 um from the rest of
+# its parent's loads, whose wire then made a column's registers 100 ps
+# later (hold -36.4 ps at FF, setup -37.1 ps at SS into slice 3).
+split_slow_clock_nets $::env(TILE_MEND_CLOCK_SLEW_PS) $typical_corner lone
 legalize_changed_cells
 
 # Take the wires and guides off the touched nets and the nets of slew misses
