@@ -96,6 +96,8 @@ tile, sixth pass       detail route  not read      not read       n/a     n/a   
 tile, sixth repaired   before route  +5.8 func     not kept       +15.0   n/a       n/a     not kept             ``tile_sixth_pass``
 tile, sixth rerouted   repair route  -27.2 func    not kept       -25.7   n/a       0       not kept             ``tile_sixth_pass``
 tile, sixth swapped    sign-off      +8.2 func     0              +5.4    n/a       n/a     not kept             ``tile_sixth_pass``
+tile, sixth mended     mend route    +6.5 func     not kept       -11.5   n/a       0       not kept             ``tile_mend``
+tile, sixth mended     sign-off      +6.5 func     0              +5.4    n/a       6       not kept             ``tile_mend``
 =====================  ============  ============  =============  ======  ========  ======  ===================  ============================
 
 Hold figures of placement rows are with ideal clocks, before any hold
@@ -127,7 +129,9 @@ its sign-off TNS the sum of the misses. ``slice, sixth repaired`` reads
 sign-off's parasitics with placement estimates on the changed nets. ``tile, sixth rerouted`` is the
 repair route's own extraction against the repaired slice's views, and
 ``tile, sixth swapped`` the timing of a sign-off run that was killed
-before its end.
+before its end. ``tile, sixth mended`` reads the mend route's own
+extraction before its hold swaps, and then sign-off's whole run, whose
+clocks, routing, IR and levels checks had not ended.
 
 Pictures
 ========
@@ -146,4 +150,5 @@ port strip along the north edge. ``tile_fourth_pass.png`` is the routed
 tile of the fourth pass. ``slice_swapped.png`` is the routed slice after
 the threshold voltage swap, and ``tile_place_sixth.png`` the placed
 tile's density on the sixth pass, and ``tile_sixth_routed.png`` the routed
-tile of the sixth pass after its swap.
+tile of the sixth pass after its swap, and ``tile_mend_routed.png`` the
+same tile after its clock and slew mends.

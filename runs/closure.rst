@@ -164,10 +164,26 @@ crossings       pass                                 reset entry for the managem
 clocks          skew 56.0 ps, pin slew 66.9 ps       every clock net routed again after the repair
 ==============  ===================================  ==========================================
 
+The mend stage then ran on the swapped sixth pass (``tile_mend``), and
+its whole run had judged all but clocks, routing, IR and levels:
+
+==============  ===================================  ==========================================
+Class           Sixth pass, mended (whole run)       Changed
+==============  ===================================  ==========================================
+setup, SS       +6.5 ps                              strip clock moved later, hold swaps
+hold, FF        +5.4 ps                              hold swaps after the mend's route
+slew            0 pins, worst 0.3127 ns              six crossing nets routed on M7
+DRC             6 markers of M6.W.3                  first judged since the trunk's M6 rule
+LVS             clean                                none
+clocks          skew -30.2 ps in the stage; columns  strip branch cells a flavor slower; column
+                0, 1, 3 pin slew not mended          leaves left after a split made them late
+==============  ===================================  ==========================================
+
 What is still open
 ==================
 
-The slice is signed off. The tile's sixth pass misses the slew limit on
-6 pins, the port register skew and the clock pin slew, and its DRC, LVS,
-routing and IR checks have not judged it, since its whole run was killed;
+The slice is signed off. The tile's mended sixth pass misses DRC on three
+M6 pieces of the clock trunk and the clock pin slew of three columns'
+leaf nets, its IR figure is a ``tool:`` row, and its clocks, routing, IR
+and levels checks had not ended when these figures were written;
 ``signoff/pending`` holds its rows.
