@@ -165,7 +165,7 @@ clocks          skew 56.0 ps, pin slew 66.9 ps       every clock net routed agai
 ==============  ===================================  ==========================================
 
 The mend stage then ran on the swapped sixth pass (``tile_mend``), and
-its whole run had judged all but clocks, routing, IR and levels:
+its whole run had judged all but routing, IR and levels:
 
 ==============  ===================================  ==========================================
 Class           Sixth pass, mended (whole run)       Changed
@@ -175,8 +175,8 @@ hold, FF        +5.4 ps                              hold swaps after the mend's
 slew            0 pins, worst 0.3127 ns              six crossing nets routed on M7
 DRC             6 markers of M6.W.3                  first judged since the trunk's M6 rule
 LVS             clean                                none
-clocks          skew -30.2 ps in the stage; columns  strip branch cells a flavor slower; column
-                0, 1, 3 pin slew not mended          leaves left after a split made them late
+clocks          skew within; pin slew 66.9 ps on 13  strip branch cells a flavor slower; column
+                pins of columns 0, 1, 3              leaves left after a split made them late
 ==============  ===================================  ==========================================
 
 What is still open
@@ -184,6 +184,6 @@ What is still open
 
 The slice is signed off. The tile's mended sixth pass misses DRC on three
 M6 pieces of the clock trunk and the clock pin slew of three columns'
-leaf nets, its IR figure is a ``tool:`` row, and its clocks, routing, IR
-and levels checks had not ended when these figures were written;
+leaf nets, its IR figure is a ``tool:`` row, and its routing, IR and
+levels checks had not ended when these figures were written;
 ``signoff/pending`` holds its rows.
