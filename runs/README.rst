@@ -131,7 +131,7 @@ repair route's own extraction against the repaired slice's views, and
 ``tile, sixth swapped`` the timing of a sign-off run that was killed
 before its end. ``tile, sixth mended`` reads the mend route's own
 extraction before its hold swaps, and then sign-off's whole run, whose
-routing, IR and levels checks had not ended.
+routing and levels checks had not ended.
 
 Pictures
 ========

@@ -91,8 +91,8 @@ Results
 
 The whole sign-off run of the mended tile (``signoff run signoff/tile.toml
 --record``, 12 jobs, started from 01255b2's final database) had judged
-these checks after 97 minutes, when this record was written. Its
-routing, IR and levels checks were still running.
+these checks after 121 minutes, when this record was written. Its
+routing and levels checks were still running.
 
 =============================  ===================================  ===================================
 Check                          Sixth pass, swapped                  Mended
@@ -113,6 +113,7 @@ port register skew            56.0 ps at SS                        within 41.7 p
                                                                     (-30.2 ps at SS in the stage)
 clock pin slew, TT             66.9 ps, 14 pins                     66.9 ps, 13 pins of columns 0, 1
                                                                     and 3
+IR (estimate, ``tool:`` row)   not judged                           3.08% VDD, 2.94% VSS
 SLVT share                     8.1%                                 8.1% (stage's count)
 =============================  ===================================  ===================================
 
@@ -151,7 +152,7 @@ What failed or was not checked
   and 3, which the mend left (66.9 ps at column 1 before it). Their wires
   run on M2 and M3; moving each leaf driver to the middle of its
   registers, or a route of those leaves on upper layers, was not tried.
-* The routing, IR and levels checks of the whole run had not ended when
+* The routing and levels checks of the whole run had not ended when
   this record was written. The clocks check gives the port register skew
   as passed; its figure is in the run's report, which is written when
   the run ends.
