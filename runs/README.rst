@@ -130,8 +130,8 @@ sign-off's parasitics with placement estimates on the changed nets. ``tile, sixt
 repair route's own extraction against the repaired slice's views, and
 ``tile, sixth swapped`` the timing of a sign-off run that was killed
 before its end. ``tile, sixth mended`` reads the mend route's own
-extraction before its hold swaps, and then sign-off's whole run, whose
-routing and levels checks had not ended.
+extraction before its hold swaps, and then sign-off's whole run, which ended
+SIGNOFF FAIL on DRC.
 
 Pictures
 ========

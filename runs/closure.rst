@@ -165,7 +165,7 @@ clocks          skew 56.0 ps, pin slew 66.9 ps       every clock net routed agai
 ==============  ===================================  ==========================================
 
 The mend stage then ran on the swapped sixth pass (``tile_mend``), and
-its whole run had judged all but routing and levels:
+its whole run ended with routing and levels passed:
 
 ==============  ===================================  ==========================================
 Class           Sixth pass, mended (whole run)       Changed
@@ -185,5 +185,5 @@ What is still open
 The slice is signed off. The tile's mended sixth pass misses DRC on three
 M6 pieces of the clock trunk and the clock pin slew of three columns'
 leaf nets, its IR figure (3.08%, estimate) is a ``tool:`` row, and its
-routing and levels checks had not ended when these figures were written;
+whole run ended SIGNOFF FAIL;
 ``signoff/pending`` holds its rows.
