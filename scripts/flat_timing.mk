@@ -90,9 +90,14 @@ check-flat-ir-bad-inputs: $(FLAT_TIMING_LIBS)
 	@$(IR_SHARE) --slice-out $(FLAT_CASES)/ir_pins_good/slice --tile-out $(FLAT_CASES)/ir_pins_good/tile \
 	  --slice-lef $(FLAT_CASES)/ir_pins_good/slice/mla_slice.lef > $(FLAT_TIMING_BUILD)/cases/ir_good.log 2>&1 \
 	  || { cat $(FLAT_TIMING_BUILD)/cases/ir_good.log; echo "check-flat-ir-bad-inputs: the good IR case failed, FAIL"; exit 1; }
+	@echo "check-flat-ir-bad-inputs: IR shares with the strip nodes beside the centre"
+	@$(IR_SHARE) --slice-out $(FLAT_CASES)/ir_pins_good/slice --tile-out $(FLAT_CASES)/ir_pins_offset/tile \
+	  --slice-lef $(FLAT_CASES)/ir_pins_good/slice/mla_slice.lef > $(FLAT_TIMING_BUILD)/cases/ir_offset.log 2>&1 \
+	  || { cat $(FLAT_TIMING_BUILD)/cases/ir_offset.log; echo "check-flat-ir-bad-inputs: the offset IR case failed, FAIL"; exit 1; }
 	@for case in ir_share_bad:ir_pins_good:VDD.drops.1.2%.in.the.slice \
 	  ir_pins_good:ir_pins_bad:VDD.drops.2.57%.at.the.slices..supply.pins \
-	  ir_pins_good:ir_pins_no_map:cannot.read.*VDD.voltage.csv; do \
+	  ir_pins_good:ir_pins_no_map:cannot.read.*VDD.voltage.csv \
+	  ir_pins_good:ir_pins_far:u_slice_0:.the.voltage.map.has.no.M6.node; do \
 	  slice=$${case%%:*}; rest=$${case#*:}; tile=$${rest%%:*}; reason=$${rest#*:}; \
 	  log=$(FLAT_TIMING_BUILD)/cases/$$tile.$$slice.log; \
 	  echo "check-flat-ir-bad-inputs: IR shares of $$slice's slice and $$tile's tile"; \

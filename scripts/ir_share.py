@@ -79,6 +79,9 @@ def read_drops(report, supply, tolerance):
 # Instance names of the slices in the tile
 SLICE_NAME = re.compile(r"u_slice_\d+")
 
+# Farthest that a strip node may stand from a slice centre (0.1 um in 0.1 nm units)
+SNAP = 1000
+
 # Columns of the ir check's maps
 VOLTAGE_HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
@@ -210,8 +213,16 @@ def supply_pin_drops(slices, neighbours, supply, size, pin, ohms):
     for name, (x, y, volts) in sorted(slices.items()):
         centre = (round(x * 1e4), round(y * 1e4))
         reach = round((size[1] if horizontal else size[0]) / 2 * 1e4)
-        starts = [node for node in neighbours if node[0] == layer and node[along] == centre[along - 1]
-                  and abs(node[across] - centre[across - 1]) <= reach]
+        # Take each strip's node nearest the centre
+        # The solver puts the slice's node on a via of the tile where one
+        # stands within a few tens of nanometres of the centre.
+        nearest = {}
+        for node in neighbours:
+            offset = abs(node[along] - centre[along - 1])
+            if (node[0] == layer and offset <= SNAP and abs(node[across] - centre[across - 1]) <= reach
+                    and (node[across] not in nearest or offset < nearest[node[across]][0])):
+                nearest[node[across]] = (offset, node)
+        starts = [node for _, node in nearest.values()]
         if not starts:
             raise Failure(f"{name}: the voltage map has no {layer} node at the centre of its pin strips")
         worst, landings = None, 0
