@@ -98,7 +98,7 @@ TILE_ECO_CLOCK_SLEW_PS ?= 60
 TILE_ECO_VIOLATION_LIMIT ?= 10
 TILE_ECO_ROUTE_ATTEMPTS ?= 6
 TILE_ECO_REROUTE_ALL ?= 1
-TILE_FINAL_SOURCE ?= 5_3_mend_held.odb
+TILE_FINAL_SOURCE ?= 5_4_trim_held.odb
 TILE_PROBE_ROUNDS ?= 3
 
 # Kit Liberty unzipped for this build
@@ -357,8 +357,75 @@ $(TILE_OUT)/5_3_mend_held.odb: $(call content,$(TILE_OUT)/5_3_mend.odb flow/tile
 	  TILE_MEND_SETUP_MARGIN_PS=$(TILE_MEND_SETUP_MARGIN_PS) TILE_MEND_HOLD_MARGIN_PS=$(TILE_MEND_HOLD_MARGIN_PS) \
 	  TILE_SWAP_ROUNDS=$(TILE_SWAP_ROUNDS))
 
+# Clock wire trim on sign-off's parasitics of the mended tile
+# The drivers of clock leaf nets with a slow clock pin move to the middle
+# of their registers, and the trunk nets that sign-off's M6.W.3 markers
+# lay on take a rule of odd widths. Those nets and the nets of the moved
+# drivers lose their wires and are routed again, with attempts as after
+# the repair, and hold swaps follow on the route's own extraction.
+.PHONY: tile-trim
+TILE_MEND_SOURCE_DIR := $(TILE_BUILD)/$(TILE_VARIANT)-mend-source
+TILE_MEND_PARASITICS := $(TILE_MEND_SOURCE_DIR)/signoff/parasitics
+TILE_TRIM_CLOCK_SLEW_PS ?= 55
+TILE_TRIM_SETUP_MARGIN_PS ?= 5
+TILE_TRIM_HOLD_MARGIN_PS ?= 5
+# The nets of the M6.W.3 markers in the whole run of the mended pass
+TILE_TRIM_TRUNK_NETS ?= clk_column_1 clk_strip_branch_1 net48324
+
+tile-trim: $(TILE_OUT)/5_4_trim_held.odb
+
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_mend_source,flow/tile/final.tcl $(TILE_STAGE_SCRIPTS),TILE_FINAL_SOURCE TILE_OUT))
+$(TILE_MEND_SOURCE_DIR)/6_final.odb: $(call content,$(TILE_OUT)/5_3_mend_held.odb flow/tile/final.tcl \
+  $(TILE_STAGE_SCRIPTS)) $(call settings,tile_$(TILE_VARIANT)_mend_source)
+	@mkdir -p $(@D)
+	$(call tile_openroad,flow/tile/final.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_mend_source.log,\
+	  TILE_OUT=$(@D) TILE_FINAL_SOURCE=../$(TILE_VARIANT)/5_3_mend_held.odb)
+
+$(TILE_MEND_PARASITICS)/SS.spef: $(call content,$(TILE_MEND_SOURCE_DIR)/6_final.odb signoff/tile.toml)
+	$(SIGNOFF) run signoff/tile.toml --only parasitics -D variant=$(TILE_VARIANT)-mend-source \
+	  -D views=$(TILE_SLICE_VIEWS) -j $(TILE_THREADS) --out $(TILE_MEND_SOURCE_DIR)/signoff \
+	  > $(TILE_LOGS)/$(TILE_VARIANT)_mend_parasitics.log 2>&1 \
+	  || { tail -n 20 $(TILE_LOGS)/$(TILE_VARIANT)_mend_parasitics.log; echo "trim: sign-off's parasitics failed"; exit 1; }
+
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_trim,flow/tile/trim.tcl flow/common/eco.tcl \
+  $(TILE_STAGE_SCRIPTS),TILE_TRIM_SOURCE TILE_TRIM_PARASITICS))
+$(TILE_OUT)/5_4_trim_edited.odb: $(call content,$(TILE_OUT)/5_3_mend_held.odb $(TILE_MEND_PARASITICS)/SS.spef \
+  flow/tile/trim.tcl flow/common/eco.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC) \
+  $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_trim)
+	rm -f $(TILE_OUT)/5_4_trim_retry_*.odb
+	$(call tile_openroad,flow/tile/trim.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_trim.log,\
+	  TILE_TRIM_SOURCE=$(TILE_OUT)/5_3_mend_held.odb TILE_TRIM_PARASITICS=$(TILE_MEND_PARASITICS) \
+	  TILE_TRIM_CLOCK_SLEW_PS=$(TILE_TRIM_CLOCK_SLEW_PS) TILE_TRIM_TRUNK_NETS="$(TILE_TRIM_TRUNK_NETS)")
+
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_trim_route,flow/tile/trim_route.tcl flow/common/eco.tcl \
+  $(TILE_STAGE_SCRIPTS),TILE_TRIM_ROUTE_INPUT TILE_TRIM_RETRY TILE_TRIM_ATTEMPT))
+$(TILE_OUT)/5_4_trim.odb: $(call content,$(TILE_OUT)/5_4_trim_edited.odb flow/tile/trim_route.tcl \
+  flow/common/eco.tcl flow/common/wires.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC) $(TILE_SLICE_LIBS)) \
+  $(call settings,tile_$(TILE_VARIANT)_trim_route)
+	@input=$(TILE_OUT)/5_4_trim_edited.odb; first=1; \
+	last=$$(ls $(TILE_OUT)/5_4_trim_retry_*.odb 2>/dev/null | sed 's/.*_retry_//; s/\.odb//' | sort -n | tail -1 || true); \
+	if [ -n "$$last" ]; then input=$(TILE_OUT)/5_4_trim_retry_$$last.odb; first=$$((last + 1)); fi; \
+	for attempt in $$(seq $$first $(TILE_ECO_ROUTE_ATTEMPTS)); do \
+	  retry=$(TILE_OUT)/5_4_trim_retry_$$attempt.odb; \
+	  echo "trim: route attempt $$attempt from $$input"; \
+	  export input retry attempt; \
+	  $(call tile_openroad,flow/tile/trim_route.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_trim_route_$$attempt.log,\
+	    TILE_TRIM_ROUTE_INPUT=$$input TILE_TRIM_RETRY=$$retry TILE_TRIM_ATTEMPT=$$attempt \
+	    TILE_ECO_ROUTE_ATTEMPTS=$(TILE_ECO_ROUTE_ATTEMPTS)) || exit 1; \
+	  if [ ! -f $$retry ]; then exit 0; fi; \
+	  input=$$retry; \
+	done; echo "trim: the route stopped $(TILE_ECO_ROUTE_ATTEMPTS) times"; exit 1
+
+# Hold swaps on the route stage's own extraction, which keep every wire
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_trim_hold,flow/tile/trim_hold.tcl flow/common/vt_swap.tcl flow/common/eco.tcl))
+$(TILE_OUT)/5_4_trim_held.odb: $(call content,$(TILE_OUT)/5_4_trim.odb flow/tile/trim_hold.tcl flow/common/vt_swap.tcl \
+  flow/common/eco.tcl $(TILE_SDC) $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_trim_hold)
+	$(call tile_openroad,flow/tile/trim_hold.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_trim_hold.log,\
+	  TILE_TRIM_SETUP_MARGIN_PS=$(TILE_TRIM_SETUP_MARGIN_PS) TILE_TRIM_HOLD_MARGIN_PS=$(TILE_TRIM_HOLD_MARGIN_PS) \
+	  TILE_SWAP_ROUNDS=$(TILE_SWAP_ROUNDS))
+
 # Fill, final database and GDS
-# The final stage reads the mended database, or an earlier one where
+# The final stage reads the trimmed database, or an earlier one where
 # TILE_FINAL_SOURCE names it.
 tile-final: $(TILE_OUT)/6_final.gds
 

@@ -235,6 +235,32 @@ proc add_driver_copy {driver name loads x y {type CLOCK}} {
   }
 }
 
+# Put a cell on the site nearest a point, in its row's orientation
+# The detailed placer moves an overlapping cell but leaves one off the
+# site grid where it is (DPL-0006). Returns 0 where no row spans the point.
+proc place_on_row {inst x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax]} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row]
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  set row [lindex $best 1]
+  lassign [$row getOrigin] origin_x origin_y
+  set site_width [[$row getSite] getWidth]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {$origin_x + round(double($x - $origin_x) / $site_width) * $site_width}] $origin_y
+  return 1
+}
+
 # First split copy's number from index up that no cell or net holds
 # A database split before already holds the first numbers.
 proc free_split_index {index} {

@@ -87,32 +87,6 @@ proc pin_centre {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Put a cell on the site nearest a point, in its row's orientation
-# The detailed placer moves an overlapping cell but leaves one off the
-# site grid where it is (DPL-0006). Returns 0 where no row spans the point.
-proc place_on_row {inst x y} {
-  set best ""
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if {$x < [$box xMin] || $x > [$box xMax]} {
-      continue
-    }
-    set distance [expr {abs([$box yMin] - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $row]
-    }
-  }
-  if {$best eq ""} {
-    return 0
-  }
-  set row [lindex $best 1]
-  lassign [$row getOrigin] origin_x origin_y
-  set site_width [[$row getSite] getWidth]
-  $inst setOrient [$row getOrient]
-  $inst setLocation [expr {$origin_x + round(double($x - $origin_x) / $site_width) * $site_width}] $origin_y
-  return 1
-}
-
 proc pull_enable_paths {detour_um} {
   global test_ports
   set block [ord::get_db_block]
