@@ -350,9 +350,10 @@ $(TILE_OUT)/5_3_mend.odb: $(call content,$(TILE_OUT)/5_3_mend_edited.odb flow/ti
 	done; echo "mend: the route stopped $(TILE_ECO_ROUTE_ATTEMPTS) times"; exit 1
 
 # Hold swaps on the route stage's own extraction, which keep every wire
-$(eval $(call settings_rule,tile_$(TILE_VARIANT)_mend_hold,flow/tile/mend_hold.tcl flow/common/vt_swap.tcl flow/common/eco.tcl))
-$(TILE_OUT)/5_3_mend_held.odb: $(call content,$(TILE_OUT)/5_3_mend.odb flow/tile/mend_hold.tcl flow/common/vt_swap.tcl \
-  flow/common/eco.tcl $(TILE_SDC) $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_mend_hold)
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_mend_hold,flow/tile/mend_hold.tcl flow/tile/route_hold.tcl flow/common/vt_swap.tcl \
+  flow/common/eco.tcl))
+$(TILE_OUT)/5_3_mend_held.odb: $(call content,$(TILE_OUT)/5_3_mend.odb flow/tile/mend_hold.tcl \
+  flow/tile/route_hold.tcl flow/common/vt_swap.tcl flow/common/eco.tcl $(TILE_SDC) $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_mend_hold)
 	$(call tile_openroad,flow/tile/mend_hold.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_mend_hold.log,\
 	  TILE_MEND_SETUP_MARGIN_PS=$(TILE_MEND_SETUP_MARGIN_PS) TILE_MEND_HOLD_MARGIN_PS=$(TILE_MEND_HOLD_MARGIN_PS) \
 	  TILE_SWAP_ROUNDS=$(TILE_SWAP_ROUNDS))
@@ -417,9 +418,10 @@ $(TILE_OUT)/5_4_trim.odb: $(call content,$(TILE_OUT)/5_4_trim_edited.odb flow/ti
 	done; echo "trim: the route stopped $(TILE_ECO_ROUTE_ATTEMPTS) times"; exit 1
 
 # Hold swaps on the route stage's own extraction, which keep every wire
-$(eval $(call settings_rule,tile_$(TILE_VARIANT)_trim_hold,flow/tile/trim_hold.tcl flow/common/vt_swap.tcl flow/common/eco.tcl))
-$(TILE_OUT)/5_4_trim_held.odb: $(call content,$(TILE_OUT)/5_4_trim.odb flow/tile/trim_hold.tcl flow/common/vt_swap.tcl \
-  flow/common/eco.tcl $(TILE_SDC) $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_trim_hold)
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_trim_hold,flow/tile/trim_hold.tcl flow/tile/route_hold.tcl flow/common/vt_swap.tcl \
+  flow/common/eco.tcl))
+$(TILE_OUT)/5_4_trim_held.odb: $(call content,$(TILE_OUT)/5_4_trim.odb flow/tile/trim_hold.tcl \
+  flow/tile/route_hold.tcl flow/common/vt_swap.tcl flow/common/eco.tcl $(TILE_SDC) $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_trim_hold)
 	$(call tile_openroad,flow/tile/trim_hold.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_trim_hold.log,\
 	  TILE_TRIM_SETUP_MARGIN_PS=$(TILE_TRIM_SETUP_MARGIN_PS) TILE_TRIM_HOLD_MARGIN_PS=$(TILE_TRIM_HOLD_MARGIN_PS) \
 	  TILE_SWAP_ROUNDS=$(TILE_SWAP_ROUNDS))

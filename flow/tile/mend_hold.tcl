@@ -8,41 +8,9 @@ source [file join [file dirname [info script]] .. common vt_swap.tcl]
 set out_dir $::env(TILE_OUT)
 set_thread_count $::env(TILE_THREADS)
 
-# Read the routed mend at every corner, slices included
-read_db $out_dir/5_3_mend.odb
-read_platform_liberty $all_corners
-foreach corner $all_corners {
-  read_liberty -corner $corner [lsearch -inline $::env(TILE_SLICE_LIBS) *_$corner.lib]
-}
-
-# Read the route stage's own extraction
-# The lone register's copy of its clock driver moves that register's
-# launch later, which its short paths feel as hold. The extraction's via
-# resistances are the kit's, so its figures come near sign-off's.
-foreach corner $all_corners {
-  read_spef -corner $corner $out_dir/5_3_mend.spef
-}
-set ::clock_tree_built 1
-foreach sdc $::env(TILE_SDC) {
-  read_sdc_strict $sdc
-}
-set_propagated_clock [all_clocks]
-set_platform_dont_use
-set_false_path -setup -from [get_ports {scan_in[*]}]
-set test_ports [get_ports {scan_en test_mode}]
-report_eco_corners routed $all_corners $test_ports $out_dir/mend_hold_electrical_before.rpt
-
-# Slow down the hold misses in func
-set_case_analysis 0 $test_ports
-swap_for_hold $all_corners $slow_corner $::env(TILE_MEND_HOLD_MARGIN_PS) \
-  $::env(TILE_MEND_SETUP_MARGIN_PS) $::env(TILE_SWAP_ROUNDS)
-swap_clock_for_hold $all_corners $slow_corner $::env(TILE_MEND_HOLD_MARGIN_PS) \
-  $::env(TILE_MEND_SETUP_MARGIN_PS) $::env(TILE_SWAP_ROUNDS)
-unset_case_analysis $test_ports
-report_eco_corners swapped $all_corners $test_ports $out_dir/mend_hold_electrical_swapped.rpt
-puts [format "mend: %d cells swapped, SLVT share %.1f%%" [llength $swap_log] [slvt_share]]
-
-# Save
-write_swap_log $out_dir/mend_hold_cells.txt
-write_db $out_dir/5_3_mend_held.odb
-puts "mend: wrote $out_dir/5_3_mend_held.odb"
+# Swap the hold misses of the route's own extraction
+set stage mend
+set routed 5_3_mend
+set setup_margin_ps $::env(TILE_MEND_SETUP_MARGIN_PS)
+set hold_margin_ps $::env(TILE_MEND_HOLD_MARGIN_PS)
+source [file join [file dirname [info script]] route_hold.tcl]

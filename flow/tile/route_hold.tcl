@@ -1,0 +1,43 @@
+# MLA tile hold swaps on a route's own extraction
+
+# The calling stage sets stage, routed, setup_margin_ps and hold_margin_ps,
+# and has read the platform, check, ECO and swap procedures.
+
+# Read the routed stage at every corner, slices included
+read_db $out_dir/$routed.odb
+read_platform_liberty $all_corners
+foreach corner $all_corners {
+  read_liberty -corner $corner [lsearch -inline $::env(TILE_SLICE_LIBS) *_$corner.lib]
+}
+
+# Read the route stage's own extraction
+# New or moved clock cells and clock nets routed again shift some
+# registers' clock, which their short paths feel as hold. The extraction's
+# via resistances are the kit's, so its figures come near sign-off's.
+foreach corner $all_corners {
+  read_spef -corner $corner $out_dir/$routed.spef
+}
+set ::clock_tree_built 1
+foreach sdc $::env(TILE_SDC) {
+  read_sdc_strict $sdc
+}
+set_propagated_clock [all_clocks]
+set_platform_dont_use
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set test_ports [get_ports {scan_en test_mode}]
+report_eco_corners routed $all_corners $test_ports $out_dir/${stage}_hold_electrical_before.rpt
+
+# Slow down the hold misses in func
+set_case_analysis 0 $test_ports
+swap_for_hold $all_corners $slow_corner $hold_margin_ps \
+  $setup_margin_ps $::env(TILE_SWAP_ROUNDS)
+swap_clock_for_hold $all_corners $slow_corner $hold_margin_ps \
+  $setup_margin_ps $::env(TILE_SWAP_ROUNDS)
+unset_case_analysis $test_ports
+report_eco_corners swapped $all_corners $test_ports $out_dir/${stage}_hold_electrical_swapped.rpt
+puts [format "$stage: %d cells swapped, SLVT share %.1f%%" [llength $swap_log] [slvt_share]]
+
+# Save
+write_swap_log $out_dir/${stage}_hold_cells.txt
+write_db $out_dir/${routed}_held.odb
+puts "$stage: wrote $out_dir/${routed}_held.odb"
