@@ -98,6 +98,8 @@ tile, sixth rerouted   repair route  -27.2 func    not kept       -25.7   n/a   
 tile, sixth swapped    sign-off      +8.2 func     0              +5.4    n/a       n/a     not kept             ``tile_sixth_pass``
 tile, sixth mended     mend route    +6.5 func     not kept       -11.5   n/a       0       not kept             ``tile_mend``
 tile, sixth mended     sign-off      +6.5 func     0              +5.4    n/a       6       not kept             ``tile_mend``
+tile, sixth trimmed    trim route    -12.9 func    not kept       -11.7   n/a       0       not kept             ``tile_trim``
+tile, sixth trimmed    sign-off      +4.5 func     0              +5.5    n/a       0       not kept             ``tile_trim``
 =====================  ============  ============  =============  ======  ========  ======  ===================  ============================
 
 Hold figures of placement rows are with ideal clocks, before any hold
@@ -131,7 +133,9 @@ repair route's own extraction against the repaired slice's views, and
 ``tile, sixth swapped`` the timing of a sign-off run that was killed
 before its end. ``tile, sixth mended`` reads the mend route's own
 extraction before its hold swaps, and then sign-off's whole run, which ended
-SIGNOFF FAIL on DRC.
+SIGNOFF FAIL on DRC. ``tile, sixth trimmed`` reads the trim route's own extraction
+before its hold swaps, and then sign-off's whole run, which ended SIGNOFF
+FAIL on a stale pending row for DRC, with the port register skew open.
 
 Pictures
 ========
@@ -151,4 +155,5 @@ tile of the fourth pass. ``slice_swapped.png`` is the routed slice after
 the threshold voltage swap, and ``tile_place_sixth.png`` the placed
 tile's density on the sixth pass, and ``tile_sixth_routed.png`` the routed
 tile of the sixth pass after its swap, and ``tile_mend_routed.png`` the
-same tile after its clock and slew mends.
+same tile after its clock and slew mends, and ``tile_trim_routed.png``
+after its clock trim.

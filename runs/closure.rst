@@ -179,11 +179,27 @@ clocks          skew within; pin slew 66.9 ps on 13  strip branch cells a flavor
                 pins of columns 0, 1, 3              leaves left after a split made them late
 ==============  ===================================  ==========================================
 
+The trim stage then ran on the mended pass (``tile_trim``), and its
+whole run ended with DRC clean:
+
+==============  ===================================  ==========================================
+Class           Sixth pass, trimmed (whole run)      Changed
+==============  ===================================  ==========================================
+setup, SS       +4.5 ps                              trunk routed again, hold and clock swaps
+hold, FF        +5.5 ps                              hold swaps after the trim's route
+slew            0 pins                               none
+DRC             0                                    three trunk nets on three times the width
+LVS             clean                                none
+clocks          pin slew 52.2 ps; port skew 55.9 ps  leaf drivers moved to their registers; the
+                                                     strip's branch routed again came earlier
+flat timing     -68.1 ps setup at SS (mended pass)   not changed, slice views read too fast
+==============  ===================================  ==========================================
+
 What is still open
 ==================
 
-The slice is signed off. The tile's mended sixth pass misses DRC on three
-M6 pieces of the clock trunk and the clock pin slew of three columns'
-leaf nets, its IR figure (3.08%, estimate) is a ``tool:`` row, and its
-whole run ended SIGNOFF FAIL;
-``signoff/pending`` holds its rows.
+The slice is signed off. The tile's trimmed sixth pass misses the port
+register skew (55.9 ps against 41.7 ps), its IR figure (3.08%, estimate)
+is a ``tool:`` row, and its whole run ended SIGNOFF FAIL;
+``signoff/pending`` holds its rows. Flat timing misses setup on paths out
+of the slices, whose views are written from the flow's own extraction.
