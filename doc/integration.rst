@@ -246,14 +246,12 @@ own clock, pin to pin.
 
 A core reset alone ends any job and returns every core register to its
 reset value, while the management side keeps running. While the core is
-in reset, the register port acknowledges each access within 8 ``mclk``
-cycles, counted from the rise of ``reg_req``, or from the fall of
-``rst_n`` for an access already in flight. Reads then return 0 and writes
-are dropped, except that a short core reset can leave an access in
-flight to be served when it ends. A management reset alone abandons the
-access in flight and leaves the job running. The interface description's
-section When requests meet gives the bound of a short reset and the other
-cases.
+in reset, the register port still acknowledges each access, within the
+bound and under the ``clk`` condition that the interface description's
+section When requests meet gives. Reads then return 0 and writes are
+dropped, except for an access in flight when ``rst_n`` falls, which that
+section also covers. A management reset alone abandons the access in
+flight and leaves the job running.
 
 In ``shift``, ``test_mode`` is high and bypasses each synchronizer, so the
 tester controls reset straight from the pins. The six synchronizer stages

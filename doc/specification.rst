@@ -577,9 +577,9 @@ management  ``mclk``  4 ns, asynchronous    10 ns         register bridge, manag
 ==========  ========  ====================  ============  ================================
 
 Either clock may run slower than its rated frequency, in any ratio to the
-other, but the bound of 8 ``mclk`` cycles on a register access during a
-core reset holds only while the ``clk`` period is at most the ``mclk``
-period.
+other. The interface description's section When requests meet gives the
+bound on a register access during a core reset and the clock ratio that
+it needs.
 
 ``rst_n`` resets the core and ``mrst_n`` the management side. Both are
 asynchronous and active low at the tile. Each is synchronized in its own
