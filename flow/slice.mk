@@ -63,11 +63,16 @@ SLICE_VIEWS_DIR := $(SLICE_BUILD)/views
 SLICE_VIEWS := $(SLICE_VIEWS_DIR)/mla_slice.lef
 SLICE_VIEW_LIBS := $(foreach corner,SS TT FF,$(SLICE_VIEWS_DIR)/mla_slice_$(corner).lib)
 
-# The views come from the final database, with the built tree and extracted wires
-# CI writes its own from its placement, with ideal clocks and estimated wires.
+# The views come from the final database, with the built tree and sign-off's parasitics
+# OpenROAD's own extraction read the slice's clock insertion 110 ps and its
+# clock to output 170 ps earlier than sign-off's at SS, so a tile timed on
+# such views passed paths that flat timing failed. CI writes its own views
+# from its placement, with ideal clocks and estimated wires.
 SLICE_VIEWS_SOURCE ?= $(SLICE_BUILD)/6_final.odb
 SLICE_VIEWS_PROPAGATED ?= 1
-SLICE_VIEWS_PARASITICS ?= extracted
+SLICE_VIEWS_PARASITICS ?= signoff
+SLICE_VIEWS_SIGNOFF := $(SLICE_BUILD)/views_source/signoff
+SLICE_VIEWS_SPEF := $(if $(filter signoff,$(SLICE_VIEWS_PARASITICS)),$(SLICE_VIEWS_SIGNOFF)/parasitics/SS.spef)
 
 # Kit Liberty unzipped for this build
 SLICE_LIBRARY_CACHE := $(call asap7_liberty_cache,$(SLICE_BUILD))
@@ -89,7 +94,7 @@ slice_environment = TMPDIR=/tmp LIBRARY_CACHE=$(SLICE_BUILD)/lib \
   SLICE_MIN_ROUTING_LAYER=$(SLICE_MIN_ROUTING_LAYER) \
   SLICE_MAX_ROUTING_LAYER=$(SLICE_MAX_ROUTING_LAYER) SLICE_VIEWS_DIR=$(SLICE_VIEWS_DIR) \
   SLICE_VIEWS_SOURCE=$(SLICE_VIEWS_SOURCE) SLICE_VIEWS_PROPAGATED=$(SLICE_VIEWS_PROPAGATED) \
-  SLICE_VIEWS_PARASITICS=$(SLICE_VIEWS_PARASITICS)
+  SLICE_VIEWS_PARASITICS=$(SLICE_VIEWS_PARASITICS) SLICE_VIEWS_SPEF_DIR=$(SLICE_VIEWS_SIGNOFF)/parasitics
 slice_openroad = $(slice_environment) $(3) $(OPENROAD) -no_init -no_splash -threads $(SLICE_THREADS) \
   -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "$(1) failed, log in $(2)"; exit 1; }
 SLICE_LEFS := $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -167,9 +172,16 @@ $(SLICE_VIEWS): $(call content,$(SLICE_VIEWS_SOURCE) flow/slice/views.tcl flow/c
 	@mkdir -p $(SLICE_VIEWS_DIR)
 	$(call slice_openroad,flow/slice/views.tcl,$(SLICE_LOGS)/views_lef.log,SLICE_VIEW=lef)
 
+# Sign-off writes one SPEF a corner from the final database and GDS.
+$(SLICE_VIEWS_SIGNOFF)/parasitics/SS.spef: $(call content,$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.gds signoff/slice.toml)
+	@mkdir -p $(SLICE_LOGS)
+	$(SIGNOFF) run signoff/slice.toml --only parasitics -j $(SLICE_THREADS) --out $(SLICE_VIEWS_SIGNOFF) \
+	  > $(SLICE_LOGS)/views_parasitics.log 2>&1 \
+	  || { tail -n 20 $(SLICE_LOGS)/views_parasitics.log; echo "views: sign-off's parasitics failed"; exit 1; }
+
 $(eval $(call settings_rule,slice_views_lib,flow/slice/views.tcl $(SLICE_COMMON)))
 $(SLICE_VIEW_LIBS): $(SLICE_VIEWS_DIR)/mla_slice_%.lib: $(call content,$(SLICE_VIEWS_SOURCE) flow/slice/views.tcl flow/common/views.tcl \
-  $(SLICE_COMMON) $(SLICE_SDC) $(SLICE_MODEL_SDC)) $(call settings,slice_views_lib)
+  $(SLICE_COMMON) $(SLICE_SDC) $(SLICE_MODEL_SDC) $(SLICE_VIEWS_SPEF)) $(call settings,slice_views_lib)
 	@mkdir -p $(SLICE_VIEWS_DIR)
 	$(call slice_openroad,flow/slice/views.tcl,$(SLICE_LOGS)/views_$*.log,SLICE_VIEW=$*)
 

@@ -49,6 +49,13 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
+# Name of a cell's footprint, the same for the kit's three flavors of a cell
+# A flavor swap keeps every pin shape, so it leaves the cell's wires valid.
+proc footprint_of {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} base
+  return $base
+}
+
 proc record_layout {} {
   global eco_signatures eco_unwired eco_cells
   set block [ord::get_db_block]
@@ -369,7 +376,7 @@ proc legalize_changed_cells {} {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $eco_cells $name]} {
       continue
     }
-    if {[lindex [dict get $eco_cells $name] 0] eq [[$inst getMaster] getName]} {
+    if {[footprint_of [lindex [dict get $eco_cells $name] 0]] eq [footprint_of [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -390,9 +397,12 @@ proc touched_nets {} {
   set changed_cells 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $eco_cells $name] && [dict get $eco_cells $name] eq $now} {
-      continue
+    if {[dict exists $eco_cells $name]} {
+      lassign [dict get $eco_cells $name] master location
+      if {[footprint_of $master] eq [footprint_of [[$inst getMaster] getName]]
+          && $location eq [$inst getLocation]} {
+        continue
+      }
     }
     incr changed_cells
     foreach iterm [$inst getITerms] {
@@ -496,12 +506,26 @@ proc reroute_violating_nets {report route_globally retry_db} {
 }
 
 # Extract the new wires and read them at each corner
-# The extraction rules are sign-off's, but the via resistances are the
-# kit's, so figures from them come near sign-off's without equalling them.
+# The platform's wire settings give each routing layer a sheet resistance,
+# which the extractor takes over the rules' own and which reads wires
+# faster than sign-off does. The routing layers' resistance is therefore
+# cleared while it runs, and only the cut layers keep the platform's, as
+# in sign-off's extraction. A slice extracted so wrote sign-off's SPEF.
 proc extract_routed_parasitics {spef corners} {
   global_connect
+  set_platform_rc
+  set cleared {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend cleared $layer [$layer getResistance]
+      $layer setResistance 0
+    }
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  foreach {layer resistance} $cleared {
+    $layer setResistance $resistance
+  }
   write_spef $spef
   foreach corner $corners {
     read_spef -corner $corner $spef

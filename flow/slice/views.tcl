@@ -60,12 +60,17 @@ read_sdc_strict $::env(SLICE_MODEL_SDC)
 read_sdc_strict $::env(SLICE_SDC)
 set_platform_rc
 
-# Extract a routed database, estimate a placed one
-if {$::env(SLICE_VIEWS_PARASITICS) eq "extracted"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-} else {
+# Read sign-off's parasitics of a routed database, estimate a placed one
+if {$::env(SLICE_VIEWS_PARASITICS) eq "signoff"} {
+  set spef $::env(SLICE_VIEWS_SPEF_DIR)/$view.spef
+  if {![file exists $spef]} {
+    flow_fail "views: no SPEF at $spef"
+  }
+  read_spef $spef
+} elseif {$::env(SLICE_VIEWS_PARASITICS) eq "placement"} {
   estimate_parasitics -placement
+} else {
+  flow_fail "views: unknown SLICE_VIEWS_PARASITICS $::env(SLICE_VIEWS_PARASITICS), expected signoff or placement"
 }
 
 # Write the timing model
