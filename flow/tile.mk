@@ -98,7 +98,7 @@ TILE_ECO_CLOCK_SLEW_PS ?= 60
 TILE_ECO_VIOLATION_LIMIT ?= 10
 TILE_ECO_ROUTE_ATTEMPTS ?= 6
 TILE_ECO_REROUTE_ALL ?= 1
-TILE_FINAL_SOURCE ?= 5_4_trim_held.odb
+TILE_FINAL_SOURCE ?= 5_5_tune_held.odb
 TILE_PROBE_ROUNDS ?= 3
 
 # Kit Liberty unzipped for this build
@@ -318,10 +318,10 @@ TILE_MEND_CLOCK_SLEW_PS ?= 55
 
 tile-mend: $(TILE_OUT)/5_3_mend_held.odb
 
-$(eval $(call settings_rule,tile_$(TILE_VARIANT)_mend,flow/tile/mend.tcl flow/common/vt_swap.tcl flow/common/eco.tcl \
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_mend,flow/tile/mend.tcl flow/tile/port_skew.tcl flow/common/vt_swap.tcl flow/common/eco.tcl \
   $(TILE_STAGE_SCRIPTS),TILE_MEND_SOURCE TILE_MEND_PARASITICS))
 $(TILE_OUT)/5_3_mend_edited.odb: $(call content,$(TILE_OUT)/5_2_swap.odb $(TILE_SWAP_PARASITICS)/SS.spef \
-  flow/tile/mend.tcl flow/common/vt_swap.tcl flow/common/eco.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC) \
+  flow/tile/mend.tcl flow/tile/port_skew.tcl flow/common/vt_swap.tcl flow/common/eco.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC) \
   $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_mend)
 	rm -f $(TILE_OUT)/5_3_mend_retry_*.odb
 	$(call tile_openroad,flow/tile/mend.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_mend.log,\
@@ -398,9 +398,9 @@ $(TILE_OUT)/5_4_trim_edited.odb: $(call content,$(TILE_OUT)/5_3_mend_held.odb $(
 	  TILE_TRIM_SOURCE=$(TILE_OUT)/5_3_mend_held.odb TILE_TRIM_PARASITICS=$(TILE_MEND_PARASITICS) \
 	  TILE_TRIM_CLOCK_SLEW_PS=$(TILE_TRIM_CLOCK_SLEW_PS) TILE_TRIM_TRUNK_NETS="$(TILE_TRIM_TRUNK_NETS)")
 
-$(eval $(call settings_rule,tile_$(TILE_VARIANT)_trim_route,flow/tile/trim_route.tcl flow/common/eco.tcl \
-  $(TILE_STAGE_SCRIPTS),TILE_TRIM_ROUTE_INPUT TILE_TRIM_RETRY TILE_TRIM_ATTEMPT))
-$(TILE_OUT)/5_4_trim.odb: $(call content,$(TILE_OUT)/5_4_trim_edited.odb flow/tile/trim_route.tcl \
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_trim_route,flow/tile/trim_route.tcl flow/tile/stage_route.tcl \
+  flow/common/eco.tcl $(TILE_STAGE_SCRIPTS),TILE_ROUTE_INPUT TILE_ROUTE_RETRY TILE_ROUTE_ATTEMPT))
+$(TILE_OUT)/5_4_trim.odb: $(call content,$(TILE_OUT)/5_4_trim_edited.odb flow/tile/trim_route.tcl flow/tile/stage_route.tcl \
   flow/common/eco.tcl flow/common/wires.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC) $(TILE_SLICE_LIBS)) \
   $(call settings,tile_$(TILE_VARIANT)_trim_route)
 	@input=$(TILE_OUT)/5_4_trim_edited.odb; first=1; \
@@ -411,7 +411,7 @@ $(TILE_OUT)/5_4_trim.odb: $(call content,$(TILE_OUT)/5_4_trim_edited.odb flow/ti
 	  echo "trim: route attempt $$attempt from $$input"; \
 	  export input retry attempt; \
 	  $(call tile_openroad,flow/tile/trim_route.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_trim_route_$$attempt.log,\
-	    TILE_TRIM_ROUTE_INPUT=$$input TILE_TRIM_RETRY=$$retry TILE_TRIM_ATTEMPT=$$attempt \
+	    TILE_ROUTE_INPUT=$$input TILE_ROUTE_RETRY=$$retry TILE_ROUTE_ATTEMPT=$$attempt \
 	    TILE_ECO_ROUTE_ATTEMPTS=$(TILE_ECO_ROUTE_ATTEMPTS)) || exit 1; \
 	  if [ ! -f $$retry ]; then exit 0; fi; \
 	  input=$$retry; \
@@ -426,8 +426,87 @@ $(TILE_OUT)/5_4_trim_held.odb: $(call content,$(TILE_OUT)/5_4_trim.odb flow/tile
 	  TILE_TRIM_SETUP_MARGIN_PS=$(TILE_TRIM_SETUP_MARGIN_PS) TILE_TRIM_HOLD_MARGIN_PS=$(TILE_TRIM_HOLD_MARGIN_PS) \
 	  TILE_SWAP_ROUNDS=$(TILE_SWAP_ROUNDS))
 
+# Tune on slice views from sign-off's parasitics
+# The slice views written from sign-off's SPEF read the slices' outputs
+# later, so that the enables of two clock gate copies miss setup. The
+# stage reads the trimmed tile with sign-off's parasitics of its own final
+# database, delays those gates' clocks, swaps flavors for the other setup
+# misses, moves the port strip's clock toward the mean and delays the
+# input paths that then miss hold. The new cells' nets are routed, and
+# hold swaps follow on the route's own extraction.
+.PHONY: tile-tune
+TILE_TRIM_SOURCE_DIR := $(TILE_BUILD)/$(TILE_VARIANT)-trim-source
+TILE_TRIM_PARASITICS := $(TILE_TRIM_SOURCE_DIR)/signoff/parasitics
+TILE_TUNE_SETUP_MARGIN_PS ?= 5
+TILE_TUNE_HOLD_MARGIN_PS ?= 5
+TILE_TUNE_GATE_MARGIN_PS ?= 15
+TILE_TUNE_DELAY_CELL ?= BUFx2_ASAP7_75t_L
+TILE_TUNE_MAX_DELAY_CELLS ?= 8
+TILE_TUNE_PORT_SKEW_PS ?= 30
+TILE_TUNE_HOLD_FLOOR_PS ?= -25
+TILE_TUNE_INPUT_DELAY_CELL ?= BUFx2_ASAP7_75t_R
+TILE_TUNE_MAX_INPUT_DELAY_CELLS ?= 2
+
+tile-tune: $(TILE_OUT)/5_5_tune_held.odb
+
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_trim_source,flow/tile/final.tcl $(TILE_STAGE_SCRIPTS),TILE_FINAL_SOURCE TILE_OUT))
+$(TILE_TRIM_SOURCE_DIR)/6_final.odb: $(call content,$(TILE_OUT)/5_4_trim_held.odb flow/tile/final.tcl \
+  $(TILE_STAGE_SCRIPTS)) $(call settings,tile_$(TILE_VARIANT)_trim_source)
+	@mkdir -p $(@D)
+	$(call tile_openroad,flow/tile/final.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_trim_source.log,\
+	  TILE_OUT=$(@D) TILE_FINAL_SOURCE=../$(TILE_VARIANT)/5_4_trim_held.odb)
+
+$(TILE_TRIM_PARASITICS)/SS.spef: $(call content,$(TILE_TRIM_SOURCE_DIR)/6_final.odb signoff/tile.toml)
+	$(SIGNOFF) run signoff/tile.toml --only parasitics -D variant=$(TILE_VARIANT)-trim-source \
+	  -D views=$(TILE_SLICE_VIEWS) -j $(TILE_THREADS) --out $(TILE_TRIM_SOURCE_DIR)/signoff \
+	  > $(TILE_LOGS)/$(TILE_VARIANT)_trim_parasitics.log 2>&1 \
+	  || { tail -n 20 $(TILE_LOGS)/$(TILE_VARIANT)_trim_parasitics.log; echo "tune: sign-off's parasitics failed"; exit 1; }
+
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_tune,flow/tile/tune.tcl flow/tile/port_skew.tcl flow/common/eco.tcl \
+  flow/common/vt_swap.tcl $(TILE_STAGE_SCRIPTS),TILE_TUNE_SOURCE TILE_TUNE_PARASITICS))
+$(TILE_OUT)/5_5_tune_edited.odb: $(call content,$(TILE_OUT)/5_4_trim_held.odb $(TILE_TRIM_PARASITICS)/SS.spef \
+  flow/tile/tune.tcl flow/tile/port_skew.tcl flow/common/eco.tcl flow/common/vt_swap.tcl $(TILE_STAGE_SCRIPTS) \
+  $(TILE_SDC) $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_tune)
+	rm -f $(TILE_OUT)/5_5_tune_retry_*.odb
+	$(call tile_openroad,flow/tile/tune.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_tune.log,\
+	  TILE_TUNE_SOURCE=$(TILE_OUT)/5_4_trim_held.odb TILE_TUNE_PARASITICS=$(TILE_TRIM_PARASITICS) \
+	  TILE_TUNE_SETUP_MARGIN_PS=$(TILE_TUNE_SETUP_MARGIN_PS) TILE_TUNE_HOLD_MARGIN_PS=$(TILE_TUNE_HOLD_MARGIN_PS) \
+	  TILE_TUNE_GATE_MARGIN_PS=$(TILE_TUNE_GATE_MARGIN_PS) TILE_TUNE_DELAY_CELL=$(TILE_TUNE_DELAY_CELL) \
+	  TILE_TUNE_MAX_DELAY_CELLS=$(TILE_TUNE_MAX_DELAY_CELLS) TILE_TUNE_PORT_SKEW_PS=$(TILE_TUNE_PORT_SKEW_PS) \
+	  TILE_TUNE_HOLD_FLOOR_PS=$(TILE_TUNE_HOLD_FLOOR_PS) TILE_TUNE_INPUT_DELAY_CELL=$(TILE_TUNE_INPUT_DELAY_CELL) \
+	  TILE_TUNE_MAX_INPUT_DELAY_CELLS=$(TILE_TUNE_MAX_INPUT_DELAY_CELLS) TILE_SWAP_ROUNDS=$(TILE_SWAP_ROUNDS))
+
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_tune_route,flow/tile/tune_route.tcl flow/tile/stage_route.tcl \
+  flow/common/eco.tcl $(TILE_STAGE_SCRIPTS),TILE_ROUTE_INPUT TILE_ROUTE_RETRY TILE_ROUTE_ATTEMPT))
+$(TILE_OUT)/5_5_tune.odb: $(call content,$(TILE_OUT)/5_5_tune_edited.odb flow/tile/tune_route.tcl flow/tile/stage_route.tcl \
+  flow/common/eco.tcl flow/common/wires.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC) $(TILE_SLICE_LIBS)) \
+  $(call settings,tile_$(TILE_VARIANT)_tune_route)
+	@input=$(TILE_OUT)/5_5_tune_edited.odb; first=1; \
+	last=$$(ls $(TILE_OUT)/5_5_tune_retry_*.odb 2>/dev/null | sed 's/.*_retry_//; s/\.odb//' | sort -n | tail -1 || true); \
+	if [ -n "$$last" ]; then input=$(TILE_OUT)/5_5_tune_retry_$$last.odb; first=$$((last + 1)); fi; \
+	for attempt in $$(seq $$first $(TILE_ECO_ROUTE_ATTEMPTS)); do \
+	  retry=$(TILE_OUT)/5_5_tune_retry_$$attempt.odb; \
+	  echo "tune: route attempt $$attempt from $$input"; \
+	  export input retry attempt; \
+	  $(call tile_openroad,flow/tile/tune_route.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_tune_route_$$attempt.log,\
+	    TILE_ROUTE_INPUT=$$input TILE_ROUTE_RETRY=$$retry TILE_ROUTE_ATTEMPT=$$attempt \
+	    TILE_ECO_ROUTE_ATTEMPTS=$(TILE_ECO_ROUTE_ATTEMPTS)) || exit 1; \
+	  if [ ! -f $$retry ]; then exit 0; fi; \
+	  input=$$retry; \
+	done; echo "tune: the route stopped $(TILE_ECO_ROUTE_ATTEMPTS) times"; exit 1
+
+# Hold swaps on the route stage's own extraction, then the port skew again
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_tune_hold,flow/tile/tune_hold.tcl flow/tile/route_hold.tcl \
+  flow/tile/port_skew.tcl flow/common/vt_swap.tcl flow/common/eco.tcl))
+$(TILE_OUT)/5_5_tune_held.odb: $(call content,$(TILE_OUT)/5_5_tune.odb flow/tile/tune_hold.tcl flow/tile/route_hold.tcl \
+  flow/tile/port_skew.tcl flow/common/vt_swap.tcl flow/common/eco.tcl $(TILE_SDC) $(TILE_SLICE_LIBS)) \
+  $(call settings,tile_$(TILE_VARIANT)_tune_hold)
+	$(call tile_openroad,flow/tile/tune_hold.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_tune_hold.log,\
+	  TILE_TUNE_SETUP_MARGIN_PS=$(TILE_TUNE_SETUP_MARGIN_PS) TILE_TUNE_HOLD_MARGIN_PS=$(TILE_TUNE_HOLD_MARGIN_PS) \
+	  TILE_TUNE_PORT_SKEW_PS=$(TILE_TUNE_PORT_SKEW_PS) TILE_SWAP_ROUNDS=$(TILE_SWAP_ROUNDS))
+
 # Fill, final database and GDS
-# The final stage reads the trimmed database, or an earlier one where
+# The final stage reads the tuned database, or an earlier one where
 # TILE_FINAL_SOURCE names it.
 tile-final: $(TILE_OUT)/6_final.gds
 

@@ -1,7 +1,8 @@
 # MLA tile hold swaps on a route's own extraction
 
 # The calling stage sets stage, routed, setup_margin_ps and hold_margin_ps,
-# and has read the platform, check, ECO and swap procedures.
+# and has read the platform, check, ECO and swap procedures. A stage that
+# also sets port_skew_ps has read the port skew procedures.
 
 # Read the routed stage at every corner, slices included
 read_db $out_dir/$routed.odb
@@ -33,6 +34,14 @@ swap_for_hold $all_corners $slow_corner $hold_margin_ps \
   $setup_margin_ps $::env(TILE_SWAP_ROUNDS)
 swap_clock_for_hold $all_corners $slow_corner $hold_margin_ps \
   $setup_margin_ps $::env(TILE_SWAP_ROUNDS)
+
+# Bring the port registers back toward the mean where the stage asks
+# Clock moves for hold can take the port strip's clock off the mean, so
+# this pass may move it back as far as hold keeps its margin.
+if {[info exists port_skew_ps]} {
+  swap_clock_for_port_skew clk $all_corners $slow_corner $port_skew_ps $setup_margin_ps \
+    [expr {min($hold_margin_ps, [worst_of min $all_corners])}]
+}
 unset_case_analysis $test_ports
 report_eco_corners swapped $all_corners $test_ports $out_dir/${stage}_hold_electrical_swapped.rpt
 puts [format "$stage: %d cells swapped, SLVT share %.1f%%" [llength $swap_log] [slvt_share]]
