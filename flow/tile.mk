@@ -318,10 +318,10 @@ TILE_MEND_CLOCK_SLEW_PS ?= 55
 
 tile-mend: $(TILE_OUT)/5_3_mend_held.odb
 
-$(eval $(call settings_rule,tile_$(TILE_VARIANT)_mend,flow/tile/mend.tcl flow/tile/port_skew.tcl flow/common/vt_swap.tcl flow/common/eco.tcl \
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_mend,flow/tile/mend.tcl flow/tile/port_skew.tcl flow/tile/eco_session.tcl flow/common/vt_swap.tcl flow/common/eco.tcl \
   $(TILE_STAGE_SCRIPTS),TILE_MEND_SOURCE TILE_MEND_PARASITICS))
 $(TILE_OUT)/5_3_mend_edited.odb: $(call content,$(TILE_OUT)/5_2_swap.odb $(TILE_SWAP_PARASITICS)/SS.spef \
-  flow/tile/mend.tcl flow/tile/port_skew.tcl flow/common/vt_swap.tcl flow/common/eco.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC) \
+  flow/tile/mend.tcl flow/tile/port_skew.tcl flow/tile/eco_session.tcl flow/common/vt_swap.tcl flow/common/eco.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC) \
   $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_mend)
 	rm -f $(TILE_OUT)/5_3_mend_retry_*.odb
 	$(call tile_openroad,flow/tile/mend.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_mend.log,\
@@ -350,10 +350,10 @@ $(TILE_OUT)/5_3_mend.odb: $(call content,$(TILE_OUT)/5_3_mend_edited.odb flow/ti
 	done; echo "mend: the route stopped $(TILE_ECO_ROUTE_ATTEMPTS) times"; exit 1
 
 # Hold swaps on the route stage's own extraction, which keep every wire
-$(eval $(call settings_rule,tile_$(TILE_VARIANT)_mend_hold,flow/tile/mend_hold.tcl flow/tile/route_hold.tcl flow/common/vt_swap.tcl \
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_mend_hold,flow/tile/mend_hold.tcl flow/tile/route_hold.tcl flow/tile/eco_session.tcl flow/common/vt_swap.tcl \
   flow/common/eco.tcl))
 $(TILE_OUT)/5_3_mend_held.odb: $(call content,$(TILE_OUT)/5_3_mend.odb flow/tile/mend_hold.tcl \
-  flow/tile/route_hold.tcl flow/common/vt_swap.tcl flow/common/eco.tcl $(TILE_SDC) $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_mend_hold)
+  flow/tile/route_hold.tcl flow/tile/eco_session.tcl flow/common/vt_swap.tcl flow/common/eco.tcl $(TILE_SDC) $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_mend_hold)
 	$(call tile_openroad,flow/tile/mend_hold.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_mend_hold.log,\
 	  TILE_MEND_SETUP_MARGIN_PS=$(TILE_MEND_SETUP_MARGIN_PS) TILE_MEND_HOLD_MARGIN_PS=$(TILE_MEND_HOLD_MARGIN_PS) \
 	  TILE_SWAP_ROUNDS=$(TILE_SWAP_ROUNDS))
@@ -388,10 +388,10 @@ $(TILE_MEND_PARASITICS)/SS.spef: $(call content,$(TILE_MEND_SOURCE_DIR)/6_final.
 	  > $(TILE_LOGS)/$(TILE_VARIANT)_mend_parasitics.log 2>&1 \
 	  || { tail -n 20 $(TILE_LOGS)/$(TILE_VARIANT)_mend_parasitics.log; echo "trim: sign-off's parasitics failed"; exit 1; }
 
-$(eval $(call settings_rule,tile_$(TILE_VARIANT)_trim,flow/tile/trim.tcl flow/common/eco.tcl \
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_trim,flow/tile/trim.tcl flow/tile/eco_session.tcl flow/common/eco.tcl \
   $(TILE_STAGE_SCRIPTS),TILE_TRIM_SOURCE TILE_TRIM_PARASITICS))
 $(TILE_OUT)/5_4_trim_edited.odb: $(call content,$(TILE_OUT)/5_3_mend_held.odb $(TILE_MEND_PARASITICS)/SS.spef \
-  flow/tile/trim.tcl flow/common/eco.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC) \
+  flow/tile/trim.tcl flow/tile/eco_session.tcl flow/common/eco.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC) \
   $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_trim)
 	rm -f $(TILE_OUT)/5_4_trim_retry_*.odb
 	$(call tile_openroad,flow/tile/trim.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_trim.log,\
@@ -418,10 +418,10 @@ $(TILE_OUT)/5_4_trim.odb: $(call content,$(TILE_OUT)/5_4_trim_edited.odb flow/ti
 	done; echo "trim: the route stopped $(TILE_ECO_ROUTE_ATTEMPTS) times"; exit 1
 
 # Hold swaps on the route stage's own extraction, which keep every wire
-$(eval $(call settings_rule,tile_$(TILE_VARIANT)_trim_hold,flow/tile/trim_hold.tcl flow/tile/route_hold.tcl flow/common/vt_swap.tcl \
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_trim_hold,flow/tile/trim_hold.tcl flow/tile/route_hold.tcl flow/tile/eco_session.tcl flow/common/vt_swap.tcl \
   flow/common/eco.tcl))
 $(TILE_OUT)/5_4_trim_held.odb: $(call content,$(TILE_OUT)/5_4_trim.odb flow/tile/trim_hold.tcl \
-  flow/tile/route_hold.tcl flow/common/vt_swap.tcl flow/common/eco.tcl $(TILE_SDC) $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_trim_hold)
+  flow/tile/route_hold.tcl flow/tile/eco_session.tcl flow/common/vt_swap.tcl flow/common/eco.tcl $(TILE_SDC) $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_trim_hold)
 	$(call tile_openroad,flow/tile/trim_hold.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_trim_hold.log,\
 	  TILE_TRIM_SETUP_MARGIN_PS=$(TILE_TRIM_SETUP_MARGIN_PS) TILE_TRIM_HOLD_MARGIN_PS=$(TILE_TRIM_HOLD_MARGIN_PS) \
 	  TILE_SWAP_ROUNDS=$(TILE_SWAP_ROUNDS))
@@ -462,10 +462,10 @@ $(TILE_TRIM_PARASITICS)/SS.spef: $(call content,$(TILE_TRIM_SOURCE_DIR)/6_final.
 	  > $(TILE_LOGS)/$(TILE_VARIANT)_trim_parasitics.log 2>&1 \
 	  || { tail -n 20 $(TILE_LOGS)/$(TILE_VARIANT)_trim_parasitics.log; echo "tune: sign-off's parasitics failed"; exit 1; }
 
-$(eval $(call settings_rule,tile_$(TILE_VARIANT)_tune,flow/tile/tune.tcl flow/tile/port_skew.tcl flow/common/eco.tcl \
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_tune,flow/tile/tune.tcl flow/tile/port_skew.tcl flow/tile/eco_session.tcl flow/common/eco.tcl \
   flow/common/vt_swap.tcl $(TILE_STAGE_SCRIPTS),TILE_TUNE_SOURCE TILE_TUNE_PARASITICS))
 $(TILE_OUT)/5_5_tune_edited.odb: $(call content,$(TILE_OUT)/5_4_trim_held.odb $(TILE_TRIM_PARASITICS)/SS.spef \
-  flow/tile/tune.tcl flow/tile/port_skew.tcl flow/common/eco.tcl flow/common/vt_swap.tcl $(TILE_STAGE_SCRIPTS) \
+  flow/tile/tune.tcl flow/tile/port_skew.tcl flow/tile/eco_session.tcl flow/common/eco.tcl flow/common/vt_swap.tcl $(TILE_STAGE_SCRIPTS) \
   $(TILE_SDC) $(TILE_SLICE_LIBS)) $(call settings,tile_$(TILE_VARIANT)_tune)
 	rm -f $(TILE_OUT)/5_5_tune_retry_*.odb
 	$(call tile_openroad,flow/tile/tune.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_tune.log,\
@@ -496,9 +496,9 @@ $(TILE_OUT)/5_5_tune.odb: $(call content,$(TILE_OUT)/5_5_tune_edited.odb flow/ti
 	done; echo "tune: the route stopped $(TILE_ECO_ROUTE_ATTEMPTS) times"; exit 1
 
 # Hold swaps on the route stage's own extraction, then the port skew again
-$(eval $(call settings_rule,tile_$(TILE_VARIANT)_tune_hold,flow/tile/tune_hold.tcl flow/tile/route_hold.tcl \
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_tune_hold,flow/tile/tune_hold.tcl flow/tile/route_hold.tcl flow/tile/eco_session.tcl \
   flow/tile/port_skew.tcl flow/common/vt_swap.tcl flow/common/eco.tcl))
-$(TILE_OUT)/5_5_tune_held.odb: $(call content,$(TILE_OUT)/5_5_tune.odb flow/tile/tune_hold.tcl flow/tile/route_hold.tcl \
+$(TILE_OUT)/5_5_tune_held.odb: $(call content,$(TILE_OUT)/5_5_tune.odb flow/tile/tune_hold.tcl flow/tile/route_hold.tcl flow/tile/eco_session.tcl \
   flow/tile/port_skew.tcl flow/common/vt_swap.tcl flow/common/eco.tcl $(TILE_SDC) $(TILE_SLICE_LIBS)) \
   $(call settings,tile_$(TILE_VARIANT)_tune_hold)
 	$(call tile_openroad,flow/tile/tune_hold.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_tune_hold.log,\

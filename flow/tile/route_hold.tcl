@@ -4,28 +4,18 @@
 # and has read the platform, check, ECO and swap procedures. A stage that
 # also sets port_skew_ps has read the port skew procedures.
 
-# Read the routed stage at every corner, slices included
-read_db $out_dir/$routed.odb
-read_platform_liberty $all_corners
-foreach corner $all_corners {
-  read_liberty -corner $corner [lsearch -inline $::env(TILE_SLICE_LIBS) *_$corner.lib]
-}
+source [file join [file dirname [info script]] eco_session.tcl]
 
-# Read the route stage's own extraction
+# Read the routed stage with the route stage's own extraction
 # New or moved clock cells and clock nets routed again shift some
-# registers' clock, which their short paths feel as hold. The extraction's
-# via resistances are the kit's, so its figures come near sign-off's.
+# registers' clock, which their short paths feel as hold. The extraction
+# reads the wires as sign-off's does.
+read_tile_database $out_dir/$routed.odb
+set spef_files [dict create]
 foreach corner $all_corners {
-  read_spef -corner $corner $out_dir/$routed.spef
+  dict set spef_files $corner $out_dir/$routed.spef
 }
-set ::clock_tree_built 1
-foreach sdc $::env(TILE_SDC) {
-  read_sdc_strict $sdc
-}
-set_propagated_clock [all_clocks]
-set_platform_dont_use
-set_false_path -setup -from [get_ports {scan_in[*]}]
-set test_ports [get_ports {scan_en test_mode}]
+read_tile_timing $spef_files 0
 report_eco_corners routed $all_corners $test_ports $out_dir/${stage}_hold_electrical_before.rpt
 
 # Slow down the hold misses in func

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] .. common vt_swap.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] stages.tcl]
 source [file join [file dirname [info script]] port_skew.tcl]
+source [file join [file dirname [info script]] eco_session.tcl]
 
 set out_dir $::env(TILE_OUT)
 set_thread_count $::env(TILE_THREADS)
@@ -126,30 +127,9 @@ set source_db $::env(TILE_TUNE_SOURCE)
 set parasitics_dir $::env(TILE_TUNE_PARASITICS)
 check_eco_inputs $source_db $parasitics_dir $all_corners
 
-# Read the trimmed tile at every corner, slices included
-read_db $source_db
-read_platform_liberty $all_corners
-foreach corner $all_corners {
-  read_liberty -corner $corner [lsearch -inline $::env(TILE_SLICE_LIBS) *_$corner.lib]
-}
-
-# Read sign-off's parasitics of the trimmed tile
-# Nets that this stage makes get the placement estimate, which is set first.
-set_platform_rc
-estimate_parasitics -placement
-foreach corner $all_corners {
-  read_spef -corner $corner $parasitics_dir/$corner.spef
-}
-
-# Read the constraints on the built tree
-set ::clock_tree_built 1
-foreach sdc $::env(TILE_SDC) {
-  read_sdc_strict $sdc
-}
-set_propagated_clock [all_clocks]
-set_platform_dont_use
-set_false_path -setup -from [get_ports {scan_in[*]}]
-set test_ports [get_ports {scan_en test_mode}]
+# Read the trimmed tile with sign-off's parasitics
+read_tile_database $source_db
+read_tile_timing [signoff_spef_files $parasitics_dir] 1
 report_eco_corners before $all_corners $test_ports $out_dir/tune_electrical_before.rpt
 
 # Note the layout
