@@ -100,6 +100,8 @@ tile, sixth mended     mend route    +6.5 func     not kept       -11.5   n/a   
 tile, sixth mended     sign-off      +6.5 func     0              +5.4    n/a       6       not kept             ``tile_mend``
 tile, sixth trimmed    trim route    -12.9 func    not kept       -11.7   n/a       0       not kept             ``tile_trim``
 tile, sixth trimmed    sign-off      +4.5 func     0              +5.5    n/a       0       not kept             ``tile_trim``
+tile, sixth tuned      tune route    +8.1 func     not kept       +6.2    n/a       0       not kept             ``tile_tune``
+tile, sixth tuned      sign-off      +8.1 func     0              +6.0    n/a       0       not kept             ``tile_tune``
 =====================  ============  ============  =============  ======  ========  ======  ===================  ============================
 
 Hold figures of placement rows are with ideal clocks, before any hold
@@ -156,4 +158,5 @@ the threshold voltage swap, and ``tile_place_sixth.png`` the placed
 tile's density on the sixth pass, and ``tile_sixth_routed.png`` the routed
 tile of the sixth pass after its swap, and ``tile_mend_routed.png`` the
 same tile after its clock and slew mends, and ``tile_trim_routed.png``
-after its clock trim.
+after its clock trim, and ``tile_tune_routed.png`` after its tune on the
+slice views from sign-off's parasitics.

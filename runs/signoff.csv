@@ -19,16 +19,16 @@ tile-base,bench_cycles,6631
 tile-base,bench_gemv2_macs_per_cycle,256
 tile-base,bench_macs_per_cycle,256
 tile-base,bench_rms_latency_cycles,24
-tile-base,cell_area_um2,13071.8
+tile-base,cell_area_um2,13074.4
 tile-base,core_area_um2,391593
 tile-base,die_area_um2,394466
 tile-base,excepted_endpoints,1789
 tile-base,exceptions,17
-tile-base,hold_slack_ns,0.005537
+tile-base,hold_slack_ns,0.00597
 tile-base,max_delays_ns,45.2166
 tile-base,period_ns,0.8333
-tile-base,power_mw,755.251
-tile-base,setup_slack_ns,0.004504
+tile-base,power_mw,755.406
+tile-base,setup_slack_ns,0.008094
 tile-base,synth_cells,54994
 tile-base,timed_endpoints,70782
-tile-base,wire_length_um,1.58575e+06
+tile-base,wire_length_um,1.58582e+06
