@@ -195,11 +195,25 @@ clocks          pin slew 52.2 ps; port skew 55.9 ps  leaf drivers moved to their
 flat timing     -68.1 ps setup at SS (mended pass)   not changed, slice views read too fast
 ==============  ===================================  ==========================================
 
+The tune stage then ran on the trimmed pass (``tile_tune``), against
+slice views written from sign-off's parasitics:
+
+==============  ===================================  ==========================================
+Class           Sixth pass, tuned (whole run)        Changed
+==============  ===================================  ==========================================
+setup, SS       +8.1 ps                              two gates' clocks delayed, setup swaps
+hold, FF        +6.0 ps                              29 input paths delayed
+slew            0 pins                               none
+DRC             0                                    none
+LVS             clean                                none
+clocks          pin slew 52.2 ps, port skew 29.1 ps  strip branch cells slower, input delay
+flat timing     setup +2.6 ps, hold +0.004 ps        slice views from sign-off's parasitics
+==============  ===================================  ==========================================
+
 What is still open
 ==================
 
-The slice is signed off. The tile's trimmed sixth pass misses the port
-register skew (55.9 ps against 41.7 ps), its IR figure (3.08%, estimate)
-is a ``tool:`` row, and its whole run ended SIGNOFF FAIL;
-``signoff/pending`` holds its rows. Flat timing misses setup on paths out
-of the slices, whose views are written from the flow's own extraction.
+The slice is signed off. The tile's tuned sixth pass passes every
+sign-off check but IR, whose figure (3.08%, estimate) is a ``tool:`` row
+in ``signoff/pending``. Its whole run ended SIGNOFF FAIL only on the
+stale row of the port register skew, which is removed.
