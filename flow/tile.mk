@@ -370,8 +370,6 @@ TILE_MEND_PARASITICS := $(TILE_MEND_SOURCE_DIR)/signoff/parasitics
 TILE_TRIM_CLOCK_SLEW_PS ?= 55
 TILE_TRIM_SETUP_MARGIN_PS ?= 5
 TILE_TRIM_HOLD_MARGIN_PS ?= 5
-# The nets of the M6.W.3 markers in the whole run of the mended pass
-TILE_TRIM_TRUNK_NETS ?= clk_column_1 clk_strip_branch_1 net48324
 
 tile-trim: $(TILE_OUT)/5_4_trim_held.odb
 
@@ -396,7 +394,7 @@ $(TILE_OUT)/5_4_trim_edited.odb: $(call content,$(TILE_OUT)/5_3_mend_held.odb $(
 	rm -f $(TILE_OUT)/5_4_trim_retry_*.odb
 	$(call tile_openroad,flow/tile/trim.tcl,$(TILE_LOGS)/$(TILE_VARIANT)_trim.log,\
 	  TILE_TRIM_SOURCE=$(TILE_OUT)/5_3_mend_held.odb TILE_TRIM_PARASITICS=$(TILE_MEND_PARASITICS) \
-	  TILE_TRIM_CLOCK_SLEW_PS=$(TILE_TRIM_CLOCK_SLEW_PS) TILE_TRIM_TRUNK_NETS="$(TILE_TRIM_TRUNK_NETS)")
+	  TILE_TRIM_CLOCK_SLEW_PS=$(TILE_TRIM_CLOCK_SLEW_PS))
 
 $(eval $(call settings_rule,tile_$(TILE_VARIANT)_trim_route,flow/tile/trim_route.tcl flow/tile/stage_route.tcl \
   flow/common/eco.tcl $(TILE_STAGE_SCRIPTS),TILE_ROUTE_INPUT TILE_ROUTE_RETRY TILE_ROUTE_ATTEMPT))

@@ -365,8 +365,10 @@ proc split_slow_clock_nets {limit_ps {scene ""} {kinds groups}} {
   puts "eco: $split clock nets split"
 }
 
-# Place the new and resized cells
-# Every other cell is locked, so that only these move, and set back to placed after.
+# Place the new, moved and resized cells
+# Every other cell is locked, so that only these move, and set back to placed
+# after. A cell moved by script stays free, since its new site may overlap
+# a locked cell.
 proc legalize_changed_cells {} {
   global eco_cells
   set block [ord::get_db_block]
@@ -376,7 +378,9 @@ proc legalize_changed_cells {} {
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $eco_cells $name]} {
       continue
     }
-    if {[footprint_of [lindex [dict get $eco_cells $name] 0]] eq [footprint_of [[$inst getMaster] getName]]} {
+    lassign [dict get $eco_cells $name] master location
+    if {[footprint_of $master] eq [footprint_of [[$inst getMaster] getName]]
+        && $location eq [$inst getLocation]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

@@ -242,8 +242,11 @@ puts "eco: [dict size $slow_nets] slow nets cross the north row, wires taken off
 # The trunk's rule doubles width and spacing on M5 to M7. On M5 each via
 # landing then left a notch that the router could not mend (144 Rect Only
 # markers on the fifth pass, which sign-off's routing check reports too),
-# so the trunk keeps its doubled width on M6 and M7 only and is routed again.
-create_ndr -name clock_trunk_upper -width {M6:M7 *2} -spacing {M5:M7 *2}
+# so the trunk keeps a wide rule on M6 and M7 only and is routed again.
+# The width there is three times the layer's, since the deck forbids an M6
+# or M7 piece shorter than 0.64 um whose width is an even multiple of the
+# minimum (M6.W.3, M7.W.3).
+create_ndr -name clock_trunk_upper -width {M6:M7 *3} -spacing {M5:M7 *2}
 set upper_rule [$block findNonDefaultRule clock_trunk_upper]
 set trunk_nets {}
 foreach net [$block getNets] {

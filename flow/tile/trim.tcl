@@ -91,45 +91,17 @@ foreach name [dict keys $slow_nets] {
 }
 
 # Legalize the moved drivers alone
-# Every other cell is locked while the detailed placer runs.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved_cells $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed_cells
 
-# Give the named trunk nets a rule of odd widths
-# The deck forbids an M6 or M7 piece shorter than 0.64 um whose width is an
-# even multiple of the layer's width (M6.W.3, M7.W.3), and the trunk's
-# rule doubles the width. Three times the width is always legal there.
-create_ndr -name clock_trunk_odd -width {M6:M7 *3} -spacing {M5:M7 *2}
-set odd_rule [$block findNonDefaultRule clock_trunk_odd]
-foreach name $::env(TILE_TRIM_TRUNK_NETS) {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
-    flow_fail "trim: no trunk net $name with a rule"
-  }
-  $net setNonDefaultRule $odd_rule
-}
-puts "trim: [llength $::env(TILE_TRIM_TRUNK_NETS)] trunk nets on the odd rule"
-
-# Take the wires and guides off the touched nets and the trunk nets
+# Take the wires and guides off the touched nets
 lassign [touched_nets] changed touched
-set cleared [lsort -unique [concat $touched $::env(TILE_TRIM_TRUNK_NETS)]]
-foreach name $cleared {
+foreach name $touched {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     $net clearGuides
   }
 }
-puts "trim: [llength $moved_cells] drivers moved, $changed cells moved, [llength $touched] nets touched, wires taken off [destroy_wires $cleared]"
+puts "trim: [llength $moved_cells] drivers moved, $changed cells moved, [llength $touched] nets touched, wires taken off [destroy_wires $touched]"
 
 # Save
 write_db $out_dir/5_4_trim_edited.odb
