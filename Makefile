@@ -168,6 +168,28 @@ test-unit:
 # constraint, an illegal macro or an unconnected supply.
 test-slice-flow:
 	$(MAKE) --no-print-directory $(SLICE_PLACED)
+	$(MAKE) --no-print-directory check-eco-legalize
+
+# Legalize a cell moved onto another, as the repair stages do
+# A cell that a stage moves by script must stay free, so the moved case
+# must pass. The same overlap recorded as the layout locks both cells, and
+# must fail the placement check.
+ECO_LEGALIZE := LIBRARY_CACHE=$(SLICE_BUILD)/lib ECO_LEGALIZE_DB=$(SLICE_PLACED) \
+  $(OPENROAD) -no_init -no_splash -threads 1 -exit tests/flow/eco_legalize.tcl
+
+.PHONY: check-eco-legalize
+check-eco-legalize: $(SLICE_PLACED)
+	@mkdir -p $(CI_BUILD)/eco_legalize
+	@echo "check-eco-legalize: a cell moved onto another on $(SLICE_PLACED)"
+	@ECO_LEGALIZE_CASE=moved $(ECO_LEGALIZE) > $(CI_BUILD)/eco_legalize/moved.log 2>&1 \
+	  || { tail -n 20 $(CI_BUILD)/eco_legalize/moved.log; echo "check-eco-legalize: the moved cell was not legalized, FAIL"; exit 1; }
+	@grep "eco legalize:" $(CI_BUILD)/eco_legalize/moved.log
+	@echo "check-eco-legalize: the same overlap between locked cells"
+	@if ECO_LEGALIZE_CASE=locked $(ECO_LEGALIZE) > $(CI_BUILD)/eco_legalize/locked.log 2>&1; then \
+	  tail -n 20 $(CI_BUILD)/eco_legalize/locked.log; echo "check-eco-legalize: the locked overlap passed, FAIL"; exit 1; fi
+	@grep -q "DPL-0033" $(CI_BUILD)/eco_legalize/locked.log \
+	  || { tail -n 20 $(CI_BUILD)/eco_legalize/locked.log; echo "check-eco-legalize: the locked overlap failed for another reason, FAIL"; exit 1; }
+	@echo "check-eco-legalize: both cases judged as expected, PASS"
 
 # Hold the placed slice to the floorplan and scan targets
 test-floorplan-slice:
