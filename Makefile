@@ -316,43 +316,74 @@ early:
 	$(MAKE) --no-print-directory test-early-tile
 
 # Full sign-off of both levels, slice first
-# This rebuilds through GDS and takes hours, so CI does not run it. Every part
-# runs even when an earlier one fails, and the exit status counts them all.
+# This rebuilds through GDS and takes hours, so CI does not run it. Each
+# level's build is a part of its own, and every part runs even when an
+# earlier one fails. A level whose build fails has each of its parts
+# counted as failed and not run, so that nothing judges an older result.
 # The own checks read the final databases and netlists that sign-off judges.
-signoff: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) $(TILE_FINAL) $(TILE_GDS)
-	@failed=0; \
-	echo "signoff: slice floorplan and scan targets on $(SLICE_FINAL)"; \
-	$(PYTHON) scripts/check_floorplan.py --level slice --final --odb $(SLICE_FINAL) \
-	  --floorplan $(SLICE_FLOORPLAN) $(SLICE_FLOOR_SETTINGS) || failed=$$((failed + 1)); \
-	echo "signoff: tile floorplan and scan targets on $(TILE_FINAL)"; \
-	$(PYTHON) scripts/check_floorplan.py --level tile --final --odb $(TILE_FINAL) \
-	  --floorplan $(TILE_FLOORPLAN) $(TILE_FLOOR_SETTINGS) || failed=$$((failed + 1)); \
-	echo "signoff: slice SLVT share of $(SLICE_FINAL:.odb=.v)"; \
-	$(call slice_cell_report,$(SLICE_FINAL:.odb=.v),$(SLICE_BUILD)/reports/6_final_cells.txt) \
-	  --max-slvt-pct $(SLICE_MAX_SLVT_PCT) || failed=$$((failed + 1)); \
-	echo "signoff: tile SLVT share of $(TILE_FINAL:.odb=.v)"; \
-	$(PYTHON) scripts/tile_cells.py $(TILE_FINAL:.odb=.v) --title "Tile final netlist" \
-	  --max-slvt-pct $(TILE_MAX_SLVT_PCT) --out $(TILE_OUT)/final_cells.rst || failed=$$((failed + 1)); \
-	echo "signoff: slice"; \
-	$(SIGNOFF) run signoff/slice.toml $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	echo "signoff: tile"; \
-	$(SIGNOFF) run signoff/tile.toml -D variant=$(TILE_VARIANT) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
-	echo "signoff: slice scan shift"; \
-	$(MAKE) --no-print-directory check-scan-shift-slice SCAN_SLICE_NETLIST=$(SLICE_BUILD)/6_final.v \
-	  || failed=$$((failed + 1)); \
-	echo "signoff: tile scan shift"; \
-	$(MAKE) --no-print-directory check-scan-shift-tile SCAN_TILE_NETLIST=$(TILE_FINAL:.odb=.v) \
-	  SCAN_TILE_PLACE_LOG=$(TILE_BUILD)/logs/$(TILE_VARIANT)_cts.log SCAN_TILE_SLICE_NETLIST=$(SLICE_BUILD)/6_final.v \
-	  || failed=$$((failed + 1)); \
+signoff:
+	@failed=0; slice_built=1; tile_built=1; \
+	not_run() { echo "signoff: $$1 not run, since the $$2 build failed, FAIL"; failed=$$((failed + 1)); }; \
+	echo "signoff: slice build through GDS and views"; \
+	$(MAKE) --no-print-directory $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) slice-views \
+	  || { slice_built=0; failed=$$((failed + 1)); echo "signoff: the slice build failed"; }; \
+	if [ $$slice_built -eq 1 ]; then \
+	  echo "signoff: tile build through GDS"; \
+	  $(MAKE) --no-print-directory $(TILE_FINAL) $(TILE_GDS) \
+	    || { tile_built=0; failed=$$((failed + 1)); echo "signoff: the tile build failed"; }; \
+	else \
+	  tile_built=0; not_run "the tile build" slice; \
+	fi; \
+	if [ $$slice_built -eq 1 ]; then \
+	  echo "signoff: slice floorplan and scan targets on $(SLICE_FINAL)"; \
+	  $(PYTHON) scripts/check_floorplan.py --level slice --final --odb $(SLICE_FINAL) \
+	    --floorplan $(SLICE_FLOORPLAN) $(SLICE_FLOOR_SETTINGS) || failed=$$((failed + 1)); \
+	  echo "signoff: slice SLVT share of $(SLICE_FINAL:.odb=.v)"; \
+	  $(call slice_cell_report,$(SLICE_FINAL:.odb=.v),$(SLICE_BUILD)/reports/6_final_cells.txt) \
+	    --max-slvt-pct $(SLICE_MAX_SLVT_PCT) || failed=$$((failed + 1)); \
+	  echo "signoff: slice"; \
+	  $(SIGNOFF) run signoff/slice.toml $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	  echo "signoff: slice scan shift"; \
+	  $(MAKE) --no-print-directory check-scan-shift-slice SCAN_SLICE_NETLIST=$(SLICE_BUILD)/6_final.v \
+	    || failed=$$((failed + 1)); \
+	else \
+	  for part in "slice floorplan and scan targets" "slice SLVT share" "slice sign-off" "slice scan shift"; do \
+	    not_run "$$part" slice; \
+	  done; \
+	fi; \
+	if [ $$tile_built -eq 1 ]; then \
+	  echo "signoff: tile floorplan and scan targets on $(TILE_FINAL)"; \
+	  $(PYTHON) scripts/check_floorplan.py --level tile --final --odb $(TILE_FINAL) \
+	    --floorplan $(TILE_FLOORPLAN) $(TILE_FLOOR_SETTINGS) || failed=$$((failed + 1)); \
+	  echo "signoff: tile SLVT share of $(TILE_FINAL:.odb=.v)"; \
+	  $(PYTHON) scripts/tile_cells.py $(TILE_FINAL:.odb=.v) --title "Tile final netlist" \
+	    --max-slvt-pct $(TILE_MAX_SLVT_PCT) --out $(TILE_OUT)/final_cells.rst || failed=$$((failed + 1)); \
+	  echo "signoff: tile"; \
+	  $(SIGNOFF) run signoff/tile.toml -D variant=$(TILE_VARIANT) $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
+	  echo "signoff: tile scan shift"; \
+	  $(MAKE) --no-print-directory check-scan-shift-tile SCAN_TILE_NETLIST=$(TILE_FINAL:.odb=.v) \
+	    SCAN_TILE_PLACE_LOG=$(TILE_BUILD)/logs/$(TILE_VARIANT)_cts.log SCAN_TILE_SLICE_NETLIST=$(SLICE_BUILD)/6_final.v \
+	    || failed=$$((failed + 1)); \
+	else \
+	  for part in "tile floorplan and scan targets" "tile SLVT share" "tile sign-off" "tile scan shift"; do \
+	    not_run "$$part" tile; \
+	  done; \
+	fi; \
 	echo "signoff: four-state reset"; \
 	$(MAKE) --no-print-directory check-reset-x || failed=$$((failed + 1)); \
-	echo "signoff: flat timing"; \
-	$(MAKE) --no-print-directory check-flat-timing || failed=$$((failed + 1)); \
-	echo "signoff: IR shares"; \
-	$(MAKE) --no-print-directory check-ir-share || failed=$$((failed + 1)); \
-	echo "signoff: bump feed points against the floorplan"; \
-	$(MAKE) --no-print-directory check-tile-bumps || failed=$$((failed + 1)); \
-	echo "signoff: $$failed of 12 parts failed"; \
+	if [ $$tile_built -eq 1 ]; then \
+	  echo "signoff: flat timing"; \
+	  $(MAKE) --no-print-directory check-flat-timing || failed=$$((failed + 1)); \
+	  echo "signoff: IR shares"; \
+	  $(MAKE) --no-print-directory check-ir-share || failed=$$((failed + 1)); \
+	  echo "signoff: bump feed points against the floorplan"; \
+	  $(MAKE) --no-print-directory check-tile-bumps || failed=$$((failed + 1)); \
+	else \
+	  for part in "flat timing" "IR shares" "bump feed points"; do \
+	    not_run "$$part" tile; \
+	  done; \
+	fi; \
+	echo "signoff: $$failed of 14 parts failed"; \
 	[ $$failed -eq 0 ]
 
 # Hand-off views of the slice, the base tile and the port revision
