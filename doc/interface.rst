@@ -149,12 +149,13 @@ a stream pausing mid-tile                   the job waits; results do not change
 an access while the core is in reset        acknowledged within 8 ``mclk`` cycles of the rise of
                                             ``reg_req``; reads give 0, writes are dropped
 an access in flight when ``rst_n`` falls    acknowledged within 8 ``mclk`` cycles of the fall, and
-                                            a read gives 0 or the register's value from before the
-                                            reset. If ``rst_n`` rises before the fifth ``mclk`` edge
-                                            after its fall, which is a core reset shorter than about
-                                            five ``mclk`` cycles, the core may serve the access once
-                                            the reset ends, and a write then takes effect. Otherwise
-                                            writes are dropped
+                                            a read gives 0, the register's value from before the
+                                            reset or, where the core serves it once the reset ends,
+                                            its reset value. If ``rst_n`` rises before the fifth
+                                            ``mclk`` edge after its fall, which is a core reset
+                                            shorter than about five ``mclk`` cycles, the core may
+                                            serve the access once the reset ends, and a write then
+                                            takes effect. Otherwise writes are dropped
 a core reset during a job                   the job ends; all core registers take their reset values
 a management reset during an access         the access is abandoned; a write that reached the core
                                             takes effect; the job goes on
