@@ -148,11 +148,13 @@ swap_for_setup $slow_corner $setup_margin_ps $::env(TILE_SWAP_ROUNDS)
 
 # Move the port registers' clock toward the mean
 # Moves may take hold below zero down to a floor. The input paths that
-# then miss hold get delay cells, and hold swaps mend the rest.
+# then miss hold get delay cells, and hold swaps mend the rest. The delay
+# cells may not take setup below the margin, or below the setup that the
+# swaps left where that is already under it.
 swap_clock_for_port_skew clk $all_corners $slow_corner $::env(TILE_TUNE_PORT_SKEW_PS) \
   $setup_margin_ps $::env(TILE_TUNE_HOLD_FLOOR_PS)
-delay_input_paths $all_corners $slow_corner $hold_margin_ps $setup_margin_ps $::env(TILE_TUNE_INPUT_DELAY_CELL) \
-  $::env(TILE_TUNE_MAX_INPUT_DELAY_CELLS)
+delay_input_paths $all_corners $slow_corner $hold_margin_ps [expr {min($setup_margin_ps, [worst_of max $slow_corner])}] \
+  $::env(TILE_TUNE_INPUT_DELAY_CELL) $::env(TILE_TUNE_MAX_INPUT_DELAY_CELLS)
 swap_for_hold $all_corners $slow_corner $hold_margin_ps $setup_margin_ps $::env(TILE_SWAP_ROUNDS)
 unset_case_analysis $test_ports
 report_eco_corners swapped $all_corners $test_ports $out_dir/tune_electrical_swapped.rpt
