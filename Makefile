@@ -169,6 +169,7 @@ test-unit:
 test-slice-flow:
 	$(MAKE) --no-print-directory $(SLICE_PLACED)
 	$(MAKE) --no-print-directory check-eco-legalize
+	$(MAKE) --no-print-directory check-upper-shorts
 
 # Legalize a cell moved onto another, as the repair stages do
 # A cell that a stage moves by script must stay free, so the moved case
@@ -190,6 +191,26 @@ check-eco-legalize: $(SLICE_PLACED)
 	@grep -q "DPL-0033" $(CI_BUILD)/eco_legalize/locked.log \
 	  || { tail -n 20 $(CI_BUILD)/eco_legalize/locked.log; echo "check-eco-legalize: the locked overlap failed for another reason, FAIL"; exit 1; }
 	@echo "check-eco-legalize: both cases judged as expected, PASS"
+
+# Block the spots of an upper net's shorts, as the mend route's retry does
+# The report case must give two obstructions at each distinct spot of the
+# named net and none for other names. A garbled violation must fail.
+UPPER_SHORTS := LIBRARY_CACHE=$(SLICE_BUILD)/lib UPPER_SHORTS_DB=$(SLICE_PLACED) \
+  $(OPENROAD) -no_init -no_splash -threads 1 -exit tests/flow/upper_shorts.tcl
+
+.PHONY: check-upper-shorts
+check-upper-shorts: $(SLICE_PLACED)
+	@mkdir -p $(CI_BUILD)/upper_shorts
+	@echo "check-upper-shorts: shorts of one upper net on $(SLICE_PLACED)"
+	@UPPER_SHORTS_REPORT=tests/cases/upper_shorts/shorts.rpt $(UPPER_SHORTS) > $(CI_BUILD)/upper_shorts/shorts.log 2>&1 \
+	  || { tail -n 20 $(CI_BUILD)/upper_shorts/shorts.log; echo "check-upper-shorts: wrong obstructions, FAIL"; exit 1; }
+	@grep "upper shorts:" $(CI_BUILD)/upper_shorts/shorts.log
+	@echo "check-upper-shorts: a garbled report"
+	@if UPPER_SHORTS_REPORT=tests/cases/upper_shorts/garbled.rpt $(UPPER_SHORTS) > $(CI_BUILD)/upper_shorts/garbled.log 2>&1; then \
+	  tail -n 20 $(CI_BUILD)/upper_shorts/garbled.log; echo "check-upper-shorts: the garbled report passed, FAIL"; exit 1; fi
+	@grep -q "unparsed violation" $(CI_BUILD)/upper_shorts/garbled.log \
+	  || { tail -n 20 $(CI_BUILD)/upper_shorts/garbled.log; echo "check-upper-shorts: the garbled report failed for another reason, FAIL"; exit 1; }
+	@echo "check-upper-shorts: both reports judged as expected, PASS"
 
 # Hold the placed slice to the floorplan and scan targets
 test-floorplan-slice:

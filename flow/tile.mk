@@ -330,9 +330,9 @@ $(TILE_OUT)/5_3_mend_edited.odb: $(call content,$(TILE_OUT)/5_2_swap.odb $(TILE_
 	  TILE_MEND_HOLD_MARGIN_PS=$(TILE_MEND_HOLD_MARGIN_PS) TILE_MEND_HOLD_FLOOR_PS=$(TILE_MEND_HOLD_FLOOR_PS) \
 	  TILE_MEND_CLOCK_SLEW_PS=$(TILE_MEND_CLOCK_SLEW_PS) TILE_SWAP_ROUNDS=$(TILE_SWAP_ROUNDS))
 
-$(eval $(call settings_rule,tile_$(TILE_VARIANT)_mend_route,flow/tile/mend_route.tcl flow/common/eco.tcl \
+$(eval $(call settings_rule,tile_$(TILE_VARIANT)_mend_route,flow/tile/mend_route.tcl flow/tile/upper_shorts.tcl flow/common/eco.tcl \
   $(TILE_STAGE_SCRIPTS),TILE_MEND_ROUTE_INPUT TILE_MEND_RETRY TILE_MEND_ATTEMPT))
-$(TILE_OUT)/5_3_mend.odb: $(call content,$(TILE_OUT)/5_3_mend_edited.odb flow/tile/mend_route.tcl \
+$(TILE_OUT)/5_3_mend.odb: $(call content,$(TILE_OUT)/5_3_mend_edited.odb flow/tile/mend_route.tcl flow/tile/upper_shorts.tcl \
   flow/common/eco.tcl flow/common/wires.tcl $(TILE_STAGE_SCRIPTS) $(TILE_SDC) $(TILE_SLICE_LIBS)) \
   $(call settings,tile_$(TILE_VARIANT)_mend_route)
 	@input=$(TILE_OUT)/5_3_mend_edited.odb; first=1; \

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] .. common eco.tcl]
 source [file join [file dirname [info script]] .. common wires.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] stages.tcl]
+source [file join [file dirname [info script]] upper_shorts.tcl]
 
 set out_dir $::env(TILE_OUT)
 set_thread_count $::env(TILE_THREADS)
@@ -39,10 +40,17 @@ proc route_globally {} {
       lappend typed $net
     }
   }
+  set obstructions [block_upper_shorts $out_dir/mend_drc.rpt [lmap net $typed {$net getName}] 1.0]
+  if {[llength $obstructions]} {
+    puts "mend: M6 and M7 blocked at [expr {[llength $obstructions] / 2}] shorts of upper nets"
+  }
   set_slice_master_type CORE
   global_route -allow_congestion -congestion_iterations $::env(TILE_ROUTE_ROUNDS) \
     -congestion_report_file $out_dir/mend_congestion.rpt
   set_slice_master_type BLOCK
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
   foreach net $typed {
     $net setSigType SIGNAL
     set layers [lsort -unique [lmap guide [$net getGuides] {[$guide getLayer] getName}]]
@@ -50,6 +58,7 @@ proc route_globally {} {
   }
 }
 if {$::env(TILE_MEND_ATTEMPT) == 1} {
+  file delete -force $out_dir/mend_drc.rpt
   route_globally
 }
 if {![route_touched_nets $out_dir/mend_drc.rpt $::env(TILE_ROUTE_ITERATIONS) route_globally \
