@@ -13,10 +13,10 @@ set out_dir $::env(TILE_OUT)
 set_thread_count $::env(TILE_THREADS)
 
 # Setup slack at a clock gate's enable in ps
-proc gate_slack {gate scene} {
-  set paths [find_timing_paths -to [get_pins $gate/ENA] -path_delay max -scenes $scene]
+proc gate_slack {enable scene} {
+  set paths [find_timing_paths -to $enable -path_delay max -scenes $scene]
   if {[llength $paths] == 0} {
-    flow_fail "tune: no timed path to $gate/ENA"
+    flow_fail "tune: no timed path to [get_full_name $enable]"
   }
   return [get_property [lindex $paths 0] slack]
 }
@@ -51,11 +51,12 @@ proc add_delay_cell {pin master name type} {
 # while the gated column registers have over 300 ps of setup to spare on
 # both sides. A gate's clock is delayed one cell at a time until its
 # enable has the margin, and the stage stops where a cell takes the
-# design's hold below the floor.
+# design's hold below the floor. Each gate is held by its enable pin,
+# since a name with escaped brackets finds no instance in the database.
 set gate_delay_count 0
 proc delay_gate_clocks {scene margin_ps master max_cells hold_scenes hold_floor_ps} {
   global gate_delay_count
-  set gates {}
+  set gates [dict create]
   foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 100 \
                   -endpoint_path_count 1 -slack_max $margin_ps] {
     set pin [get_property $path endpoint]
@@ -64,14 +65,15 @@ proc delay_gate_clocks {scene margin_ps master max_cells hold_scenes hold_floor_
     }
     set cell [get_cells -of_objects $pin]
     if {[get_property $pin lib_pin_name] eq "ENA" && [string match ICG* [get_property $cell ref_name]]} {
-      lappend gates [get_full_name $cell]
+      dict set gates [get_full_name $cell] $pin
     }
   }
-  foreach gate [lsort -unique $gates] {
-    set before [gate_slack $gate $scene]
+  foreach gate [lsort [dict keys $gates]] {
+    set enable [dict get $gates $gate]
+    set before [gate_slack $enable $scene]
     set cells 0
-    set clock_pin [[[ord::get_db_block] findInst $gate] findITerm CLK]
-    while {[gate_slack $gate $scene] < $margin_ps && $cells < $max_cells} {
+    set clock_pin [[sta::sta_to_db_inst [get_cells -of_objects $enable]] findITerm CLK]
+    while {[gate_slack $enable $scene] < $margin_ps && $cells < $max_cells} {
       incr gate_delay_count
       add_delay_cell $clock_pin $master tune_gate_delay_$gate_delay_count CLOCK
       incr cells
@@ -80,7 +82,7 @@ proc delay_gate_clocks {scene margin_ps master max_cells hold_scenes hold_floor_
       }
     }
     puts [format "tune: %s enable from %.1f to %.1f ps with %d delay cells" $gate $before \
-      [gate_slack $gate $scene] $cells]
+      [gate_slack $enable $scene] $cells]
   }
 }
 
