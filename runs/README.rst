@@ -102,6 +102,15 @@ tile, sixth trimmed    trim route    -12.9 func    not kept       -11.7   n/a   
 tile, sixth trimmed    sign-off      +4.5 func     0              +5.5    n/a       0       not kept             ``tile_trim``
 tile, sixth tuned      tune route    +8.1 func     not kept       +6.2    n/a       0       not kept             ``tile_tune``
 tile, sixth tuned      sign-off      +8.1 func     0              +6.0    n/a       0       not kept             ``tile_tune``
+tile, rebuilt          placement     -134.7 func   -183 func      n/a     n/a       n/a     not kept             ``tile_rebuild``
+tile, rebuilt          clock tree    -180.7 func   -2,436 func    +9.6    n/a       n/a     not kept             ``tile_rebuild``
+tile, rebuilt          global route  -116.3 func   -3,367 func    -40.2   0         n/a     not kept             ``tile_rebuild``
+tile, rebuilt          detail route  not read      not read       n/a     n/a       138     not kept             ``tile_rebuild``
+tile, rebuilt          repair route  -45.4 func    not kept       -31.7   n/a       0       not kept             ``tile_rebuild``
+tile, rebuilt          mend route    -16.4 func    not kept       +3.4    n/a       0       not kept             ``tile_rebuild``
+tile, rebuilt          trim hold     -16.4 func    not kept       +6.7    n/a       0       not kept             ``tile_rebuild``
+tile, rebuilt          tune edit     +6.5 func     not kept       +5.0    n/a       n/a     not kept             ``tile_rebuild``
+tile, rebuilt          tune route    +7.0 func     not kept       +6.1    n/a       0       not kept             ``tile_rebuild``
 =====================  ============  ============  =============  ======  ========  ======  ===================  ============================
 
 Hold figures of placement rows are with ideal clocks, before any hold
