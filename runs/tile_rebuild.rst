@@ -127,11 +127,32 @@ The rebuild's worst setup path after the swap is the enable of the
 result collector's clock gate copy ``clone_2`` from slice 0 (-16.5 ps),
 which is the path that the tune delays. The next worst has +10.1 ps.
 
+Sign-off's timing
+=================
+
+``signoff run signoff/tile.toml -D variant=base --only timing -j 12`` on
+the final database passed four checks. Its clocks check, which holds the
+port register skew and the clock pin slew, had not ended after 50
+minutes, when the run was stopped.
+
+::
+
+    PASS  electrical   13 of 13 items passed, 1991 s
+    PASS  parasitics   3 of 3 items passed, 1993 s
+    PASS  slack        36 of 36 items passed, 1994 s
+    PASS  corners      11 of 11 items passed, 1994 s
+
+The worst setup slack in its reports is +7.0 ps (func, SS) and the worst
+hold slack +6.2 ps (SS, both modes), +7.0 ps at FF.
+
 What failed or went unchecked
 =============================
 
 * The sixth pass's repair closed setup before its route (+5.8 ps), and
   the rebuild's repair left -83.3 ps. The cause was not looked into.
+* The whole sign-off run, flat timing, the IR shares, the scan shift and
+  the floorplan check have not run on the rebuilt tile, and sign-off's
+  clocks check did not end.
 * The tile's ``STATUS`` line after the repair route, the mend route and
   the routes of later stages gives a WNS of about 1e42 ps, since those
   stages write it before they read the constraints.
